@@ -1,0 +1,18 @@
+# Tools of the flow and their options
+
+# synthesis
+SYNTH = gatesyn
+SYNTH_THREADS = 8
+SYNTH_RUN = $(SYNTH) --run-record $(SYN_DIR)/synth.run.json tools/synth.tcl
+
+# layout
+PNR = laypnr
+PNR_THREADS = 8
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# simulation and equivalence
+SIM = poppy
+EQUIV = eqcheck
+
+# hook of the layout reports
+export ROUTABILITY_HOOK = tools/hooks/routability.tcl
