@@ -1,0 +1,97 @@
+# Build of dcmp through placement
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := flow
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: flow lib synth floorplan fp pdn scan place picture early test-libset clean
+
+STAMPS = $(FLOW_DIR)/stamps
+KIT = $(FLOW_HOME)/platforms/asap7
+VIEWER = openroad
+
+# settings of one stage, as text for its key
+settings = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
+
+# run a stage only when the hash of its inputs differs from the one in its stamp
+# $(1) stage, $(2) input files, $(3) settings text, $(4) output, $(5) command
+define stage
+	@mkdir -p $(STAMPS) $(FLOW_DIR)
+	@key=$$({ cat $(2); printf '%s\n' '$(3)'; } | sha256sum | cut -c1-64); \
+	if [ -f $(4) ] && [ "$$(cat $(STAMPS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
+	    echo "== $(1): inputs unchanged, keeping $(4)"; \
+	else \
+	    rm -f $(STAMPS)/$(1).key; \
+	    echo "== $(1): running"; \
+	    $(5) && echo $$key > $(STAMPS)/$(1).key; \
+	fi
+endef
+
+flow: place
+
+# library set from the kit, without the withdrawn memory
+lib:
+	@mkdir -p $(STAMPS)
+	@find $(KIT)/lef $(KIT)/lib $(KIT)/gds $(KIT)/verilog $(LIBSET_MODELS) -type f | sort | xargs sha256sum > $(STAMPS)/kit.sums
+	$(call stage,lib,flow/scripts/libset.tcl $(STAMPS)/kit.sums,$(call settings,LIBSET_%),$(KIT_DIR)/lib_SS.list,\
+	    tclsh flow/scripts/libset.tcl -kit $(KIT) -out $(KIT_DIR) -vt "$(LIBSET_VT)" -corners "$(LIBSET_CORNERS)" \
+	    -macros "$(LIBSET_MACROS)" -withdrawn "$(LIBSET_WITHDRAWN)" -models $(LIBSET_MODELS))
+
+# synthesis at the slow corner
+synth: lib
+	@mkdir -p $(SYN_DIR)
+	$(call stage,synth,$(STAMPS)/lib.key tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FILES),$(RTL_FILES),\
+	    $(NETLIST),$(SYNTH_RUN) $(KIT_DIR) $(SYN_DIR) $(SDC_FUNC) $(SYNTH_THREADS) $(DESIGN) $(RTL_FILES) \
+	    2>&1 | tee $(SYN_DIR)/synth.log)
+
+# floorplan, power grid and scan flops
+floorplan: scan
+
+fp: synth
+	$(call stage,floorplan,$(STAMPS)/synth.key flow/scripts/setup.tcl flow/scripts/floorplan.tcl,\
+	    $(call settings,FP_% PIN_% PT_% TAP_% DICT_% RBUF_% PDN_M5_% SIGNAL_% CLOCK_% LAYOUT_%),$(FLOW_DIR)/floorplan.odb,\
+	    $(PNR_RUN) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log)
+
+pdn: fp
+	$(call stage,pdn,$(STAMPS)/floorplan.key flow/scripts/pdn.tcl,$(call settings,PDN_%),$(FLOW_DIR)/pdn.odb,\
+	    $(PNR_RUN) flow/scripts/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn.log)
+
+scan: pdn
+	$(call stage,scan,$(STAMPS)/pdn.key flow/scripts/scan_swap.tcl,$(call settings,SCAN_%),$(FLOW_DIR)/scan.odb,\
+	    $(PNR_RUN) flow/scripts/scan_swap.tcl 2>&1 | tee $(FLOW_DIR)/scan.log)
+
+# global placement, scan chains, repair and detailed placement
+place: scan
+	$(call stage,place,$(STAMPS)/scan.key flow/scripts/place.tcl flow/scripts/reports.tcl,\
+	    $(call settings,PLACE_% SCAN_% UNIT_% READ_%),$(FLOW_DIR)/placed.def,\
+	    $(PNR_RUN) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log)
+
+# picture of the placed layout
+picture: place
+	$(call stage,picture,$(STAMPS)/place.key flow/scripts/picture.tcl,,$(FLOW_DIR)/place.png,\
+	    PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -no_splash -exit flow/scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/picture.log)
+
+# constraints and taps of the placed layout, before routing
+EARLY_CONFIG = signoff/$(DESIGN).toml
+early: place
+	signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/placed.def
+
+# library set on a stale memory view: the check must fail
+test-libset:
+	@echo "test-libset: library set with a stale view of the withdrawn memory, expecting a failure"
+	@if tclsh flow/scripts/libset.tcl -kit $(KIT) -out build/kit-test -corners SS -macros "$(LIBSET_MACROS)" \
+	    -withdrawn "$(LIBSET_WITHDRAWN)" -models $(LIBSET_MODELS) -extra tests/cases/libset/stale_memories.lef \
+	    2> build/kit-test.err; then \
+	    echo "test-libset: FAIL: the library set passed with a withdrawn view in it"; exit 1; \
+	fi
+	@grep -q "withdrawn $(LIBSET_WITHDRAWN) remains in the set: LEF view tests/cases/libset/stale_memories.lef" build/kit-test.err \
+	    || { cat build/kit-test.err; echo "test-libset: FAIL: the check failed for another reason"; exit 1; }
+	@cat build/kit-test.err
+	@echo "test-libset: 1 passed, 0 failed"
+
+clean:
+	rm -rf $(KIT_DIR) build/kit-test build/kit-test.err $(SYN_DIR) $(FLOW_DIR)

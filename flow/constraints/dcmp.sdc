@@ -1,0 +1,103 @@
+# Clocks and ports of dcmp, shared by the modes
+
+# clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan enable by mode
+# The layout flow sets scan_en_free, so that scan_en stays a timed input that gets a buffer tree and
+# shift paths get repaired; sign-off holds it by mode.
+set scan_en_free [expr {[info exists scan_en_free] && $scan_en_free}]
+if {!$scan_en_free && $mode eq "func"} {
+    # Hold scan_en at 0 in functional mode: every flop takes D.
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {!$scan_en_free && $mode eq "shift"} {
+    # Hold scan_en at 1 in shift mode: every flop takes SI and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# Derate the SRAMs by 10%, since the kit gives them a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64}]
+
+# port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_io [at_mean_arrival core_clk]
+set apb_io [at_mean_arrival apb_clk]
+
+# memory controller, west
+set mc_in [get_ports -filter "direction == input" mc_*]
+set_input_delay {*}$core_io -max $mc_budget $mc_in
+set_input_delay {*}$core_io -min 0 $mc_in
+set_output_delay {*}$core_io -max $mc_budget [get_ports mc_ready]
+set_output_delay {*}$core_io -min 0 [get_ports mc_ready]
+
+# link controller, east
+set_input_delay {*}$core_io -max $lc_budget [get_ports lc_ready]
+set_input_delay {*}$core_io -min 0 [get_ports lc_ready]
+set lc_out [get_ports -filter "direction == output" lc_*]
+set_output_delay {*}$core_io -max $lc_budget $lc_out
+set_output_delay {*}$core_io -min 0 $lc_out
+
+# pass-through bus, north in and south out
+set_input_delay {*}$core_io -max $pt_budget [get_ports pt_in_*]
+set_input_delay {*}$core_io -min 0 [get_ports pt_in_*]
+set_output_delay {*}$core_io -max $pt_budget [get_ports pt_out_*]
+set_output_delay {*}$core_io -min 0 [get_ports pt_out_*]
+
+# APB, east
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb_io -max $apb_budget $apb_in
+set_input_delay {*}$apb_io -min 0 $apb_in
+set apb_out [get_ports -filter "direction == output" apb_*]
+set_output_delay {*}$apb_io -max $apb_budget $apb_out
+set_output_delay {*}$apb_io -min 0 $apb_out
+
+# scan ports: chains 0 to 13 on core_clk, 14 and 15 on apb_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_input_delay {*}$core_io -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_io -min 0 $core_scan_in
+set_output_delay {*}$core_io -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_io -min 0 $core_scan_out
+set_input_delay {*}$apb_io -max $apb_scan_budget [get_ports {scan_in[14] scan_in[15]}]
+set_input_delay {*}$apb_io -min 0 [get_ports {scan_in[14] scan_in[15]}]
+set_output_delay {*}$apb_io -max $apb_scan_budget [get_ports {scan_out[14] scan_out[15]}]
+set_output_delay {*}$apb_io -min 0 [get_ports {scan_out[14] scan_out[15]}]
+
+# scan enable, free in the layout flow
+# It changes only between shift and capture, at the 10 ns test clock, so its tree gets a whole core
+# period. It is timed on core_clk alone: its paths into apb_clk registers fall under the crossing bound.
+if {$scan_en_free} {
+    set_input_delay {*}$core_io 0 [get_ports scan_en]
+}
+
+# asynchronous resets
+# Bound each reset pin to its synchronisers by one core period. The pins are asynchronous, so no hold check applies.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# The reset pins are asynchronous: no hold check, the bound above stays.
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# clock domain crossings
+# Bound every core_clk to apb_clk path by one core period, clock latency left out, as the handshake crossings need.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Bound every apb_clk to core_clk path by one core period in the same way.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so hold is not checked from core_clk to apb_clk.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Nor from apb_clk to core_clk.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

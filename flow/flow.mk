@@ -1,0 +1,95 @@
+# Flow settings by stage
+
+export DESIGN = dcmp
+export KIT_DIR = build/kit
+export SYN_DIR = build/syn
+export FLOW_DIR = build/flow
+export NETLIST = $(SYN_DIR)/dcmp.v
+export SDC_FUNC = flow/constraints/func.sdc
+export SDC_SHIFT = flow/constraints/shift.sdc
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) flow/constraints/dcmp.sdc
+RTL_FILES = $(sort $(wildcard rtl/*.v))
+
+# library set
+LIBSET_VT = L R SL
+LIBSET_CORNERS = SS TT FF
+LIBSET_MACROS = fakeram7_256x32 fakeregfile_64x64
+LIBSET_WITHDRAWN = fakeram_256x64
+LIBSET_MODELS = tb/macros
+
+# layers and cells of every layout stage
+# FAx1, the only full adder, took 100 to 130 ps a stage on the header's prefix sum at SS, so it is barred.
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL
+
+# floorplan: outline at 54%, 1.4:1 with north and south the long edges
+export FP_UTILIZATION = 0.54
+export FP_ASPECT = 1.4
+export FP_MARGIN = 1.08
+export FP_BAND = 3.0
+# The centre band holds the extractor and the header: 1,090 um2 of cells at the first synthesis of the
+# RTL, which need 15 um at 70% density over the 107 um of the dictionary rows.
+export FP_CENTRE_MIN = 15
+export FP_LANE_CHANNEL = 10
+export FP_RBUF_CHANNEL = 10
+export FP_WEST_SHARE = 0.4
+export FP_EAST_SHARE = 0.4
+export FP_HALO_X = 0.5
+export FP_HALO_Y = 0.54
+# A density limit in the channels left them empty, so that the lanes' registers moved away from their
+# macros; no limit is set.
+export FP_CHANNEL_DENSITY = 0
+export PT_NORTH_CELLS = u_pt.*stage1*
+export PT_SOUTH_CELLS = u_pt.*stage2*
+export FP_PIN_CORNER = 3.0
+export PIN_LAYER_WE = M4
+export PIN_LAYER_NS = M5
+export DICT_LANE_RE = lane\[([0-9]+)\]
+export DICT_BANK_RE = u_bank([01])
+export RBUF_RE = ram\[([0-9]+)\]
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+# Every cell needs a tap within 30 um along its wells; the check adds taps beyond 28 um.
+export TAP_REACH = 28
+
+# power grid
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 1.5
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_SPACING = 0.096
+export PDN_M6_PITCH = 5.4
+export PDN_M6_OFFSET = 1.5
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_SPACING = 0.16
+export PDN_M7_PITCH = 10.8
+export PDN_M7_OFFSET = 3.0
+export PDN_M8_WIDTH = 1.6
+export PDN_M8_SPACING = 1.6
+export PDN_M8_PITCH = 21.6
+export PDN_M8_OFFSET = 4.0
+export PDN_M9_WIDTH = 1.6
+export PDN_M9_SPACING = 1.6
+export PDN_M9_PITCH = 21.6
+export PDN_M9_OFFSET = 4.0
+# M5 straps over the macros at 2.16 um cross each macro's M4 supply pins at least three times.
+# The macro grids keep a halo inside the rows' halo, so that the rails beside a macro get their vias.
+export PDN_MACRO_M5_PITCH = 2.16
+export PDN_MACRO_M5_OFFSET = 0.5
+export PDN_MACRO_HALO_X = 0.5
+export PDN_MACRO_HALO_Y = 0.27
+
+# scan chains: 14 on core_clk, 2 on apb_clk, ordered in serpentine bands
+export SCAN_CHAINS_CORE = 14
+export SCAN_CHAINS_APB = 2
+export SCAN_BAND = 4.32
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# units of the pipeline for the timing reports: name and cell pattern
+export UNIT_GROUPS = input u_in.* header u_hdr.* extractor u_extract.* lane g_lane* return_buffer u_rbuf.* \
+    apb u_apb.* pass_through u_pt.*
+export READ_GROUPS = dictionary_read fakeram7_256x32 return_buffer_read fakeregfile_64x64

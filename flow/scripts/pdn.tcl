@@ -1,0 +1,52 @@
+# Power grid
+
+set stage_input $::env(FLOW_DIR)/floorplan.odb
+source flow/scripts/setup.tcl
+
+# connect the supply pins of every cell and macro
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9, block pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+    -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
+    -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
+add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing $::env(PDN_M7_SPACING) \
+    -pitch $::env(PDN_M7_PITCH) -offset $::env(PDN_M7_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_SPACING) \
+    -pitch $::env(PDN_M8_PITCH) -offset $::env(PDN_M8_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
+    -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET)
+
+# vias between the layers
+# The cut pitches above M6 keep the deck's via spacing (V6 and V7 at 0.078 um, V8 at 0.114 um).
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# macro grids: M5 straps over the macros' M4 supply pins
+foreach master {fakeram7_256x32 fakeregfile_64x64} {
+    define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
+        -halo [list $::env(PDN_MACRO_HALO_X) $::env(PDN_MACRO_HALO_Y) $::env(PDN_MACRO_HALO_X) $::env(PDN_MACRO_HALO_Y)]
+    add_pdn_stripe -grid $master -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+        -pitch $::env(PDN_MACRO_M5_PITCH) -offset $::env(PDN_MACRO_M5_OFFSET)
+    add_pdn_connect -grid $master -layers {M4 M5}
+    add_pdn_connect -grid $master -layers {M5 M6}
+}
+
+pdngen
+
+# check both nets
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+write_db $::env(FLOW_DIR)/pdn.odb

@@ -1,0 +1,10 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_um,record,change
+r01,synthesis,+4 (estimate),0,-,-,-,2490.5,-,r01-first-synthesis.rst,first synthesis of the RTL at 943 ps
+r02,placement,-97.5,-1163.9,17.0,crowded (11740 first-route faults foreseen),-,3112,153.2 x 109.4,r02-channel-blockages.rst,60% density blockages in the lane and return-buffer channels
+r03,placement,+3.1,0,19.1,3% of die over capacity,-,3112,153.2 x 109.4,r02-channel-blockages.rst,no channel blockages
+r04,placement,+33.2,0,20.8,2% of die over capacity,-,3126.0,153.4 x 109.4,r04-adder-cells.rst,FAx1 barred in synthesis and layout
+r05,placement,+48.3,0,21.2,4% of die over capacity,-,3155.6,153.5 x 109.6,r06-pass-through-bands.rst,newer RTL (16690 cells); clean build from make clean
+r06,placement,+66.6,0,20.7,3% of die over capacity,-,3155.5,153.5 x 109.6,r06-pass-through-bands.rst,scan_en timed from the clock edge in the flow
+r07,placement,+19.7,0,20.3,2% of die over capacity,-,3160,153.5 x 109.6,r06-pass-through-bands.rst,west and east columns at 0.3 of the free width (kept at 0.4)
+r08,placement,+27.1,0,20.4,3% of die over capacity,-,3213.4,153.5 x 109.6,r06-pass-through-bands.rst,pass-through stages held in the north and south bands
+r09,placement,+76.5,0,19.8,3% of die over capacity,-,3167.6,153.5 x 109.6,r06-pass-through-bands.rst,scan chains in true serpentine order (r05 to r08 cut the chains by x alone)

@@ -1,0 +1,80 @@
+# Sign-off configuration of dcmp
+include = "signoff/dcmp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/dcmp.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# drivers and loads of every port, and the budgets that the locked limits leave to the specification
+[[timing.port]]
+name = ["scan_in[14]", "scan_in[15]", "scan_out[14]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# macro models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronised by two flops in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_slave.request", "u_apb.u_regs.acknowledge"]
+reason = "request and acknowledge toggles of the register crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_slave.hold_write", "u_apb.u_slave.hold_address", "u_apb.u_slave.hold_data", "u_apb.u_regs.read_data"]
+reason = "held request and read words, stable from before the toggle until the acknowledge returns"
+
+# activity for power
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
