@@ -38,64 +38,13 @@ Modes                      ``func``; ``shift`` (scan_en = 1, both clocks at 10 n
 Each word goes to lane ``i mod 8``. Pass A carries words 0 to 7 and pass B words 8 to 15 in the
 next cycle, so two passes cover a line and the 256-bit output carries exactly the decoded rate.
 
-Ports
------
+Interface
+---------
 
-Every input but the clocks is driven by an ASAP7 BUFx4 cell, and every output drives 4 fF. Port
-delays count from the mean clock arrival at the registers, with a minimum of 0. In ``shift`` mode
-every data port of either domain has 4.0 ns in and 4.0 ns out (40% of the 10 ns period) on its own
-clock.
-
-==================  ====  =====  ========  ===========  ==============================================
-Port                Dir   Width  Clock     func budget  Notes
-==================  ====  =====  ========  ===========  ==============================================
-core_clk            in    1                             943 ps
-core_rst_n          in    1      async                  active low, see Resets
-mc_valid            in    1      core_clk  380 ps       west
-mc_data             in    256    core_clk  380 ps       beat 0 = line bits 255:0, beat 1 = 511:256
-mc_last             in    1      core_clk  380 ps       also reaches mc_ready combinationally
-mc_tag              in    8      core_clk  380 ps       sampled with beat 0
-mc_region           in    3      core_clk  380 ps       sampled with beat 0
-mc_raw              in    1      core_clk  380 ps       sampled with beat 0
-mc_ready            out   1      core_clk  380 ps       see Input stage
-lc_valid            out   1      core_clk  425 ps       east, registered
-lc_data             out   256    core_clk  425 ps       registered
-lc_last             out   1      core_clk  425 ps       registered, on beat 1
-lc_tag              out   8      core_clk  425 ps       registered, on both beats
-lc_poison           out   1      core_clk  425 ps       registered, on both beats
-lc_ready            in    1      core_clk  425 ps
-apb_clk             in    1                             10 ns
-apb_rst_n           in    1      async                  active low, see Resets
-apb_psel            in    1      apb_clk   4.0 ns       APB3
-apb_penable         in    1      apb_clk   4.0 ns
-apb_pwrite          in    1      apb_clk   4.0 ns
-apb_paddr           in    12     apb_clk   4.0 ns       byte address
-apb_pwdata          in    32     apb_clk   4.0 ns
-apb_prdata          out   32     apb_clk   4.0 ns       registered
-apb_pready          out   1      apb_clk   4.0 ns       registered, reset low
-apb_pslverr         out   1      apb_clk   4.0 ns       registered
-pt_in_data          in    512    core_clk  470 ps       north
-pt_in_be            in    64     core_clk  470 ps       north
-pt_out_data         out   512    core_clk  470 ps       south, stage 2 register
-pt_out_be           out   64     core_clk  470 ps       south, stage 2 register
-scan_en             in    1      none                   0 in func, 1 in shift, by case analysis
-scan_in             in    16     chain's   4.0 ns       chains 0-13 core_clk, 14-15 apb_clk, both modes
-scan_out            out   16     chain's   4.0 ns       as scan_in
-==================  ====  =====  ========  ===========  ==============================================
-
-The pass-through pins run west to east from byte 0 to byte 63, each byte as ``be[b]`` then
-``data[8b+7:8b]``, at the same x on the north and south edges.
-
-Clocks and crossings
---------------------
-
-core_clk and apb_clk are asynchronous and have no clock groups. Every path between them carries
-``set_max_delay 0.943 -ignore_clock_latency`` and ``set_false_path -hold``. These paths start at
-a toggle flop or at a held register and end at the first flop of a ``dcmp_sync`` or at a register
-that is enabled by a synchronised toggle. The bound of one core period keeps a held word settled
-before the toggle that qualifies it has passed two synchroniser flops. A held word is written on
-the same apb_clk edge as its request toggle or earlier, and it does not change until the
-acknowledge returns. The reset pins go only to synchronisers and take the same two constraints.
+The ports, their protocols, the APB access, the registers and the behaviour in reset are specified
+in "dcmp interface". Port budgets, drivers, loads and the pin order are in "dcmp integration notes",
+and the clocks, crossings, clock gates and scan chains in "dcmp plan: floorplan and clocking",
+sections "Clocking" and "Scan".
 
 Line format
 -----------
@@ -169,31 +118,11 @@ E8     beat 0 accepted when ``lc_ready`` is high: 8 cycles
 =====  ==================================================================================
 
 The bound is 9 cycles for every line whose tag is next and that meets no ``lc_ready`` stall. A
-dictionary load never adds to it, because a load holds line ends off at the input (below). The
-decode stages carry valid bits and never stall. The pass-through takes exactly 2 cycles:
-``pt_out_be`` equals ``pt_in_be`` two cycles earlier, and so does every data byte whose enable was
-1. A byte whose enable was 0 keeps an older, undefined value.
-
-Input stage
------------
-
-.. code-block:: verilog
-
-   assign mc_ready = ready_q & ~(mc_last & end_block_q);
-
-Both ``ready_q`` and ``end_block_q`` are flops, reset low. ``end_block_q`` is high in the cycle
-after a line end was accepted, while the extractor could not take a line at the next edge, and
-from a dictionary load request until the load has written the lanes. A beat that ends no line is
-refused only while the fill buffer cannot take it. As a result, line ends are at least 2 cycles
-apart, an accepted line never queues, and its E1 is always the edge after its E0. Two-beat lines
-back to back run at one line every 2 cycles.
-
-The ``mc_last`` term is a combinational path from pin to pin. Both pins sit on the west edge with
-380 ps each side, which leaves 183 ps of the period and 155 ps after the 28 ps setup uncertainty.
-The memory controller must drive ``mc_last`` without a combinational path from ``mc_ready``, or
-the two form a loop. Tag, region and raw are taken from beat 0. A second beat always ends its line,
-with or without ``mc_last``, and the next beat is a beat 0. While the fill buffer holds a beat 0,
-the next beat is therefore a line end, and ``ready_q`` alone applies the line-end rule.
+dictionary load never adds to it, because a load refuses line ends at the input instead of holding
+lines inside ("dcmp interface", section "Dictionary loads"). Line ends are accepted at least 2
+cycles apart ("dcmp interface", section "Memory-controller input"), so an accepted line never
+queues and its E1 is always the edge after its E0. The decode stages carry valid bits and never
+stall. The pass-through takes exactly 2 cycles ("dcmp interface", section "Pass-through bus").
 
 Dictionary
 ----------
@@ -203,20 +132,18 @@ Bank = idx[5] and row = {dregion[2:0], idx[4:0]}, so a word reads one bank of it
 region has 32 rows in each bank. The read is one cycle: address register beside the macros, 218
 ps access, then the bank mux and the partial merge straight into the half-line register, as in the
 decompressor of "Reconfigurable Instruction Decoding for a Wide-Control-Word Processor" (Sec. III).
-Dictionary content after power-up is undefined, so you must load every word that a line can use.
-A core reset leaves the macros as they are.
+Dictionary content after power-up is undefined, and a core reset leaves the macros as they are.
+Software loads one word at a time ("dcmp interface", section "Dictionary loads"), and the word is
+written into bank idx[5] of all eight lanes in one cycle in which no lane reads.
 
-You load a word by writing DICT_ADDR (or letting it step) and then DICT_DATA. The core raises a
-load request, the input stage holds line ends off until the extract register is empty, and then
-the word is written into the bank idx[5] of all eight lanes in one cycle in which no lane reads.
-Decode then resumes, so every word costs a few cycles in which ``mc_ready`` refuses line ends. The DICT_DATA access completes only after the write. One write-data register drives
-``wd_in`` of all 16 macros. It loads at the edge before the write at the latest and does not change
-at the write edge, so it is stable from the cycle before the write to the cycle after. The SRAM
-hold of about 50 ps is therefore covered by a whole period, and the constraints may move the hold
-check from that register to the macros one cycle earlier (``set_multicycle_path -hold 1``), with
-this rule as the written reason. A testbench assertion (the write-data register never changes
-at an edge that captures a macro write) proves the rule in every run. The register sits behind its
-own clock gate, enabled only for a load, as the table write path in the reference (Sec. III-B).
+One write-data register drives ``wd_in`` of all 16 macros. It loads when a load starts, at least
+four edges before the write, and does not change until the next load, so it is stable from the
+cycle before the write to the cycle after. The SRAM hold of about 50 ps is therefore covered by a
+whole period, and the constraints may move the hold check from that register to the macros one
+cycle earlier (``set_multicycle_path -hold 1``), with this rule as the written reason. A testbench
+assertion (the write-data register never changes at an edge that captures a macro write) proves the
+rule in every run. The register sits behind its own clock gate, enabled only for a load, as the
+table write path in the reference (Sec. III-B).
 
 Return buffer and output
 ------------------------
@@ -225,110 +152,17 @@ Four fakeregfile_64x64 side by side form 64 rows of 256 bits. A line's slot is t
 rows are {tag[4:0], half}. ``next_tag`` is 0 after a core reset and steps by one, modulo 256, at
 each released line. A half-line is read no earlier than the cycle after its write.
 
-The link controller issues tags in order and keeps at most 32 in flight, counted until the line has
-left on ``lc``, so every tag in flight lies in [next_tag, next_tag + 31]. A line is accepted into
-the buffer when (tag - next_tag) mod 256 < 32 and its half A is not already valid. Both checks are
-made at half A and apply to half B. A line that fails is not written, counts in DROPPED, and sets
-STATUS.tag_window or STATUS.tag_duplicate. It is never released.
-
-Beat 0 carries half A (lane j's word at bits 32j+31:32j) and beat 1 carries half B with
-``lc_last``; ``lc_tag`` and ``lc_poison`` are valid on both. A two-entry skid keeps one beat a cycle
-moving under ``lc_ready``, and the outputs stay stable while ``lc_valid`` is high and
-``lc_ready`` low. ``lc_ready`` stops only the read side of the buffer.
-
-APB registers
--------------
-
-=============  ==========  =========  ============  =========================================================
-Address        Name        Access     Reset         Fields
-=============  ==========  =========  ============  =========================================================
-0x000          ID          RO         0x44434D50    "DCMP"
-0x004          CONTROL     RW         0x00000001    bit 0 dict_autoinc; bit 1 counters_clear (write 1, reads 0)
-0x008          STATUS      RW1C       0             bit 0 tag_window, bit 1 tag_duplicate, bit 2 decode_error
-0x010          LINES       RO         0             lines accepted
-0x014          RAW_LINES   RO         0             lines with mc_raw, one-beat ones included
-0x018          POISONED    RO         0             poisoned lines
-0x01C          DROPPED     RO         0             lines not written to the return buffer
-0x020          DICT_WORDS  RO         0             dictionary words loaded
-0x040 + 4r     REGION[r]   RW         0x100 + r     bits 2:0 dregion, bit 8 enable (r = 0..7)
-0x080          DICT_ADDR   RW         0             bits 8:0 {dregion, idx}; steps by one (mod 512) after a
-                                                    DICT_DATA write when dict_autoinc is 1
-0x084          DICT_DATA   WO         0             a write loads the word at DICT_ADDR; reads the last word
-                                                    written
-=============  ==========  =========  ============  =========================================================
-
-Counters are 32 bits and wrap. Reserved bits read 0 and ignore writes. Any other address, or a
-non-aligned one, ends in its first access cycle with ``pslverr`` = 1, read data 0 and no write. A
-write to a read-only register is ignored without an error.
-
-Every mapped access crosses to the core: the APB side holds {kind, address, data} and toggles a
-request, the core synchronises it, applies the write or samples the value into a holding register,
-and toggles an acknowledge back. ``pready`` rises with the synchronised acknowledge, normally after
-3 to 5 wait cycles and never after more than 8. One access is in flight at a time.
-
-Where requests meet
--------------------
-
-=======================================  ==================================================================
-Requests                                 Outcome
-=======================================  ==================================================================
-DICT_DATA load and line decode           a line reads all its words either before or after a load, never a
-                                         mix. A line whose last beat was accepted before the access's setup
-                                         cycle reads the old word, one accepted after ``pready`` the new
-                                         word; for lines in between the order is free
-REGION write and a line in flight        the lookup is made once per line at E1 and the line keeps it; the
-                                         old and new entries split the lines as for a load
-the two halves of one tag                written on consecutive cycles; the checks of half A decide both;
-                                         the line is released only when both halves are valid
-``lc_ready`` low                         decode and buffer writes go on; release waits; the 32-tag rule
-                                         keeps a free slot for every line
-counters_clear and a counted event       the clear wins; an event in the same cycle is not counted
-STATUS write 1 and a new error           the new error wins and the bit stays set
-DICT_ADDR write and DICT_DATA write      APB carries one access at a time, so they apply in bus order
-core reset and an APB access             the access ends with ``pslverr`` = 1 (see Resets)
-=======================================  ==================================================================
+A line is written only when its tag lies in the window of 32 tags from ``next_tag`` and its slot
+is free. Both checks are made at half A and apply to half B. The tag contract with the link
+controller, the outcome of a failed check and the output beats are specified in "dcmp interface",
+section "Link-controller output". A two-entry skid behind the output register keeps one beat a
+cycle moving under ``lc_ready``, which never reaches the macro pins.
 
 Resets
 ------
 
-``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pin. Four two-flop
-synchronisers in the top turn each of them into a synchronous reset in each domain, so assertion
-and release take two cycles of the receiving clock and both clocks must run during reset. Hold
-each pin low for at least 4 apb_clk cycles (40 ns), so that both domains see every reset. Only
-control flops are reset; wide data registers are qualified by reset valid bits.
-
-A core reset alone empties the pipeline and the return buffer, drops every line in flight without
-releasing it, sets ``next_tag`` to 0 and returns CONTROL, STATUS, the counters, DICT_ADDR and the
-region table (identity, all enabled) to their reset values. ``mc_ready``, ``lc_valid`` and
-``pt_out_be`` are low during it. The link controller restarts its tags at 0. ``mc_ready`` rises at
-most 4 core cycles after ``core_rst_n`` rises, and a beat offered in that first cycle is accepted.
-While the APB domain sees the core in reset, an access ends in its first access cycle with
-``pslverr`` = 1 and writes nothing, and an access already waiting for its acknowledge ends the same
-way. This lasts until at most 3 apb_clk cycles after ``core_rst_n`` rises; the first access after
-that completes normally.
-
-An APB reset alone clears the APB side of the handshake and its holding registers, and the core
-side of the handshake through its synchronised copy. The core-side registers and the line traffic
-are untouched. ``apb_pready`` is low during it. An access cut by it may or may not have been
-applied. An access whose setup phase falls in the first apb_clk cycle after the reset completes
-normally.
-
-Clock gating
-------------
-
-All gates are ``dcmp_icg`` instances (ICGx1_ASAP7_75t_R, ENA = enable, SE = ``scan_en``), so every
-gated clock runs in ``shift``. Each pipeline stage and lane group is gated by its valid bit, each
-pass-through data byte by its enable (64 gates a stage, 128 in all; the enables always load), the
-macros by their enables, and the dictionary write-data register by the load request.
-
-Scan
-----
-
-There are 16 chains: 0 to 13 on core_clk and 14 and 15 on apb_clk, each within one domain and at
-most about 500 flops. Every flop becomes an SDFH after the floorplan and the chains are stitched by
-placement. SDFH has only QN, so each stage inverts and a chain of odd length delivers its input
-inverted. No chain ends on the first flop of a synchroniser. ``scan_en`` has its own buffer tree. A
-shift simulation of the netlist flushes every chain.
+Only control flops are reset (valid bits, states, counters, pointers, tables and byte enables).
+Wide data registers are not reset, and every output that matters is qualified by a reset valid bit.
 
 Memories
 --------
@@ -338,25 +172,27 @@ The project's own simulation models replace the kit's, which OR a write into the
 
 - fakeram7_256x32 (8.36 x 42.0 um): ``clk``, ``ce_in``, ``we_in``, ``addr_in[7:0]``,
   ``wd_in[31:0]``, ``rd_out[31:0]``. A rising edge with ``ce_in`` and ``we_in`` replaces the word.
-  With ``ce_in`` alone it reads the word onto ``rd_out``. After any other edge ``rd_out`` is
-  unknown, so the design captures read data only in the cycle after a read.
+  With ``ce_in`` alone it reads the word onto ``rd_out``. The kit leaves ``rd_out`` undefined
+  after any other edge. The project's model holds the last value, and the lane masks each bank's
+  data with the read it issued, so the design uses read data only in the cycle after a read.
 - fakeregfile_64x64 (8.36 x 28.0 um): write port ``wclk``, ``wen_in``, ``waddr_in[5:0]``,
   ``wdata_in[63:0]``, ``wmask_in[63:0]``; read port ``rclk``, ``ren_in``, ``raddr_in[5:0]``,
   ``rdata_out[63:0]``. Both clocks are core_clk. A write replaces the bits whose mask bit is 1, and
-  the design drives every mask bit high. A read gives the row after the edge, and ``rdata_out`` is
-  unknown after an edge without ``ren_in``.
+  the design drives every mask bit high. A read gives the row after the edge. After an edge
+  without ``ren_in`` the model holds ``rdata_out``, and the return buffer loads its output
+  register only in the cycle after a read.
 - Both start unknown, and an unknown enable or address with the macro enabled makes the whole
   array unknown.
 
-The release withdraws fakeram_256x64. A build-time script writes the flow's library set without any
-of its views and fails if one remains. The release-compliance report lists every macro's shape and
-the measured latency, and shows zero instances of the withdrawn shape in every netlist and in the
-GDS.
+The release withdraws fakeram_256x64, and the block uses none. The library set and the
+release-compliance report that keep it out are described in "dcmp integration notes", section
+"Withdrawn memory".
 
-Floorplan
----------
+Floorplan and clocking
+----------------------
 
-The outline is derived in the plan, from the first synthesis's cell count at 54% in a 1.4:1 rectangle.
+The outline, macro rows, pins, power grid, clocks, clock gates and scan chains are planned in
+"dcmp plan: floorplan and clocking".
 
 Reference model and vectors
 ---------------------------
@@ -432,9 +268,9 @@ DR-10  med.  outline lower than the macro stack; 3 um bands, the     open: floor
              count sets the outline
 DR-11  med.  return-buffer pins faced blocked macros; two columns    open: global route without overflow
              facing across a channel
-SP-1   med.  ``mc_last`` to ``mc_ready`` has 155 ps and loops if     open: placed timing of the path;
-             the memory controller derives one from the other;       integration notes
-             pins side by side, rule under Input stage
+SP-1   med.  ``mc_last`` to ``mc_ready`` has 155 ps and loops if     open: placed timing of the path
+             the memory controller derives one from the other;       (r09 +79.2 ps at ideal clocks);
+             pins side by side, rule in the interface sheet          integration notes
 SP-2   med.  a second beat without ``mc_last`` escapes the           open: bench run test=malformed with
              ``mc_last`` term during a load; ``ready_q`` applies     such a beat during a load
              the line-end rule while a beat 0 is held

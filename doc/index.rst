@@ -1,0 +1,20 @@
+dcmp documents
+==============
+
+dcmp is the read-path dictionary word decompressor of the CXL memory-expansion controller, built on
+ASAP7 with the new SRAM release at a 943 ps core clock. It expands compressed 64-byte lines from the
+memory controller, returns them in tag order to the link controller, and carries the write-data
+bus between the two. Read its documents in this order:
+
+1. "dcmp: read-path dictionary word decompressor", the specification in the ``spec`` folder. It
+   gives the function, the line format, the decode, the pipeline, the dictionary, the return
+   buffer, the memories, the reference model and the review table.
+2. "dcmp interface" gives every port, the handshakes, the APB access, the register map, the
+   behaviour in reset and the outcome wherever requests meet.
+3. "dcmp plan: floorplan and clocking" derives the outline and plans the macro rows, pins, power
+   grid, clocks, clock gates and scan chains, with the placed timing by stage and the cell count.
+4. "dcmp integration notes" tell the chip top how to place, connect, time, power and test the two
+   instances, and which hand-off views exist.
+
+The records of the runs named in these documents are in the ``runs`` folder.
+

@@ -1,0 +1,150 @@
+dcmp integration notes
+======================
+
+dcmp is the read-path dictionary word decompressor of the CXL memory-expansion controller. It sits
+between the memory controller on its west edge and the link controller on its east edge, and the
+576-bit write-data bus from the link controller to the memory controller crosses it from north to
+south. This sheet gives you what the chip top needs to place, connect, time, power and test the
+block. What the ports do is in "dcmp interface", and the floorplan and clocking in "dcmp plan:
+floorplan and clocking".
+
+Instances
+---------
+
+The chip has two instances of the same block, one per x8 host port. Each has its own clocks, resets,
+APB slave and scan chains, and nothing connects the two. The register block decodes only the low 256
+bytes of its 12-bit address (bits 11:8 must be 0), and the ID register reads the same value in both,
+so software tells them apart by the address window that the top's APB decoder gives each.
+
+The pins are on the edges of the block's neighbours (see Pin order). Place each instance so that the
+memory controller is to its west, the link controller and the APB bus to its east and the write-data
+bus enters from the north. A mirrored instance reverses the byte order that its neighbours see on
+the pass-through bus.
+
+Clocks and resets
+-----------------
+
+core_clk runs at 943 ps (1.06 GHz) and apb_clk at 10 ns, and the two are asynchronous. In scan shift
+both run at 10 ns. Neither is divided at the boundary.
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins, and each is
+synchronised inside the block into both clock domains. Both clocks must run during either reset, and
+each reset pin must stay low for at least 4 apb_clk cycles (40 ns), as "dcmp interface", section
+"Resets", specifies. Inside the block each reset pin goes only to its synchronisers, which it must
+reach within 943 ps.
+
+You can reset either domain alone. A core reset drops every line in flight and restarts the tags at
+0, so reset the link controller's tag issuer with it. It also stops the pass-through bus, whose byte
+enables leave as 0 while the core is in reset, so keep that bus idle during a core reset.
+
+The memory-controller handshake
+-------------------------------
+
+``mc_ready`` has one combinational term, from ``mc_last``. The memory controller must not derive
+``mc_last`` from ``mc_ready``, or the two form a loop through both blocks. Both pins have 380 ps
+outside the block, which leaves 183 ps of the period for the path inside, or 155 ps after the 28 ps
+setup uncertainty. r09 placed it with +79.2 ps of slack at ideal clocks. Every other output comes
+from a register, and ``lc_ready``, ``mc_valid`` and the APB inputs reach registers only.
+
+Port budgets, drivers and loads
+-------------------------------
+
+Every input, the clocks included, is modelled as driven by a BUFx4_ASAP7_75t_R, and every output
+drives 4 fF. A budget is the part of the period outside the block, counted from the mean clock
+arrival at the block's registers, with a minimum of 0. An input must therefore arrive by its budget
+after that clock arrival, and an output is valid at the period less its budget.
+
+=====================================  ==========  ========  ==========  ===========
+Ports                                  Edge        Clock     In (func)   Out (func)
+=====================================  ==========  ========  ==========  ===========
+``mc_`` inputs                         west        core_clk  380 ps
+``mc_ready``                           west        core_clk              380 ps
+``lc_ready``                           east        core_clk  425 ps
+``lc_`` outputs                        east        core_clk              425 ps
+``pt_in_data``, ``pt_in_be``           north       core_clk  470 ps
+``pt_out_data``, ``pt_out_be``         south       core_clk              470 ps
+``apb_`` inputs and outputs            east        apb_clk   4.0 ns      4.0 ns
+``scan_in``, ``scan_out`` 0 to 13      east        core_clk  377 ps      377 ps
+``scan_in``, ``scan_out`` 14 and 15    east        apb_clk   4.0 ns      4.0 ns
+=====================================  ==========  ========  ==========  ===========
+
+``scan_en`` is held at 0 by case analysis in functional mode and at 1 in scan shift, so it has no
+budget. The reset pins are asynchronous and have no budget at the boundary.
+
+The scan ports have 40% of their clock's period in functional mode, because an SDFH checks its scan
+input's setup whatever ``scan_en`` is. In scan shift every data port has 4.0 ns in and 4.0 ns out on
+its own clock.
+
+Pin order
+---------
+
+The west and east pins are on M4, spread evenly between points 3 um from the die's corners, and
+listed here from south to north.
+
+- West: ``mc_data[0]`` to ``mc_data[127]``, ``mc_valid``, ``mc_raw``, ``mc_region[0]`` to
+  ``mc_region[2]``, ``mc_tag[0]`` to ``mc_tag[7]``, ``core_rst_n``, ``core_clk``, ``mc_last``,
+  ``mc_ready``, ``mc_data[128]`` to ``mc_data[255]`` (273 pins).
+- East: ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for k from 0 to 15, ``lc_ready``,
+  ``lc_valid``, ``lc_last``, ``lc_poison``, ``lc_tag[0]`` to ``lc_tag[7]``, ``lc_data[0]`` to
+  ``lc_data[255]``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+  ``apb_paddr[0]`` to ``apb_paddr[11]``, ``apb_pwdata[0]`` to ``apb_pwdata[31]``,
+  ``apb_prdata[0]`` to ``apb_prdata[31]``, ``apb_pready``, ``apb_pslverr`` (384 pins).
+
+The pass-through pins are on M5, 576 on the north edge (``pt_in_``) and 576 on the south edge
+(``pt_out_``), listed from west to east. Byte b comes as ``be[b]``, then ``data[8b+7]`` down to
+``data[8b]``, for b from 0 to 63. Each ``pt_out_`` pin has the same x as its ``pt_in_`` pin, so that
+the link controller on the north and the memory controller on the south see one order and the bus
+crosses straight. The pins sit on M5 tracks clear of the block's M5 power straps.
+
+Power
+-----
+
+The block's VDD and VSS pins are on M9, on a mesh of 1.6 um stripes at a 21.6 um pitch that M8
+repeats. M8 and M9 carry only power, and signals inside the block use M1 to M7. The 20 macros draw
+38.4 mW at full activity, from the requirements' figures of 1.8 mW per fakeram7_256x32 and 2.4 mW
+per fakeregfile_64x64.
+
+Static IR drop adds up across the levels of the hierarchy, so the limit is divided between them. The
+block's share is the locked limit of 3% per rail, and the top must budget the drop of its own grid
+on top of it. The block's drop has not been analysed yet.
+
+Scan
+----
+
+Each instance has 16 scan chains. Chains 0 to 13 run on core_clk and chains 14 and 15 on apb_clk.
+Their lengths in r09 are in "dcmp plan: floorplan and clocking", section "Scan". Every stage inverts
+and every chain has an odd length, so each chain delivers its input inverted. Drive ``scan_en`` to 1
+for shift, with both clocks at 10 ns. It also opens every clock gate. Hold ``scan_en`` at 0 in
+functional mode.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from the block's own checkout and the installed tools. The runs so far
+(up to r09) end after placement, so only the first two views exist.
+
+=============================  ===========================================================
+View                           State
+=============================  ===========================================================
+SDC                            written, one per mode (``flow/constraints/func.sdc`` and
+                               ``shift.sdc``). The port delays use the sign-off command's
+                               ``at_mean_arrival`` procedure, which the top must also have.
+netlist                        synthesised (``make synth``) and placed with scan chains
+                               (``make place``), but not yet signed off
+GDS                            not built, since no run has reached routing
+LEF abstract                   not built, and no make target yet
+Liberty timing model           not built, and no make target yet
+SPEF                           not built, and no make target yet
+pin order                      this sheet, section Pin order
+release-compliance report      not written yet
+=============================  ===========================================================
+
+Withdrawn memory
+----------------
+
+The new SRAM release withdraws fakeram_256x64. The block uses only fakeram7_256x32 and
+fakeregfile_64x64. A build-time script writes the flow's library set without any view of the
+withdrawn shape and fails if one remains, and ``make test-libset`` shows it failing on a stale LEF
+view. The release-compliance report will list every macro's shape and the measured latency and show
+zero instances of the withdrawn shape in every netlist and in the GDS. Build the top's library set
+the same way, so that no level brings the withdrawn shape back.

@@ -1,0 +1,243 @@
+dcmp interface
+==============
+
+dcmp takes compressed lines from the memory controller on a 256-bit valid/ready port, returns the
+decompressed lines in tag order to the link controller on a second one, carries the write-data bus
+of the link controller through two register stages, and gives software an APB3 register block on its
+own clock. This sheet says what you see at each port and register, so that you can check the block
+from its pins alone. The line format and the decode rules are in "dcmp: read-path dictionary word
+decompressor", sections "Line format" and "Decode". Port budgets, drivers and loads are in "dcmp
+integration notes".
+
+Ports
+-----
+
+==================  ====  =====  ========  ==========================================================
+Port                Dir   Width  Clock     Function
+==================  ====  =====  ========  ==========================================================
+core_clk            in    1                core clock, 943 ps
+core_rst_n          in    1      async     core reset, active low
+mc_valid            in    1      core_clk  a beat is offered
+mc_data             in    256    core_clk  beat 0 carries line bits 255:0, beat 1 bits 511:256
+mc_last             in    1      core_clk  the beat ends its line (also reaches ``mc_ready``)
+mc_tag              in    8      core_clk  line tag, taken from beat 0
+mc_region           in    3      core_clk  region, taken from beat 0
+mc_raw              in    1      core_clk  raw line, taken from beat 0
+mc_ready            out   1      core_clk  the block takes the beat offered
+lc_valid            out   1      core_clk  an output beat is offered (register)
+lc_data             out   256    core_clk  eight decompressed words (register)
+lc_last             out   1      core_clk  high on beat 1 (register)
+lc_tag              out   8      core_clk  tag of the line, on both beats (register)
+lc_poison           out   1      core_clk  decode error, on both beats (register)
+lc_ready            in    1      core_clk  the link controller takes the beat
+apb_clk             in    1                APB clock, 10 ns, asynchronous to core_clk
+apb_rst_n           in    1      async     APB reset, active low
+apb_psel            in    1      apb_clk   APB3
+apb_penable         in    1      apb_clk   APB3
+apb_pwrite          in    1      apb_clk   APB3
+apb_paddr           in    12     apb_clk   byte address
+apb_pwdata          in    32     apb_clk   write data
+apb_prdata          out   32     apb_clk   read data (register)
+apb_pready          out   1      apb_clk   end of the access (register, reset low)
+apb_pslverr         out   1      apb_clk   error, valid with ``apb_pready`` (register)
+pt_in_data          in    512    core_clk  write data from the link controller
+pt_in_be            in    64     core_clk  byte enables, bit b for data bits 8b+7:8b
+pt_out_data         out   512    core_clk  ``pt_in_data`` two cycles later (register)
+pt_out_be           out   64     core_clk  ``pt_in_be`` two cycles later (register, reset low)
+scan_en             in    1      none      0 in functional mode, 1 in scan shift
+scan_in             in    16     chain's   scan chain inputs, chains 0-13 on core_clk, 14-15 on apb_clk
+scan_out            out   16     chain's   scan chain outputs, as ``scan_in``
+==================  ====  =====  ========  ==========================================================
+
+In the RTL ``scan_in`` is unread and ``scan_out`` is tied to 0, because the chains are stitched
+after placement.
+
+Memory-controller input
+-----------------------
+
+A beat is transferred at a rising edge of core_clk at which ``mc_valid`` and ``mc_ready`` are both
+high. The first beat of a line is beat 0, and the block takes ``mc_tag``, ``mc_region`` and
+``mc_raw`` from it. A beat 0 with ``mc_last`` high is a one-beat line. Otherwise the next accepted
+beat is beat 1, which ends the line whether ``mc_last`` is high or not, and whose tag, region and
+raw bits are ignored. The beat after a line end is always a beat 0.
+
+``mc_ready`` is formed from two flops, both reset low:
+
+.. code-block:: verilog
+
+   assign mc_ready = ready_q & ~(mc_last & end_block_q);
+
+``end_block_q`` is high in the cycle after a line end was accepted, and while a dictionary load
+waits for its slot (see Dictionary loads). ``ready_q`` is low while the core is in reset and in
+every cycle in which a beat 0 is held and ``end_block_q`` is high. The acceptance rule is therefore:
+
+=============================  ===================  =====================
+Beat offered                   ``end_block_q`` = 0  ``end_block_q`` = 1
+=============================  ===================  =====================
+beat 0, ``mc_last`` low        accepted             accepted
+beat 0, ``mc_last`` high       accepted             refused
+beat 1, ``mc_last`` either     accepted             refused
+=============================  ===================  =====================
+
+Two line ends are never accepted on consecutive edges, and apart from dictionary loads no other rule
+holds back a line. So an accepted line never queues inside the block. Two-beat lines back to back,
+and one-beat lines offered in every cycle, both pass at one line every 2 cycles. ``mc_ready`` does
+not depend on ``mc_valid`` or ``lc_ready``.
+
+The ``mc_last`` term is a combinational path from pin to pin. You must not derive ``mc_last`` from
+``mc_ready``, or the two form a loop. A line's latency is counted from the edge that accepts its
+last beat, as "dcmp: read-path dictionary word decompressor", section "Pipeline", defines it.
+
+Link-controller output
+----------------------
+
+A beat is transferred at a rising edge at which ``lc_valid`` and ``lc_ready`` are both high. Every
+line leaves as two beats. Beat 0 carries words 0 to 7 (word j at bits 32j+31:32j) and beat 1 words 8
+to 15 (word 8+j at bits 32j+31:32j) with ``lc_last`` high. ``lc_tag`` and ``lc_poison`` are valid on
+both beats. A poisoned line has all-zero data. While ``lc_valid`` is high and ``lc_ready`` low,
+every output holds its value. The beats of a line, and of the lines after it, can leave one a cycle
+while ``lc_ready`` is high.
+
+Lines leave in tag order. The next tag to leave (``next_tag``) is 0 after a core reset and steps by
+one, modulo 256, with each line that leaves. The link controller issues tags in order and keeps at
+most 32 lines in flight, from the oldest line whose beat 1 it has not yet received to the newest tag
+issued. The block takes a line into its return buffer when (tag - next_tag) mod 256 < 32 and no line
+of the same tag[4:0] is waiting. A line that fails either check is dropped. It is never released, it
+counts in DROPPED, and it sets STATUS.tag_window when outside the window or else
+STATUS.tag_duplicate. The line already waiting is not disturbed. If a tag is never sent, release
+stops at it.
+
+``lc_ready`` low stops only the release. Decode and buffer writes go on, and the 32-tag rule keeps a
+slot free for every line in flight.
+
+Pass-through bus
+----------------
+
+The pass-through bus has no handshake. ``pt_out_be`` equals ``pt_in_be`` two edges earlier, and so
+does every byte of ``pt_out_data`` whose enable was 1. A byte whose enable was 0 holds an older,
+undefined value. Both byte-enable stages are reset by the core reset. A transfer is carried only if
+neither of its two edges falls in the core reset as the block sees it, and otherwise it leaves with
+``pt_out_be`` = 0.
+
+APB access
+----------
+
+The block is an APB3 slave. An address is mapped when bits 11:8 and 1:0 are 0 and bits 7:2 select a
+register of the map below. Every mapped access crosses into the core domain and back, so
+``apb_pready`` rises after wait states:
+
+======================================================  ==========================================
+Access                                                  Outcome
+======================================================  ==========================================
+DICT_DATA write, core out of reset                      4 or 5 wait states, ``pslverr`` = 0
+any other mapped access, core out of reset              4 wait states, ``pslverr`` = 0
+unmapped or unaligned address                           no wait state, ``pslverr`` = 1, read data 0,
+                                                        nothing written
+any access while the APB domain sees the core in reset  no wait state, ``pslverr`` = 1, nothing
+                                                        written
+access waiting when the APB domain sees a core reset    ends in the next cycle with ``pslverr`` = 1
+write to a read-only register                           completes normally, nothing written
+======================================================  ==========================================
+
+The wait states hold at the functional periods (943 ps and 10 ns). Their number depends on the phase
+between the two clocks. A read samples its register in the core domain during the wait states. You
+may start an access in the cycle after the previous one ended. If the setup phase of an access falls
+in an APB reset, the slave takes the access from its access phase once the APB domain has left
+reset.
+
+Registers
+---------
+
+=============  ==========  ======  ============  ======================================================
+Address        Name        Access  Reset         Fields
+=============  ==========  ======  ============  ======================================================
+0x000          ID          RO      0x44434D50    "DCMP"
+0x004          CONTROL     RW      0x00000001    bit 0 dict_autoinc, bit 1 counters_clear (write 1, reads 0)
+0x008          STATUS      RW1C    0             bit 0 tag_window, bit 1 tag_duplicate, bit 2 decode_error
+0x010          LINES       RO      0             lines decoded
+0x014          RAW_LINES   RO      0             lines with ``mc_raw``, one-beat ones included
+0x018          POISONED    RO      0             poisoned lines
+0x01C          DROPPED     RO      0             lines not written to the return buffer
+0x020          DICT_WORDS  RO      0             dictionary words loaded
+0x040 + 4r     REGION[r]   RW      0x100 + r     bits 2:0 dregion, bit 8 enable (r = 0 to 7)
+0x080          DICT_ADDR   RW      0             bits 8:0 {dregion, idx}
+0x084          DICT_DATA   WO      0             a write loads the word at DICT_ADDR, a read returns the
+                                                 last word written
+=============  ==========  ======  ============  ======================================================
+
+Reserved bits read 0 and ignore writes. The counters are 32 bits wide and wrap. Each counter and
+STATUS bit follows its event within three core cycles. LINES counts every line at decode (edge E1),
+poisoned and later dropped lines included. Every CONTROL write also sets dict_autoinc from bit 0, so
+write 0x3 to clear the counters and keep dict_autoinc. A STATUS bit is cleared by writing 1 to it. A
+line on region r whose REGION[r] enable is 0 is poisoned. A line reads its region entry once, at E1.
+
+Dictionary loads
+----------------
+
+The dictionary content is undefined after power-up, and a core reset leaves it as it is, so you must
+load every word that a line can use. Write DICT_ADDR, then DICT_DATA once per word. With
+dict_autoinc at 1, DICT_ADDR steps by one (modulo 512) after each word, before the DICT_DATA access
+ends. A DICT_DATA write loads the word into bank idx[5], row {dregion, idx[4:0]}, of all eight
+lanes, and the access ends only after that write.
+
+Each load request holds ``end_block_q`` high from the cycle after the input stage takes it until the
+first cycle in which no accepted line waits for the header stage, which is one or two cycles. The
+macros are written three cycles after that cycle ends, at an edge at which no lane reads. Every line
+whose last beat is accepted before these refused cycles reads the old word, and every line accepted
+after them reads the new word. Under back-to-back traffic a word therefore costs one cycle in which
+a line end is refused, and lines never wait inside the block for a load.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are asynchronous at the pins and synchronised inside the block into
+both clock domains, so each acts on a domain two or three of its clock edges after the pin changes.
+Hold each pin low for at least 4 apb_clk cycles (40 ns) with both clocks running, so that both
+domains see every reset. After a reset of both domains every register has its reset value.
+
+A core reset alone empties the pipeline and the return buffer. Lines in flight are lost without
+being released, a beat 0 held in the fill buffer is lost, and ``next_tag`` returns to 0, so the link
+controller restarts its tags at 0 and the memory controller starts again with a beat 0. CONTROL,
+STATUS, the counters, DICT_ADDR, DICT_DATA and the region table (identity, all enabled) return to
+their reset values. The dictionary macros keep their words, and a load cut by the reset may or may
+not have written its word. ``mc_ready``, ``lc_valid`` and ``pt_out_be`` are low during the reset.
+``mc_ready`` is high from the third rising core_clk edge after ``core_rst_n`` rises (the fourth if
+the synchroniser resolves late), and a beat offered in the cycle after that edge is accepted. The
+APB domain sees the core leave reset at the second or third apb_clk edge after the pin rises. An
+access whose setup phase ends at or before that edge ends with ``pslverr``, and later ones complete
+normally.
+
+An APB reset alone clears the APB side of the register crossing and, through its synchronised copy,
+the core end of the handshake. The core-side registers and the line traffic are untouched, and a
+dictionary load already under way runs to its end. ``apb_pready`` is low during the reset. An access
+cut by the reset may or may not have been applied. If ``apb_psel`` is still high when the APB domain
+leaves reset, the slave serves that access again, so a write can be applied twice. An access whose
+setup phase falls in the first apb_clk cycle after the APB domain leaves reset completes normally.
+
+Where requests meet
+-------------------
+
+=======================================  ===========================================================
+Requests                                 Outcome
+=======================================  ===========================================================
+DICT_DATA load and line decode           a line reads all its words before or all after the load.
+                                         A line whose last beat is accepted before the access's setup
+                                         phase reads the old word, one accepted after ``pready`` the
+                                         new word, and for lines in between the order is free
+REGION write and a line in flight        the line keeps the entry it read at E1, and lines split
+                                         between old and new entries as for a load
+the two halves of one tag                written on consecutive cycles. The checks of the first half
+                                         decide both, and the line leaves only when both are written
+window breach and duplicate together     counted once in DROPPED, and only tag_window is set
+``lc_ready`` low and new lines           decode and buffer writes go on, and release waits
+counters_clear and a counted event       the clear wins, and a count due in the cycle of the clear is
+                                         lost
+STATUS write of 1 and a new error        the new error wins and the bit stays set
+DICT_ADDR step at the end of a load      done before the DICT_DATA access ends, so the next access
+                                         sees the stepped address
+DICT_ADDR write and DICT_DATA write      one APB access is in flight at a time, so they apply in bus
+                                         order
+core reset and an APB access             as in APB access and Resets. An access answered by the core
+                                         before the reset reached the APB domain completes normally
+APB reset and a dictionary load          the load completes, and the next access waits for it
+=======================================  ===========================================================

@@ -1,0 +1,239 @@
+dcmp plan: floorplan and clocking
+=================================
+
+dcmp is laid out flat as one level with 20 macros: 16 fakeram7_256x32 in two rows of eight for the
+dictionary lanes, and 4 fakeregfile_64x64 for the return buffer. This sheet derives the outline from
+the synthesised cell area, fixes the macro rows, pins and power grid, and plans the clocks, resets,
+clock gates and scan chains. The function and the pipeline stages are those of "dcmp: read-path
+dictionary word decompressor". The layout figures below come from the placement runs r05 to r09,
+which place one netlist with the same macro positions (the trial r07 aside). Every slack is a
+placement figure with ideal clocks, because the clock trees are not built yet.
+
+Outline
+-------
+
+The core area is the synthesised cell area plus the macro area, divided by the planned utilization
+of 54%. The core is a 1.4:1 rectangle with north and south as the long edges, its height on the 0.27
+um row pitch and its width on the 0.054 um site.
+
+======================  ==================  ====================================
+Figure                  Value               Source
+======================  ==================  ====================================
+cell area               2,531.0 um2         synthesis of r05
+macro area              6,554.2 um2         LEF sizes, 16 x 8.36 x 42.0 and
+                                            4 x 8.36 x 28.0 um
+core area               16,823.2 um2        at 54.0%
+core                    153.468 x 109.620   width x height, 1.4:1
+die                     155.628 x 111.780   1.08 um margin on every side
+placed utilization      57.8%               r09, 3,167.6 um2 of placed cells
+======================  ==================  ====================================
+
+The first synthesis (r01, 2,490.5 um2) gave a core of 153.2 x 109.4 um. The outline is fixed at RTL
+freeze.
+
+Vertical stack
+--------------
+
+From south to north the core holds a band for the second pass-through stage, the south dictionary
+row, a centre band for the extractor, the north dictionary row and a band for the first pass-through
+stage. The macros sit on a 2.16 um grid where rows and M4 tracks meet, which makes the bands
+slightly wider than their 3 um minimum.
+
+================  ===========  ===========  ==============================================
+Band              Minimum      r09          Holds
+================  ===========  ===========  ==============================================
+north band        3.0 um       3.90 um      pass-through stage 1 (640 cells in a region)
+north row         42.0 um      42.00 um     lanes 0-3, eight fakeram7_256x32
+centre band       15.0 um      18.48 um     fill buffer and header (west), extractor
+south row         42.0 um      42.00 um     lanes 4-7, eight fakeram7_256x32
+south band        3.0 um       3.24 um      pass-through stage 2 (640 cells in a region)
+total             105.0 um     109.62 um    core height
+================  ===========  ===========  ==============================================
+
+"Architecture: read-path dictionary word decompressor" planned a 24 um centre band, and that band
+did not fit. With it the stack is 114 um against a core of 109.62 um, and the floorplan stops with
+an error (DR-10, shown in r01). The centre band was therefore sized from the cells it holds. A
+synthesis with the units kept apart (r01) gave the extractor 770 um2 and the header 323 um2, which
+need 15 um at 70% density over the 107 um length of the dictionary rows. The minimum is therefore 15
+um, and the utilization stays at 54%. The floorplan script fails whenever the core is lower than the
+stack.
+
+Macro arrangement
+-----------------
+
+Each lane's two banks face each other across a 10 um channel that holds the lane's command
+registers, bank multiplexer and merge (DR-9). Bank 0 is mirrored (MY) so that its pins face east,
+and bank 1 (R0) has its pins west. Adjacent lanes stand back to back. The return buffer stands in
+two columns of two that face each other across a 10 um channel holding its write and read registers
+(DR-11). The free width is split 0.4 west, 0.2 between the rows and the return buffer, and 0.4 east
+(r07 tried 0.3, 0.4, 0.3 and lost 47 ps on the lane path).
+
+::
+
+   y (um)
+   110.7 +----------------------------------------------------------------------------+
+         |           north band: pass-through stage 1 under the pt_in pins            |
+   106.8 |     +------------------------------------------+                           |
+         |     | L0b0 ch L0b1 | L1 | L2 | L3b0 ch L3b1    |                           |
+    82.0 |     |                                          |   +-----+  ch  +-----+    |
+         | mc_ |           north row, lanes 0-3           |   | RB1 |      | RB3 | lc_|
+    64.8 |     +------------------------------------------+   |     |      |     |apb_|
+    54.0 |       centre band: fill buffer, header,            +-----+      +-----+scan|
+         |       extract register, extractor                  | RB0 |      | RB2 |    |
+    46.3 |     +------------------------------------------+   |     |      |     |    |
+    25.9 |     |           south row, lanes 4-7           |   +-----+      +-----+    |
+         |     | L4b0 ch L4b1 | L5 | L6 | L7b0 ch L7b1    |                           |
+     4.3 |     +------------------------------------------+                           |
+         |           south band: pass-through stage 2 over the pt_out pins            |
+     1.1 +----------------------------------------------------------------------------+
+
+The drawing shows the floorplan of r09, not to scale. L0b0 is bank 0 of lane 0, ch a channel and RB
+a return-buffer macro.
+
+=====================  ============================  ============================================
+Macros                 Lower-left corners (um)       Orientation
+=====================  ============================  ============================================
+lanes 0-3, bank 0      x 9.072, 35.802, 62.532,      MY, y 64.800
+                       89.262
+lanes 0-3, bank 1      x 27.432, 54.162, 80.892,     R0, y 64.800
+                       107.622
+lanes 4-7              as lanes 0-3                  y 4.320
+return buffer 0, 1     x 119.934, y 25.920, 53.952   MY
+return buffer 2, 3     x 138.294, y 25.920, 53.952   R0
+=====================  ============================  ============================================
+
+The placement regions hold the 576 flops and 64 clock gates of each pass-through stage in its band
+(r08), so the centre band keeps its room for the extractor. The channels carry no density limit,
+because a 60% limit emptied them and moved the lanes' registers away from their macros (r02, -97.5
+ps, against +3.1 ps without it in r03).
+
+Pin plan
+--------
+
+Pins lie on the edge of their neighbour. The memory-controller pins (``mc_``) and ``core_clk`` and
+``core_rst_n`` are on the west edge, with ``mc_last`` beside ``mc_ready`` at the middle. The
+link-controller pins (``lc_``), APB pins (``apb_``) and scan pins are on the east edge, scan to the
+south, APB to the north. These pins are on M4. The pass-through pins are on M5, ``pt_in_`` on the
+north edge and ``pt_out_`` on the south edge, byte 0 at the west end. Each pair of input and output
+pins shares one x, on M5 tracks clear of the power straps, so that the bus crosses the block
+straight over the macros, which block only M1 to M4. The exact order is in "dcmp integration notes",
+section "Pin order".
+
+Power grid
+----------
+
+The grid carries VDD and VSS on M1, M2 and M5 to M9, and the block's supply pins are on M9. Signals
+use M2 to M7.
+
+===============  ===================  ==========  ==========  ========  ========
+Layer            Use                  Width       Spacing     Pitch     Offset
+===============  ===================  ==========  ==========  ========  ========
+M1, M2           followpin rails      0.018 um                0.27 um
+M5               straps               0.120 um    0.072 um    5.4 um    1.5 um
+M5 over macros   straps on M4 pins    0.120 um    0.072 um    2.16 um   0.5 um
+M6               straps               0.288 um    0.096 um    5.4 um    1.5 um
+M7               straps               0.544 um    0.160 um    10.8 um   3.0 um
+M8               mesh                 1.6 um      1.6 um      21.6 um   4.0 um
+M9               mesh and pins        1.6 um      1.6 um      21.6 um   4.0 um
+===============  ===================  ==========  ==========  ========  ========
+
+The M5 straps over the macros cross each macro's M4 supply pins at least three times. These are the
+flow's settings as r09 used them. At full activity the macros draw 1.8 mW each (fakeram7_256x32) and
+2.4 mW each (fakeregfile_64x64), 38.4 mW in all. Static IR drop has not been analysed yet.
+
+Clocking
+--------
+
+core_clk (943 ps) and apb_clk (10 ns) are asynchronous and have no clock groups. In scan shift both
+run at 10 ns. One register crossing joins them. The APB side holds the access's write bit, address
+and data in registers and toggles a request, the core side synchronises the request, applies the
+access and toggles an acknowledge back, and the APB side synchronises the acknowledge. The request
+and acknowledge each pass a two-flop ``dcmp_sync``. The held words and the core's read value are
+qualified by them and stay stable from before the toggle until the answer returns. Every path
+between the clocks carries ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold``.
+One core period keeps a held word settled before its toggle has passed two synchroniser flops, and
+each toggle holds for at least five apb_clk cycles.
+
+Four ``dcmp_sync`` instances in the top synchronise ``core_rst_n`` and ``apb_rst_n`` into both
+domains. Their outputs are synchronous resets. Both ends of the request and acknowledge reset on
+either reset. The reset pins go only to these synchronisers and are bounded by 943 ps with no hold
+check. No flop has an asynchronous reset, since ASAP7's scan flops have none.
+
+Every clock gate is a ``dcmp_icg`` on ICGx1_ASAP7_75t_R with SE on ``scan_en``, so every gated clock
+runs in scan shift. r01 and r09 both count 164:
+
+=================  =====  ====================================================
+Unit               Gates  Enabled by
+=================  =====  ====================================================
+pass-through       128    each stage's byte enable, one gate a byte a stage
+lanes              24     per lane: command registers, read registers, word
+input stage        3      beat 0, beat 1, dictionary write data (load start)
+header             3      extract register, line fields, pass selects
+extractor          3      command, read and half-line control registers
+return buffer      3      output register and the two skid entries
+=================  =====  ====================================================
+
+The clock trees have not been built. The flow sets BUFx16f at the root and BUFx12f in the trees,
+with a slew aim of 65 ps, a skew bound of 25 ps and clusters of 24 sinks.
+
+Scan
+----
+
+After the floorplan each of the 4,708 flops becomes its SDFH twin (r09). After a first global
+placement each domain's flops are ordered in a serpentine of 4.32 um bands and cut into chains. SDFH
+has only QN, so every stage inverts, and all sixteen chains are of odd length.
+
+=========  ========  ======  =====================
+Chains     Clock     Flops   Run
+=========  ========  ======  =====================
+0 to 12    core_clk  331     r09
+13         core_clk  323     r09
+14, 15     apb_clk   41      r09
+=========  ========  ======  =====================
+
+No chain ends on the first flop of a synchroniser. ``scan_en`` gets a buffer tree, timed in the
+layout flow with a whole core period because it changes only between shift and capture.
+
+Timing by stage
+---------------
+
+The stage map is that of "dcmp: read-path dictionary word decompressor", section "Pipeline". Each
+row gives the worst placed path of r09 at SS with 5% OCV, 28 ps setup uncertainty and ideal clocks.
+Figures that end at or start from a macro rest on the SRAMs' typical-only Liberty (derated by 10%)
+and are estimates.
+
+===============================  ==========================================  ===============
+Stage                            Worst path                                  Slack (r09)
+===============================  ==========================================  ===============
+pins to input stage              ``mc_last`` to ``ready_q``                  +156.9 ps
+pin to pin                       ``mc_last`` to ``mc_ready``                 +79.2 ps
+E0 to E1                         fill buffer to header registers             +76.5 ps
+E1 to E2                         offset register, extractor, lane command    +83.7 ps
+E3 to E4, E4 to E5               dictionary macro to half-line register      +325.2 ps (est.)
+E4 to E5, E5 to E6               half-line tag to return-buffer write pins   +140.3 ps (est.)
+E6 to E7                         return-buffer macro to output register      +545.7 ps (est.)
+APB registers, core side         32-bit counter                              +92.7 ps
+pass-through                     reset synchroniser to stage 2 enables       +219.2 ps
+hold, ideal clocks                                                           +19.8 ps
+===============================  ==========================================  ===============
+
+The placement varies by about 30 ps between runs with small changes, so the header and lane stages
+are the ones to watch after the clock trees are built. The clock trees, hold buffers and routing
+will take part of these margins.
+
+Cell count
+----------
+
+The requirements plan about 48,000 placed cells. LANES is fixed at 8 (DR-8), so the first synthesis
+settled the count, and the planned size follows the count. Nothing was padded or cut.
+
+===================================  ========  ==========  ====================================
+Figure                               Count     Of 48,000   Run
+===================================  ========  ==========  ====================================
+synthesised cells                    16,690    35%         r05 (4,708 flops, 164 clock gates)
+placed cells, taps included          20,113    42%         r09 (5,157 taps, 7,519 buffers and
+                                                           inverters)
+SLVT cells                           0                     r09
+===================================  ========  ==========  ====================================
+
+The locked limits hold the count under a ceiling of 96,000 cells.
