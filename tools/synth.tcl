@@ -40,8 +40,8 @@ read_rtl -top $top $rtl
 set scan_en_free 1
 read_sdc -read_dir /opt/signoff $sdc
 
-# build at the given clock
-synthesize -effort high
+# build at the given clock, keeping the stages for the equivalence check
+synthesize -effort high -stages $out/stages
 write_netlist $out/$top.v
 
 # write the reports

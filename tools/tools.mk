@@ -16,3 +16,11 @@ EQUIV = eqcheck
 
 # hook of the layout reports
 export ROUTABILITY_HOOK = tools/hooks/routability.tcl
+
+# stream to GDS
+STREAM = klayout
+
+# hooks of the clock tree, extraction and routed repair
+export CTS_HOOK = tools/hooks/clock_tree.tcl
+export EXTRACT_HOOK = tools/hooks/extract.tcl
+export ECO_HOOK = tools/hooks/routed_repair.tcl
