@@ -1,4 +1,4 @@
-# Build of dcmp through placement
+# Build of dcmp from synthesis to GDS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -7,9 +7,11 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: flow lib synth floorplan fp pdn scan place picture early test-libset clean
+.PHONY: flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
+    so-layout test-libset clean
 
 STAMPS = $(FLOW_DIR)/stamps
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 KIT = $(FLOW_HOME)/platforms/asap7
 VIEWER = openroad
 
@@ -69,6 +71,52 @@ place: scan
 	    $(call settings,PLACE_% SCAN_% UNIT_% READ_%),$(FLOW_DIR)/placed.def,\
 	    $(PNR_RUN) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log)
 
+# clock trees, then setup and hold repair at SS and FF
+cts: place
+	$(call stage,cts,$(STAMPS)/place.key flow/scripts/cts.tcl flow/scripts/reports.tcl $(CTS_HOOK),\
+	    $(call settings,CTS_% HOLD_%),$(FLOW_DIR)/cts.odb,\
+	    $(PNR_RUN) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log)
+
+# global route with repair on its wires, then detailed route
+route: cts
+	$(call stage,route,$(STAMPS)/cts.key flow/scripts/route.tcl flow/scripts/reports.tcl $(EXTRACT_HOOK),\
+	    $(call settings,ROUTE_% HOLD_%),$(FLOW_DIR)/route.odb,\
+	    $(PNR_RUN) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log)
+
+# ECO on the routed database: repair on extracted wires, route and extract the changes again
+eco: route
+	$(call stage,eco,$(STAMPS)/route.key flow/scripts/eco.tcl flow/scripts/reports.tcl $(ECO_HOOK),\
+	    $(call settings,ECO_% HOLD_%),$(FLOW_DIR)/eco.odb,\
+	    $(PNR_RUN) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log)
+
+# filler cells, final database, DEF and netlist
+finish: eco
+	$(call stage,finish,$(STAMPS)/eco.key flow/scripts/finish.tcl flow/scripts/reports.tcl,\
+	    $(call settings,FILL_%),$(FLOW_DIR)/final.def,\
+	    $(PNR_RUN) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log)
+
+# GDS of the final DEF, cells kept as instances of the kit's layouts
+gds: finish
+	$(call stage,gds,$(STAMPS)/finish.key flow/scripts/gds.py,$(call settings,GDS_%),$(FLOW_DIR)/final.gds,\
+	    $(STREAM) -zz -r flow/scripts/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out=$(FLOW_DIR)/final.gds \
+	    -rd lyt=$(KIT)/KLayout/asap7.lyt -rd top=$(DESIGN) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -rd lefs="$$(realpath $$(cat $(KIT_DIR)/lef.list) | tr '\n' ' ')" \
+	    -rd gds="$$(realpath $$(cat $(KIT_DIR)/gds.list) | tr '\n' ' ')" 2>&1 | tee $(FLOW_DIR)/gds.log)
+
+# picture of the routed layout
+final-picture: finish
+	$(call stage,final-picture,$(STAMPS)/finish.key flow/scripts/picture.tcl,,$(FLOW_DIR)/final.png,\
+	    PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -no_splash -exit flow/scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/final-picture.log)
+
+# everything through the GDS and the routed picture
+layout: gds final-picture
+
+# layout checks of sign-off on the final DEF, in a folder of their own
+LAYOUT_CHECKS = slack,clocks,electrical,placement,routing,macros,grid
+so-layout: layout
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/so-layout 2>&1 | tee build/so-layout.log
+
 # picture of the placed layout
 picture: place
 	$(call stage,picture,$(STAMPS)/place.key flow/scripts/picture.tcl,,$(FLOW_DIR)/place.png,\
@@ -76,9 +124,8 @@ picture: place
 	    $(VIEWER) -no_splash -exit flow/scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/picture.log)
 
 # constraints and taps of the placed layout, before routing
-EARLY_CONFIG = signoff/$(DESIGN).toml
 early: place
-	signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def
 
 # library set on a stale memory view: the check must fail
 test-libset:

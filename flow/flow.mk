@@ -35,6 +35,8 @@ export FP_LANE_CHANNEL = 10
 export FP_RBUF_CHANNEL = 10
 export FP_WEST_SHARE = 0.4
 export FP_EAST_SHARE = 0.4
+# Macros whose M1 to M4 obstructions face each other stand at least 0.072 um apart, the spacing of wide M4.
+export FP_MACRO_GAP = 0.08
 export FP_HALO_X = 0.5
 export FP_HALO_Y = 0.54
 # A density limit in the channels left them empty, so that the lanes' registers moved away from their
@@ -93,3 +95,29 @@ export PLACE_DENSITY = 0.60
 export UNIT_GROUPS = input u_in.* header u_hdr.* extractor u_extract.* lane g_lane* return_buffer u_rbuf.* \
     apb u_apb.* pass_through u_pt.*
 export READ_GROUPS = dictionary_read fakeram7_256x32 return_buffer_read fakeregfile_64x64
+
+# clock trees: BUFx12-class buffers, trunks estimated on M5
+# The slew aim is at SS; clock pins must stay under 60 ps at TT, which runs about a fifth faster.
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_MAX_SLEW = 65
+export CTS_MAX_SKEW = 25
+export CTS_MACRO_CLOCK_PINS = clk wclk rclk
+export CTS_SETUP_MARGIN = 10
+
+# hold margin of every repair, both corners
+export HOLD_MARGIN = 10
+
+# routing
+export ROUTE_SETUP_MARGIN = 5
+
+# fill and stream
+# Fillers come in each threshold flavour that the rows hold. The kit's SRAM abstracts come with no
+# layout, so their cells stay empty in the GDS.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export GDS_ALLOW_EMPTY = fake.*
+
+# ECO on the routed database
+export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 5

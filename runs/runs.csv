@@ -8,3 +8,7 @@ r06,placement,+66.6,0,20.7,3% of die over capacity,-,3155.5,153.5 x 109.6,r06-pa
 r07,placement,+19.7,0,20.3,2% of die over capacity,-,3160,153.5 x 109.6,r06-pass-through-bands.rst,west and east columns at 0.3 of the free width (kept at 0.4)
 r08,placement,+27.1,0,20.4,3% of die over capacity,-,3213.4,153.5 x 109.6,r06-pass-through-bands.rst,pass-through stages held in the north and south bands
 r09,placement,+76.5,0,19.8,3% of die over capacity,-,3167.6,153.5 x 109.6,r06-pass-through-bands.rst,scan chains in true serpentine order (r05 to r08 cut the chains by x alone)
+r10,detailed route,+7.3,0,5.7,0 (global route),26,3714.3,153.5 x 109.6,r10-clock-tree-and-route.rst,first clock tree (SS and FF repair) and route; adjacent macros 0.01 um apart
+r11,GDS,+29.4 (sign-off),0,7.5 (sign-off),0 (global route),0,3683.6,153.5 x 109.6,r10-clock-tree-and-route.rst,macros 0.08 um apart; sign-off clocks fail: SRAM clock pins on leaf nets
+r12,GDS,+45.6 (sign-off),0,2.5 (sign-off),0 (global route),0,3550.0,153.5 x 109.6,r10-clock-tree-and-route.rst,one clock buffer per SRAM beside its pins; layout checks pass
+r13,GDS,+32.3 (sign-off),0,6.2 (sign-off),0 (global route),0,3636.4,153.5 x 109.6,r10-clock-tree-and-route.rst,hold margin 10 ps and ECO stage on extracted wires

@@ -97,6 +97,7 @@ proc snap_down {y} {
 
 # place the dictionary rows: lanes 0-3 north, 4-7 south, west to east
 # Bank 0 is mirrored so that its pins face east, across the lane's channel to bank 1's pins.
+# Adjacent lanes stand back to back, apart by the gap that wide M4 needs between their obstructions.
 set north_y [snap_down [expr {$margin + $height - $band - $dict_height}]]
 set south_y [snap_up [expr {$margin + $band}]]
 puts $report [format "bands %.2f um south, %.2f um north; centre band %.2f um" [expr {$south_y - $margin}] \
@@ -106,7 +107,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     if {$lane % 4 == 0} {
         set x0 [snap_x $west]
     } else {
-        set x0 [snap_x [expr {$x1 + $dict_width}]]
+        set x0 [snap_x [expr {$x1 + $dict_width + $::env(FP_MACRO_GAP)}]]
     }
     set x1 [snap_x [expr {$x0 + $dict_width + $::env(FP_LANE_CHANNEL)}]]
     place_macro -macro_name $dict($lane,0) -location [list $x0 $y] -orientation MY -exact
@@ -119,8 +120,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set rbuf_y [snap_down [expr {$margin + $height / 2.0 - $rbuf_height}]]
 set west_x [snap_x $rbuf_x]
 set east_x [snap_x [expr {$west_x + $rbuf_width + $::env(FP_RBUF_CHANNEL)}]]
-# The upper macro of each column sits on the next M4 track, where its pins meet the tracks.
-set upper_y [expr {$rbuf_y + ceil($rbuf_height / 0.048 - 1e-6) * 0.048}]
+# The upper macro of each column sits on an M4 track, where its pins meet the tracks, and clear of
+# the lower one by the gap.
+set upper_y [expr {$rbuf_y + ceil(($rbuf_height + $::env(FP_MACRO_GAP)) / 0.048 - 1e-6) * 0.048}]
 set order [lsort -integer [array names rbuf]]
 foreach index $order place [list [list $west_x $rbuf_y MY] [list $west_x $upper_y MY] [list $east_x $rbuf_y R0] \
     [list $east_x $upper_y R0]] {

@@ -1,10 +1,24 @@
-# Reports of the placed design
+# Reports of a layout stage
 
-estimate_parasitics -placement
-set timing $::env(FLOW_DIR)/place_timing.rpt
-set summary [open $::env(FLOW_DIR)/place_summary.txt w]
+# estimate or extract the wires of the stage
+if {![info exists report_stage]} {
+    set report_stage place
+}
+switch $report_stage {
+    place - cts {
+        estimate_parasitics -placement
+    }
+    groute {
+        estimate_parasitics -global_routing
+    }
+    default {
+        source $::env(EXTRACT_HOOK)
+    }
+}
+set timing $::env(FLOW_DIR)/${report_stage}_timing.rpt
+set summary [open $::env(FLOW_DIR)/${report_stage}_summary.txt w]
 
-# overall slack at the slow corner, with OCV and uncertainty, ideal clocks
+# overall slack with OCV and uncertainty, ideal clocks until the tree is built
 report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $timing
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $timing
 set wns [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e12}]
@@ -14,6 +28,14 @@ puts $summary [format "worst_slack_ps %.1f" [expr {[sta::worst_slack_cmd max] * 
 puts $summary [format "wns_ps %.1f" $wns]
 puts $summary [format "tns_ps %.1f" $tns]
 puts $summary [format "hold_ps %.1f" $hold]
+if {$report_stage ne "place"} {
+    foreach scene [sta::scenes] {
+        puts $summary [format "setup_ps_%s %.1f" [$scene name] [expr {[sta::worst_slack_scene $scene max] * 1e12}]]
+        puts $summary [format "hold_ps_%s %.1f" [$scene name] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    }
+    report_clock_skew -setup -digits 1 >> $timing
+    report_clock_skew -hold -digits 1 >> $timing
+}
 
 # worst path into each unit of the pipeline, out of the macros and to the output ports
 # Scan pins are left out: scan_en is held in both modes at sign-off and is timed here only for its tree.
@@ -107,7 +129,9 @@ puts $summary [format "core_um %.3f x %.3f" [expr {double([$core dx]) / $dbu}] [
 puts $summary [format "utilisation_pct %.1f" [expr {100.0 * ($area + $macro_area) / $core_area}]]
 
 # routability of the placement, from the router's own estimate
-source $::env(ROUTABILITY_HOOK)
-puts $summary "routable $routable"
+if {$report_stage eq "place"} {
+    source $::env(ROUTABILITY_HOOK)
+    puts $summary "routable $routable"
+}
 close $summary
-puts [read [open $::env(FLOW_DIR)/place_summary.txt]]
+puts [read [open $::env(FLOW_DIR)/${report_stage}_summary.txt]]

@@ -17,9 +17,18 @@ if {[file extension $stage_input] eq ".odb"} {
     }
 }
 
-# time at the slow corner
-foreach lib [read_list $kit/lib_SS.list] {
-    read_liberty $lib
+# time at the slow corner, and from the clock tree on at the fast corner too
+if {[info exists stage_corners]} {
+    define_corners {*}[string tolower $stage_corners]
+    foreach corner $stage_corners {
+        foreach lib [read_list $kit/lib_$corner.list] {
+            read_liberty -corner [string tolower $corner] $lib
+        }
+    }
+} else {
+    foreach lib [read_list $kit/lib_SS.list] {
+        read_liberty $lib
+    }
 }
 if {[file extension $stage_input] ne ".odb"} {
     read_verilog $::env(NETLIST)

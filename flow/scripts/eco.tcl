@@ -1,0 +1,18 @@
+# ECO on the routed database: timing and limits on extracted wires
+
+set stage_input $::env(FLOW_DIR)/route.odb
+set stage_corners {SS FF}
+source flow/scripts/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# repair setup, hold and limits on extracted wires, and route the changes
+source $::env(ECO_HOOK)
+
+# check the rules once more and save the stage
+drt::check_drc -output_file $::env(FLOW_DIR)/eco_drc.rpt
+write_db $::env(FLOW_DIR)/eco.odb
+
+set report_stage eco
+source flow/scripts/reports.tcl
