@@ -6,8 +6,14 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tb/bench.mk
+include tools/sim.mk
+include tools/equiv.mk
+include tests/scan/scan.mk
+include tests/xprop/xprop.mk
+include checks/checks.mk
 
-.PHONY: flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
+.PHONY: ci signoff model-check flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
     so-layout test-libset clean
 
 STAMPS = $(FLOW_DIR)/stamps
@@ -142,3 +148,23 @@ test-libset:
 
 clean:
 	rm -rf $(KIT_DIR) build/kit-test build/kit-test.err $(SYN_DIR) $(FLOW_DIR)
+
+# reference model and the committed vectors
+model-check:
+	python3 model/dcmp_model.py selftest
+	python3 model/dcmp_model.py check tests/cases
+
+# test command of the repository: function, the flow through placement, and the checks on it
+CI_FUNCTION = lock,design,bench,coverage,mutants
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out build/signoff/ci-function -j 4
+	$(MAKE) model-check test-libset
+	$(MAKE) flow
+	$(MAKE) early check-floorplan test-xprop test-scan equiv test-checks
+
+# whole sign-off: every stage to GDS, the project's own checks, then the sign-off command
+signoff: layout bench
+	$(MAKE) model-check test-libset checks test-checks test-xprop equiv
+	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff.log
+
