@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tb/bench.mk
 include tools/sim.mk
 include tools/equiv.mk
@@ -147,7 +148,7 @@ test-libset:
 	@echo "test-libset: 1 passed, 0 failed"
 
 clean:
-	rm -rf $(KIT_DIR) build/kit-test build/kit-test.err $(SYN_DIR) $(FLOW_DIR)
+	rm -rf $(KIT_DIR) build/kit-test build/kit-test.err $(SYN_DIR) $(FLOW_DIR) build/handoff build/handoff-run
 
 # reference model and the committed vectors
 model-check:
@@ -163,7 +164,7 @@ ci:
 	$(MAKE) early check-floorplan test-xprop test-scan equiv test-checks
 
 # whole sign-off: every stage to GDS, the project's own checks, then the sign-off command
-signoff: layout bench
+signoff: layout handoff bench
 	$(MAKE) model-check test-libset checks test-checks test-xprop equiv
 	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff.log

@@ -120,24 +120,82 @@ functional mode.
 Hand-off views
 --------------
 
-The Makefile builds the views from the block's own checkout and the installed tools. The runs so far
-(up to r09) end after placement, so only the first two views exist.
+``make handoff`` runs ``make layout`` and then writes the views of the routed block into
+``build/handoff/``, from ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` in
+``build/flow/``. To take them from a kept copy of a layout, give ``HANDOFF_SRC=FOLDER``. The target
+runs on 4 threads and takes about a minute after the layout. It reads every view back before it
+ends, and it fails on the first view that does not read or whose pins differ from the ports of the
+routed netlist (1,809).
 
-=============================  ===========================================================
-View                           State
-=============================  ===========================================================
-SDC                            written, one per mode (``flow/constraints/func.sdc`` and
-                               ``shift.sdc``). The port delays use the sign-off command's
-                               ``at_mean_arrival`` procedure, which the top must also have.
-netlist                        synthesised (``make synth``) and placed with scan chains
-                               (``make place``), but not yet signed off
-GDS                            not built, since no run has reached routing
-LEF abstract                   not built, and no make target yet
-Liberty timing model           not built, and no make target yet
-SPEF                           not built, and no make target yet
-pin order                      this sheet, section Pin order
-release-compliance report      not written yet
-=============================  ===========================================================
+=====================  =========================  ==================================================
+View                   File                       Made by
+=====================  =========================  ==================================================
+GDS                    ``dcmp.gds``               a copy of the routed GDS (``make gds``)
+netlist                ``dcmp.v``                 a copy of the routed netlist, with scan chains,
+                                                  clock trees, fill and tap cells
+LEF abstract           ``dcmp.lef``               ``write_abstract_lef -bloat_occupied_layers``
+SPEF                   ``dcmp.spef``              ``extract_parasitics`` with the platform's
+                                                  ``rcx_patterns.rules``, then ``write_spef``
+SDC                    ``dcmp.sdc``               ``write_sdc`` of the functional mode at SS
+Liberty timing model   ``dcmp_SS.lib``,           ``write_timing_model``, one session per corner
+                       ``dcmp_TT.lib``,
+                       ``dcmp_FF.lib``
+pin order              ``dcmp_pins.csv``          the signal pins of the routed DEF
+release-compliance     none                       not written yet
+report
+=====================  =========================  ==================================================
+
+The abstract has the size of the die (155.628 x 111.780 um), the signal pins on M4 (west and east)
+and M5 (north and south), VDD and VSS on M9, and an obstruction over the whole block on every layer
+from M1 to M9. The top therefore routes around the block and joins its supplies on M9. In the GDS
+the 20 SRAM cells are empty, because the kit has only abstracts of them. The netlist holds fill and
+tap cells, which have no Liberty view: OpenROAD links them from the kit's LEF, and OpenSTA makes
+them black boxes with a warning.
+
+The kit's extraction rules hold one model, so the one SPEF serves every corner. ``dcmp.sdc`` is the
+functional mode (``scan_en`` held at 0) as sign-off reads it, written after the clock tree and on the
+extracted wires. Its port delays are plain numbers against the register clock pin nearest the mean
+clock arrival, so you can read it without the sign-off command's ``at_mean_arrival`` procedure. It
+names pins inside the block, so it serves timing of the block's own netlist, not of its Liberty
+model. The committed ``flow/constraints/func.sdc`` and ``shift.sdc`` stay the source.
+
+Each timing model is written in a session that loads only its own corner's Liberty, because with
+several corners loaded every model gets the slow corner's clock-to-output, which hides hold misses
+at the top. The session reads the SPEF and a copy of the functional constraints without the
+``set_driving_cell`` lines, since ``write_timing_model`` can count the clock port's driver into
+every arc. The models keep the constraints' 5% OCV and the SRAMs' 10% derate. Each output has two
+arc groups from its clock: the one with ``sdf_cond`` holds the early times and the other the late
+ones. ``scan_en`` has no arcs, and there is no model of scan shift.
+
+The check at the end of ``make handoff`` prints the main arcs. On the layout in ``build/flow/`` when
+this was written they were as follows, in ps, at the first point of each table (no input slew, least
+load). The minimum period counts the 28 ps setup uncertainty, and the setup and hold arcs count
+none.
+
+=====================================  =======  =======  =======
+Arc                                    SS       TT       FF
+=====================================  =======  =======  =======
+``mc_data[0]`` setup to ``core_clk``   -46.8    -43.8    -40.6
+``mc_data[0]`` hold to ``core_clk``    111.2    88.0     75.4
+``core_clk`` to ``lc_valid`` (late)    361.2    255.8    196.9
+``mc_last`` to ``mc_ready`` (late)     75.9     51.4     38.2
+``core_clk`` insertion (late)          213.6    161.3    133.1
+``core_clk`` minimum period            917.4    635.9    494.9
+=====================================  =======  =======  =======
+
+The pin order has one line per signal pin: name, side, layer, and the x and y of the pin shape's
+centre in um. West and east pins are listed from south to north, north and south pins from west to
+east, as in section Pin order.
+
+The read-back checks are these. The GDS has one top cell, ``dcmp``, of the abstract's size. The
+netlist links on the kit at SS. The SPEF annotates every driver of that netlist, and ``dcmp.sdc``
+reads on it alone and defines both clocks. OpenROAD reads the abstract back with the die's size, a
+pin for each port, VDD and VSS, and an obstruction on M1 to M9. Each model has a pin for each port
+and setup, hold, clock-to-output and combinational arcs, and ``lc_valid``'s clock-to-output and the
+clock insertion grow from FF to TT to SS. The pin order has a line for each port. On a copy of the
+views with one pin taken out of the abstract, one line out of the pin order and the SS model renamed
+as the FF one, 3 of the 12 checks failed and the check exited with 1, and the GDS check failed on a
+wrong size.
 
 Withdrawn memory
 ----------------
