@@ -2,10 +2,14 @@
 include = "signoff/dcmp.limits.toml"
 design = "design.json"
 
+# layout folder: a run on a kept copy of the layout takes -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/syn/dcmp.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # modes
 [[mode]]
