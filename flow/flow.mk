@@ -68,14 +68,16 @@ export PDN_M7_WIDTH = 0.544
 export PDN_M7_SPACING = 0.16
 export PDN_M7_PITCH = 10.8
 export PDN_M7_OFFSET = 3.0
+# The M8 and M9 mesh covers the whole core at 10.8 um, centred on it ("centre" sets the offset). At
+# 21.6 um from one corner it left the east 15 um without M9 and the top 15 um without M8 (r14).
 export PDN_M8_WIDTH = 1.6
 export PDN_M8_SPACING = 1.6
-export PDN_M8_PITCH = 21.6
-export PDN_M8_OFFSET = 4.0
+export PDN_M8_PITCH = 10.8
+export PDN_M8_OFFSET = centre
 export PDN_M9_WIDTH = 1.6
 export PDN_M9_SPACING = 1.6
-export PDN_M9_PITCH = 21.6
-export PDN_M9_OFFSET = 4.0
+export PDN_M9_PITCH = 10.8
+export PDN_M9_OFFSET = centre
 # M5 straps over the macros at 2.16 um cross each macro's M4 supply pins at least three times.
 # The macro grids keep a halo inside the rows' halo, so that the rails beside a macro get their vias.
 export PDN_MACRO_M5_PITCH = 2.16

@@ -12,3 +12,4 @@ r10,detailed route,+7.3,0,5.7,0 (global route),26,3714.3,153.5 x 109.6,r10-clock
 r11,GDS,+29.4 (sign-off),0,7.5 (sign-off),0 (global route),0,3683.6,153.5 x 109.6,r10-clock-tree-and-route.rst,macros 0.08 um apart; sign-off clocks fail: SRAM clock pins on leaf nets
 r12,GDS,+45.6 (sign-off),0,2.5 (sign-off),0 (global route),0,3550.0,153.5 x 109.6,r10-clock-tree-and-route.rst,one clock buffer per SRAM beside its pins; layout checks pass
 r13,GDS,+32.3 (sign-off),0,6.2 (sign-off),0 (global route),0,3636.4,153.5 x 109.6,r10-clock-tree-and-route.rst,hold margin 10 ps and ECO stage on extracted wires
+r14,GDS,+56.8 (sign-off),0,8.8 (sign-off),0 (global route),0,3640.9,153.5 x 109.6,r14-power-grid-mesh.rst,M8 and M9 mesh at 10.8 um centred on the core; IR drop VSS 3.08% to 1.61% and VDD 2.86% to 1.60%
