@@ -164,8 +164,10 @@ ci:
 	$(MAKE) early check-floorplan test-xprop test-scan equiv test-checks
 
 # whole sign-off: every stage to GDS, the project's own checks, then the sign-off command
+# SIGNOFF_FLAGS takes --record after a change that moves the main figures.
+SIGNOFF_FLAGS =
 signoff: layout handoff bench
 	$(MAKE) model-check test-libset checks test-checks test-xprop equiv
 	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff.log
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
 
