@@ -14,7 +14,7 @@ include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include checks/checks.mk
 
-.PHONY: ci signoff model-check flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
+.PHONY: ci signoff model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
     so-layout test-libset clean
 
 STAMPS = $(FLOW_DIR)/stamps
@@ -115,6 +115,11 @@ final-picture: finish
 	$(call stage,final-picture,$(STAMPS)/finish.key flow/scripts/picture.tcl,,$(FLOW_DIR)/final.png,\
 	    PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER) -no_splash -exit flow/scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/final-picture.log)
+
+# small picture of the routed layout for the README, clock nets drawn
+readme-picture: finish
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/figures/layout.png PICTURE_SMALL=1 QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -no_splash -exit flow/scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/readme-picture.log
 
 # everything through the GDS and the routed picture
 layout: gds final-picture

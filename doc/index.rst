@@ -15,6 +15,8 @@ bus between the two. Read its documents in this order:
    grid, clocks, clock gates and scan chains, with the placed timing by stage and the cell count.
 4. "dcmp integration notes" tell the chip top how to place, connect, time, power and test the two
    instances, and which hand-off views exist.
+5. "Design review" holds the review table, with the test or run that shows each fix. The
+   specification includes it.
 
 The records of the runs named in these documents are in the ``runs`` folder.
 

@@ -99,14 +99,17 @@ crosses straight. The pins sit on M5 tracks clear of the block's M5 power straps
 Power
 -----
 
-The block's VDD and VSS pins are on M9, on a mesh of 1.6 um stripes at a 21.6 um pitch that M8
-repeats. M8 and M9 carry only power, and signals inside the block use M1 to M7. The 20 macros draw
+The block's VDD and VSS pins are on M9, on a mesh of 1.6 um stripes at a 10.8 um pitch, centred on
+the core, that M8 repeats (run r14). M8 and M9 carry only power, and signals inside the block use M1 to M7. The 20 macros draw
 38.4 mW at full activity, from the requirements' figures of 1.8 mW per fakeram7_256x32 and 2.4 mW
 per fakeregfile_64x64.
 
 Static IR drop adds up across the levels of the hierarchy, so the limit is divided between them. The
 block's share is the locked limit of 3% per rail, and the top must budget the drop of its own grid
-on top of it. The block's drop has not been analysed yet.
+on top of it. Fed over its 14 M9 pin shapes per net, the block drops 1.60% on VDD and 1.61% on VSS
+at TT on the workload (sign-off run r15 on the layout of r14), worst at the east return-buffer macro.
+The figure is an estimate, because the SRAMs' power comes from their typical views and the
+requirements' figures.
 
 Scan
 ----
@@ -141,8 +144,8 @@ Liberty timing model   ``dcmp_SS.lib``,           ``write_timing_model``, one se
                        ``dcmp_TT.lib``,
                        ``dcmp_FF.lib``
 pin order              ``dcmp_pins.csv``          the signal pins of the routed DEF
-release-compliance     none                       not written yet
-report
+release-compliance     ``compliance.rpt`` in      ``make check-release``: the withdrawn shape in
+report                 ``build/release/``         every netlist and the GDS, macro shapes, latency
 =====================  =========================  ==================================================
 
 The abstract has the size of the die (155.628 x 111.780 um), the signal pins on M4 (west and east)
@@ -167,20 +170,20 @@ every arc. The models keep the constraints' 5% OCV and the SRAMs' 10% derate. Ea
 arc groups from its clock: the one with ``sdf_cond`` holds the early times and the other the late
 ones. ``scan_en`` has no arcs, and there is no model of scan shift.
 
-The check at the end of ``make handoff`` prints the main arcs. On the layout in ``build/flow/`` when
-this was written they were as follows, in ps, at the first point of each table (no input slew, least
+The check at the end of ``make handoff`` prints the main arcs. On the layout of run r14 they were as
+follows, in ps, at the first point of each table (no input slew, least
 load). The minimum period counts the 28 ps setup uncertainty, and the setup and hold arcs count
 none.
 
 =====================================  =======  =======  =======
 Arc                                    SS       TT       FF
 =====================================  =======  =======  =======
-``mc_data[0]`` setup to ``core_clk``   -46.8    -43.8    -40.6
-``mc_data[0]`` hold to ``core_clk``    111.2    88.0     75.4
-``core_clk`` to ``lc_valid`` (late)    361.2    255.8    196.9
-``mc_last`` to ``mc_ready`` (late)     75.9     51.4     38.2
-``core_clk`` insertion (late)          213.6    161.3    133.1
-``core_clk`` minimum period            917.4    635.9    494.9
+``mc_data[0]`` setup to ``core_clk``   -26.0    -27.6    -26.0
+``mc_data[0]`` hold to ``core_clk``    87.6     67.7     57.9
+``core_clk`` to ``lc_valid`` (late)    377.9    267.4    205.6
+``mc_last`` to ``mc_ready`` (late)     72.7     50.1     37.7
+``core_clk`` insertion (late)          215.8    160.5    129.9
+``core_clk`` minimum period            889.8    620.3    476.1
 =====================================  =======  =======  =======
 
 The pin order has one line per signal pin: name, side, layer, and the x and y of the pin shape's

@@ -6,8 +6,9 @@ dictionary lanes, and 4 fakeregfile_64x64 for the return buffer. This sheet deri
 the synthesised cell area, fixes the macro rows, pins and power grid, and plans the clocks, resets,
 clock gates and scan chains. The function and the pipeline stages are those of "dcmp: read-path
 dictionary word decompressor". The layout figures below come from the placement runs r05 to r09,
-which place one netlist with the same macro positions (the trial r07 aside). Every slack is a
-placement figure with ideal clocks, because the clock trees are not built yet.
+which place one netlist with the same macro positions (the trial r07 aside). Those slacks are
+placement figures with ideal clocks. The routed results of runs r10 to r14 and the sign-off run r15
+are in section Routed layout.
 
 Outline
 -------
@@ -133,13 +134,16 @@ M5               straps               0.120 um    0.072 um    5.4 um    1.5 um
 M5 over macros   straps on M4 pins    0.120 um    0.072 um    2.16 um   0.5 um
 M6               straps               0.288 um    0.096 um    5.4 um    1.5 um
 M7               straps               0.544 um    0.160 um    10.8 um   3.0 um
-M8               mesh                 1.6 um      1.6 um      21.6 um   4.0 um
-M9               mesh and pins        1.6 um      1.6 um      21.6 um   4.0 um
+M8               mesh                 1.6 um      1.6 um      10.8 um   centred
+M9               mesh and pins        1.6 um      1.6 um      10.8 um   centred
 ===============  ===================  ==========  ==========  ========  ========
 
-The M5 straps over the macros cross each macro's M4 supply pins at least three times. These are the
-flow's settings as r09 used them. At full activity the macros draw 1.8 mW each (fakeram7_256x32) and
-2.4 mW each (fakeregfile_64x64), 38.4 mW in all. Static IR drop has not been analysed yet.
+The M5 straps over the macros cross each macro's M4 supply pins at least three times. Up to run r13
+the M8 and M9 mesh had a 21.6 um pitch from a 4 um offset, which left the east 15 um of the core,
+where the return buffer's east column stands, without an M9 strap: the static drop reached 3.08% on
+VSS. From run r14 the mesh has a 10.8 um pitch centred on the core, and the drop is 1.61% on VSS and
+1.60% on VDD (section Routed layout). At full activity the macros draw 1.8 mW each
+(fakeram7_256x32) and 2.4 mW each (fakeregfile_64x64), 38.4 mW in all.
 
 Clocking
 --------
@@ -237,3 +241,33 @@ SLVT cells                           0                     r09
 ===================================  ========  ==========  ====================================
 
 The locked limits hold the count under a ceiling of 96,000 cells.
+
+Routed layout
+-------------
+
+Runs r10 to r14 take the placed design through clock trees, routing, an ECO stage for hold, fill
+and GDS (records in the ``runs`` folder). Sign-off run r15 judged the layout of r14 in full and
+passed. Its figures, in the mode and corner that bind:
+
+==============================  ==============================  =============
+Figure                          Value                           Limit
+==============================  ==============================  =============
+setup slack, func, SS           +56.8 ps                        0
+hold slack, func, FF            +8.8 ps                         0
+core_clk insertion, SS          196 ps (mean at the registers)
+clock skew                      49.9 ps
+registers at ports from mean    23.7 ps                         47.2 ps
+clock-pin slew, TT              35.0 ps                         60 ps
+utilisation                     61.5%                           54% at start
+placed cells                    24,261 (fill aside)
+wire length                     296,103 um, M2 to M7
+static drop, VDD and VSS        1.60%, 1.61%                    3%
+power, TT, workload             127.8 mW (estimate)
+==============================  ==============================  =============
+
+The worst setup paths at SS run from ``lc_ready`` to the return buffer's output clock gate
+(+56.8 ps), from ``mc_last`` to ``mc_ready`` (+62.4 ps) and through the header's prefix sum from
+the fill buffer to ``u_hdr.lane_type_q`` (+62.9 ps). The worst hold paths at FF are inputs of the
+pass-through bus into stage 1 (+8.8 ps). Paths through the SRAMs are estimates, because the kit
+gives the macros a typical view only.
+

@@ -241,48 +241,7 @@ region r is loaded, while the later regions are still loading.
 Review
 ------
 
-DR-1 to DR-11 are the findings of "Design review of the architecture"; SP-1 to SP-7 were found
-while writing this specification and its model. A state stays open until its run has passed.
+The review table is kept in "dcmp design review" and is included here.
 
-=====  ====  ======================================================  =======================================
-ID     Sev.  Failing case; fix                                       Shown by; state
-=====  ====  ======================================================  =======================================
-DR-1   high  two-beat lines back to back ran at 2 lines per 5        open: bench run test=workload (at least
-             cycles; the line leaves the fill buffer at E1           495 lines/kcycle), test=raw
-DR-2   high  a code at bit 494 was past the shifters; shifters       open: bench run test=edge line 0; the
-             cover 0 to 494, bits above 511 read 0                   model's enumeration gives 494
-DR-3   high  bank = dregion[2] let region 4 overwrite region 0;      open: bench run test=regions
-             bank = idx[5], row = {dregion, idx[4:0]}
-DR-4   high  the kit's SRAM model ORs writes; own models with        open: bench run test=reload
-             writes that replace the word
-DR-5   med.  one-beat lines queued to 9 cycles; line ends at         open: bench runs test=onebeat,
-             least 2 cycles apart, bound asserted when tag next      test=random (latency at most 9)
-DR-6   high  a line ahead of the window was dropped and release      open: bench runs test=window (wrap
-             hung; 32-tag issuer rule, breach counted and sticky     past 255), test=breach
-DR-7   high  a reset of one domain hung the handshake; resets        open: bench runs test=reset_core,
-             cross domains, ready flops reset low, pslverr           test=reset_apb
-DR-8   med.  the lane rule picked 10 or 6 lanes; LANES fixed at 8    open: first synthesis cell count
-DR-9   high  extract to macro pins left 10 ps; registers beside      open: placed timing at SS, worst path
-             the macros, merge after the read                        per stage
-DR-10  med.  outline lower than the macro stack; 3 um bands, the     open: floorplan run and picture
-             count sets the outline
-DR-11  med.  return-buffer pins faced blocked macros; two columns    open: global route without overflow
-             facing across a channel
-SP-1   med.  ``mc_last`` to ``mc_ready`` has 155 ps and loops if     open: placed timing of the path
-             the memory controller derives one from the other;       (r09 +79.2 ps at ideal clocks);
-             pins side by side, rule in the interface sheet          integration notes
-SP-2   med.  a second beat without ``mc_last`` escapes the           open: bench run test=malformed with
-             ``mc_last`` term during a load; ``ready_q`` applies     such a beat during a load
-             the line-end rule while a beat 0 is held
-SP-3   low   DR-5 exempts lines that meet a load pause, but a        open: bench run test=reload with the
-             load only delays acceptance; assert across loads        bound asserted
-SP-4   med.  a reset pulse shorter than an apb_clk cycle reaches     open: bench runs test=reset_core and
-             one domain only and replays the last APB access;        test=reset_apb at the minimum pulse
-             pulses of at least 4 apb_clk cycles
-SP-5   med.  the kit's ``rd_out`` is unknown after an edge without   open: every bench run on the own model
-             a read; read data is captured only after a read
-SP-6   low   the disabled-region error did not say whether raw       open: bench run test=malformed
-             lines count; they are poisoned too
-SP-7   low   every lane had 248 shifter positions; lane j needs      open: the model's enumeration;
-             up to 32j + 288 only                                    synthesis cell count
-=====  ====  ======================================================  =======================================
+.. include:: ../doc/design_review.rst
+   :start-line: 3

@@ -1,0 +1,71 @@
+Design review
+=============
+
+The plan was reviewed once, by reading, against the requirements. DR-1 to DR-11 are the findings
+of "Design review of the architecture". SP-1 to SP-9 were found while the specification, its model
+and the interface sheet were written, and PD-1 to PD-3 while the block was laid out. Each row gives
+the failing case, its severity, the fix, and the test or run that shows the fix with its result.
+Bench runs are named by their plusargs (``test=NAME``); every one of them passed in the function
+sign-off run of the commit that this table belongs to.
+
+=====  ====  ======================================================  =========================================
+ID     Sev.  Failing case; fix                                       Shown by; state
+=====  ====  ======================================================  =========================================
+DR-1   high  two-beat lines back to back ran at 2 lines per 5        closed: test=workload gives 500 lines per
+             cycles; the line leaves the fill buffer at E1           1000 cycles (goal 495); test=raw asserts 500
+DR-2   high  a code at bit 494 was past the shifters; shifters       closed: test=edge line 0; the model's
+             cover 0 to 494, bits above 511 read 0                   enumeration gives 494 as the largest start
+DR-3   high  bank = dregion[2] let region 4 overwrite region 0;      closed: test=reload reads every (dregion,
+             bank = idx[5], row = {dregion, idx[4:0]}                idx) of both banks through full matches
+DR-4   high  the kit's SRAM model ORs writes; own models with        closed: test=reload reloads every region
+             writes that replace the word                            during traffic and checks later lines
+DR-5   med.  one-beat lines queued to 9 cycles; a line end is        closed: test=onebeat and test=random,
+             refused in the cycle after another, so none queues      latency 8 cycles in every run (bound 9)
+DR-6   high  a line ahead of the window was dropped and release      closed: test=window, every tag of the
+             hung; 32-tag issuer rule, breach counted and sticky     window out of order, wrap past 255, breach
+                                                                     and duplicate read back over APB
+DR-7   high  a reset of one domain hung the handshake; resets        closed: test=reset, each reset alone in
+             cross domains, ready flops reset low, pslverr           mid-traffic and mid-access; the four-state
+                                                                     reset check (make test-xprop)
+DR-8   med.  the lane rule picked 10 or 6 lanes; LANES fixed at 8    closed: the first synthesis counts 16,690
+                                                                     cells against 48,000 planned; the planned
+                                                                     size follows the count (run r01, r05)
+DR-9   high  extract to macro pins left 10 ps; registers beside      closed: placed worst path per stage, run
+             the macros, merge after the read                        r09 (+83.7 ps extractor to lane at ideal
+                                                                     clocks); routed sign-off setup slack
+                                                                     +56.8 ps (run r15)
+DR-10  med.  outline lower than the macro stack; the centre band     closed with a change: the 24 um centre
+             is sized from the extractor and header area             band did not fit 109.6 um; 18.5 um from
+                                                                     1,090 um2 at 70% (run r05, make
+                                                                     check-floorplan)
+DR-11  med.  return-buffer pins faced blocked macros; two columns    closed: global route without overflow,
+             facing across a channel                                 router markers 0 (runs r10 to r14)
+SP-1   med.  ``mc_last`` to ``mc_ready`` has 155 ps and loops if     closed: the path meets at SS after routing
+             the memory controller derives one from the other;       (sign-off slack, run r15); the rule is in
+             rule in the interface sheet                             the integration notes
+SP-2   med.  a second beat without ``mc_last`` escapes the           closed: test=edge sends such a beat during
+             ``mc_last`` term during a load; ``ready_q`` applies     a load
+             the line-end rule while a beat 0 is held
+SP-3   low   DR-5 exempts lines that meet a load pause, but a        closed: test=reload and test=edge assert
+             load only delays acceptance; assert across loads        the bound across loads
+SP-4   med.  a reset pulse shorter than an apb_clk cycle reaches     closed by a rule: pulses of at least 4
+             one domain only and replays the last APB access         apb_clk cycles; test=reset runs at the
+                                                                     41 ns minimum. Shorter pulses still replay
+SP-5   med.  the kit leaves ``rd_out`` undefined after an edge       closed: the lane masks each bank with the
+             without a read                                          read it issued; the own model holds
+SP-6   low   the disabled-region error did not say whether raw       closed: test=edge (malformed set, region 6
+             lines count; they are poisoned too                      disabled)
+SP-7   low   lanes 0 to 6 never reach the upper shifter              not taken: every lane keeps all 248
+             positions (lane j needs up to 32j + 288)                positions, so one lane design serves all
+SP-8   low   an APB access still presented through an APB reset      open by rule: the integration notes ask
+             is served again after it                                that the APB master share apb_rst_n
+SP-9   low   a region write applies at once, not at the next         closed: the lookup is made once per line
+             line boundary as planned                                at E1, so the outcome is the same
+PD-1   high  a variable part-select on the left side of the          closed: each table entry has its own
+             region-table write read differently in the sign-off     write enable; mutants run with no mutant
+             tool's parser, and test=reload failed there             on passes, 30 of 30 and 20 of 20 caught
+PD-2   med.  SRAM clock pins on the pass-through leaf nets broke     closed: one clock buffer per SRAM beside
+             clock-pin slew and port skew (run r11)                  its pins (run r12)
+PD-3   med.  no M8 or M9 strap over the east 15 um of the core:      closed: run r14, 1.60% and 1.61% (r15)
+             static drop 3.08% on VSS at the return buffer (r13)
+=====  ====  ======================================================  =========================================
