@@ -2,6 +2,7 @@
   "top": "dcmp",
   "files": [
     "rtl/dcmp_sync.v",
+    "rtl/dcmp_reset_hold.v",
     "rtl/dcmp_icg.v",
     "rtl/dcmp_dict_ram.v",
     "rtl/dcmp_rbuf_ram.v",
@@ -41,7 +42,11 @@
       "+test=reload",
       "+test=edge",
       "+test=apb",
-      "+test=reset"
+      "+test=reset",
+      "+test=oneafter",
+      "+test=shortreset",
+      "+test=loadpause",
+      "+test=midreset"
     ]
   },
   "spec": "spec/dcmp.rst",

@@ -37,6 +37,7 @@ module dcmp (
 
     localparam LANES = 8;
 
+    wire                 core_pin_srst_n;
     wire                 core_srst_n;
     wire                 apb_srst_n;
     wire                 core_apb_srst_n;
@@ -83,11 +84,11 @@ module dcmp (
     wire                 err_window;
     wire                 err_duplicate;
 
-    // synchronise each reset into both clocks
+    // synchronise each reset pin in its own clock
     dcmp_sync u_sync_core_rst (
         .clk (core_clk),
         .d   (core_rst_n),
-        .q   (core_srst_n)
+        .q   (core_pin_srst_n)
     );
 
     dcmp_sync u_sync_apb_rst (
@@ -96,15 +97,32 @@ module dcmp (
         .q   (apb_srst_n)
     );
 
+    // hold the core reset for 64 core_clk cycles after it ends
+    // However short the pulse on core_rst_n, once the core has seen it the
+    // core reset lasts at least 65 cycles (61 ns), which the APB side samples
+    // on at least four apb_clk edges. So the APB side always sees a core
+    // reset that the core has seen, and both ends of the register crossing
+    // reset together.
+    dcmp_reset_hold #(
+        .CYCLES (64)
+    ) u_core_rst_hold (
+        .clk      (core_clk),
+        .rst_in_n (core_pin_srst_n),
+        .rst_n    (core_srst_n)
+    );
+
+    // synchronise each domain's reset, not the other pin, into the other clock
+    // The core sees an APB reset only once the APB side has taken it, and the
+    // APB side sees the held core reset, so no pulse reaches one side alone.
     dcmp_sync u_sync_core_apb_rst (
         .clk (core_clk),
-        .d   (apb_rst_n),
+        .d   (apb_srst_n),
         .q   (core_apb_srst_n)
     );
 
     dcmp_sync u_sync_apb_core_rst (
         .clk (apb_clk),
-        .d   (core_rst_n),
+        .d   (core_srst_n),
         .q   (apb_core_srst_n)
     );
 

@@ -60,9 +60,11 @@ module dcmp_apb_regs (
     wire start = settled & (state == IDLE) & pending & ~dict_req;
 
     // wait three cycles after a reset before comparing
-    // A reset pin is held low for at least four apb_clk cycles, so the APB side
-    // has cleared its request before this side leaves reset, and three more
-    // cycles flush any earlier toggle out of the synchroniser.
+    // The APB side has cleared its request before this side leaves reset: an
+    // APB reset arrives here through the APB side's own synchroniser, and the
+    // core reset lasts at least 65 cycles (61 ns), against at most four
+    // apb_clk edges (40 ns) for the APB side to take it. Three more cycles
+    // flush any earlier toggle out of the synchroniser.
     always @(posedge core_clk) begin
         if (!handshake_rst_n) begin
             settle <= 2'd0;

@@ -79,8 +79,9 @@ module dcmp_apb_slave (
 
     // toggle the request one cycle after the words are held
     // The request resets on either domain's reset, as the acknowledge does.
-    // A reset pin is held low for at least four apb_clk cycles, so both ends
-    // are in reset together and no stale toggle survives a synchroniser.
+    // The core reset reaches this side held for at least 65 core_clk cycles,
+    // and the APB reset reaches the core only from this side's synchroniser,
+    // so both ends are in reset together and no stale toggle survives.
     always @(posedge apb_clk) begin
         if (!rst_n || !core_rst_n) begin
             request <= 1'b0;

@@ -65,7 +65,12 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each synchronised by two flops in both clock domains"
+reason = "asynchronous reset pins, each synchronised by two flops in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_hold.rst_n_q", "u_sync_apb_rst.second_stage"]
+reason = "each domain's synchronised reset into the other domain: the held core reset and the APB reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -233,7 +233,9 @@ module xprop_tb;
         #0.5;
         core_rst_n = 1'b1;
         apb_rst_n = 1'b1;
-        repeat (8) @(posedge apb_clk);
+        // the core holds its reset 64 core_clk cycles more (about 63 ns with the
+        // synchroniser), and the APB side sees the end two or three apb_clk edges later
+        repeat (14) @(posedge apb_clk);
 
         // read, refuse and write over APB
         apb_expect(12'h000, 32'h44434D50, 1'b0);
