@@ -164,7 +164,7 @@ model-check:
 CI_FUNCTION = lock,design,bench,coverage,mutants
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out build/signoff/ci-function -j 4
-	$(MAKE) model-check test-libset
+	$(MAKE) model-check test-libset bench-contract
 	$(MAKE) flow
 	$(MAKE) early check-floorplan test-xprop test-scan equiv test-checks
 
@@ -172,7 +172,7 @@ ci:
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures.
 SIGNOFF_FLAGS =
 signoff: layout handoff bench
-	$(MAKE) model-check test-libset checks test-checks test-xprop equiv
+	$(MAKE) model-check test-libset bench-contract checks test-checks test-xprop equiv
 	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
 

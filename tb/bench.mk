@@ -41,3 +41,19 @@ $(BENCH_DIR)/Vdcmp_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json tb/b
 	    --top-module dcmp_tb -Mdir $(BENCH_DIR) -o Vdcmp_tb \
 	    $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: bench-contract
+
+# the input contract check must fail, alone, when the memory controller holds
+# beat 1 of a line through a core reset (test=stale breaks the contract on purpose)
+bench-contract: $(BENCH_DIR)/Vdcmp_tb
+	@$(BENCH_DIR)/Vdcmp_tb +test=stale +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/stale.log 2>&1; \
+	errors=$$(grep -c '^ERROR ' $(BENCH_DIR)/stale.log); \
+	if grep -q '^BENCH FAIL' $(BENCH_DIR)/stale.log && [ "$$errors" -eq 1 ] \
+	    && grep -q '^ERROR 1 .*contract: mc_valid is high on the third edge of a core reset' $(BENCH_DIR)/stale.log; then \
+	    grep '^stale:' $(BENCH_DIR)/stale.log; \
+	    echo "bench-contract: pass: the contract check failed on the held beat, and nothing else failed"; \
+	else \
+	    tail -n 20 $(BENCH_DIR)/stale.log; \
+	    echo "bench-contract: FAIL: test=stale did not fail on the contract check alone ($$errors errors)"; exit 1; \
+	fi

@@ -51,6 +51,7 @@ module dcmp_tb;
     real         core_high_ns;
     real         core_low_ns;
     longint      cycle_limit;
+    int          CORE_RESET_HOLD = 64;  // core_clk cycles that the core holds its reset after the pin
 
     // dut ports
     logic          core_clk;
@@ -318,7 +319,9 @@ module dcmp_tb;
     // ------------------------------------------------------------------
     // resets
 
-    bit     core_abort = 1'b0;
+    bit      core_abort = 1'b0;
+    realtime core_release_time = 0.0;
+    longint  core_release_cycle = 0;
     bit     core_quiet = 1'b0;
     bit     apb_abort  = 1'b0;
     int     core_low_edges = 0;
@@ -438,6 +441,11 @@ module dcmp_tb;
                            input logic [2:0] region, input bit raw, output bit ok,
                            output longint accept_cycle);
         int waited;
+        // the memory controller offers nothing while it is in the core reset
+        if (core_abort) begin
+            ok = 1'b0;
+            return;
+        end
         mc_valid = 1'b1;
         mc_data = data;
         mc_last = last;
@@ -568,6 +576,7 @@ module dcmp_tb;
     longint mon_lines = 0;
     longint mon_last_end = -10;
     bit     mon_beat1 = 1'b0;
+    bit     mon_contract_broken = 1'b0;
     longint last_progress = 0;
 
     always @(posedge core_clk) begin
@@ -582,6 +591,17 @@ module dcmp_tb;
             if (pt_out_be !== 64'd0) begin
                 fail("pt_out_be is not zero during core reset");
             end
+        end
+        // contract: the memory controller's read return resets with the core;
+        // it may take two edges to see the reset, then offers nothing until it ends
+        if (!core_rst_n && core_low_edges >= 2 && mc_valid === 1'b1) begin
+            if (!mon_contract_broken) begin
+                fail("contract: mc_valid is high on the third edge of a core reset; the memory controller must reset its read return with core_rst_n and drop any partial line");
+            end
+            mon_contract_broken = 1'b1;
+        end
+        if (core_rst_n) begin
+            mon_contract_broken = 1'b0;
         end
         if (!core_rst_n) begin
             mon_beat1 = 1'b0;
@@ -810,7 +830,7 @@ module dcmp_tb;
     always @(posedge core_clk) begin
         int delay;
         // compare with the inputs of the last four edges, two edges back first
-        if (core_high_edges >= 8 && !core_quiet) begin
+        if (core_high_edges >= 10 + CORE_RESET_HOLD && !core_quiet) begin
             delay = 0;
             if (pt_match(2)) begin
                 delay = 2;
@@ -1032,8 +1052,12 @@ module dcmp_tb;
         end
         repeat (8) @(posedge apb_clk);
         #1.3 core_rst_n = 1'b1;
+        core_release_time = $realtime;
+        core_release_cycle = cyc;
         #2.9 apb_rst_n = 1'b1;
-        repeat (4) @(posedge apb_clk);
+        // the core holds its reset CORE_RESET_HOLD cycles more, and the APB side sees that end
+        @(negedge core_clk);
+        wait_core_out_of_reset("reset at the start");
         @(negedge core_clk);
     endtask
 
@@ -1709,8 +1733,6 @@ module dcmp_tb;
     endtask
 
     // release the core reset at an odd time and restart the tag issuer
-    realtime core_release_time;
-    longint  core_release_cycle;
 
     task automatic core_reset_assert();
         core_abort = 1'b1;
@@ -1722,6 +1744,7 @@ module dcmp_tb;
         forget_lines();
         core_rst_n = 1'b1;
         core_release_time = $realtime;
+        core_release_cycle = cyc;
         core_quiet = 1'b0;
         core_abort = 1'b0;
         lines_at_clear = mon_lines;
@@ -1738,14 +1761,16 @@ module dcmp_tb;
         core_release_cycle = cyc;
         issue(tag, ok);
         send_line(index, tag, 1'b1, ok);
-        if (line_e0[tag] - core_release_cycle + 1 > 5) begin
-            fail($sformatf("first line after core reset accepted %0d edges after the release, at most 5",
-                           line_e0[tag] - core_release_cycle + 1));
+        if (line_e0[tag] - core_release_cycle + 1 > 6 + CORE_RESET_HOLD
+            || line_e0[tag] - core_release_cycle + 1 <= CORE_RESET_HOLD) begin
+            fail($sformatf("first line after core reset accepted %0d edges after the release, want %0d to %0d",
+                           line_e0[tag] - core_release_cycle + 1, CORE_RESET_HOLD + 1, CORE_RESET_HOLD + 6));
         end
     endtask
 
     // reads from the first apb_clk cycle after a core reset; pslverr is
-    // allowed only for a setup phase within 3 apb_clk cycles of the release
+    // allowed only for a setup phase within 3 apb_clk cycles of the end of
+    // the core's hold (CORE_RESET_HOLD + 2 core cycles after the release)
     task automatic first_read_after_core_reset(input logic [11:0] address, input logic [31:0] want, input string what);
         logic [31:0] rdata;
         bit          error;
@@ -1755,10 +1780,10 @@ module dcmp_tb;
         apb_wait_check = 1'b0;
         do begin
             apb_transfer(1'b0, address, 32'h0, rdata, error, waits, done);
-            if (error && apb_setup_time - core_release_time > 30.0) begin
+            if (error && apb_setup_time - core_release_time > 30.0 + (CORE_RESET_HOLD + 2) * core_period_ns) begin
                 fail($sformatf("%s: pslverr %0.1f ns after the core reset ended", what, apb_setup_time - core_release_time));
             end
-        end while (error && apb_setup_time - core_release_time <= 30.0);
+        end while (error && apb_setup_time - core_release_time <= 30.0 + (CORE_RESET_HOLD + 2) * core_period_ns);
         apb_wait_check = 1'b1;
         if (rdata !== want) begin
             fail($sformatf("%s: read %08h, want %08h", what, rdata, want));
@@ -1937,6 +1962,468 @@ module dcmp_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // directed runs for the cases of the second plan review
+
+    // a one-beat line of 16 full matches of one dictionary word, built here from the line format
+    localparam int CUSTOM_LINE = POOL - 1;
+
+    task automatic custom_full_line(input logic [2:0] region, input logic [5:0] idx, input logic [31:0] want);
+        logic [511:0] line;
+        line = 512'd0;
+        line[31:0] = 32'h55555555;
+        for (int w = 0; w < 16; w++) begin
+            line[32 + 6 * w +: 6] = idx;
+        end
+        vec_in[CUSTOM_LINE] = line;
+        vec_out[CUSTOM_LINE] = {16{want}};
+        vec_meta[CUSTOM_LINE] = {19'd0, 1'b1, 1'b0, region, 8'd0};
+    endtask
+
+    // send the custom line under lc_ready high and wait for it
+    task automatic check_word_by_line(input logic [2:0] region, input logic [5:0] idx, input logic [31:0] want,
+                                      input string what);
+        bit         ok;
+        logic [7:0] tag;
+        int         errors_before;
+        errors_before = errors;
+        custom_full_line(region, idx, want);
+        lc_mode = LC_HIGH;
+        @(negedge core_clk);
+        issue(tag, ok);
+        send_line(CUSTOM_LINE, tag, 1'b1, ok);
+        drain(what);
+        if (errors != errors_before) begin
+            fail($sformatf("%s: the line of word %03h did not read %08h", what, {region, idx}, want));
+        end
+    endtask
+
+    // the core leaves its reset no earlier than the hold allows, and the APB side follows
+
+    task automatic wait_core_out_of_reset(input string what);
+        longint      released;
+        logic [31:0] rdata;
+        bit          error;
+        int          waits;
+        bit          done;
+        released = core_release_cycle;
+        while (mc_ready !== 1'b1) begin
+            @(negedge core_clk);
+            if (cyc - released > CORE_RESET_HOLD + 20) begin
+                fatal($sformatf("%s: mc_ready still low %0d cycles after the core reset", what, cyc - released));
+            end
+        end
+        if (cyc - released < CORE_RESET_HOLD) begin
+            fail($sformatf("%s: mc_ready rose %0d cycles after the core reset pin, before the %0d-cycle hold",
+                           what, cyc - released, CORE_RESET_HOLD));
+        end
+        // the APB side ends accesses with pslverr until its synchroniser sees the core out of reset
+        apb_wait_check = 1'b0;
+        do begin
+            @(negedge apb_clk);
+            apb_transfer(1'b0, ADDR_ID, 32'h0, rdata, error, waits, done);
+        end while (error && $realtime - core_release_time < 200.0);
+        apb_wait_check = 1'b1;
+        if (error || rdata !== ID_VALUE) begin
+            fail($sformatf("%s: ID read %08h pslverr %b %0.1f ns after the core reset", what, rdata, error,
+                           $realtime - core_release_time));
+        end
+    endtask
+
+    // case 1: a one-beat line offered in the cycle after a line end waits one edge
+    task automatic test_oneafter();
+        bit         ok;
+        logic [7:0] tag_a;
+        logic [7:0] tag_b;
+        int         one_beat [$];
+        int         two_beat [$];
+        int         index_a;
+        int         index_b;
+        int         pairs [0:3];
+        int         spacing_bad;
+        string      kinds [0:3];
+        kinds[0] = "two-beat then one-beat";
+        kinds[1] = "one-beat then one-beat";
+        kinds[2] = "one-beat then two-beat";
+        kinds[3] = "two-beat then two-beat";
+        for (int i = 0; i < set_len[SET_RANDOM]; i++) begin
+            if (meta_one_beat(vec_index(SET_RANDOM, i))) begin
+                one_beat.push_back(vec_index(SET_RANDOM, i));
+            end
+            else begin
+                two_beat.push_back(vec_index(SET_RANDOM, i));
+            end
+        end
+        if (one_beat.size() < 20 || two_beat.size() < 20) begin
+            fatal("oneafter: the random set lacks one- or two-beat lines");
+        end
+        load_dictionary(1'b0, "dict");
+        program_regions(SET_RANDOM);
+        lc_mode = LC_HIGH;
+        gap_pct = 0;
+        spacing_bad = 0;
+        for (int k = 0; k < 4; k++) begin
+            pairs[k] = 0;
+        end
+        @(negedge core_clk);
+
+        // pairs back to back: line A, then line B offered in the cycle after A's end
+        for (int i = 0; i < 400; i++) begin
+            int kind;
+            kind = i % 4;
+            index_a = (kind == 0 || kind == 3) ? two_beat[i % two_beat.size()] : one_beat[i % one_beat.size()];
+            index_b = (kind == 0 || kind == 1) ? one_beat[(i + 7) % one_beat.size()] : two_beat[(i + 7) % two_beat.size()];
+            issue(tag_a, ok);
+            expect_table(SET_RANDOM, index_a, tag_a);
+            send_line(index_a, tag_a, 1'b1, ok);
+            issue(tag_b, ok);
+            expect_table(SET_RANDOM, index_b, tag_b);
+            send_line(index_b, tag_b, 1'b1, ok);
+
+            // B's line end is refused at E1 and accepted at E2, never later
+            if (line_e0[tag_b] - line_e0[tag_a] != 2) begin
+                spacing_bad++;
+                fail($sformatf("oneafter: %s: B accepted %0d edges after A's end, want 2",
+                               kinds[kind], line_e0[tag_b] - line_e0[tag_a]));
+            end
+            pairs[kind]++;
+        end
+        drain("oneafter");
+        for (int k = 0; k < 4; k++) begin
+            $display("oneafter: %0d pairs %s, line ends 2 edges apart", pairs[k], kinds[k]);
+        end
+        if (latency_min != 8 || latency_max != 8) begin
+            fail($sformatf("oneafter: latency %0d to %0d cycles, the specification gives 8", latency_min, latency_max));
+        end
+    endtask
+
+    // case 3: dictionary loads while two-beat lines run back to back
+    int  refused_held = 0;
+    int  refused_free = 0;
+    bit  refusing = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n && core_high_edges > 80 && mc_valid === 1'b1 && mc_ready === 1'b0
+            && (mc_last === 1'b1 || mon_beat1)) begin
+            if (!refusing) begin
+                if (mon_beat1) begin
+                    refused_held++;
+                end
+                else begin
+                    refused_free++;
+                end
+            end
+            refusing = 1'b1;
+        end
+        else begin
+            refusing = 1'b0;
+        end
+    end
+
+    task automatic test_loadpause();
+        bit          ok;
+        bit          traffic_done;
+        int          loads;
+        int          address;
+        logic [31:0] rdata;
+        load_dictionary(1'b0, "dict");
+        program_regions(SET_WORKLOAD);
+        lc_mode = LC_HIGH;
+        gap_pct = 0;
+        loads = 0;
+        refused_held = 0;
+        refused_free = 0;
+        traffic_done = 1'b0;
+        @(negedge core_clk);
+
+        // reload words with their own values, so that every line stays checked
+        fork
+            begin
+                send_set(SET_WORKLOAD, 0, 3000, ok);
+                traffic_done = 1'b1;
+            end
+            begin
+                while (!traffic_done) begin
+                    address = int'($urandom % 512);
+                    apb_write(ADDR_DICT_ADDR, 32'(address));
+                    dict_busy = 1'b1;
+                    apb_write(ADDR_DICT_DATA, dict_first[address]);
+                    dict_busy = 1'b0;
+                    loads++;
+                end
+            end
+        join
+        drain("loadpause");
+        apb_read(ADDR_DICT_WORDS, rdata);
+        $display("loadpause: %0d loads during 3000 back-to-back two-beat lines; line ends refused with a beat 0 held %0d times, with none held %0d times",
+                 loads, refused_held, refused_free);
+        if (rdata != 32'(loads + 512)) begin
+            fail($sformatf("loadpause: DICT_WORDS %0d, want %0d", rdata, loads + 512));
+        end
+        if (refused_held < 30) begin
+            fail($sformatf("loadpause: only %0d pauses met a line whose beat 0 was held", refused_held));
+        end
+        if (latency_lines_load < 10) begin
+            fail($sformatf("loadpause: only %0d lines were timed across a load", latency_lines_load));
+        end
+    endtask
+
+    // case 2: short resets of either domain during and after register accesses
+    task automatic cut_write_by_core_reset(input int k, input real offset, input real width);
+        logic [8:0]  address;
+        logic [31:0] old_word;
+        logic [31:0] new_word;
+        logic [31:0] rdata;
+        bit          error;
+        int          waits;
+        bit          done;
+        address = {3'd5, 6'(k)};
+        old_word = 32'hB0B00000 | 32'(k);
+        new_word = 32'hC0DE0000 | 32'(k << 4) | 32'(k);
+
+        // the word holds a known value; odd trials add a read, so that the cut request toggles both ways
+        apb_write(ADDR_DICT_ADDR, 32'(address));
+        apb_write(ADDR_DICT_DATA, old_word);
+        if (k % 2 == 1) begin
+            apb_expect(ADDR_ID, ID_VALUE, "ID");
+        end
+        apb_write(ADDR_DICT_ADDR, 32'(address));
+
+        // the request toggles at the second apb_clk edge of the access; the pulse starts offset after it
+        @(negedge apb_clk);
+        apb_wait_check = 1'b0;
+        fork
+            begin
+                apb_transfer(1'b1, ADDR_DICT_DATA, new_word, rdata, error, waits, done);
+            end
+            begin
+                @(posedge apb_clk);
+                @(posedge apb_clk);
+                #(offset);
+                core_reset_assert();
+                #(width);
+                mc_valid = 1'b0;
+                core_reset_release();
+            end
+        join
+        apb_wait_check = 1'b1;
+        wait_core_out_of_reset($sformatf("shortreset core trial %0d", k));
+
+        // an access that ended without pslverr was applied, once, after the reset
+        if (!error) begin
+            $display("shortreset: core pulse %0.1f ns at +%0.1f ns: the write ended without pslverr", width, offset);
+        end
+        else begin
+            $display("shortreset: core pulse %0.1f ns at +%0.1f ns: the write ended with pslverr; written again",
+                     width, offset);
+            apb_write(ADDR_DICT_ADDR, 32'(address));
+            apb_write(ADDR_DICT_DATA, new_word);
+        end
+        apb_expect(ADDR_DICT_WORDS, 32'd1, $sformatf("DICT_WORDS after core trial %0d", k));
+        check_word_by_line(3'd5, 6'(k), new_word, $sformatf("shortreset core trial %0d", k));
+    endtask
+
+    task automatic pulse_apb_reset(input int k, input real offset, input real width, input bit in_access);
+        logic [8:0]  address;
+        logic [31:0] words;
+        logic [31:0] words_again;
+        logic [31:0] rdata;
+        bit          error;
+        int          waits;
+        bit          done;
+        int          errors_before;
+        errors_before = errors;
+        address = {3'd6, 6'(k)};
+        apb_write(ADDR_CONTROL, 32'h1);
+        apb_read(ADDR_DICT_WORDS, words);
+        apb_write(ADDR_DICT_ADDR, 32'(address));
+
+        // odd trials add a read, so that the last request toggles both ways
+        if (k % 2 == 1) begin
+            apb_expect(ADDR_ID, ID_VALUE, "ID");
+        end
+        if (!in_access) begin
+            // a DICT_DATA write is the last access before the pulse
+            apb_write(ADDR_DICT_DATA, 32'hA0A00000 | 32'(k));
+            words = words + 32'd1;
+        end
+        if (in_access) begin
+            // the pulse cuts a DICT_DATA write, offset after its request toggles
+            @(negedge apb_clk);
+            fork
+                begin
+                    apb_transfer(1'b1, ADDR_DICT_DATA, 32'hA1A10000 | 32'(k), rdata, error, waits, done);
+                end
+                begin
+                    @(posedge apb_clk);
+                    @(posedge apb_clk);
+                    #(offset);
+                    apb_abort = 1'b1;
+                    apb_rst_n = 1'b0;
+                    #(width);
+                    apb_rst_n = 1'b1;
+                    apb_abort = 1'b0;
+                end
+            join
+        end
+        else begin
+            // the pulse follows the last access, with the handshake at rest
+            repeat (3) @(posedge apb_clk);
+            #(offset);
+            apb_rst_n = 1'b0;
+            #(width);
+            apb_rst_n = 1'b1;
+        end
+        repeat (12) @(negedge apb_clk);
+
+        // no access is served again: DICT_WORDS stays put once the pulse is over
+        apb_read(ADDR_DICT_WORDS, words_again);
+        if (!in_access && words_again !== words) begin
+            fail($sformatf("shortreset APB trial %0d (%0.1f ns at +%0.1f ns): DICT_WORDS %0d after the pulse, %0d before: an access was served again",
+                           k, width, offset, words_again, words));
+        end
+        if (in_access && words_again !== words && words_again !== words + 32'd1) begin
+            fail($sformatf("shortreset APB trial %0d: DICT_WORDS %0d after the cut write, %0d before", k, words_again, words));
+        end
+        words = words_again;
+        repeat (20) @(negedge apb_clk);
+        apb_expect(ADDR_DICT_WORDS, words, $sformatf("DICT_WORDS 20 cycles after APB trial %0d", k));
+        if (!in_access) begin
+            apb_expect(ADDR_DICT_ADDR, 32'(address + 9'd1), $sformatf("DICT_ADDR after APB trial %0d", k));
+        end
+        if (errors != errors_before) begin
+            $display("shortreset: APB pulse %0.1f ns at +%0.1f ns: failed", width, offset);
+        end
+        else if (in_access) begin
+            $display("shortreset: APB pulse %0.1f ns at +%0.1f ns in a write: no access served again", width, offset);
+        end
+        else begin
+            $display("shortreset: APB pulse %0.1f ns at +%0.1f ns at rest: no access served again", width, offset);
+        end
+    endtask
+
+    task automatic test_shortreset();
+        real offsets [0:3];
+        real widths  [0:3];
+        int  k;
+        offsets[0] = 0.2;
+        offsets[1] = 1.3;
+        offsets[2] = 2.9;
+        offsets[3] = 5.1;
+        widths[0] = 1.0;
+        widths[1] = 2.7;
+        widths[2] = 5.0;
+        widths[3] = 8.3;
+
+        // core pulses of 1 to 8.3 ns, 0.2 to 5.1 ns after the request of a DICT_DATA write toggles
+        // (+trials=apb runs the APB pulses alone)
+        k = 0;
+        for (int w = 0; w < 4 && !$test$plusargs("trials=apb"); w++) begin
+            for (int o = 0; o < 4; o++) begin
+                cut_write_by_core_reset(k, offsets[o], widths[w]);
+                k++;
+            end
+        end
+
+        // APB pulses between two apb_clk edges and across one, at rest and within a write
+        k = 0;
+        for (int w = 0; w < 4; w++) begin
+            for (int o = 0; o < 3; o++) begin
+                pulse_apb_reset(k, 0.4 + 3.0 * o, widths[w], 1'b0);
+                k++;
+            end
+        end
+        for (int w = 0; w < 4; w++) begin
+            pulse_apb_reset(k, offsets[w], widths[w], 1'b1);
+            k++;
+        end
+
+        // lines flow after the trials
+        program_regions(SET_RAW);
+        @(negedge core_clk);
+        begin
+            bit ok;
+            send_set(SET_RAW, 0, 40, ok);
+        end
+        drain("shortreset");
+    endtask
+
+    // case 4: a core reset while beat 1 of a line is offered
+    // test=midreset keeps the contract: the memory controller and the link
+    // controller reset with the core, drop the partial line and restart at tag 0.
+    // test=stale breaks it on purpose, holding beat 1 through the reset, and must
+    // fail on the contract check.
+    task automatic core_reset_in_line(input bit keep_contract);
+        bit         ok;
+        logic [7:0] tag;
+        int         index;
+        longint     released;
+        longint     accepted;
+        int         lines_before;
+        load_dictionary(1'b0, "dict");
+        program_regions(SET_RANDOM);
+        lc_mode = LC_HIGH;
+        gap_pct = 0;
+        @(negedge core_clk);
+        send_set(SET_RANDOM, 0, 5, ok);
+        drain("before the reset");
+
+        // beat 0 of tag 5, then beat 1 offered and the core reset in the same cycle
+        index = -1;
+        for (int i = 5; i < set_len[SET_RANDOM] && index < 0; i++) begin
+            if (!meta_one_beat(vec_index(SET_RANDOM, i))) begin
+                index = vec_index(SET_RANDOM, i);
+            end
+        end
+        issue(tag, ok);
+        mc_beat(vec_in[index][255:0], 1'b0, tag, meta_region(index), meta_raw(index), ok, accepted);
+        mc_valid = 1'b1;
+        mc_data = vec_in[index][511:256];
+        mc_last = 1'b1;
+        #0.2;
+        $display("%s: core reset while beat 1 of tag %0d is offered", keep_contract ? "midreset" : "stale", tag);
+        core_abort = 1'b1;
+        core_quiet = 1'b1;
+        core_rst_n = 1'b0;
+        if (keep_contract) begin
+            mc_valid = 1'b0;
+        end
+        #41.0;
+        core_reset_release();
+        lines_before = int'(mon_lines);
+        released = cyc;
+
+        if (keep_contract) begin
+            // the neighbours restart: new reads from tag 0, first beats only
+            wait_core_out_of_reset("midreset");
+            @(negedge core_clk);
+            send_set(SET_RANDOM, 100, 60, ok);
+            drain("midreset");
+            apb_expect(ADDR_LINES, 32'd60, "LINES after the reset");
+            apb_expect(ADDR_STATUS, 32'h0, "STATUS after the reset");
+        end
+        else begin
+            // the stale beat stays offered and is taken as a new line
+            while (mc_ready !== 1'b1 && cyc - released < 200) begin
+                @(negedge core_clk);
+            end
+            @(posedge core_clk);
+            @(negedge core_clk);
+            mc_valid = 1'b0;
+            $display("stale: the held beat 1 was accepted %0d cycles after the release as a one-beat line of tag %0d (lines counted %0d)",
+                     cyc - released, tag, mon_lines - lines_before);
+            repeat (20) @(negedge core_clk);
+        end
+    endtask
+
+    task automatic test_midreset();
+        core_reset_in_line(1'b1);
+    endtask
+
+    task automatic test_stale();
+        core_reset_in_line(1'b0);
+    endtask
+
+    // ------------------------------------------------------------------
     // main
 
     initial begin
@@ -1946,6 +2433,9 @@ module dcmp_tb;
         end
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
+        end
+        if ($value$plusargs("core_reset_hold=%d", CORE_RESET_HOLD)) begin
+            $display("core reset hold taken as %0d cycles", CORE_RESET_HOLD);
         end
         if (!$value$plusargs("cases=%s", cases_dir)) begin
             cases_dir = "tests/cases";
@@ -1988,6 +2478,11 @@ module dcmp_tb;
             "edge":     test_edge();
             "apb":      test_apb();
             "reset":    test_reset();
+            "oneafter": test_oneafter();
+            "shortreset": test_shortreset();
+            "loadpause": test_loadpause();
+            "midreset": test_midreset();
+            "stale":    test_stale();
             default:    fatal({"unknown test ", test_name});
         endcase
         drain("end of run");
