@@ -131,6 +131,39 @@ def decode(line, one_beat, raw, region, regions, dictionary):
     return words, bool(poison), total
 
 
+# input stage: beats into lines
+
+def assemble(events):
+    """Return the lines that the input stage forms from accepted beats.
+
+    events holds ("beat", data, last, tag, region, raw) for each accepted beat
+    and ("reset",) for a core reset. Beat 0 carries the tag, region and raw
+    flag; a beat 0 with last set ends a one-beat line; a line's second beat
+    always ends it, whatever its last flag. A core reset drops a partial line,
+    and the next accepted beat is a beat 0. The block cannot tell a beat left
+    over from before a reset: the contract makes the memory controller drop
+    partial lines and outstanding reads with the same reset, so none is offered.
+    Each line is (tag, region, raw, one_beat, bits)."""
+    lines = []
+    held = None
+    for event in events:
+        if event[0] == "reset":
+            held = None
+            continue
+        _, data, last, tag, region, raw = event
+        data &= MASK_BEAT
+        if held is None:
+            if last:
+                lines.append((tag, region, raw, True, data))
+            else:
+                held = (tag, region, raw, data)
+        else:
+            tag0, region0, raw0, low = held
+            lines.append((tag0, region0, raw0, False, low | (data << BEAT_BITS)))
+            held = None
+    return lines
+
+
 # encoder and compressor
 
 def encode(types, codes):
@@ -824,6 +857,26 @@ def selftest():
         ok = ok and poison and decoded == [0] * WORDS
     good = decode(encode([LITERAL] * 7 + [ZERO] * 9, [1] * WORDS)[0], True, False, 0, regions, first)
     report("decode errors poison to zero", ok and not good[1] and good[2] == 256)
+
+    # input stage: line ends, and a core reset between the beats of a line
+    two = encode([LITERAL] * 12 + [ZERO] * 4, list(range(1, 13)) + [0] * 4)[0]
+    one = encode([FULL] * WORDS, [9] * WORDS)[0]
+    beats = [("beat", two & MASK_BEAT, False, 4, 1, False), ("beat", two >> BEAT_BITS, False, 9, 7, True),
+             ("beat", one, True, 5, 2, False)]
+    lines = assemble(beats)
+    ok = lines == [(4, 1, False, False, two), (5, 2, False, True, one & MASK_BEAT)]
+    report("beats to lines, beat 1 ends a line", ok)
+    # the contract kept: the partial line of tag 5 is dropped, reads restart at tag 0
+    kept = assemble([("beat", two & MASK_BEAT, False, 5, 1, False), ("reset",),
+                     ("beat", one, True, 0, 2, False)])
+    # the contract broken: beat 1 of tag 5, held through the reset, becomes a one-beat line
+    broken = assemble([("beat", two & MASK_BEAT, False, 5, 1, False), ("reset",),
+                       ("beat", two >> BEAT_BITS, True, 5, 1, False)])
+    stale_words, stale_poison, _ = decode(broken[0][4], True, False, 1, regions, first) if broken else (None, None, None)
+    ok = kept == [(0, 2, False, True, one & MASK_BEAT)] and len(broken) == 1 and broken[0][3]
+    ok = ok and broken[0][4] == (two >> BEAT_BITS) & MASK_BEAT
+    report("core reset drops a partial line", ok,
+           "a held beat 1 decodes as a one-beat line of tag 5, poison %s" % stale_poison)
 
     # enumeration against brute force on short lines
     for words_count, limit in ((8, 160), (8, 256), (6, 128)):
