@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed once, by reading, against the requirements. DR-1 to DR-11 are the findings
-of "Design review of the architecture". SP-1 to SP-9 were found while the specification, its model
-and the interface sheet were written, and PD-1 to PD-3 while the block was laid out. Each row gives
+The plan was reviewed twice, by reading, against the requirements. DR-1 to DR-11 are the findings
+of "Design review of the architecture", and RV-1 to RV-4 the cases of the second review of the plan.
+SP-1 to SP-9 were found while the specification, its model and the interface sheet were written,
+and PD-1 to PD-3 while the block was laid out. Each row gives
 the failing case, its severity, the fix, and the test or run that shows the fix with its result.
 Bench runs are named by their plusargs (``test=NAME``); every one of them passed in the function
 sign-off run of the commit that this table belongs to.
@@ -40,6 +41,36 @@ DR-10  med.  outline lower than the macro stack; the centre band     closed with
                                                                      check-floorplan)
 DR-11  med.  return-buffer pins faced blocked macros; two columns    closed: global route without overflow,
              facing across a channel                                 router markers 0 (runs r10 to r14)
+RV-1   high  a one-beat line offered in the cycle after a line end     already handled: the ``mc_last`` term of
+             reaches the extract register while the earlier line's    ``mc_ready`` refuses it for one edge
+             pass B is due; a registered ready cannot refuse it       (DR-5). test=oneafter: 400 pairs of each
+                                                                     kind accepted exactly 2 edges apart,
+                                                                     latency 8; it also passed on the design
+                                                                     before the RV-2 change (run r16)
+RV-2   high  a core reset pulse that no apb_clk edge samples lets    fixed: the core reset is held 64 core
+             the APB side end a cut write without ``pslverr``,       cycles and each domain takes the other's
+             although the core never applied it                     reset from these flops (``dcmp_reset_hold``).
+                                                                     test=shortreset: 16 core pulses of 1 to
+                                                                     8.3 ns cut a DICT_DATA write; the design
+                                                                     before the change ended 14 of them
+                                                                     without ``pslverr`` and never wrote the
+                                                                     word; now each ends with ``pslverr`` and
+                                                                     the rewritten word reads back (run r16)
+RV-3   high  a load pause lets the next line's first beat overwrite  already handled: the pause refuses line
+             a line that waits in the fill buffer                    ends only, so the waiting line's beat 1 is
+                                                                     refused and no later beat enters.
+                                                                     test=loadpause: 39 loads during 3,000
+                                                                     back-to-back lines, 38 pauses with a beat 0
+                                                                     held, every line right, latency 8
+RV-4   med.  after a core reset alone, a beat held by the memory     fixed in the contract: the core reset is
+             controller is taken as a new one-beat line, and a      the read path's reset, and the memory and
+             stale line can be released for a reissued tag           link controllers drop partial lines and
+                                                                     outstanding reads and restart at tag 0.
+                                                                     test=midreset keeps the contract and
+                                                                     passes; test=stale breaks it and fails on
+                                                                     the bench's contract check (make
+                                                                     bench-contract); the model's ``assemble``
+                                                                     gives the same one-beat line
 SP-1   med.  ``mc_last`` to ``mc_ready`` has 155 ps and loops if     closed: the path meets at SS after routing
              the memory controller derives one from the other;       (sign-off slack, run r15); the rule is in
              rule in the interface sheet                             the integration notes
@@ -48,9 +79,11 @@ SP-2   med.  a second beat without ``mc_last`` escapes the           closed: tes
              the line-end rule while a beat 0 is held
 SP-3   low   DR-5 exempts lines that meet a load pause, but a        closed: test=reload and test=edge assert
              load only delays acceptance; assert across loads        the bound across loads
-SP-4   med.  a reset pulse shorter than an apb_clk cycle reaches     closed by a rule: pulses of at least 4
-             one domain only and replays the last APB access         apb_clk cycles; test=reset runs at the
-                                                                     41 ns minimum. Shorter pulses still replay
+SP-4   med.  a reset pulse shorter than an apb_clk cycle reaches     closed by the RV-2 change: no pulse
+             one domain only and replays the last APB access         reaches one domain alone. test=shortreset:
+                                                                     12 APB pulses at rest after a DICT_DATA
+                                                                     write; the design before the change
+                                                                     served the write again 6 times, now none
 SP-5   med.  the kit leaves ``rd_out`` undefined after an edge       closed: the lane masks each bank with the
              without a read                                          read it issued; the own model holds
 SP-6   low   the disabled-region error did not say whether raw       closed: test=edge (malformed set, region 6

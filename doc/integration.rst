@@ -27,15 +27,20 @@ Clocks and resets
 core_clk runs at 943 ps (1.06 GHz) and apb_clk at 10 ns, and the two are asynchronous. In scan shift
 both run at 10 ns. Neither is divided at the boundary.
 
-``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins, and each is
-synchronised inside the block into both clock domains. Both clocks must run during either reset, and
-each reset pin must stay low for at least 4 apb_clk cycles (40 ns), as "dcmp interface", section
-"Resets", specifies. Inside the block each reset pin goes only to its synchronisers, which it must
-reach within 943 ps.
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins. Each is synchronised
+inside the block in its own clock domain, the core reset is held for 64 more core_clk cycles, and
+each domain takes the other's reset from these registers, so both domains see every reset and no
+minimum pulse width applies ("dcmp interface", section "Resets"). Both clocks must run during either
+reset. Inside the block each reset pin goes only to its synchroniser, which it must reach within
+943 ps.
 
-You can reset either domain alone. A core reset drops every line in flight and restarts the tags at
-0, so reset the link controller's tag issuer with it. It also stops the pass-through bus, whose byte
-enables leave as 0 while the core is in reset, so keep that bus idle during a core reset.
+You can reset either domain alone. The core reset is the reset of the whole read path: give the
+memory controller's read return and the link controller's tag issuer the same reset, so that the
+memory controller drops any partial line and every outstanding read, and the tags restart at 0
+("dcmp interface", section "Resets"). The block cannot tell a beat left from before the reset. A core
+reset also stops the pass-through bus, whose byte enables leave as 0 while the core is in reset and
+its hold, so keep that bus idle then. Give the APB master the APB reset too, or an access that it
+still presents when the reset ends is served again.
 
 The memory-controller handshake
 -------------------------------

@@ -190,29 +190,50 @@ a line end is refused, and lines never wait inside the block for a load.
 Resets
 ------
 
-``core_rst_n`` and ``apb_rst_n`` are asynchronous at the pins and synchronised inside the block into
-both clock domains, so each acts on a domain two or three of its clock edges after the pin changes.
-Hold each pin low for at least 4 apb_clk cycles (40 ns) with both clocks running, so that both
-domains see every reset. After a reset of both domains every register has its reset value.
+``core_rst_n`` and ``apb_rst_n`` are asynchronous at the pins. Each is synchronised by two flops
+in its own clock domain only. The core domain then holds its reset for 64 more core_clk cycles, so
+a core reset that the core has seen lasts at least 65 cycles (61 ns) inside the block, however short
+the pulse on the pin. The other domain takes each reset from these registers, not from the pin: the
+APB domain synchronises the held core reset, and the core domain synchronises the APB domain's
+reset. So a pulse is seen by both domains or by neither, and the two ends of the register crossing
+always reset together. No minimum pulse width applies: a pulse that no edge of its own clock samples
+has no effect, and one that is sampled resets the domain in full. Both clocks must run during
+either reset. After a reset of both domains every register has its reset value.
+
+The hold covers the APB domain's worst case: the held core reset reaches the APB end of the
+crossing within four apb_clk edges (40 ns at 10 ns), which is before the core end leaves reset
+(61 ns). It holds for any apb_clk period up to 15 ns.
 
 A core reset alone empties the pipeline and the return buffer. Lines in flight are lost without
-being released, a beat 0 held in the fill buffer is lost, and ``next_tag`` returns to 0, so the link
-controller restarts its tags at 0 and the memory controller starts again with a beat 0. CONTROL,
+being released, a beat 0 held in the fill buffer is lost, and ``next_tag`` returns to 0. CONTROL,
 STATUS, the counters, DICT_ADDR, DICT_DATA and the region table (identity, all enabled) return to
 their reset values. The dictionary macros keep their words, and a load cut by the reset may or may
-not have written its word. ``mc_ready``, ``lc_valid`` and ``pt_out_be`` are low during the reset.
-``mc_ready`` is high from the third rising core_clk edge after ``core_rst_n`` rises (the fourth if
-the synchroniser resolves late), and a beat offered in the cycle after that edge is accepted. The
-APB domain sees the core leave reset at the second or third apb_clk edge after the pin rises. An
-access whose setup phase ends at or before that edge ends with ``pslverr``, and later ones complete
-normally.
+not have written its word. ``mc_ready``, ``lc_valid`` and ``pt_out_be`` are low during the reset and
+its hold. ``mc_ready`` is high from the 68th rising core_clk edge after ``core_rst_n`` rises (the
+69th if the synchroniser resolves late), and a beat offered in the cycle after that edge is
+accepted. The APB domain sees the core leave reset two or three apb_clk edges later. An access
+whose setup phase ends at or before that edge ends with ``pslverr``, and later ones complete
+normally. An access that is waiting for the core when the APB domain sees a core reset ends with
+``pslverr``; a write that ends so may or may not have been applied before the reset, and one that
+ends without ``pslverr`` was applied.
+
+The block cannot tell a beat or a read left from before a core reset, so the core reset is the
+reset of the whole read path. The memory controller's read return and the link controller's tag
+issuer take the same reset (or one that covers it): while ``core_rst_n`` is low the memory
+controller drops ``mc_valid`` within two core_clk edges, discards any partial line and every read
+still outstanding, and offers nothing more until ``mc_ready`` rises; the first beat it offers after
+the reset is beat 0 of a read issued after it. The link controller restarts its tags at 0. A beat
+held through the reset breaks this contract: it would be taken as beat 0 of a new line (a beat 1
+with ``mc_last`` high as a one-beat line, its bits 31:0 read as a header), and a stale line could
+then be released in place of the reissued one.
 
 An APB reset alone clears the APB side of the register crossing and, through its synchronised copy,
 the core end of the handshake. The core-side registers and the line traffic are untouched, and a
 dictionary load already under way runs to its end. ``apb_pready`` is low during the reset. An access
 cut by the reset may or may not have been applied. If ``apb_psel`` is still high when the APB domain
-leaves reset, the slave serves that access again, so a write can be applied twice. An access whose
-setup phase falls in the first apb_clk cycle after the APB domain leaves reset completes normally.
+leaves reset, the slave serves that access again, so a write can be applied twice: the APB master
+takes the same reset. An access whose setup phase falls in the first apb_clk cycle after the APB
+domain leaves reset completes normally.
 
 Where requests meet
 -------------------

@@ -158,10 +158,14 @@ between the clocks carries ``set_max_delay 943 -ignore_clock_latency`` and ``set
 One core period keeps a held word settled before its toggle has passed two synchroniser flops, and
 each toggle holds for at least five apb_clk cycles.
 
-Four ``dcmp_sync`` instances in the top synchronise ``core_rst_n`` and ``apb_rst_n`` into both
-domains. Their outputs are synchronous resets. Both ends of the request and acknowledge reset on
-either reset. The reset pins go only to these synchronisers and are bounded by 943 ps with no hold
-check. No flop has an asynchronous reset, since ASAP7's scan flops have none.
+Two ``dcmp_sync`` instances in the top synchronise ``core_rst_n`` into core_clk and ``apb_rst_n``
+into apb_clk. ``dcmp_reset_hold`` keeps the core reset low for 64 more core_clk cycles, from a flop.
+Two more ``dcmp_sync`` take the held core reset into apb_clk and the synchronised APB reset into
+core_clk, so a pulse reaches both domains or neither. Their outputs are synchronous resets. Both
+ends of the request and acknowledge reset on either reset. The reset pins go only to their own
+synchronisers and are bounded by 943 ps with no hold check; the two reset crossings are flop to
+flop and take the bound of every path between the clocks. No flop has an asynchronous reset, since
+ASAP7's scan flops have none.
 
 Every clock gate is a ``dcmp_icg`` on ICGx1_ASAP7_75t_R with SE on ``scan_en``, so every gated clock
 runs in scan shift. r01 and r09 both count 164:

@@ -28,7 +28,7 @@ Overview
 Lanes                      8 (parameter ``LANES``, fixed)
 Macros                     16 fakeram7_256x32 (dictionary), 4 fakeregfile_64x64 (return buffer)
 Throughput                 one line every 2 core cycles (530 M lines/s, 256 bits out per cycle)
-Latency                    8 core cycles from a line's last input beat to its first output beat
+Latency                    8 core cycles from the edge that accepts a line's last beat to its first output beat
                            (bound 9)
 Pass-through               exactly 2 core cycles
 Clocks                     core_clk 943 ps (1.06 GHz), apb_clk 10 ns, asynchronous
@@ -124,6 +124,15 @@ cycles apart ("dcmp interface", section "Memory-controller input"), so an accept
 queues and its E1 is always the edge after its E0. The decode stages carry valid bits and never
 stall. The pass-through takes exactly 2 cycles ("dcmp interface", section "Pass-through bus").
 
+Two cases follow from these rules and are settled here. A one-beat line offered in the cycle after
+another line's end is refused at that edge, because ``mc_last`` enters ``mc_ready`` through the
+combinational term; it is accepted at the next edge, so the extract register has finished the
+earlier line's pass B before the new line reaches it, and its latency, counted from that edge, is 8
+like any other (bench run test=oneafter). A dictionary load refuses line ends only: a beat 0 that
+is already in the fill buffer stays there and its beat 1 is refused until the load has its slot, so
+no later beat can overwrite a line that has not moved on (bench run test=loadpause). The plan has
+no spare stage: 8 cycles is the latency, and the bound of 9 is the requirement's.
+
 Dictionary
 ----------
 
@@ -163,6 +172,17 @@ Resets
 
 Only control flops are reset (valid bits, states, counters, pointers, tables and byte enables).
 Wide data registers are not reset, and every output that matters is qualified by a reset valid bit.
+
+Each reset pin is synchronised in its own domain only. The core reset is then held for 64 more
+core_clk cycles by ``dcmp_reset_hold``, and each domain synchronises the other's reset from these
+flops rather than from the pin. A reset pulse of any width therefore reaches both domains or
+neither, and the ends of the register crossing always reset together: an APB access cannot end
+without ``pslverr`` unless the core applied it, and no access is served twice after a short pulse
+(bench run test=shortreset). The core reset is the reset of the whole read path: the memory
+controller and the link controller reset with it, drop partial lines and outstanding reads, and
+restart the tags at 0, since the block cannot tell a beat left from before the reset (bench runs
+test=midreset, and test=stale, which breaks the contract and must fail on it). The timing of each
+reset and the contract are in "dcmp interface", section "Resets".
 
 Memories
 --------
