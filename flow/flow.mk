@@ -26,6 +26,10 @@ export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* DFFASR
 # floorplan: outline at 54%, 1.4:1 with north and south the long edges
 export FP_UTILIZATION = 0.54
 export FP_ASPECT = 1.4
+# The outline is fixed at RTL freeze: the core that 54% and 1.4:1 gave the netlist of commit aa3885f.
+# Later netlists keep it, and check-floorplan holds their starting utilisation to 54% within a point.
+export FP_CORE_WIDTH = 153.468
+export FP_CORE_HEIGHT = 109.620
 export FP_MARGIN = 1.08
 export FP_BAND = 3.0
 # The centre band holds the extractor and the header: 1,090 um2 of cells at the first synthesis of the

@@ -25,6 +25,12 @@ set site 0.054
 set core_area [expr {($cell_area + $macro_area) / $::env(FP_UTILIZATION)}]
 set height [expr {round(sqrt($core_area / $::env(FP_ASPECT)) / $row) * $row}]
 set width [expr {round($core_area / $height / $site) * $site}]
+
+# keep the outline fixed at RTL freeze
+if {[info exists ::env(FP_CORE_WIDTH)] && $::env(FP_CORE_WIDTH) ne ""} {
+    set width $::env(FP_CORE_WIDTH)
+    set height $::env(FP_CORE_HEIGHT)
+}
 set margin $::env(FP_MARGIN)
 puts $report [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 puts $report [format "core %.3f x %.3f um, %.1f um2, utilisation %.1f%%" $width $height [expr {$width * $height}] \
