@@ -45,8 +45,7 @@
       "+test=reset",
       "+test=oneafter",
       "+test=shortreset",
-      "+test=loadpause",
-      "+test=midreset"
+      "+test=loadpause"
     ]
   },
   "spec": "spec/dcmp.rst",

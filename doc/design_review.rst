@@ -41,36 +41,39 @@ DR-10  med.  outline lower than the macro stack; the centre band     closed with
                                                                      check-floorplan)
 DR-11  med.  return-buffer pins faced blocked macros; two columns    closed: global route without overflow,
              facing across a channel                                 router markers 0 (runs r10 to r14)
-RV-1   high  a one-beat line offered in the cycle after a line end     already handled: the ``mc_last`` term of
-             reaches the extract register while the earlier line's    ``mc_ready`` refuses it for one edge
-             pass B is due; a registered ready cannot refuse it       (DR-5). test=oneafter: 400 pairs of each
-                                                                     kind accepted exactly 2 edges apart,
+RV-1   high  a one-beat line offered in the cycle after a line end   already handled: the ``mc_last`` term of
+             would reach the extract register while the earlier      ``mc_ready`` refuses it for one edge
+             line's pass B is due, since a registered ready cannot   (DR-5). test=oneafter: 400 pairs of each
+             refuse it                                               kind accepted exactly 2 edges apart,
                                                                      latency 8; it also passed on the design
                                                                      before the RV-2 change (run r16)
 RV-2   high  a core reset pulse that no apb_clk edge samples lets    fixed: the core reset is held 64 core
              the APB side end a cut write without ``pslverr``,       cycles and each domain takes the other's
-             although the core never applied it                     reset from these flops (``dcmp_reset_hold``).
-                                                                     test=shortreset: 16 core pulses of 1 to
-                                                                     8.3 ns cut a DICT_DATA write; the design
-                                                                     before the change ended 14 of them
-                                                                     without ``pslverr`` and never wrote the
-                                                                     word; now each ends with ``pslverr`` and
-                                                                     the rewritten word reads back (run r16)
+             although the core never applied it                      reset from these flops
+                                                                     (``dcmp_reset_hold``). test=shortreset:
+                                                                     16 core pulses of 1 to 8.3 ns cut a
+                                                                     DICT_DATA write; the design before the
+                                                                     change ended 13 of them without
+                                                                     ``pslverr``, 12 of those with the word
+                                                                     unwritten; now each ends with ``pslverr``
+                                                                     and the rewritten word reads back (run
+                                                                     r16)
 RV-3   high  a load pause lets the next line's first beat overwrite  already handled: the pause refuses line
-             a line that waits in the fill buffer                    ends only, so the waiting line's beat 1 is
-                                                                     refused and no later beat enters.
+             a line that waits in the fill buffer                    ends only, so the waiting line's beat 1
+                                                                     is refused and no later beat enters.
                                                                      test=loadpause: 39 loads during 3,000
-                                                                     back-to-back lines, 38 pauses with a beat 0
-                                                                     held, every line right, latency 8
+                                                                     back-to-back lines, 38 pauses with a beat
+                                                                     0 held, every line right, latency 8
 RV-4   med.  after a core reset alone, a beat held by the memory     fixed in the contract: the core reset is
-             controller is taken as a new one-beat line, and a      the read path's reset, and the memory and
+             controller is taken as a new one-beat line, and a       the read path's reset, and the memory and
              stale line can be released for a reissued tag           link controllers drop partial lines and
                                                                      outstanding reads and restart at tag 0.
-                                                                     test=midreset keeps the contract and
-                                                                     passes; test=stale breaks it and fails on
-                                                                     the bench's contract check (make
-                                                                     bench-contract); the model's ``assemble``
-                                                                     gives the same one-beat line
+                                                                     test=reset ends with a reset that keeps
+                                                                     the contract, and passes; test=stale
+                                                                     breaks it and fails on the bench's
+                                                                     contract check (make bench-contract); the
+                                                                     model's ``assemble`` gives the same one-
+                                                                     beat line
 SP-1   med.  ``mc_last`` to ``mc_ready`` has 155 ps and loops if     closed: the path meets at SS after routing
              the memory controller derives one from the other;       (sign-off slack, run r15); the rule is in
              rule in the interface sheet                             the integration notes
@@ -83,7 +86,8 @@ SP-4   med.  a reset pulse shorter than an apb_clk cycle reaches     closed by t
              one domain only and replays the last APB access         reaches one domain alone. test=shortreset:
                                                                      12 APB pulses at rest after a DICT_DATA
                                                                      write; the design before the change
-                                                                     served the write again 6 times, now none
+                                                                     served the write again after 6 of them,
+                                                                     now after none (run r16)
 SP-5   med.  the kit leaves ``rd_out`` undefined after an edge       closed: the lane masks each bank with the
              without a read                                          read it issued; the own model holds
 SP-6   low   the disabled-region error did not say whether raw       closed: test=edge (malformed set, region 6

@@ -180,8 +180,8 @@ neither, and the ends of the register crossing always reset together: an APB acc
 without ``pslverr`` unless the core applied it, and no access is served twice after a short pulse
 (bench run test=shortreset). The core reset is the reset of the whole read path: the memory
 controller and the link controller reset with it, drop partial lines and outstanding reads, and
-restart the tags at 0, since the block cannot tell a beat left from before the reset (bench runs
-test=midreset, and test=stale, which breaks the contract and must fail on it). The timing of each
+restart the tags at 0, since the block cannot tell a beat left from before the reset (the last part
+of bench run test=reset, and test=stale, which breaks the contract and must fail on it). The timing of each
 reset and the contract are in "dcmp interface", section "Resets".
 
 Memories

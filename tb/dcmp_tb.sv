@@ -1959,6 +1959,9 @@ module dcmp_tb;
         @(negedge core_clk);
         send_set(SET_RANDOM, 500, 60, ok);
         drain("reset end");
+
+        // a core reset while beat 1 of a line is offered, the neighbours reset with it
+        core_reset_in_line(1'b1, 1'b0);
     endtask
 
     // ------------------------------------------------------------------
@@ -2348,18 +2351,20 @@ module dcmp_tb;
     endtask
 
     // case 4: a core reset while beat 1 of a line is offered
-    // test=midreset keeps the contract: the memory controller and the link
-    // controller reset with the core, drop the partial line and restart at tag 0.
-    // test=stale breaks it on purpose, holding beat 1 through the reset, and must
-    // fail on the contract check.
-    task automatic core_reset_in_line(input bit keep_contract);
+    // test=reset ends with it and keeps the contract: the memory controller and
+    // the link controller reset with the core, drop the partial line and restart
+    // at tag 0. test=stale breaks it on purpose, holding beat 1 through the
+    // reset, and must fail on the contract check.
+    task automatic core_reset_in_line(input bit keep_contract, input bit load);
         bit         ok;
         logic [7:0] tag;
         int         index;
         longint     released;
         longint     accepted;
         int         lines_before;
-        load_dictionary(1'b0, "dict");
+        if (load) begin
+            load_dictionary(1'b0, "dict");
+        end
         program_regions(SET_RANDOM);
         lc_mode = LC_HIGH;
         gap_pct = 0;
@@ -2380,7 +2385,12 @@ module dcmp_tb;
         mc_data = vec_in[index][511:256];
         mc_last = 1'b1;
         #0.2;
-        $display("%s: core reset while beat 1 of tag %0d is offered", keep_contract ? "midreset" : "stale", tag);
+        if (keep_contract) begin
+            $display("reset: core reset while beat 1 of tag %0d is offered; the neighbours reset too", tag);
+        end
+        else begin
+            $display("stale: core reset while beat 1 of tag %0d is offered and held", tag);
+        end
         core_abort = 1'b1;
         core_quiet = 1'b1;
         core_rst_n = 1'b0;
@@ -2394,10 +2404,10 @@ module dcmp_tb;
 
         if (keep_contract) begin
             // the neighbours restart: new reads from tag 0, first beats only
-            wait_core_out_of_reset("midreset");
+            wait_core_out_of_reset("reset in a line");
             @(negedge core_clk);
             send_set(SET_RANDOM, 100, 60, ok);
-            drain("midreset");
+            drain("reset in a line");
             apb_expect(ADDR_LINES, 32'd60, "LINES after the reset");
             apb_expect(ADDR_STATUS, 32'h0, "STATUS after the reset");
         end
@@ -2415,12 +2425,8 @@ module dcmp_tb;
         end
     endtask
 
-    task automatic test_midreset();
-        core_reset_in_line(1'b1);
-    endtask
-
     task automatic test_stale();
-        core_reset_in_line(1'b0);
+        core_reset_in_line(1'b0, 1'b1);
     endtask
 
     // ------------------------------------------------------------------
@@ -2481,7 +2487,6 @@ module dcmp_tb;
             "oneafter": test_oneafter();
             "shortreset": test_shortreset();
             "loadpause": test_loadpause();
-            "midreset": test_midreset();
             "stale":    test_stale();
             default:    fatal({"unknown test ", test_name});
         endcase
