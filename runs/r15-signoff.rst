@@ -27,7 +27,7 @@ layout         placement 4, macros 11, grid 7, routing 6 (0 router markers), pow
 decks          drc 3 (0 violations; 29,389 markers in 14 rules that stock blocks also break
                are not judged), lvs 7
 project        lock 2, goals 4
-not applicable frozen (nothing frozen), antenna (ASAP7 has no antenna rules), rebuilt (no
+N/A            frozen (nothing frozen), antenna (ASAP7 has no antenna rules), rebuilt (no
                committed view), levels (no hardened block), faults (none listed), record
                (written, not compared)
 =============  ==========================================================================

@@ -14,3 +14,5 @@ r12,GDS,+45.6 (sign-off),0,2.5 (sign-off),0 (global route),0,3550.0,153.5 x 109.
 r13,GDS,+32.3 (sign-off),0,6.2 (sign-off),0 (global route),0,3636.4,153.5 x 109.6,r10-clock-tree-and-route.rst,hold margin 10 ps and ECO stage on extracted wires
 r14,GDS,+56.8 (sign-off),0,8.8 (sign-off),0 (global route),0,3640.9,153.5 x 109.6,r14-power-grid-mesh.rst,M8 and M9 mesh at 10.8 um centred on the core; IR drop VSS 3.08% to 1.61% and VDD 2.86% to 1.60%
 r15,sign-off (whole),+56.8,0,8.8,0,0,3640.9,153.5 x 109.6,r15-signoff.rst,whole sign-off run on the layout of r14: SIGNOFF PASS, 28 checks passed
+r16,GDS,+31.3 (sign-off),0,12.5 (sign-off),0 (global route),0,3700.8,153.5 x 109.6,r16-review-cases.rst,core reset held 64 cycles and synchronised resets crossed (RV-2); outline fixed at RTL freeze
+r17,sign-off (whole),+31.3,0,12.5,0,0,3700.8,153.5 x 109.6,r17-signoff.rst,whole sign-off run on the layout of r16: SIGNOFF PASS, 28 checks passed

@@ -1880,7 +1880,7 @@ module dcmp_tb;
         apb_write(ADDR_DICT_ADDR, 32'h1A5);
         apb_write(ADDR_REGION + 12'h1C, 32'h000);
 
-        // APB reset alone at the minimum pulse, in mid-access, with traffic checked throughout
+        // APB reset alone for 41 ns, in mid-access, with traffic checked throughout
         lc_mode = LC_RANDOM;
         gap_pct = 20;
         traffic_done = 1'b0;
@@ -1926,7 +1926,7 @@ module dcmp_tb;
         end
         apb_expect(ADDR_LINES, 32'(mon_lines - lines_at_clear), "LINES after APB reset");
 
-        // core reset at the minimum pulse in mid-traffic, just after a DICT_DATA
+        // core reset for 41 ns in mid-traffic, just after a DICT_DATA
         // write; the write must not be replayed after the reset
         apb_write(ADDR_DICT_ADDR, 32'h000);
         lc_mode = LC_RANDOM;
