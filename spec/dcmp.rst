@@ -220,7 +220,9 @@ Reference model and vectors
 ``model/dcmp_model.py`` (Python 3, standard library) decodes lines, compresses words, enumerates the
 offsets and writes the vectors. ``python3 model/dcmp_model.py vectors tests/cases`` rewrites every
 vector file from fixed seeds, ``selftest`` runs the model's checks and ``check tests/cases``
-compares the folder with a fresh generation and decodes every line again. The selftest includes a
+compares the folder with a fresh generation and decodes every line again. ``assemble`` forms
+lines from accepted beats and a core reset between them, as the input stage does (review row
+RV-4). The selftest includes a
 corrupted line that must be reported as a mismatch; a model with a wrong partial merge failed two
 of its cases and gave 2,192 mismatches in the check.
 
