@@ -63,7 +63,7 @@ first if you want the results outside the checkout.
 | `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC and pin order in `build/handoff/` |
 | `make checks` | floorplan, utilisation, clock and release-compliance checks |
 
-The test command of this repository is `make ci`. A clean clone ran it in about 7 minutes.
+The test command of this repository is `make ci`. A clean clone of commit 1d151f3 ran it in about 14 minutes.
 
 ## Layout of the repository
 
