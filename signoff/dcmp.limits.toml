@@ -1,9 +1,9 @@
-# Limits of the block dcmp, from "Requirements: read-path dictionary word decompressor".
-# Port names, clocks and modes are those of the architecture sheet.
+# Limits of the block dcmp: the specification's targets.
+# Port names, clocks and modes are the specification's.
 
 kind = "block"
 kit = "asap7"
-cells = 96000                     # a ceiling: twice the 48,000 placed cells planned
+cells = 34000                     # twice the 16,871 cells synthesised from the frozen RTL
 
 [limits]
 ir_drop_pct = 3                   # static drop per rail
@@ -82,3 +82,8 @@ min = 2
 [[goal]]
 figure = "bench_max_pt_latency_cycles"
 max = 2
+
+# Outline fixed at RTL freeze: die 155.628 x 111.780 um, from 54% utilization at 1.4:1.
+[[goal]]
+figure = "die_area_um2"
+max = 17396.1
