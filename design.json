@@ -12,6 +12,7 @@
     "rtl/dcmp_lane.v",
     "rtl/dcmp_rbuf.v",
     "rtl/dcmp_apb_slave.v",
+    "rtl/dcmp_counter.v",
     "rtl/dcmp_apb_regs.v",
     "rtl/dcmp_apb.v",
     "rtl/dcmp_pt.v",

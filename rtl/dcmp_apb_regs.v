@@ -37,11 +37,11 @@ module dcmp_apb_regs (
     reg         dict_autoinc;
     reg  [2:0]  status;
     reg  [8:0]  dict_address;
-    reg  [31:0] lines;
-    reg  [31:0] raw_lines;
-    reg  [31:0] poisoned;
-    reg  [31:0] dropped;
-    reg  [31:0] dict_words;
+    wire [31:0] lines;
+    wire [31:0] raw_lines;
+    wire [31:0] poisoned;
+    wire [31:0] dropped;
+    wire [31:0] dict_words;
     reg  [31:0] read_value;
     reg         line_event;
     reg         raw_event;
@@ -201,32 +201,15 @@ module dcmp_apb_regs (
     end
 
     // count events
-    // A clear wins over an event in the same cycle.
-    always @(posedge core_clk) begin
-        if (!rst_n || counters_clear) begin
-            lines <= 32'd0;
-            raw_lines <= 32'd0;
-            poisoned <= 32'd0;
-            dropped <= 32'd0;
-            dict_words <= 32'd0;
-        end else begin
-            if (line_event) begin
-                lines <= lines + 32'd1;
-            end
-            if (raw_event) begin
-                raw_lines <= raw_lines + 32'd1;
-            end
-            if (poison_event) begin
-                poisoned <= poisoned + 32'd1;
-            end
-            if (drop_event) begin
-                dropped <= dropped + 32'd1;
-            end
-            if (word_event) begin
-                dict_words <= dict_words + 32'd1;
-            end
-        end
-    end
+    // A clear wins over an event in the same cycle. Each counter carries into
+    // its upper 24 bits from a register, so that no 32-bit carry chain is left.
+    wire count_clear = !rst_n || counters_clear;
+
+    dcmp_counter u_lines (.clk(core_clk), .clear(count_clear), .event_in(line_event), .count(lines));
+    dcmp_counter u_raw_lines (.clk(core_clk), .clear(count_clear), .event_in(raw_event), .count(raw_lines));
+    dcmp_counter u_poisoned (.clk(core_clk), .clear(count_clear), .event_in(poison_event), .count(poisoned));
+    dcmp_counter u_dropped (.clk(core_clk), .clear(count_clear), .event_in(drop_event), .count(dropped));
+    dcmp_counter u_dict_words (.clk(core_clk), .clear(count_clear), .event_in(word_event), .count(dict_words));
 
     // select the read value
     wire       region_enable = region_en[region_index];

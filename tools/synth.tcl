@@ -82,7 +82,7 @@ puts $file "lvt [llength $lvt]"
 puts $file "slvt [llength $slvt]"
 puts $file "cell_area_um2 [format %.1f $area]"
 puts $file "macro_area_um2 [format %.1f $macro_area]"
-puts $file "planned_cells 48000"
-puts $file "share_of_plan_pct [format %.1f [expr {100.0 * $total / 48000}]]"
+puts $file "planned_cells 34000"
+puts $file "share_of_plan_pct [format %.1f [expr {100.0 * $total / 34000}]]"
 close $file
 puts [read_list $out/counts.txt]
