@@ -1,6 +1,6 @@
 # Floorplan and scan check
 
-# targets of "Requirements: read-path dictionary word decompressor" (Targets, Edges) and of
+# targets of "dcmp: read-path dictionary word decompressor" (Targets) and of
 # "dcmp plan: floorplan and clocking" (Outline, Macro arrangement, Pin plan, Scan)
 set target_utilisation 54.0
 set utilisation_tolerance 1.0

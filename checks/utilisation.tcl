@@ -1,6 +1,6 @@
 # Utilisation and SLVT share check
 
-# targets of "Requirements: read-path dictionary word decompressor" (Targets)
+# targets of "dcmp: read-path dictionary word decompressor" (Targets)
 set start_utilisation 54.0
 set slvt_limit 35.0
 

@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice, by reading, against the requirements. DR-1 to DR-11 are the findings
-of "Design review of the architecture", and RV-1 to RV-4 the cases of the second review of the plan.
-SP-1 to SP-9 were found while the specification, its model and the interface sheet were written,
-and PD-1 to PD-3 while the block was laid out. Each row gives
-the failing case, its severity, the fix, and the test or run that shows the fix with its result.
-Bench runs are named by their plusargs (``test=NAME``); every one of them passed in the function
-sign-off run of the commit that this table belongs to.
+The plan was reviewed twice, by reading, against the targets. DR-1 to DR-11 are the findings of the
+review of the plan before any design work, and each was fixed in the plan before the RTL was
+written. RV-1 to RV-4 are the cases of the second review of the plan. SP-1 to SP-9 were found while
+the specification, its model and the interface sheet were written, and PD-1 to PD-3 while the block
+was laid out. Each row gives the failing case, its severity, the fix, and the test or run that shows
+the fix with its result. Bench runs are named by their plusargs (``test=NAME``); every one of them
+passed in the function sign-off run of the commit that this table belongs to.
 
 =====  ====  ======================================================  =========================================
 ID     Sev.  Failing case; fix                                       Shown by; state

@@ -2,20 +2,21 @@ dcmp plan: floorplan and clocking
 =================================
 
 dcmp is laid out flat as one level with 20 macros: 16 fakeram7_256x32 in two rows of eight for the
-dictionary lanes, and 4 fakeregfile_64x64 for the return buffer. This sheet derives the outline from
-the synthesised cell area, fixes the macro rows, pins and power grid, and plans the clocks, resets,
-clock gates and scan chains. The function and the pipeline stages are those of "dcmp: read-path
-dictionary word decompressor". The layout figures below come from the placement runs r05 to r09,
-which place one netlist with the same macro positions (the trial r07 aside). Those slacks are
-placement figures with ideal clocks. The routed results of runs r10 to r14 and the sign-off run r15
-are in section Routed layout.
+dictionary lanes, and 4 fakeregfile_64x64 for the return buffer. This sheet shows you how the
+outline follows from the synthesised cell area and the targets of "dcmp: read-path dictionary word
+decompressor", section "Targets", and how the macro rows, pins, power grid, clocks, resets, clock
+gates and scan chains are planned. The function and the pipeline stages are those of the same
+specification. The layout figures below come from the placement runs r05 to r09, which place one
+netlist with the same macro positions (the trial r07 aside). Those slacks are placement figures with
+ideal clocks. You find the routed results of runs r10 to r14 and the sign-off run r15 in section
+Routed layout.
 
 Outline
 -------
 
-The core area is the synthesised cell area plus the macro area, divided by the planned utilization
-of 54%. The core is a 1.4:1 rectangle with north and south as the long edges, its height on the 0.27
-um row pitch and its width on the 0.054 um site.
+The core area is the synthesised cell area plus the macro area, divided by the starting utilization
+of 54%. The core is a 1.4:1 rectangle with north and south as the long edges (the specification,
+section "Targets"), its height on the 0.27 um row pitch and its width on the 0.054 um site.
 
 ======================  ==================  ====================================
 Figure                  Value               Source
@@ -51,13 +52,13 @@ south band        3.0 um       3.24 um      pass-through stage 2 (640 cells in a
 total             105.0 um     109.62 um    core height
 ================  ===========  ===========  ==============================================
 
-"Architecture: read-path dictionary word decompressor" planned a 24 um centre band, and that band
-did not fit. With it the stack is 114 um against a core of 109.62 um, and the floorplan stops with
-an error (DR-10, shown in r01). The centre band was therefore sized from the cells it holds. A
+The plan as it stood before the first synthesis had a 24 um centre band, and that band did not
+fit. With it the stack is 114 um against a core of 109.62 um, and the floorplan stops with an error
+(review row DR-10, shown in r01). The centre band was therefore sized from the cells it holds. A
 synthesis with the units kept apart (r01) gave the extractor 770 um2 and the header 323 um2, which
 need 15 um at 70% density over the 107 um length of the dictionary rows. The minimum is therefore 15
-um, and the utilization stays at 54%. The floorplan script fails whenever the core is lower than the
-stack.
+um, and the utilization stays at 54%. If you give the floorplan script a core lower than the stack,
+it fails.
 
 Macro arrangement
 -----------------
@@ -111,20 +112,20 @@ ps, against +3.1 ps without it in r03).
 Pin plan
 --------
 
-Pins lie on the edge of their neighbour. The memory-controller pins (``mc_``) and ``core_clk`` and
-``core_rst_n`` are on the west edge, with ``mc_last`` beside ``mc_ready`` at the middle. The
-link-controller pins (``lc_``), APB pins (``apb_``) and scan pins are on the east edge, scan to the
-south, APB to the north. These pins are on M4. The pass-through pins are on M5, ``pt_in_`` on the
-north edge and ``pt_out_`` on the south edge, byte 0 at the west end. Each pair of input and output
-pins shares one x, on M5 tracks clear of the power straps, so that the bus crosses the block
-straight over the macros, which block only M1 to M4. The exact order is in "dcmp integration notes",
-section "Pin order".
+Pins lie on the edge of their neighbour (the specification, section "Targets"). The
+memory-controller pins (``mc_``) and ``core_clk`` and ``core_rst_n`` are on the west edge, with
+``mc_last`` beside ``mc_ready`` at the middle. The link-controller pins (``lc_``), APB pins
+(``apb_``) and scan pins are on the east edge, scan to the south, APB to the north. These pins are
+on M4. The pass-through pins are on M5, ``pt_in_`` on the north edge and ``pt_out_`` on the south
+edge, byte 0 at the west end. Each pair of input and output pins shares one x, on M5 tracks clear of
+the power straps, so that the bus crosses the block straight over the macros, which block only M1 to
+M4. You find the exact order in "dcmp integration notes", section "Pin order".
 
 Power grid
 ----------
 
 The grid carries VDD and VSS on M1, M2 and M5 to M9, and the block's supply pins are on M9. Signals
-use M2 to M7.
+use M2 to M7, inside the M1 to M7 that the specification allows them (section "Targets").
 
 ===============  ===================  ==========  ==========  ========  ========
 Layer            Use                  Width       Spacing     Pitch     Offset
@@ -142,21 +143,23 @@ The M5 straps over the macros cross each macro's M4 supply pins at least three t
 the M8 and M9 mesh had a 21.6 um pitch from a 4 um offset, which left the east 15 um of the core,
 where the return buffer's east column stands, without an M9 strap: the static drop reached 3.08% on
 VSS. From run r14 the mesh has a 10.8 um pitch centred on the core, and the drop is 1.61% on VSS and
-1.60% on VDD (section Routed layout). At full activity the macros draw 1.8 mW each
-(fakeram7_256x32) and 2.4 mW each (fakeregfile_64x64), 38.4 mW in all.
+1.60% on VDD (section Routed layout), against the 3% of the specification's section "Targets". At
+the specification's full-activity figures the macros draw 1.8 mW each (fakeram7_256x32) and 2.4 mW
+each (fakeregfile_64x64), 38.4 mW in all.
 
 Clocking
 --------
 
 core_clk (943 ps) and apb_clk (10 ns) are asynchronous and have no clock groups. In scan shift both
-run at 10 ns. One register crossing joins them. The APB side holds the access's write bit, address
-and data in registers and toggles a request, the core side synchronises the request, applies the
-access and toggles an acknowledge back, and the APB side synchronises the acknowledge. The request
-and acknowledge each pass a two-flop ``dcmp_sync``. The held words and the core's read value are
-qualified by them and stay stable from before the toggle until the answer returns. Every path
-between the clocks carries ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold``.
-One core period keeps a held word settled before its toggle has passed two synchroniser flops, and
-each toggle holds for at least five apb_clk cycles.
+run at 10 ns (the specification, section "Targets"). One register crossing joins them. The APB side
+holds the access's write bit, address and data in registers and toggles a request, the core side
+synchronises the request, applies the access and toggles an acknowledge back, and the APB side
+synchronises the acknowledge. The request and acknowledge each pass a two-flop ``dcmp_sync``. The
+held words and the core's read value are qualified by them and stay stable from before the toggle
+until the answer returns. Every path between the clocks carries ``set_max_delay 943
+-ignore_clock_latency`` and ``set_false_path -hold``. One core period keeps a held word settled
+before its toggle has passed two synchroniser flops, and each toggle holds for at least five apb_clk
+cycles.
 
 Two ``dcmp_sync`` instances in the top synchronise ``core_rst_n`` into core_clk and ``apb_rst_n``
 into apb_clk. ``dcmp_reset_hold`` keeps the core reset low for 64 more core_clk cycles, from a flop.
@@ -181,15 +184,17 @@ extractor          3      command, read and half-line control registers
 return buffer      3      output register and the two skid entries
 =================  =====  ====================================================
 
-The clock trees have not been built. The flow sets BUFx16f at the root and BUFx12f in the trees,
-with a slew aim of 65 ps, a skew bound of 25 ps and clusters of 24 sinks.
+The flow builds the clock trees with BUFx16f at the root and BUFx12f in the trees, with a slew aim
+of 65 ps, a skew bound of 25 ps and clusters of 24 sinks; section Routed layout gives what they
+came to.
 
 Scan
 ----
 
 After the floorplan each of the 4,708 flops becomes its SDFH twin (r09). After a first global
-placement each domain's flops are ordered in a serpentine of 4.32 um bands and cut into chains. SDFH
-has only QN, so every stage inverts, and all sixteen chains are of odd length.
+placement each domain's flops are ordered in a serpentine of 4.32 um bands and cut into chains of at
+most 500 flops within one clock domain (the specification, section "Targets"). SDFH has only QN, so
+every stage inverts, and all sixteen chains are of odd length.
 
 =========  ========  ======  =====================
 Chains     Clock     Flops   Run
@@ -226,14 +231,16 @@ hold, ideal clocks                                                           +19
 ===============================  ==========================================  ===============
 
 The placement varies by about 30 ps between runs with small changes, so the header and lane stages
-are the ones to watch after the clock trees are built. The clock trees, hold buffers and routing
-will take part of these margins.
+are the ones you should watch after the clock trees are built. The clock trees, hold buffers and
+routing will take part of these margins.
 
 Cell count
 ----------
 
-The requirements plan about 48,000 placed cells. LANES is fixed at 8 (DR-8), so the first synthesis
-settled the count, and the planned size follows the count. Nothing was padded or cut.
+Before the first synthesis the specification planned about 48,000 placed cells. LANES is fixed at 8
+(review row DR-8, and "dcmp: read-path dictionary word decompressor", section "Lane count"), so the
+first synthesis settled the count, and the planned size follows the count. Nothing was padded or
+cut.
 
 ===================================  ========  ==========  ====================================
 Figure                               Count     Of 48,000   Run
@@ -244,14 +251,16 @@ placed cells, taps included          20,113    42%         r09 (5,157 taps, 7,51
 SLVT cells                           0                     r09
 ===================================  ========  ==========  ====================================
 
-The locked limits hold the count under a ceiling of 96,000 cells.
+The planned size is now 34,000 cells, twice the 16,871 synthesised from the frozen RTL (the
+specification, section "Targets"), and the locked limits hold that figure. Sign-off lets a
+synthesised netlist hold up to 1.5 times the planned size, buffers and ties aside.
 
 Routed layout
 -------------
 
-Runs r10 to r14 take the placed design through clock trees, routing, an ECO stage for hold, fill
-and GDS (records in the ``runs`` folder). Sign-off run r15 judged the layout of r14 in full and
-passed. Its figures, in the mode and corner that bind:
+Runs r10 to r14 take the placed design through clock trees, routing, an ECO stage for hold, fill and
+GDS, and you find their records in the ``runs`` folder. Sign-off run r15 judged the layout of r14 in
+full and passed. Its figures, in the mode and corner that bind:
 
 ==============================  ==============================  =============
 Figure                          Value                           Limit

@@ -32,11 +32,11 @@ N/A            frozen (nothing frozen), antenna (ASAP7 has no antenna rules), re
                (written, not compared)
 =============  ==========================================================================
 
-Notes that the command printed and that limit what was judged: paths through the SRAMs, their
-power and the IR drop rest on the kit's typical-only SRAM views and the requirements' macro powers,
-so they are estimates; the SRAMs are black boxes in DRC and LVS; ASAP7 has no LVS deck, so the
-GDS's metal and vias were traced to the cells' pins and no device was extracted; DRC ran on 39 of
-the die's 192 windows; equivalence and the RTL comparison held ``scan_en`` at 0 and left the scan
+Notes that the command printed and that limit what was judged: paths through the SRAMs, their power
+and the IR drop rest on the kit's typical-only SRAM views and the specification's macro powers, so
+they are estimates; the SRAMs are black boxes in DRC and LVS; ASAP7 has no LVS deck, so the GDS's
+metal and vias were traced to the cells' pins and no device was extracted; DRC ran on 39 of the
+die's 192 windows; equivalence and the RTL comparison held ``scan_en`` at 0 and left the scan
 outputs out, and the scan chains are covered by the project's flush test.
 
 Worst paths

@@ -8,8 +8,8 @@ prefix sum, eight extraction lanes and eight private copies of a 512-word dictio
 lines wait in a return buffer and leave in tag order towards the link controller. Software loads
 the dictionary and the region table over APB on its own clock. The block also carries the
 576-bit write-data bus from north to south through two register stages. The chip has two
-instances, one per x8 host port. The targets are those of "Requirements: read-path dictionary word
-decompressor" and the unit plan is that of "Architecture: read-path dictionary word decompressor".
+instances, one per x8 host port. The targets that you build the block to and sign it off against
+are in section Targets.
 
 Overview
 --------
@@ -24,27 +24,139 @@ Overview
    apb_* <--> dcmp_apb: registers, region table, counters ----+ dictionary load
    north pt_in_* --> dcmp_pt stage 1 --> stage 2 --> pt_out_* south
 
-=========================  =======================================================
-Lanes                      8 (parameter ``LANES``, fixed)
-Macros                     16 fakeram7_256x32 (dictionary), 4 fakeregfile_64x64 (return buffer)
-Throughput                 one line every 2 core cycles (530 M lines/s, 256 bits out per cycle)
-Latency                    8 core cycles from the edge that accepts a line's last beat to its first output beat
-                           (bound 9)
-Pass-through               exactly 2 core cycles
-Clocks                     core_clk 943 ps (1.06 GHz), apb_clk 10 ns, asynchronous
-Modes                      ``func``; ``shift`` (scan_en = 1, both clocks at 10 ns)
-=========================  =======================================================
+=====================  ===========================================================================
+Lanes                  8 (parameter ``LANES``, fixed, section Lane count)
+Decode rate            one line every 2 core cycles (530 M lines/s, 256 bits out per cycle)
+Latency                8 core cycles from the edge that accepts a line's last beat to its first
+                       output beat (section Pipeline)
+=====================  ===========================================================================
 
 Each word goes to lane ``i mod 8``. Pass A carries words 0 to 7 and pass B words 8 to 15 in the
 next cycle, so two passes cover a line and the 256-bit output carries exactly the decoded rate.
 
+Lane count
+----------
+
+``LANES`` was accepted anywhere from 6 to 10, to be settled by trial synthesis, and is fixed at 8. A
+line has 16 words and goes through the lanes in 2 passes, so one line every 2 cycles needs 8 words
+a cycle. The 256-bit link-controller port carries a line in 2 beats, so no lane count gives more
+than one line every 2 cycles.
+
+=====  ======  ==========================  ======  ==============================================
+Lanes  Passes  Lines per 1000 cycles       Macros  Cells
+=====  ======  ==========================  ======  ==============================================
+6      3       333                         16      not synthesised
+7      3       333                         18      not synthesised
+8      2       500                         20      16,423 at the first synthesis (r01)
+9      2       500, limited by the port    22      not synthesised
+10     2       500, limited by the port    24      about 1,600 more than 8 lanes (estimate)
+=====  ======  ==========================  ======  ==============================================
+
+Six or seven lanes need a third pass, so a line takes 3 cycles and the workload falls short of the
+throughput target. Ten lanes also finish a line in 2 passes and gain nothing at the port, but they
+add 4 dictionary macros (each lane has two fakeram7_256x32, so 24 macros in all, not 20) and logic.
+The extra cells are estimated from r01's figures, and no synthesis at another lane count was run.
+Two more shifters take 2/8 of the extractor's 770 um2, which is 192.5 um2 or about 1,270 cells at
+r01's mean of 0.152 um2 a cell. Two more lanes add the 113 flops, 3 clock gates and 32-bit bank
+multiplexer of a lane's RTL each, about 300 cells. The estimate of about 1,600 cells (10% of r01's
+16,423) leaves out the header's wider pass selects. With the 4 macros it would grow the core at 54%
+from about 16,750 um2 to about 19,790 um2 (estimate).
+
+The first synthesis counted 16,423 cells (r01), far fewer than the 48,000 placed cells planned
+before it. The lane count was not raised to close that gap, because more lanes add macros and area
+for no throughput, and the design is neither padded nor cut. The planned size was corrected to the
+count instead (section Targets).
+
+Targets
+-------
+
+These targets bind the block. Sign-off measures most of them against the locked limits, and the
+project's own checks measure the rest (floorplan, utilisation, scan flush, release compliance).
+
+Clocks, corners and modes:
+
+=====================  ===========================================================================
+Target                 Value
+=====================  ===========================================================================
+core_clk               943 ps (1.06 GHz)
+apb_clk                10 ns (100 MHz), asynchronous to core_clk
+modes                  ``func``, and ``shift`` (scan shift at 100 MHz: both clocks at 10 ns)
+setup                  no negative slack in either mode at SS (0.63 V, 100 C)
+hold                   no negative slack in either mode at SS and at FF (0.77 V, 0 C)
+power and IR drop      at TT (0.70 V, 25 C)
+OCV                    5% early and late on cells and nets, 10% on the SRAM macros, whose Liberty
+                       is a typical view only
+uncertainty            setup 28 ps and hold 8 ps, on every clock in every mode
+=====================  ===========================================================================
+
+Port budgets in functional mode, as the part of the period outside the block, counted from the mean
+clock arrival at the block's registers, with a minimum of 0:
+
+===========  =====  ============================================  ======  ======
+Ports        Edge   Neighbour                                     In      Out
+===========  =====  ============================================  ======  ======
+``mc_``      west   memory controller (``mc_ready`` out)          380 ps  380 ps
+``lc_``      east   link controller (``lc_ready`` in)             425 ps  425 ps
+``apb_``     east   APB, on apb_clk                               4.0 ns  4.0 ns
+``pt_in_``   north  write-data bus from the link controller       470 ps
+``pt_out_``  south  write-data bus to the memory controller               470 ps
+===========  =====  ============================================  ======  ======
+
+``core_clk`` and ``core_rst_n`` are on the west edge and the scan ports on the east edge. The pin
+order of the pass-through bus matches both neighbours.
+
+Function, size and layout:
+
+=====================  ===========================================================================
+Target                 Value
+=====================  ===========================================================================
+throughput             one line every 2 core cycles (LANES/16 lines a cycle): the workload run
+                       (two-beat lines back to back, ``lc_ready`` high, no loads) gives at least
+                       495 lines per 1000 cycles
+latency                at most 9 core cycles from the edge that accepts a line's last beat to the
+                       edge that accepts its first output beat, for every line whose tag is next
+                       and that meets no ``lc_ready`` stall, asserted in every bench run
+pass-through           exactly 2 core cycles, in two scanned register stages on core_clk
+macros                 16 fakeram7_256x32 (two a lane) and 4 fakeregfile_64x64, and no instance of
+                       the withdrawn fakeram_256x64 in any netlist or in the GDS
+cells                  34,000 planned, twice the 16,871 synthesised from the frozen RTL. About
+                       48,000 placed cells were planned before the first synthesis, and the
+                       planned size follows the count (section Lane count).
+starting utilisation   54% (synthesised cells and macros over the core), in a 1.4:1 rectangle
+                       with north and south as the long edges
+outline                fixed at RTL freeze: die 155.628 x 111.780 um, at most 17,396.1 um2
+threshold voltage      SLVT at most 35% of cells, LVT unrestricted
+static IR drop         at most 3% per rail at TT, with 1.8 mW per fakeram7_256x32 and 2.4 mW per
+                       fakeregfile_64x64 at full activity
+layers                 signals on M1 to M7, M8 and M9 for power only
+DRC and LVS            no class of error beyond those of a stock ASAP7 block
+=====================  ===========================================================================
+
+Test and hand-off:
+
+=====================  ===========================================================================
+Target                 Value
+=====================  ===========================================================================
+scan                   full scan and clock gating throughout, every chain within one clock domain
+                       and at most 500 flops long
+coverage               at least 90% of RTL lines and 90% of RTL branches
+mutants                at least 85% of 30 mutants over all modules and 70% of 20 more in control
+                       logic caught by the testbench
+hand-off               routed GDS, signed-off netlist, LEF abstract, Liberty timing model, pin
+                       order, and a release-compliance report that lists every macro's shape and
+                       the measured latency
+=====================  ===========================================================================
+
+The block is done when sign-off passes on the new release's memory set and the testbench measures
+the latency bound and one line every 2 cycles.
+
 Interface
 ---------
 
-The ports, their protocols, the APB access, the registers and the behaviour in reset are specified
-in "dcmp interface". Port budgets, drivers, loads and the pin order are in "dcmp integration notes",
-and the clocks, crossings, clock gates and scan chains in "dcmp plan: floorplan and clocking",
-sections "Clocking" and "Scan".
+You find the ports, their protocols, the APB access, the registers and the behaviour in reset in
+"dcmp interface". Drivers, loads, the scan ports' budgets and the exact pin order are in "dcmp
+integration notes", and the clocks, crossings, clock gates and scan chains in "dcmp plan:
+floorplan and clocking", sections "Clocking" and "Scan".
 
 Line format
 -----------
@@ -117,12 +229,13 @@ E7     output register, ``lc_valid`` rises with beat 0
 E8     beat 0 accepted when ``lc_ready`` is high: 8 cycles
 =====  ==================================================================================
 
-The bound is 9 cycles for every line whose tag is next and that meets no ``lc_ready`` stall. A
-dictionary load never adds to it, because a load refuses line ends at the input instead of holding
-lines inside ("dcmp interface", section "Dictionary loads"). Line ends are accepted at least 2
-cycles apart ("dcmp interface", section "Memory-controller input"), so an accepted line never
-queues and its E1 is always the edge after its E0. The decode stages carry valid bits and never
-stall. The pass-through takes exactly 2 cycles ("dcmp interface", section "Pass-through bus").
+The latency bound of section Targets holds for every line whose tag is next and that meets no
+``lc_ready`` stall. A dictionary load never adds to it, because a load refuses line ends at the
+input instead of holding lines inside ("dcmp interface", section "Dictionary loads"). Line ends are
+accepted at least 2 cycles apart ("dcmp interface", section "Memory-controller input"), so an
+accepted line never queues and its E1 is always the edge after its E0. The decode stages carry valid
+bits and never stall. The pass-through's timing is in "dcmp interface", section "Pass-through
+bus".
 
 Two cases follow from these rules and are settled here. A one-beat line offered in the cycle after
 another line's end is refused at that edge, because ``mc_last`` enters ``mc_ready`` through the
@@ -130,8 +243,8 @@ combinational term; it is accepted at the next edge, so the extract register has
 earlier line's pass B before the new line reaches it, and its latency, counted from that edge, is 8
 like any other (bench run test=oneafter). A dictionary load refuses line ends only: a beat 0 that
 is already in the fill buffer stays there and its beat 1 is refused until the load has its slot, so
-no later beat can overwrite a line that has not moved on (bench run test=loadpause). The plan has
-no spare stage: 8 cycles is the latency, and the bound of 9 is the requirement's.
+no later beat can overwrite a line that has not moved on (bench run test=loadpause). The pipeline
+has no spare stage for the rebank: the latency is 8 cycles, one below the bound of section Targets.
 
 Dictionary
 ----------
@@ -163,9 +276,23 @@ each released line. A half-line is read no earlier than the cycle after its writ
 
 A line is written only when its tag lies in the window of 32 tags from ``next_tag`` and its slot
 is free. Both checks are made at half A and apply to half B. The tag contract with the link
-controller, the outcome of a failed check and the output beats are specified in "dcmp interface",
-section "Link-controller output". A two-entry skid behind the output register keeps one beat a
+controller, the outcome of a failed check and the output beats are in "dcmp interface", section
+"Link-controller output". A two-entry skid behind the output register keeps one beat a
 cycle moving under ``lc_ready``, which never reaches the macro pins.
+
+Event counters
+--------------
+
+The five counters of "dcmp interface", section "Registers", count one event a cycle at most, wrap at
+32 bits and read exactly in every cycle. Each is a ``dcmp_counter``: its low byte counts alone, and
+a register written together with it holds whether the low byte is all ones, so that the upper 24
+bits step with the event that wraps the low byte. The longest carry chain is then 24 bits long and
+starts at a register. A plain 32-bit increment, which synthesis built for area as a chain of about
+20 gates, made the counters the block's worst setup paths (+31.3 ps at SS in the whole sign-off run
+r17), though no data passes through them. What software reads does not change: the flag always
+equals the AND of the low byte. The bench holds LINES to the lines accepted around each read in runs
+of 3,000 lines and more, and DICT_WORDS to 516 after a full load, so both are read after their low
+bytes have wrapped. The other three counters are the same module.
 
 Resets
 ------
@@ -181,14 +308,14 @@ without ``pslverr`` unless the core applied it, and no access is served twice af
 (bench run test=shortreset). The core reset is the reset of the whole read path: the memory
 controller and the link controller reset with it, drop partial lines and outstanding reads, and
 restart the tags at 0, since the block cannot tell a beat left from before the reset (the last part
-of bench run test=reset, and test=stale, which breaks the contract and must fail on it). The timing of each
-reset and the contract are in "dcmp interface", section "Resets".
+of bench run test=reset, and test=stale, which breaks the contract and must fail on it). The timing
+of each reset and the contract are in "dcmp interface", section "Resets".
 
 Memories
 --------
 
 The project's own simulation models replace the kit's, which OR a write into the old word
-(design review DR-4) and give the register file the wrong ports.
+(review row DR-4) and give the register file the wrong ports.
 
 - fakeram7_256x32 (8.36 x 42.0 um): ``clk``, ``ce_in``, ``we_in``, ``addr_in[7:0]``,
   ``wd_in[31:0]``, ``rd_out[31:0]``. A rising edge with ``ce_in`` and ``we_in`` replaces the word.
@@ -211,20 +338,19 @@ release-compliance report that keep it out are described in "dcmp integration no
 Floorplan and clocking
 ----------------------
 
-The outline, macro rows, pins, power grid, clocks, clock gates and scan chains are planned in
+You find the outline, macro rows, pins, power grid, clocks, clock gates and scan chains planned in
 "dcmp plan: floorplan and clocking".
 
 Reference model and vectors
 ---------------------------
 
 ``model/dcmp_model.py`` (Python 3, standard library) decodes lines, compresses words, enumerates the
-offsets and writes the vectors. ``python3 model/dcmp_model.py vectors tests/cases`` rewrites every
-vector file from fixed seeds, ``selftest`` runs the model's checks and ``check tests/cases``
-compares the folder with a fresh generation and decodes every line again. ``assemble`` forms
-lines from accepted beats and a core reset between them, as the input stage does (review row
-RV-4). The selftest includes a
-corrupted line that must be reported as a mismatch; a model with a wrong partial merge failed two
-of its cases and gave 2,192 mismatches in the check.
+offsets and writes the vectors. You rewrite every vector file from fixed seeds with ``python3
+model/dcmp_model.py vectors tests/cases``, run the model's checks with ``selftest``, and compare the
+folder with a fresh generation, decoding every line again, with ``check tests/cases``. ``assemble``
+forms lines from accepted beats and a core reset between them, as the input stage does (review row
+RV-4). The selftest includes a corrupted line that must be reported as a mismatch; a model with a
+wrong partial merge failed two of its cases and gave 2,192 mismatches in the check.
 
 Every vector file begins with a ``//`` comment line, which ``$readmemh`` skips.
 
@@ -263,7 +389,7 @@ region r is loaded, while the later regions are still loading.
 Review
 ------
 
-The review table is kept in "dcmp design review" and is included here.
+The review table is kept in "Design review" and is included here.
 
 .. include:: ../doc/design_review.rst
    :start-line: 3
