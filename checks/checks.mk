@@ -10,7 +10,7 @@ CHECK_OPENROAD = openroad -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_PYTHON = $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 CHECK_CASES = tests/cases/checks
 
-.PHONY: checks check-floorplan check-release check-utilisation check-clocks test-checks
+.PHONY: checks check-floorplan check-release check-handoff check-utilisation check-clocks test-checks
 
 # run one check with its log, keeping its exit status
 # $(1) log name, $(2) command
@@ -36,9 +36,20 @@ check-utilisation:
 check-clocks:
 	$(call run_check,clocks,$(CHECK_OPENROAD) checks/clocks.tcl)
 
-# release-compliance report
+# release-compliance report of the routed layout and the last bench runs
+# RELEASE_BENCH_LOG='build/signoff/dcmp/bench/run.{run}.log' takes the figures of the last sign-off run instead.
+RELEASE_NETLISTS = $(NETLIST) $(FLOW_DIR)/placed.v $(FLOW_DIR)/final.v
+RELEASE_BENCH_LOG = $(BENCH_DIR)/{run}.log
+RELEASE_REPORT = build/release/compliance.rpt
 check-release:
-	$(call run_check,release,$(CHECK_PYTHON) checks/release.py)
+	$(call run_check,release,RELEASE_NETLISTS="$(RELEASE_NETLISTS)" RELEASE_GDS=$(FLOW_DIR)/final.gds \
+	    RELEASE_DEF=$(FLOW_DIR)/final.def RELEASE_BENCH_LOG='$(RELEASE_BENCH_LOG)' RELEASE_REPORT=$(RELEASE_REPORT) \
+	    $(CHECK_PYTHON) checks/release.py)
+
+# hand-off views read back against the routed layout; make handoff runs it too
+HANDOFF_CHECK = $(CHECK_PYTHON) checks/handoff.py
+check-handoff:
+	$(call run_check,handoff,HANDOFF_CHECK_DIR=$(CHECK_DIR)/handoff $(HANDOFF_CHECK))
 
 # each check on its bad input: it must fail, and every pattern must match its log
 # $(1) case name, $(2) command, $(3) to $(5) patterns of the expected failure
@@ -58,8 +69,9 @@ define expect_failure
 endef
 
 TEST_DIR = $(CHECK_DIR)/test
+comma := ,
 
-test-checks:
+test-checks: test-checks-handoff
 	@mkdir -p $(TEST_DIR)
 	@test -f $(FLOW_DIR)/placed.def || { echo "test-checks: FAIL: $(FLOW_DIR)/placed.def is missing"; exit 1; }
 	sed -f $(CHECK_CASES)/floorplan_bank_turned.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan.def
@@ -77,4 +89,56 @@ test-checks:
 	    ^FAIL +withdrawn shape +$(TEST_DIR)/release.gds: 1 cells,^CHECK release FAIL: .*withdrawn shape)
 	$(call expect_failure,release-missing,RELEASE_GDS=$(TEST_DIR)/missing.gds RELEASE_REPORT=$(TEST_DIR)/missing.rpt \
 	    $(CHECK_PYTHON) checks/release.py,^FAIL +inputs +GDS $(TEST_DIR)/missing.gds is missing,^CHECK release FAIL: .*inputs)
+	$(CHECK_PYTHON) $(CHECK_CASES)/release_bench_logs.py $(TEST_DIR)/bench
+	$(call expect_failure,release-figure,RELEASE_BENCH_LOG='$(TEST_DIR)/bench/{run}.log' RELEASE_REPORT=$(TEST_DIR)/figure.rpt \
+	    $(CHECK_PYTHON) checks/release.py,^FAIL +bench figures +$(TEST_DIR)/bench/test=workload.log: no FIGURE lines_per_kcycle,\
+	    ^CHECK release FAIL: .*bench figures)
 	@echo "test-checks: every check failed on its bad input, for the expected reason"
+
+# hand-off views of a small layout in tests/cases/checks/handoff, read back with its own constraints
+HANDOFF_CASE = $(CHECK_CASES)/handoff
+handoff_test = HANDOFF_DIR=$(TEST_DIR)/$(1)/views HANDOFF_SRC=$(TEST_DIR)/$(1)/layout HANDOFF_CHECK_DIR=$(TEST_DIR)/$(1)/check \
+    SDC_FUNC=$(HANDOFF_CASE)/func.sdc SDC_SHIFT=$(HANDOFF_CASE)/shift.sdc HANDOFF_CORNERS="$(2)" $(HANDOFF_CHECK)
+handoff_copy = rm -rf $(TEST_DIR)/$(1) && cp -r $(TEST_DIR)/handoff-good $(TEST_DIR)/$(1)
+
+.PHONY: test-checks-handoff
+test-checks-handoff:
+	@rm -rf $(TEST_DIR)/handoff-good
+	@mkdir -p $(TEST_DIR)/handoff-good/views $(TEST_DIR)/handoff-good/layout
+	cp $(HANDOFF_CASE)/dcmp.def $(TEST_DIR)/handoff-good/layout/final.def
+	cp $(HANDOFF_CASE)/dcmp.v $(TEST_DIR)/handoff-good/layout/final.v
+	$(CHECK_PYTHON) $(HANDOFF_CASE)/gds.py $(TEST_DIR)/handoff-good/layout/final.gds
+	cp $(HANDOFF_CASE)/dcmp.v $(HANDOFF_CASE)/dcmp.lef $(HANDOFF_CASE)/dcmp.spef $(HANDOFF_CASE)/dcmp_*.lib $(TEST_DIR)/handoff-good/views
+	cp $(TEST_DIR)/handoff-good/layout/final.gds $(TEST_DIR)/handoff-good/views/dcmp.gds
+	cp $(HANDOFF_CASE)/func.sdc $(TEST_DIR)/handoff-good/views/dcmp_func.sdc
+	cp $(HANDOFF_CASE)/shift.sdc $(TEST_DIR)/handoff-good/views/dcmp_shift.sdc
+	tclsh flow/scripts/handoff_pins.tcl $(TEST_DIR)/handoff-good/layout/final.def $(TEST_DIR)/handoff-good/views/dcmp_pins.csv
+	@echo "test-checks: handoff-good, expecting a pass"
+	@$(call handoff_test,handoff-good,SS TT FF) > $(TEST_DIR)/handoff-good.log 2>&1 \
+	    || { grep -E '^(FAIL|CHECK)' $(TEST_DIR)/handoff-good.log; echo "test-checks: FAIL: the hand-off check failed on its good input"; exit 1; }
+	@grep '^CHECK' $(TEST_DIR)/handoff-good.log
+	@$(call handoff_copy,handoff-lef)
+	sed -i -f $(CHECK_CASES)/handoff_lef.sed $(TEST_DIR)/handoff-lef/views/dcmp.lef
+	$(call expect_failure,handoff-lef,$(call handoff_test,handoff-lef,SS),\
+	    ^FAIL +lef pin shapes +2 pins differ in layer or position: d_in is M4 \(0.000$(comma) 4.996$(comma) 0.084$(comma) 5.020\),\
+	    ^FAIL +lef obstructions +M1-M7 blocked over the die; M8 M9 blocked: M8,^CHECK handoff FAIL: 2 of)
+	@$(call handoff_copy,handoff-gds)
+	$(CHECK_PYTHON) $(HANDOFF_CASE)/gds.py $(TEST_DIR)/handoff-gds/layout/final.gds tops
+	cp $(TEST_DIR)/handoff-gds/layout/final.gds $(TEST_DIR)/handoff-gds/views/dcmp.gds
+	$(call expect_failure,handoff-gds,$(call handoff_test,handoff-gds,SS),\
+	    ^FAIL +gds +top cells dcmp dcmp_spare,^CHECK handoff FAIL: 1 of)
+	@$(call handoff_copy,handoff-lib)
+	sed -i '/^    pin (q_out) {$$/,/^    }$$/d' $(TEST_DIR)/handoff-lib/views/dcmp_FF.lib
+	$(call expect_failure,handoff-lib,$(call handoff_test,handoff-lib,FF),\
+	    ^FAIL +lib FF +library dcmp_FF$(comma) cell dcmp$(comma) 3 pins for 4 netlist ports; 1 missing \(q_out\),\
+	    ^FAIL +timing FF late +.*2 paths with no arc,^CHECK handoff FAIL: 3 of)
+	@$(call handoff_copy,handoff-timing)
+	sed 's/^library (dcmp_SS)/library (dcmp_FF)/' $(HANDOFF_CASE)/dcmp_SS.lib > $(TEST_DIR)/handoff-timing/views/dcmp_FF.lib
+	$(call expect_failure,handoff-timing,$(call handoff_test,handoff-timing,FF),\
+	    ^FAIL +timing FF late +late clock to output: 2 arcs.*2 outside -3/\+19 ps,\
+	    ^FAIL +timing FF early +early clock to output: 2 arcs.*2 outside -3/\+19 ps,^CHECK handoff FAIL: 2 of)
+	@$(call handoff_copy,handoff-missing)
+	rm $(TEST_DIR)/handoff-missing/views/dcmp.spef
+	$(call expect_failure,handoff-missing,$(call handoff_test,handoff-missing,SS),\
+	    ^FAIL +inputs +.*missing $(TEST_DIR)/handoff-missing/views/dcmp.spef,^CHECK handoff FAIL: 1 of 1 )
+	@echo "test-checks: the hand-off check passed on its good input and failed on each bad one, for the expected reason"

@@ -1,14 +1,20 @@
 # Hand-off views of the routed block
 
-.PHONY: handoff
+.PHONY: handoff views
 
 export HANDOFF_SRC = $(FLOW_DIR)
 export HANDOFF_DIR = build/handoff
 export HANDOFF_RUN = build/handoff-run
 export HANDOFF_THREADS = 4
-HANDOFF_CORNERS = SS TT FF
-HANDOFF_READER = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
-HANDOFF_PYTHON = python3
+export HANDOFF_CORNERS = SS TT FF
+export HANDOFF_MODES = func shift
+# M8 and M9 carry the power grid alone, and the chip's grid joins it there.
+export HANDOFF_GRID_LAYERS = M8 M9
+HANDOFF_PNR = $(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit
+
+# views kept in the repository, each held to the one just built by sign-off's rebuilt check
+VIEWS_DIR = views
+VIEWS = $(DESIGN).lef $(DESIGN)_pins.csv
 
 # run a step of the hand-off and show the end of its log when it fails
 # $(1) step, $(2) log name, $(3) command
@@ -18,16 +24,19 @@ define handoff_step
 	    echo "handoff: FAIL: $(1), see $(HANDOFF_RUN)/$(2).log"; exit 1; }
 endef
 
-# GDS, netlist, abstract, parasitics, constraints, timing models and pin order, then read them back
+# GDS, netlist, abstract, parasitics, constraints of each mode, timing models and pin order, then read them back
 handoff: layout
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_RUN)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_RUN)
 	@echo "== handoff: views of $(HANDOFF_SRC) into $(HANDOFF_DIR)"
 	cp $(HANDOFF_SRC)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(HANDOFF_SRC)/final.v $(HANDOFF_DIR)/$(DESIGN).v
-	$(call handoff_step,abstract LEF,abstract,$(PNR_RUN) flow/scripts/handoff_abstract.tcl)
-	$(call handoff_step,parasitics,spef,$(PNR_RUN) flow/scripts/handoff_spef.tcl)
-	$(call handoff_step,functional constraints,sdc,$(PNR_RUN) flow/scripts/handoff_sdc.tcl)
+	$(call handoff_step,abstract LEF,abstract,$(HANDOFF_PNR) flow/scripts/handoff_abstract.tcl)
+	$(call handoff_step,parasitics,spef,$(HANDOFF_PNR) flow/scripts/handoff_spef.tcl)
+	$(call handoff_step,functional constraints,sdc_func,HANDOFF_MODE=func HANDOFF_MODE_SDC=$(SDC_FUNC) \
+	    $(HANDOFF_PNR) flow/scripts/handoff_sdc.tcl)
+	$(call handoff_step,scan shift constraints,sdc_shift,HANDOFF_MODE=shift HANDOFF_MODE_SDC=$(SDC_SHIFT) \
+	    $(HANDOFF_PNR) flow/scripts/handoff_sdc.tcl)
 	@# copy the functional constraints without set_driving_cell, for the timing models
 	@sed '/set_driving_cell/d' flow/constraints/dcmp.sdc > $(HANDOFF_RUN)/dcmp.sdc
 	@sed 's|flow/constraints/dcmp.sdc|$(HANDOFF_RUN)/dcmp.sdc|' $(SDC_FUNC) > $(HANDOFF_RUN)/func.sdc
@@ -37,23 +46,26 @@ handoff: layout
 	fi
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "== handoff: timing model at $$corner"; \
-	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_RUN)/func.sdc $(PNR_RUN) flow/scripts/handoff_model.tcl \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_RUN)/func.sdc $(HANDOFF_PNR) flow/scripts/handoff_model.tcl \
 	        > $(HANDOFF_RUN)/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_RUN)/model_$$corner.log; \
 	        echo "handoff: FAIL: timing model at $$corner, see $(HANDOFF_RUN)/model_$$corner.log"; exit 1; }; \
 	done
 	$(call handoff_step,pin order,pins,tclsh flow/scripts/handoff_pins.tcl $(HANDOFF_SRC)/final.def $(HANDOFF_DIR)/$(DESIGN)_pins.csv)
-	@echo "== handoff: checks"
-	@$(HANDOFF_PYTHON) -c 'import sys, klayout.db as db; \
-	    layout = db.Layout(); layout.read(sys.argv[1]); \
-	    tops = [cell.name for cell in layout.top_cells()]; box = layout.top_cell().dbbox(); \
-	    size = f"{box.width():.3f} x {box.height():.3f}"; ok = tops == [sys.argv[2]] and size == sys.argv[3]; \
-	    word = "pass" if ok else "FAIL"; \
-	    print(f"handoff-check: {word}: gds: top cells {tops}, {size} um, the abstract {sys.argv[3]} um"); \
-	    sys.exit(not ok)' $(HANDOFF_DIR)/$(DESIGN).gds $(DESIGN) \
-	    "$$(awk '$$1 == "SIZE" {printf "%.3f x %.3f", $$2, $$4}' $(HANDOFF_DIR)/$(DESIGN).lef)"
-	@$(HANDOFF_READER) flow/scripts/handoff_check.tcl 2>&1 | tee $(HANDOFF_RUN)/check.log \
-	    | grep --line-buffered '^handoff-check:'; status=$${PIPESTATUS[0]}; \
-	    if [ $$status -ne 0 ] || ! grep -q '^handoff-check: [0-9]* passed, 0 failed$$' $(HANDOFF_RUN)/check.log; then \
-	        tail -5 $(HANDOFF_RUN)/check.log; echo "handoff: FAIL: the read-back checks, see $(HANDOFF_RUN)/check.log"; exit 1; \
+	@echo "== handoff: read-back of the views against the layout"
+	@HANDOFF_CHECK_DIR=$(HANDOFF_RUN)/check $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_RUN)/check.log; \
+	    status=$${PIPESTATUS[0]}; \
+	    if [ $$status -ne 0 ] || ! grep -q '^CHECK handoff PASS' $(HANDOFF_RUN)/check.log; then \
+	        echo "handoff: FAIL: the read-back, see $(HANDOFF_RUN)/check.log"; exit 1; \
 	    fi
 	@ls -l $(HANDOFF_DIR)
+
+# copy the views that the repository keeps from the last hand-off
+views:
+	@for view in $(VIEWS); do \
+	    test -f $(HANDOFF_DIR)/$$view || { echo "views: FAIL: $(HANDOFF_DIR)/$$view is missing, run make handoff"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_DIR)
+	@for view in $(VIEWS); do \
+	    cp $(HANDOFF_DIR)/$$view $(VIEWS_DIR)/$$view; \
+	    echo "views: $(VIEWS_DIR)/$$view from $(HANDOFF_DIR)/$$view: $$(head -1 $(VIEWS_DIR)/$$view)"; \
+	done

@@ -87,3 +87,12 @@ reason = "held request and read words, stable from before the toggle until the a
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# hand-off views kept in views/, each equal to the one that make handoff has just built
+[[rebuilt]]
+committed = "views/dcmp.lef"
+built = "build/handoff/dcmp.lef"
+
+[[rebuilt]]
+committed = "views/dcmp_pins.csv"
+built = "build/handoff/dcmp_pins.csv"
