@@ -18,3 +18,4 @@ r16,GDS,+31.3 (sign-off),0,12.5 (sign-off),0 (global route),0,3700.8,153.5 x 109
 r17,sign-off (whole),+31.3,0,12.5,0,0,3700.8,153.5 x 109.6,r17-signoff.rst,whole sign-off run on the layout of r16: SIGNOFF PASS, 28 checks passed
 r18,GDS,+38.3 (sign-off),0,5.6 (sign-off),0 (global route),0,-,153.5 x 109.6,r19-counter-paths.rst,event counters carry their upper 24 bits from a register; counters +31.3 to +106.5 ps; header leads
 r19,GDS,+42.2 (sign-off),0,14.7 (sign-off),0 (global route),0,-,153.5 x 109.6,r19-counter-paths.rst,hold margin 10 to 16 ps: sign-off hold at FF +5.6 to +14.7 ps
+r20,sign-off (whole),+42.2,0,14.7,0,0,3738.0,153.5 x 109.6,r20-signoff.rst,whole sign-off run on the layout of r19 under the revised limits: SIGNOFF PASS, 29 checks passed, die-area goal met
