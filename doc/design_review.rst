@@ -4,7 +4,7 @@ Design review
 The plan was reviewed twice, by reading, against the targets. DR-1 to DR-11 are the findings of the
 review of the plan before any design work, and each was fixed in the plan before the RTL was
 written. RV-1 to RV-4 are the cases of the second review of the plan. SP-1 to SP-9 were found while
-the specification, its model and the interface sheet were written, and PD-1 to PD-3 while the block
+the specification, its model and the interface sheet were written, and PD-1 to PD-5 while the block
 was laid out. Each row gives the failing case, its severity, the fix, and the test or run that shows
 the fix with its result. Bench runs are named by their plusargs (``test=NAME``); every one of them
 passed in the function sign-off run of the commit that this table belongs to.
@@ -105,4 +105,10 @@ PD-2   med.  SRAM clock pins on the pass-through leaf nets broke     closed: one
              clock-pin slew and port skew (run r11)                  its pins (run r12)
 PD-3   med.  no M8 or M9 strap over the east 15 um of the core:      closed: run r14, 1.60% and 1.61% (r15)
              static drop 3.08% on VSS at the return buffer (r13)
+PD-4   low   the 32-bit event counters, built for area as a 20-gate  closed: dcmp_counter, low byte alone and
+             carry chain, were the worst setup paths (+31.3 ps,      upper 24 bits from a register; +107.1 ps
+             r17) ahead of every data path                           (r20), header leads at +42.2 ps
+PD-5   low   sign-off met hold at FF by 5.6 ps on pass-through       closed: hold margin 16 ps; +14.7 ps at FF
+             inputs where the flow, two corners in one session,      (r19, r20)
+             saw 11.3 ps (r18)
 =====  ====  ======================================================  =========================================

@@ -13,10 +13,12 @@ bus between the two. Read its documents in this order:
    behaviour in reset and the outcome wherever requests meet.
 3. "dcmp plan: floorplan and clocking" derives the outline and plans the macro rows, pins, power
    grid, clocks, clock gates and scan chains, with the placed timing by stage and the cell count.
-4. "dcmp integration notes" tell the chip top how to place, connect, time, power and test the two
-   instances, and which hand-off views exist.
+4. "dcmp integration notes" tell the chip how to place, connect, time, power and test the two
+   instances, what each neighbour must meet, and how to use the hand-off views.
 5. "Design review" holds the review table, with the test or run that shows each fix. The
    specification includes it.
+6. "dcmp release 1.0" lists what the release holds, the make targets that build it, and the
+   hand-off views with their paths.
 
 The records of the runs named in these documents are in the ``runs`` folder.
 

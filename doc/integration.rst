@@ -1,209 +1,367 @@
 dcmp integration notes
 ======================
 
-dcmp is the read-path dictionary word decompressor of the CXL memory-expansion controller. It sits
-between the memory controller on its west edge and the link controller on its east edge, and the
-576-bit write-data bus from the link controller to the memory controller crosses it from north to
-south. This sheet gives you what the chip top needs to place, connect, time, power and test the
-block. What the ports do is in "dcmp interface", and the floorplan and clocking in "dcmp plan:
-floorplan and clocking".
+dcmp is the read-path dictionary word decompressor of the CXL memory-expansion controller. It takes
+compressed lines from the memory controller on its west edge and returns them in tag order to the
+link controller on its east edge. The 576-bit write-data bus from the link controller to the memory
+controller crosses it from north to south through two register stages. This sheet gives you what
+the chip needs to place, connect, time, power and test the block. You find what the ports do in
+"dcmp interface", the targets in "dcmp: read-path dictionary word decompressor", section "Targets",
+and the floorplan and clocking in "dcmp plan: floorplan and clocking".
 
 Instances
 ---------
 
-The chip has two instances of the same block, one per x8 host port. Each has its own clocks, resets,
-APB slave and scan chains, and nothing connects the two. The register block decodes only the low 256
-bytes of its 12-bit address (bits 11:8 must be 0), and the ID register reads the same value in both,
-so software tells them apart by the address window that the top's APB decoder gives each.
+The chip has two instances of the same block, one per x8 host port. Both use the same hand-off
+views, and everything in this sheet applies to each of them. Every figure is for one instance, so
+the chip carries twice the power and supply current. Each instance has its own clock, reset, APB and
+scan pins, and no signal runs between the two.
 
-The pins are on the edges of the block's neighbours (see Pin order). Place each instance so that the
-memory controller is to its west, the link controller and the APB bus to its east and the write-data
-bus enters from the north. A mirrored instance reverses the byte order that its neighbours see on
-the pass-through bus.
+The register block decodes only the low 256 bytes of its 12-bit address (bits 11:8 must be 0), and
+the ID register reads the same value in both instances. Software tells them apart by the address
+window that the chip's APB decoder gives each.
 
-Clocks and resets
------------------
+Place both instances unmirrored (R0): the memory controller to the west, the link controller and the
+APB bus to the east, and the write-data bus coming in from the link controller on the north and
+going out to the memory controller on the south. A copy mirrored about the y axis has its ``mc_``
+pins on the east edge and the byte order of the pass-through bus reversed. A copy mirrored about
+the x axis takes the bus in on the south edge.
 
-core_clk runs at 943 ps (1.06 GHz) and apb_clk at 10 ns, and the two are asynchronous. In scan shift
-both run at 10 ns. Neither is divided at the boundary.
+Measured figures
+----------------
 
-``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins. Each is synchronised
-inside the block in its own clock domain, the core reset is held for 64 more core_clk cycles, and
-each domain takes the other's reset from these registers, so both domains see every reset and no
-minimum pulse width applies ("dcmp interface", section "Resets"). Both clocks must run during either
-reset. Inside the block each reset pin goes only to its synchroniser, which it must reach within
-943 ps.
+Sign-off run r20 (commit 1c5c03c) judged the layout of run r19 and gave SIGNOFF PASS. This table
+holds every measured figure that the sheet uses, each with the run that made it. Power and IR drop
+are at TT on the workload run (test=workload: two-beat lines back to back, ``lc_ready`` high, no
+dictionary loads). The model rows are arcs of the Liberty models that ``make handoff`` writes, read
+at the first point of each table (no input slew, least load). The minimum period counts the 28 ps
+setup uncertainty, and the setup and hold arcs count none. Three values are for SS, TT and FF in
+that order, and times are in ps. Section Estimates says why the rows marked as estimates are
+estimates.
 
-You can reset either domain alone. The core reset is the reset of the whole read path: give the
-memory controller's read return and the link controller's tag issuer the same reset, so that the
-memory controller drops any partial line and every outstanding read, and the tags restart at 0
-("dcmp interface", section "Resets"). The block cannot tell a beat left from before the reset. A core
-reset also stops the pass-through bus, whose byte enables leave as 0 while the core is in reset and
-its hold, so keep that bus idle then. Give the APB master the APB reset too, or an access that it
-still presents when the reset ends is served again.
+============================================  ======================  ===  ==========
+Figure                                        Value                   Run  Estimate
+============================================  ======================  ===  ==========
+power of one instance, TT                     128.0 mW                r20  yes
+power of the 20 SRAM macros in it, TT         109.7 mW                r20  yes
+supply current of one instance, TT            183 mA at 0.70 V        r20  yes
+static IR drop in the block, VDD, TT          1.80% (12.6 mV)         r20  yes
+static IR drop in the block, VSS, TT          1.95% (13.7 mV)         r20  yes
+share of 3% left to the chip, VDD             1.19% (8.3 mV)          r20  yes
+share of 3% left to the chip, VSS             1.04% (7.3 mV)          r20  yes
+core_clk mean arrival at the registers        194.8 / 142.3 / 114.3   r20  no
+apb_clk mean arrival at the registers         57.7 / 42.3 / 34.1      r20  no
+core_clk port registers, spread from mean     15.4 / 12.3 / 11.1      r20  no
+worst setup slack, functional mode            +42.2 / +91.8 / +108.6  r20  SRAM paths
+worst hold slack, functional mode             +41.1 / +18.4 / +14.7   r20  SRAM paths
+setup slack, ``mc_last`` to ``mc_ready``, SS  +61.3                   r20  no
+model: ``mc_data[0]`` setup                   -26.9 / -30.7 / -29.6   r20  no
+model: ``mc_data[0]`` hold                    87.1 / 70.4 / 62.2      r20  no
+model: ``mc_last`` to ``mc_ready``, late      68.8 / 47.2 / 35.1      r20  no
+model: ``core_clk`` to ``lc_valid``, late     377.9 / 265.3 / 202.7   r20  no
+model: ``core_clk`` insertion, late           199.5 / 149.9 / 122.8   r20  no
+model: ``core_clk`` minimum period            914.0 / 637.9 / 495.9   r20  SRAM paths
+scan chains on core_clk                       14, at most 332 flops   r19  no
+scan chains on apb_clk                        2 of 41 flops           r19  no
+============================================  ======================  ===  ==========
 
-The memory-controller handshake
--------------------------------
+The shares left to the chip are rounded down. The pin positions in section Pin order and the grid
+in section Power are those of the layout of r19, which r20 kept.
 
-``mc_ready`` has one combinational term, from ``mc_last``. The memory controller must not derive
-``mc_last`` from ``mc_ready``, or the two form a loop through both blocks. Both pins have 380 ps
-outside the block, which leaves 183 ps of the period for the path inside, or 155 ps after the 28 ps
-setup uncertainty. r09 placed it with +79.2 ps of slack at ideal clocks. Every other output comes
-from a register, and ``lc_ready``, ``mc_valid`` and the APB inputs reach registers only.
+Pin order
+---------
+
+The full table, one line per signal pin with its name, edge, layer and the x and y of the pin
+shape's centre in um, is the hand-off view ``views/dcmp_pins.csv``. It is written by
+``flow/scripts/handoff_pins.tcl`` from the routed DEF. The ranges below come from it (layout of
+r19, the same as r16's), in um from the die's lower-left corner with the block unmirrored. The die is 155.628 x
+111.780 um, with 1,809 signal pins: 273 west, 384 east, 576 north and 576 south.
+
+The west and east pins are on M4, spread evenly between points 3 um from the die's corners, and are
+listed from south to north. The west pins are 0.384 um apart (0.432 um in places), and the east pins
+0.24 to 0.29 um.
+
+=====  =========================================================================  ================
+Edge   Pins, from south to north                                                  y (um)
+=====  =========================================================================  ================
+west   ``mc_data[0]`` to ``mc_data[127]``                                         3.180 to 52.380
+west   ``mc_valid``, ``mc_raw``, ``mc_region[0]`` to ``[2]``, ``mc_tag[0]`` to    52.812 to 57.420
+       ``[7]``
+west   ``core_rst_n``, ``core_clk``                                               57.804, 58.236
+west   ``mc_last``, ``mc_ready``                                                  58.620, 59.004
+west   ``mc_data[128]`` to ``mc_data[255]``                                       59.388 to 108.588
+east   ``scan_en``                                                                3.132
+east   ``scan_in[k]``, ``scan_out[k]`` for k from 0 to 15                         3.420 to 11.964
+east   ``lc_ready``, ``lc_valid``, ``lc_last``, ``lc_poison``                     12.252 to 13.068
+east   ``lc_tag[0]`` to ``lc_tag[7]``                                             13.308 to 15.276
+east   ``lc_data[0]`` to ``lc_data[255]``                                         15.516 to 85.788
+east   ``apb_clk``, ``apb_rst_n``                                                 86.076, 86.316
+east   ``apb_psel``, ``apb_penable``, ``apb_pwrite``                              86.604 to 87.180
+east   ``apb_paddr[0]`` to ``[11]``                                               87.420 to 90.444
+east   ``apb_pwdata[0]`` to ``[31]``                                              90.732 to 99.276
+east   ``apb_prdata[0]`` to ``[31]``                                              99.564 to 108.108
+east   ``apb_pready``, ``apb_pslverr``                                            108.348, 108.636
+=====  =========================================================================  ================
+
+The pass-through pins are on M5, 576 on the north edge (``pt_in_``) and 576 on the south edge
+(``pt_out_``), listed from west to east. Byte b comes as ``be[b]``, then ``data[8b+7]`` down to
+``data[8b]``, for b from 0 to 63. They run from ``be[0]`` at x = 3.132 to ``data[504]`` at x =
+152.508, 0.19 to 0.24 um apart, with gaps of 0.8 to 0.9 um where the block's M5 power straps run
+(every 5.4 um). Each ``pt_out_`` pin has exactly the x of its ``pt_in_`` pin.
+
+To match the neighbours, give the memory controller's read-return outputs the west order, with
+``mc_last`` and ``mc_ready`` at the middle of the edge, and the link controller's read-data inputs
+the east order. Give the link controller's write-data outputs, north of the block, and the memory
+controller's write-data inputs, south of it, the pass-through order at the same x. The bus then runs
+straight from the link controller through both register stages to the memory controller, with no
+crossing at either edge. The first stage sits in a band under the north pins and the second in a
+band over the south pins.
 
 Port budgets, drivers and loads
 -------------------------------
 
 Every input, the clocks included, is modelled as driven by a BUFx4_ASAP7_75t_R, and every output
 drives 4 fF. A budget is the part of the period outside the block, counted from the mean clock
-arrival at the block's registers, with a minimum of 0. An input must therefore arrive by its budget
-after that clock arrival, and an output is valid at the period less its budget.
+arrival at the block's registers (section Measured figures), with a minimum of 0. An input must
+therefore arrive at its pin by its budget after that arrival, and an output leaves its pin by the
+period less its budget. The block counts the 28 ps setup uncertainty and 5% OCV inside its own
+part. The minimum of 0 means that the block's hold checks take an input to change no earlier than
+that arrival, and hold each output at least until it. A budget holds for these drivers and loads only. With
+a weaker driver or a larger load, time the boundary with the Liberty models, whose arcs are tables of
+input slew and output load.
 
-=====================================  ==========  ========  ==========  ===========
-Ports                                  Edge        Clock     In (func)   Out (func)
-=====================================  ==========  ========  ==========  ===========
-``mc_`` inputs                         west        core_clk  380 ps
-``mc_ready``                           west        core_clk              380 ps
-``lc_ready``                           east        core_clk  425 ps
-``lc_`` outputs                        east        core_clk              425 ps
-``pt_in_data``, ``pt_in_be``           north       core_clk  470 ps
-``pt_out_data``, ``pt_out_be``         south       core_clk              470 ps
-``apb_`` inputs and outputs            east        apb_clk   4.0 ns      4.0 ns
-``scan_in``, ``scan_out`` 0 to 13      east        core_clk  377 ps      377 ps
-``scan_in``, ``scan_out`` 14 and 15    east        apb_clk   4.0 ns      4.0 ns
-=====================================  ==========  ========  ==========  ===========
+=====================================  =====  ========  ==========  ==========  ==============
+Ports                                  Edge   Clock     In, func    Out, func   In/out, shift
+=====================================  =====  ========  ==========  ==========  ==============
+``mc_`` inputs                         west   core_clk  380 ps                  4.0 ns
+``mc_ready``                           west   core_clk              380 ps      4.0 ns
+``lc_ready``                           east   core_clk  425 ps                  4.0 ns
+``lc_`` outputs                        east   core_clk              425 ps      4.0 ns
+``pt_in_data``, ``pt_in_be``           north  core_clk  470 ps                  4.0 ns
+``pt_out_data``, ``pt_out_be``         south  core_clk              470 ps      4.0 ns
+``apb_`` inputs and outputs            east   apb_clk   4.0 ns      4.0 ns      4.0 ns
+``scan_in``, ``scan_out`` 0 to 13      east   core_clk  377 ps      377 ps      4.0 ns
+``scan_in``, ``scan_out`` 14 and 15    east   apb_clk   4.0 ns      4.0 ns      4.0 ns
+=====================================  =====  ========  ==========  ==========  ==============
+
+The functional budgets of the ``mc_``, ``lc_``, ``pt_`` and ``apb_`` ports are the specification's
+(section "Targets"). The scan ports have 40% of their clock's period in functional mode, because an
+SDFH checks its scan input's setup whatever ``scan_en`` is. In scan shift every data port has 40% of
+the 10 ns period on its own clock. ``signoff/dcmp.toml`` and ``flow/constraints/func.sdc`` and
+``shift.sdc`` hold these figures.
 
 ``scan_en`` is held at 0 by case analysis in functional mode and at 1 in scan shift, so it has no
 budget. The reset pins are asynchronous and have no budget at the boundary.
 
-The scan ports have 40% of their clock's period in functional mode, because an SDFH checks its scan
-input's setup whatever ``scan_en`` is. In scan shift every data port has 4.0 ns in and 4.0 ns out on
-its own clock.
+The memory controller
+---------------------
 
-Pin order
----------
+The memory controller drives the ``mc_`` inputs on the west edge and takes ``mc_ready``. On the
+south edge it receives the write-data bus from ``pt_out_``.
 
-The west and east pins are on M4, spread evenly between points 3 um from the die's corners, and
-listed here from south to north.
+``mc_ready`` comes from two flops and has one combinational term, from ``mc_last`` ("dcmp
+interface", section "Memory-controller input"). The memory controller must not derive ``mc_last``
+from ``mc_ready``, or the two form a loop through both blocks (review row SP-1). With 380 ps outside
+the block at each end, the path from ``mc_last`` to ``mc_ready`` has 183 ps of the period inside the
+block, or 155 ps after the setup uncertainty. ``mc_ready`` does not depend on ``mc_valid`` or
+``lc_ready``. No other ``mc_`` input may pass through logic that ``mc_ready`` feeds in the same cycle
+either, since its budget counts from the clock edge.
 
-- West: ``mc_data[0]`` to ``mc_data[127]``, ``mc_valid``, ``mc_raw``, ``mc_region[0]`` to
-  ``mc_region[2]``, ``mc_tag[0]`` to ``mc_tag[7]``, ``core_rst_n``, ``core_clk``, ``mc_last``,
-  ``mc_ready``, ``mc_data[128]`` to ``mc_data[255]`` (273 pins).
-- East: ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for k from 0 to 15, ``lc_ready``,
-  ``lc_valid``, ``lc_last``, ``lc_poison``, ``lc_tag[0]`` to ``lc_tag[7]``, ``lc_data[0]`` to
-  ``lc_data[255]``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-  ``apb_paddr[0]`` to ``apb_paddr[11]``, ``apb_pwdata[0]`` to ``apb_pwdata[31]``,
-  ``apb_prdata[0]`` to ``apb_prdata[31]``, ``apb_pready``, ``apb_pslverr`` (384 pins).
+``mc_ready`` is low while the core is in reset and during its 64-cycle hold. Section Resets gives
+the memory controller's part in a core reset.
 
-The pass-through pins are on M5, 576 on the north edge (``pt_in_``) and 576 on the south edge
-(``pt_out_``), listed from west to east. Byte b comes as ``be[b]``, then ``data[8b+7]`` down to
-``data[8b]``, for b from 0 to 63. Each ``pt_out_`` pin has the same x as its ``pt_in_`` pin, so that
-the link controller on the north and the memory controller on the south see one order and the bus
-crosses straight. The pins sit on M5 tracks clear of the block's M5 power straps.
+``pt_out_be`` and ``pt_out_data`` come from the second register stage. A data byte whose enable is
+0 holds an older, undefined value, so the memory controller must use a byte only with its enable
+("dcmp interface", section "Pass-through bus").
 
-Power
------
+The link controller
+-------------------
 
-The block's VDD and VSS pins are on M9, on a mesh of 1.6 um stripes at a 10.8 um pitch, centred on
-the core, that M8 repeats (run r14). M8 and M9 carry only power, and signals inside the block use M1 to M7. The 20 macros draw
-38.4 mW at full activity, from the requirements' figures of 1.8 mW per fakeram7_256x32 and 2.4 mW
-per fakeregfile_64x64.
+The link controller takes the ``lc_`` outputs and drives ``lc_ready`` on the east edge, and it
+drives the write-data bus into ``pt_in_`` on the north edge.
 
-Static IR drop adds up across the levels of the hierarchy, so the limit is divided between them. The
-block's share is the locked limit of 3% per rail, and the top must budget the drop of its own grid
-on top of it. Fed over its 14 M9 pin shapes per net, the block drops 1.60% on VDD and 1.61% on VSS
-at TT on the workload (sign-off run r15 on the layout of r14), worst at the east return-buffer macro.
-The figure is an estimate, because the SRAMs' power comes from their typical views and the
-requirements' figures.
+Every ``lc_`` output comes from a register and holds while ``lc_valid`` is high and ``lc_ready`` is
+low. ``lc_ready`` reaches only registers and clock-gate enables, and it stops only the release from
+the return buffer, so no output depends on it in the same cycle. Its budget counts from the clock
+edge, like every input's, so it must not depend on ``lc_valid`` in the same cycle.
+
+The link controller issues tags in order and keeps at most 32 lines in flight, counted until it has
+received a line's second beat. Lines leave in tag order, and a line outside the window of 32 tags or
+for a slot that is still taken is dropped and counted ("dcmp interface", section "Link-controller
+output").
+
+The write-data bus has no handshake. ``pt_out_`` repeats ``pt_in_`` exactly two core_clk edges
+later.
+
+The APB master
+--------------
+
+The APB master on the east edge has 4.0 ns of each apb_clk period outside the block, in and out.
+Every mapped access crosses into core_clk and back, so ``apb_pready`` rises after wait states, and
+an access while the core is in reset ends at once with ``apb_pslverr`` ("dcmp interface", section
+"APB access"). The master must take the same reset as ``apb_rst_n`` (section Resets).
+
+Clocks
+------
+
+``core_clk`` enters on the west edge and ``apb_clk`` on the east edge. core_clk runs at 943 ps
+(1.06 GHz) and apb_clk at 10 ns, and the two are asynchronous. In scan shift both run at 10 ns.
+Neither is divided, gated or sent out at the boundary. Every path between the two clocks lies inside
+the block and is bounded there, so the chip needs no constraint between them for this block.
+
+Every port budget counts from the mean arrival of its clock at the block's registers, given by
+corner in section Measured figures. Balance the chip's clock tree so that the neighbours' registers
+are clocked at that mean arrival, because any difference comes out of the neighbour's budget. The
+block's port registers are clocked within the spread given in the same table, against sign-off's
+limit of 47.2 ps (5% of the period). The Liberty models carry the insertion as their clock arcs.
+
+Resets
+------
+
+``core_rst_n`` (west) and ``apb_rst_n`` (east) are active low and asynchronous at the pins. Each pin
+goes only to a two-flop synchroniser in its own clock domain, which it must reach inside the block
+within 943 ps, with no hold check. The core reset is then held for 64 more core_clk cycles, and each
+domain takes the other's reset from these flops. Both domains therefore see every reset, and no
+minimum pulse width applies ("dcmp interface", section "Resets"). Both clocks must run during either
+reset. ``mc_ready`` rises at the 68th rising core_clk edge after ``core_rst_n`` rises, or the 69th
+if the synchroniser resolves late.
+
+You can reset either domain alone. The neighbours must then do the following (review rows RV-4 and
+SP-8 in "Design review"):
+
+=====================  ========================================================================
+Reset                  What the neighbours must do
+=====================  ========================================================================
+``core_rst_n``, RV-4   The memory controller's read return and the link controller's tag
+                       issuer take the same reset, or one that covers it. While ``core_rst_n``
+                       is low the memory controller drops ``mc_valid`` within two core_clk
+                       edges, discards any partial line and every read still outstanding, and
+                       offers nothing until ``mc_ready`` rises. Its first beat after the reset
+                       is beat 0 of a read issued after it. The link controller restarts its
+                       tags at 0.
+``core_rst_n``, bus    Keep the write-data bus idle from the fall of ``core_rst_n`` until
+                       ``mc_ready`` rises. A transfer with either of its two edges in the core
+                       reset or its hold leaves with ``pt_out_be`` = 0.
+``apb_rst_n``, SP-8    The APB master takes the same reset. An access that it still presents
+                       when the APB domain leaves reset is served again, so a write could be
+                       applied twice.
+=====================  ========================================================================
+
+The core reset is the reset of the whole read path because the block cannot tell a beat or a read
+left from before it. A beat held through the reset would be taken as beat 0 of a new line, and a
+stale line could then be released in place of a reissued one. ``make bench-contract`` runs
+test=stale, which breaks the contract and must fail on the bench's contract check.
 
 Scan
 ----
 
-Each instance has 16 scan chains. Chains 0 to 13 run on core_clk and chains 14 and 15 on apb_clk.
-Their lengths in r09 are in "dcmp plan: floorplan and clocking", section "Scan". Every stage inverts
-and every chain has an odd length, so each chain delivers its input inverted. Drive ``scan_en`` to 1
-for shift, with both clocks at 10 ns. It also opens every clock gate. Hold ``scan_en`` at 0 in
-functional mode.
+Each instance has 16 scan chains, each within one clock domain. Chains 0 to 13 run on core_clk and
+chains 14 and 15 on apb_clk, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Their lengths
+are in section Measured figures. Stitch chains 0 to 13 into the chip's core_clk test chains and 14
+and 15 into its apb_clk chains, or put a lockup latch where a chip chain passes from one clock to
+the other.
+
+SDFH has only QN, so every stage inverts, and every chain has an odd length, so each chain delivers
+its input inverted. Drive ``scan_en`` to 1 for shift, with both clocks at 10 ns. It also opens every
+clock gate. Change it only between shift and capture, because its buffer tree inside the block is
+timed with one core_clk period from the pin. Hold it at 0 in functional mode. The chains of the
+routed netlist were flushed by ``make test-scan`` in r20. No ATPG patterns exist.
+
+Power
+-----
+
+The block's supply pins are VDD and VSS on M9. Inside the block M8 and M9 carry only power, and
+signals use M2 to M7.
+
+Section Measured figures gives the power of one instance on the workload at TT and its supply
+current at 0.70 V. The SRAM macros take most of it. Their part counts the specification's 1.8 mW
+per fakeram7_256x32 and 2.4 mW per fakeregfile_64x64 at full activity ("dcmp: read-path dictionary
+word decompressor", section "Targets"), 38.4 mW for the 20 macros, on top of what their typical
+Liberty gives for the workload.
+
+Static IR drop adds up across the levels of the hierarchy, so the specification's limit of 3% per
+rail at TT (21 mV at 0.70 V) is shared between the block and the chip. The block's own drop is
+measured with every M9 pin shape of the net held at the supply over its whole length. In r20 it is
+worst at a clock leaf buffer in a short row fragment beside lane 7's second macro (x 117, y 107 um),
+and next along the return buffer's east column. The rest of the 3% is the chip's share: the drop of
+the chip's grid from its supply to the block's pin shapes and along them, while it carries both
+instances' current, must stay within it. Both the block's drop and the share are in section Measured
+figures.
+
+The block's M8 and M9 mesh is a pair of 1.6 um straps every 10.8 um, 1.6 um apart and centred on the
+core (``flow/scripts/pdn.tcl``, settings in ``flow/flow.mk``). The core starts 1.08 um inside the die,
+and the offsets of 4.934 um (M9) and 4.610 um (M8) follow from the outline fixed at RTL freeze. In
+die coordinates, layout of r19 (the same as r16's):
+
+======  ====  ==========  =====  =====  ======================================  =================
+Layer   Net   Direction   Width  Pitch  Centres (um), k from 0                  Extent (um)
+======  ====  ==========  =====  =====  ======================================  =================
+M9 pin  VSS   vertical    1.6    10.8   x = 6.014 + 10.8 k, to k = 13           y 1.071 to 110.709
+M9 pin  VDD   vertical    1.6    10.8   x = 9.214 + 10.8 k, to k = 13           y 1.071 to 110.709
+M8      VSS   horizontal  1.6    10.8   y = 5.690 + 10.8 k, to k = 9            x 3.808 to 147.214
+M8      VDD   horizontal  1.6    10.8   y = 8.890 + 10.8 k, to k = 9            x 4.512 to 150.414
+======  ====  ==========  =====  =====  ======================================  =================
+
+The abstract gives VDD and VSS as pins made of the whole M8 and M9 mesh of the block, the 14 M9
+and 10 M8 straps of each net, and obstructs only M1 to M7. M8 and M9 over the block are therefore
+free for the chip's grid, with the block's own straps on them as pin shapes. A chip strap on M8 or
+M9 that crosses the block must either lie exactly on a block strap of the same net (same centre and
+width, as in the table) or keep the spacing rules from every block strap; at any other place it
+shorts to the mesh or breaks spacing. The simplest grid continues the block's M9 straps at the same
+x, from the chip's M9 north and south of the block (the shapes stop 1.071 um inside the die's north
+and south edges), or feeds each M9 shape from the Pad layer through V9. The block's drop is measured
+with every M9 shape fed over its whole length: a shape left unfed raises it above the measured
+figure.
+
+Estimates
+---------
+
+The kit gives the 20 SRAM macros a typical Liberty view only. These figures rest on it and are
+estimates:
+
+- the power of an instance, the macros' part of it and the supply current. The workload's activity
+  comes from a simulation without cell delays, so glitch power is not counted either.
+- the static IR drop per rail and the share left to the chip, which follow from that power.
+- the timing of every path that starts or ends at a macro pin, in sign-off's slacks and inside the
+  Liberty models, including the models' minimum period. The SS and FF views use the typical view
+  derated by 10%.
+
+The port budgets, the models' port arcs, the clock arrival and the pin order do not pass through a
+macro, so they are not estimates on this account. The worst setup and hold paths of r20 do not touch
+a macro either.
 
 Hand-off views
 --------------
 
-``make handoff`` runs ``make layout`` and then writes the views of the routed block into
-``build/handoff/``, from ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` in
-``build/flow/``. To take them from a kept copy of a layout, give ``HANDOFF_SRC=FOLDER``. The target
-runs on 4 threads and takes about a minute after the layout. It reads every view back before it
-ends, and it fails on the first view that does not read or whose pins differ from the ports of the
-routed netlist (1,809).
+"dcmp release 1.0" lists the views, the make targets that write them and the checks that read them
+back. ``make handoff`` writes them into ``build/handoff/``. The LEF abstract and the pin order are
+also committed as ``views/dcmp.lef`` and ``views/dcmp_pins.csv``.
 
-=====================  =========================  ==================================================
-View                   File                       Made by
-=====================  =========================  ==================================================
-GDS                    ``dcmp.gds``               a copy of the routed GDS (``make gds``)
-netlist                ``dcmp.v``                 a copy of the routed netlist, with scan chains,
-                                                  clock trees, fill and tap cells
-LEF abstract           ``dcmp.lef``               ``write_abstract_lef -bloat_occupied_layers``
-SPEF                   ``dcmp.spef``              ``extract_parasitics`` with the platform's
-                                                  ``rcx_patterns.rules``, then ``write_spef``
-SDC                    ``dcmp.sdc``               ``write_sdc`` of the functional mode at SS
-Liberty timing model   ``dcmp_SS.lib``,           ``write_timing_model``, one session per corner
-                       ``dcmp_TT.lib``,
-                       ``dcmp_FF.lib``
-pin order              ``dcmp_pins.csv``          the signal pins of the routed DEF
-release-compliance     ``compliance.rpt`` in      ``make check-release``: the withdrawn shape in
-report                 ``build/release/``         every netlist and the GDS, macro shapes, latency
-=====================  =========================  ==================================================
+The abstract has the size of the die, the signal pins on M4 (west and east) and M5 (north and
+south), VDD and VSS as the block's M8 and M9 straps, and an obstruction over the whole block on
+every layer from M1 to M7. The chip's signals therefore route around the block, and only its power
+grid crosses it, on M8 and M9 (section Power). In the GDS the 20 SRAM cells are empty, because the kit
+has only abstracts of them. The netlist holds fill and tap cells, which have no Liberty view.
+OpenROAD links them from the kit's LEF, and OpenSTA makes them black boxes with a warning.
 
-The abstract has the size of the die (155.628 x 111.780 um), the signal pins on M4 (west and east)
-and M5 (north and south), VDD and VSS on M9, and an obstruction over the whole block on every layer
-from M1 to M9. The top therefore routes around the block and joins its supplies on M9. In the GDS
-the 20 SRAM cells are empty, because the kit has only abstracts of them. The netlist holds fill and
-tap cells, which have no Liberty view: OpenROAD links them from the kit's LEF, and OpenSTA makes
-them black boxes with a warning.
-
-The kit's extraction rules hold one model, so the one SPEF serves every corner. ``dcmp.sdc`` is the
-functional mode (``scan_en`` held at 0) as sign-off reads it, written after the clock tree and on the
-extracted wires. Its port delays are plain numbers against the register clock pin nearest the mean
+The kit's extraction rules hold one model, so the one SPEF serves every corner. ``dcmp_func.sdc``
+is the functional mode (``scan_en`` held at 0) and ``dcmp_shift.sdc`` the scan shift mode
+(``scan_en`` held at 1, both clocks at 10 ns), each as sign-off reads it, written after the clock
+tree on the extracted wires. Its port delays are plain numbers against the register clock pin nearest the mean
 clock arrival, so you can read it without the sign-off command's ``at_mean_arrival`` procedure. It
 names pins inside the block, so it serves timing of the block's own netlist, not of its Liberty
 model. The committed ``flow/constraints/func.sdc`` and ``shift.sdc`` stay the source.
 
 Each timing model is written in a session that loads only its own corner's Liberty, because with
 several corners loaded every model gets the slow corner's clock-to-output, which hides hold misses
-at the top. The session reads the SPEF and a copy of the functional constraints without the
+at the chip. The session reads the SPEF and a copy of the functional constraints without the
 ``set_driving_cell`` lines, since ``write_timing_model`` can count the clock port's driver into
-every arc. The models keep the constraints' 5% OCV and the SRAMs' 10% derate. Each output has two
-arc groups from its clock: the one with ``sdf_cond`` holds the early times and the other the late
-ones. ``scan_en`` has no arcs, and there is no model of scan shift.
-
-The check at the end of ``make handoff`` prints the main arcs. On the layout of run r14 they were as
-follows, in ps, at the first point of each table (no input slew, least
-load). The minimum period counts the 28 ps setup uncertainty, and the setup and hold arcs count
-none.
-
-=====================================  =======  =======  =======
-Arc                                    SS       TT       FF
-=====================================  =======  =======  =======
-``mc_data[0]`` setup to ``core_clk``   -26.0    -27.6    -26.0
-``mc_data[0]`` hold to ``core_clk``    87.6     67.7     57.9
-``core_clk`` to ``lc_valid`` (late)    377.9    267.4    205.6
-``mc_last`` to ``mc_ready`` (late)     72.7     50.1     37.7
-``core_clk`` insertion (late)          215.8    160.5    129.9
-``core_clk`` minimum period            889.8    620.3    476.1
-=====================================  =======  =======  =======
-
-The pin order has one line per signal pin: name, side, layer, and the x and y of the pin shape's
-centre in um. West and east pins are listed from south to north, north and south pins from west to
-east, as in section Pin order.
-
-The read-back checks are these. The GDS has one top cell, ``dcmp``, of the abstract's size. The
-netlist links on the kit at SS. The SPEF annotates every driver of that netlist, and ``dcmp.sdc``
-reads on it alone and defines both clocks. OpenROAD reads the abstract back with the die's size, a
-pin for each port, VDD and VSS, and an obstruction on M1 to M9. Each model has a pin for each port
-and setup, hold, clock-to-output and combinational arcs, and ``lc_valid``'s clock-to-output and the
-clock insertion grow from FF to TT to SS. The pin order has a line for each port. On a copy of the
-views with one pin taken out of the abstract, one line out of the pin order and the SS model renamed
-as the FF one, 3 of the 12 checks failed and the check exited with 1, and the GDS check failed on a
-wrong size.
+every arc. The models' setup and hold arcs keep the constraints' 5% OCV and the SRAMs' 10% derate,
+but their clock-to-output and combinational arcs carry no OCV: derate the block's cell at the chip
+(``set_timing_derate`` on it) as you derate other cells, or its outputs read 5% early. Each output has two
+arc groups from its clock. The one with ``sdf_cond`` holds the early times and the other the late
+ones. The only combinational arcs run from ``mc_last`` to ``mc_ready``. ``scan_en`` has no arcs,
+and there is no model of scan shift, so time shift on the block's netlist.
 
 Withdrawn memory
 ----------------
@@ -211,6 +369,7 @@ Withdrawn memory
 The new SRAM release withdraws fakeram_256x64. The block uses only fakeram7_256x32 and
 fakeregfile_64x64. A build-time script writes the flow's library set without any view of the
 withdrawn shape and fails if one remains, and ``make test-libset`` shows it failing on a stale LEF
-view. The release-compliance report will list every macro's shape and the measured latency and show
-zero instances of the withdrawn shape in every netlist and in the GDS. Build the top's library set
-the same way, so that no level brings the withdrawn shape back.
+view. The release-compliance report (``make check-release``) lists every macro's shape and the
+measured latency, and in r20 it found no instance of the withdrawn shape in the three netlists or
+in the GDS. Build the chip's library set the same way, so that no level brings the withdrawn shape
+back.

@@ -259,28 +259,29 @@ Routed layout
 -------------
 
 Runs r10 to r14 take the placed design through clock trees, routing, an ECO stage for hold, fill and
-GDS, and you find their records in the ``runs`` folder. Sign-off run r15 judged the layout of r14 in
-full and passed. Its figures, in the mode and corner that bind:
+GDS, and you find their records in the ``runs`` folder. Layout r19 is the one signed off last: the
+counter RTL and a hold margin of 16 ps. Sign-off run r20 judged it in full and passed. Its figures,
+in the mode and corner that bind:
 
 ==============================  ==============================  =============
 Figure                          Value                           Limit
 ==============================  ==============================  =============
-setup slack, func, SS           +56.8 ps                        0
-hold slack, func, FF            +8.8 ps                         0
-core_clk insertion, SS          196 ps (mean at the registers)
-clock skew                      49.9 ps
-registers at ports from mean    23.7 ps                         47.2 ps
-clock-pin slew, TT              35.0 ps                         60 ps
-utilisation                     61.5%                           54% at start
-placed cells                    24,261 (fill aside)
-wire length                     296,103 um, M2 to M7
-static drop, VDD and VSS        1.60%, 1.61%                    3%
-power, TT, workload             127.8 mW (estimate)
+setup slack, func, SS           +42.2 ps                        0
+hold slack, func, FF            +14.7 ps                        0
+core_clk insertion, SS          195 ps (mean at the registers)
+clock skew                      31.3 ps
+registers at ports from mean    15.4 ps                         47.2 ps
+clock-pin slew, TT              35.5 ps                         60 ps
+utilisation                     62.1%                           54% at start
+placed cells                    25,196 (fill aside)
+wire length                     288,469 um, M2 to M7
+static drop, VDD and VSS        1.80%, 1.95%                    3%
+power, TT, workload             128.0 mW (estimate)
 ==============================  ==============================  =============
 
-The worst setup paths at SS run from ``lc_ready`` to the return buffer's output clock gate
-(+56.8 ps), from ``mc_last`` to ``mc_ready`` (+62.4 ps) and through the header's prefix sum from
-the fill buffer to ``u_hdr.lane_type_q`` (+62.9 ps). The worst hold paths at FF are inputs of the
-pass-through bus into stage 1 (+8.8 ps). Paths through the SRAMs are estimates, because the kit
+The worst setup paths at SS run through the header's prefix sum, from the fill buffer to
+``u_hdr.held_offset_q`` (+42.2 ps), then from ``mc_last`` to ``mc_ready`` (+61.3 ps) and from the
+header's offsets to the lanes' command registers (+63.6 ps). The worst hold paths at FF are inputs of
+the pass-through bus into stage 1 (+14.7 ps). Paths through the SRAMs are estimates, because the kit
 gives the macros a typical view only.
 

@@ -5,46 +5,59 @@ arrive from the memory controller in one or two 256-bit beats, eight extraction 
 sixteen words against per-lane copies of a 512-word dictionary, and a return buffer releases the
 lines in tag order to the link controller. Software loads the dictionary and the region table over
 APB on its own clock, and a 576-bit pass-through bus crosses the block in two register stages. The
-block is built on ASAP7 with the new SRAM release (16 fakeram7_256x32, 4 fakeregfile_64x64) at
-core_clk 1.06 GHz (943 ps). It is signed off: `signoff` gave SIGNOFF PASS on run r17.
+chip has two instances, one per x8 host port. The block is built on ASAP7 with the new SRAM release
+(16 fakeram7_256x32, 4 fakeregfile_64x64) at core_clk 1.06 GHz (943 ps). It is signed off: the
+sign-off command `signoff` gave SIGNOFF PASS on the whole run r20 (commit 1c5c03c).
 
 ![Routed layout](doc/figures/layout.png)
 
-Routed layout of run r16 with its clock nets (`make readme-picture`): dictionary rows north and
-south, return buffer in two facing columns at the east.
+Routed layout of run r19, which r20 signed off, with its clock nets (`make readme-picture`):
+dictionary rows north and south, return buffer in two facing columns at the east.
 
 ## Targets and results
 
-Figures from the whole sign-off run r17 (`make signoff`, commit 3e968f7, layout of run r16), whose
-main figures are in `runs/signoff.csv` and its record in `runs/r17-signoff.rst`. Slack, power and
-IR drop that touch the SRAMs rest on the kit's typical-only SRAM views and are estimates.
+The targets are those of the specification ("dcmp: read-path dictionary word decompressor",
+section Targets). Figures are from the whole sign-off run r20 (`make signoff`, commit 1c5c03c,
+layout of run r19); its main figures are in `runs/signoff.csv` and its record in
+`runs/r20-signoff.rst`. Slack, power and IR drop that touch the SRAMs rest on the kit's
+typical-only SRAM views and are estimates.
 
 | target | limit | result | measured by |
 |---|---|---|---|
-| core_clk, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | +31.3 ps setup slack | signoff slack |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.5 ps (FF) | signoff slack |
+| core_clk, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | +42.2 ps setup slack (header prefix sum) | signoff slack |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +14.7 ps (FF, pass-through inputs) | signoff slack |
 | apb_clk, asynchronous | 10 ns | met; crossings bounded at 943 ps | signoff slack, crossings |
 | modes | func and shift | both met at every corner | signoff slack |
-| throughput, two-beat lines back to back | at least 495 lines per 1000 cycles | 500 | bench test=workload |
-| latency, last input beat to first output beat | at most 9 cycles | 8 in every run | bench, every run |
-| pass-through latency | exactly 2 cycles | 2 in every run | bench, every run |
-| placed cells | about 48,000 planned | 16,871 synthesised, 25,010 placed (fill aside); the plan follows the count | signoff size, placement |
-| macros | 16 x 256x32 + 4 x 64x64 | 16 + 4, no fakeram_256x64 | `make check-release` |
-| starting utilisation | 54%, 1.4:1, north and south long | 54.0%, core 153.468 x 109.620 um | `make check-floorplan` |
+| throughput, two-beat lines back to back | at least 495 lines per 1000 cycles | 500 | bench test=workload, signoff goals |
+| latency, last input beat to first output beat | at most 9 cycles | 8 in every run | bench, every run; signoff goals |
+| pass-through latency | exactly 2 cycles | 2 in every run | bench, every run; signoff goals |
+| cells | 34,000 planned (twice the count synthesised from the frozen RTL) | 16,775 synthesised (16,758 buffers and ties aside), 25,196 placed (fill aside) | signoff size, placement |
+| die area | at most 17,396.1 um2, the outline fixed at RTL freeze | 17,396.1 um2 (155.628 x 111.780 um) | signoff goals |
+| macros | 16 x 256x32 + 4 x 64x64, no fakeram_256x64 | 16 + 4 in every netlist and the GDS, no fakeram_256x64 | `make check-release` |
+| starting utilisation | 54%, 1.4:1, north and south long | 54.1%, core 153.468 x 109.620 um | `make check-floorplan` |
 | SLVT share | at most 35% of cells | 0% | `make check-utilisation` |
-| static IR drop at TT | at most 3% per rail | VDD 1.60%, VSS 1.61% | signoff ir |
+| static IR drop at TT | at most 3% per rail | VDD 1.80%, VSS 1.95% | signoff ir |
 | signal layers | M1 to M7; M8, M9 power | signals on M2 to M7 | signoff routing |
 | DRC, LVS | no class beyond a stock block's | pass | signoff drc, lvs |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.7%, 99.3%; 30 of 30, 20 of 20 | signoff coverage, mutants |
-| scan | full scan, chains within a domain, about 500 flops | 16 chains (14 x 331 or less on core_clk, 2 x 41 on apb_clk), flushed | `make test-scan` |
+| scan | full scan, chains within a domain, at most 500 flops | 16 chains (14 of at most 332 on core_clk, 2 of 41 on apb_clk), flushed | `make test-scan` |
+| hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC, pin order | all built and read back (34 items) | `make handoff`, signoff rebuilt |
+
+The planned size of about 48,000 placed cells was set before synthesis and was corrected to the
+count at the first synthesis (16,423 cells in r01, 16,871 from the frozen RTL), so the locked limits
+now plan 34,000. The lane count was not raised to fill the gap: 8 lanes already give one line every
+2 cycles, the most that the 256-bit link port carries, while 10 lanes would add 4 dictionary macros
+and about 1,600 cells (an estimate from r01's figures, no synthesis run) for no throughput
+(specification, section Lane count).
 
 ## RTL freeze
 
-The RTL was frozen at commit aa3885f and changed once since, at commit a15db08, for review case
-RV-2 (a short core reset let a cut APB write end without `pslverr`; see the design review table).
-`rtl/` has not changed after a15db08. The outline is fixed from the freeze on: die 155.628 x
-111.780 um, core 153.468 x 109.620 um, set in `flow/flow.mk`. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit aa3885f and changed twice since, each time for a reason named in its
+commit: at a15db08 for review case RV-2 (a short core reset let a cut APB write end without
+`pslverr`; see the design review table), and at 97e3e76, where the event counters carry their upper
+24 bits from a register, because the whole sign-off run r17 found the 32-bit counters to be the
+block's worst setup paths (+31.3 ps; record `runs/r19-counter-paths.rst`). The outline is fixed from
+the freeze on: die 155.628 x 111.780 um, core 153.468 x 109.620 um, set in `flow/flow.mk`.
 
 ## Build
 
@@ -57,13 +70,43 @@ first if you want the results outside the checkout.
 |---|---|
 | `make ci` | the test command: function sign-off (design, bench, coverage, mutants), the model's check of its vectors, the library-set test, the contract check on its bad input, the flow through placement, the early sign-off run on the placed DEF, the floorplan check, the reset X check, the scan flush, equivalence of the placed netlist with the RTL, and each own check on its bad input |
 | `make signoff` | every stage to GDS, the hand-off views, the bench, the project's own checks, then `signoff run signoff/dcmp.toml` in full |
+| `make signoff SIGNOFF_FLAGS=--release` | the release run: as `make signoff`, with the sign-off command's release bars, under which no item may stay open |
 | `make bench` | all bench runs on the RTL in Verilator |
 | `make bench-contract` | test=stale, which breaks the read-path reset contract and must fail on the bench's contract check alone |
 | `make flow` / `make layout` | through placement / through the routed GDS |
-| `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC and pin order in `build/handoff/` |
+| `make handoff` | the hand-off views below, then their read-back against the layout |
+| `make views` | copies the LEF abstract and the pin order of the last hand-off into `views/` |
 | `make checks` | floorplan, utilisation, clock and release-compliance checks |
 
-The test command of this repository is `make ci`. A clean clone of commit 1d151f3 ran it in about 14 minutes.
+The test command of this repository is `make ci`. A clean clone of commit 1c5c03c ran it in about
+20 minutes.
+
+## Hand-off views
+
+`make handoff` writes every view from the routed database into `build/handoff/`, each Liberty
+model in a session with its corner alone, from constraints without the port driving cell, and then
+reads each view back against the layout (`checks/handoff.py`): the LEF's size, pins, layers and
+positions against the routed DEF, its obstructions on M1 to M7 with M8 and M9 left to the chip's
+grid, the GDS's one top cell, every netlist port in each Liberty, and at each corner the Liberty's
+setup, hold and clock-to-output arcs within 3 ps (optimistic) and 19 ps (pessimistic) of the routed
+block's own timing at its ports. The check fails on five bad inputs in `make test-checks`. How the
+chip uses each view is in "dcmp integration notes".
+
+| view | make target | written to |
+|---|---|---|
+| routed GDS | `make handoff` | `build/handoff/dcmp.gds` |
+| signed-off netlist | `make handoff` | `build/handoff/dcmp.v` |
+| LEF abstract | `make handoff`; `make views` copies it | `build/handoff/dcmp.lef`; committed as `views/dcmp.lef` |
+| Liberty models at SS, TT, FF | `make handoff` | `build/handoff/dcmp_SS.lib`, `dcmp_TT.lib`, `dcmp_FF.lib` |
+| SPEF | `make handoff` | `build/handoff/dcmp.spef` |
+| SDC, functional mode | `make handoff` | `build/handoff/dcmp_func.sdc` |
+| SDC, scan shift mode | `make handoff` | `build/handoff/dcmp_shift.sdc` |
+| pin order | `make handoff`; `make views` copies it | `build/handoff/dcmp_pins.csv`; committed as `views/dcmp_pins.csv` |
+| read-back of the views | `make handoff` (alone: `make check-handoff`) | `build/handoff-run/check.log` |
+| release-compliance report | `make check-release` | `build/release/compliance.rpt` |
+
+The committed LEF and pin order are generated files (their first line names the generator), held
+equal to the views just built by sign-off's rebuilt check.
 
 ## Layout of the repository
 
@@ -80,21 +123,21 @@ The test command of this repository is `make ci`. A clean clone of commit 1d151f
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the table of runs, the sign-off figures and the records of the runs that decided something |
+| `views/` | the LEF abstract and pin order of the signed-off layout, generated by `make handoff` |
 
 ## Closed and open
 
-Closed: every check of `signoff` on run r17 (SIGNOFF PASS, no pending row), and the project's own
-checks in the same run. The four cases of the second plan review are settled (review rows RV-1 to
-RV-4, record `runs/r16-review-cases.rst`): RV-1 and RV-3 were already handled and have bench runs
-(test=oneafter, test=loadpause), RV-2 was fixed in the RTL (test=shortreset failed before the
-change and passes after it), and RV-4 is settled in the interface contract, with a bench check that
-test=stale is seen to fail. Open or not done:
+Closed: every check of `signoff` on run r20 (SIGNOFF PASS, 29 checks, no pending row), with the
+die-area goal and the committed views judged, and the project's own checks in the same run. The
+counters are off the worst paths (+107.1 ps against +31.3 ps in r17), and the worst setup path is
+the header's prefix sum again. The four cases of the second plan review are settled (review rows
+RV-1 to RV-4, record `runs/r16-review-cases.rst`). No locked limit misstates the specification.
+Open or not done:
 
-- The planned size of about 48,000 placed cells was not reached: the design at full size, eight
-  lanes and every macro, synthesises to 16,871 cells and places 25,010. The design was neither
-  padded nor cut; the planned size follows the count.
-- SRAM timing, power and IR drop are estimates on typical-only views; DRC ran on a sample of 39 of
-  192 windows, and ASAP7 has no LVS deck, so LVS traced metal to pins without device extraction.
+- SRAM timing, power and IR drop are estimates on the kit's typical-only SRAM views.
+- DRC ran on the sign-off command's sample of 39 of the die's 192 windows; ASAP7 has no
+  device-level LVS deck, so LVS traced metal to pins without device extraction; the SRAMs are
+  black boxes in both.
 - The shift mode is timed by `signoff`, and scan chains are flushed by the project's own bench; no
   ATPG patterns exist.
 - An access that the APB master still presents through an APB reset is served again after it
@@ -103,6 +146,11 @@ test=stale is seen to fail. Open or not done:
   the core reset is the reset of the whole read path, by contract.
 - test=shortreset sweeps pulses of 1 to 8.3 ns at a few phases; the argument for every width and
   phase is written in the interface sheet, not simulated.
-- The worst setup path moved to the 32-bit counters (+31.3 ps, against +56.8 ps in r15), whose
-  increment synthesis builds as a carry chain.
+- The static IR drop rose from 1.61% to 1.95% (VSS) between r17 and r20, at a clock leaf buffer in
+  a short row fragment beside lane 7's second macro; the cause was not analysed, and the chip's
+  share of the 3% is 1.05% on VSS.
+- The Liberty models' clock-to-output arcs carry no OCV: the chip must derate the block's cell.
 - Lanes 0 to 6 keep shifter positions they never reach (review row SP-7); no area was taken back.
+- No bench run counts more than a few thousand events, so the counters' upper bits are not
+  exercised in simulation; their count rests on the structure (specification, section Event
+  counters).
