@@ -30,7 +30,9 @@ the x axis takes the bus in on the south edge.
 Measured figures
 ----------------
 
-Sign-off run r20 (commit 1c5c03c) judged the layout of run r19 and gave SIGNOFF PASS. This table
+Sign-off run r20 (commit 1c5c03c) judged the layout of run r19 and gave SIGNOFF PASS. The release
+run r21 (commit 032851b, tag ``v1.0``) rebuilt that layout from a fresh clone, byte for byte, and
+gave the same figures with the release bars. This table
 holds every measured figure that the sheet uses, each with the run that made it. Power and IR drop
 are at TT on the workload run (test=workload: two-beat lines back to back, ``lc_ready`` high, no
 dictionary loads). The model rows are arcs of the Liberty models that ``make handoff`` writes, read

@@ -6,11 +6,13 @@ and reference model, the flow that builds the block from this checkout, and the 
 block, which the chip places twice, once per x8 host port.
 
 ==============  =================================================================================
-Release commit  the commit tagged ``v1.0``
-Release run     r21: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of that commit,
-                with ``build/`` an empty link; record ``runs/r21-release.rst``, which holds the
-                verdict line, the figures against r20 and the release-compliance report
-Run before it   r20: ``make signoff SIGNOFF_FLAGS=--record`` on commit 1c5c03c, SIGNOFF PASS
+Release commit  032851b, tagged ``v1.0``
+Release run     r21: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of that commit, with
+                ``build/`` an empty link, 30.6 minutes; record ``runs/r21-release.rst``, with the
+                figures against r20 and the release-compliance report
+Verdict         ``SIGNOFF PASS dcmp: 30 passed; not applicable: frozen, antenna, levels, faults``
+Run before it   r20: ``make signoff SIGNOFF_FLAGS=--record`` on commit 1c5c03c, SIGNOFF PASS, the
+                same layout and figures
 ==============  =================================================================================
 
 The release run builds every stage from synthesis to GDS, writes the hand-off views and reads them

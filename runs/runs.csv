@@ -19,3 +19,4 @@ r17,sign-off (whole),+31.3,0,12.5,0,0,3700.8,153.5 x 109.6,r17-signoff.rst,whole
 r18,GDS,+38.3 (sign-off),0,5.6 (sign-off),0 (global route),0,-,153.5 x 109.6,r19-counter-paths.rst,event counters carry their upper 24 bits from a register; counters +31.3 to +106.5 ps; header leads
 r19,GDS,+42.2 (sign-off),0,14.7 (sign-off),0 (global route),0,-,153.5 x 109.6,r19-counter-paths.rst,hold margin 10 to 16 ps: sign-off hold at FF +5.6 to +14.7 ps
 r20,sign-off (whole),+42.2,0,14.7,0,0,3738.0,153.5 x 109.6,r20-signoff.rst,whole sign-off run on the layout of r19 under the revised limits: SIGNOFF PASS, 29 checks passed, die-area goal met
+r21,sign-off (release),+42.2,0,14.7,0,0,3738.0,153.5 x 109.6,r21-release.rst,release run of 1.0 on a fresh clone of commit 032851b with the release bars: SIGNOFF PASS, 30 checks passed; same layout and figures as r20

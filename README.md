@@ -6,20 +6,24 @@ sixteen words against per-lane copies of a 512-word dictionary, and a return buf
 lines in tag order to the link controller. Software loads the dictionary and the region table over
 APB on its own clock, and a 576-bit pass-through bus crosses the block in two register stages. The
 chip has two instances, one per x8 host port. The block is built on ASAP7 with the new SRAM release
-(16 fakeram7_256x32, 4 fakeregfile_64x64) at core_clk 1.06 GHz (943 ps). It is signed off: the
-sign-off command `signoff` gave SIGNOFF PASS on the whole run r20 (commit 1c5c03c).
+(16 fakeram7_256x32, 4 fakeregfile_64x64) at core_clk 1.06 GHz (943 ps). It is released as 1.0:
+the release run r21, `make signoff` with the sign-off command's release bars on a fresh clone of
+commit 032851b (tag `v1.0`), gave `SIGNOFF PASS dcmp: 30 passed`. "dcmp release 1.0" lists what
+the release holds.
 
 ![Routed layout](doc/figures/layout.png)
 
-Routed layout of run r19, which r20 signed off, with its clock nets (`make readme-picture`):
-dictionary rows north and south, return buffer in two facing columns at the east.
+Routed layout of the release (run r19, rebuilt identically by the release run r21), with its
+clock nets (`make readme-picture`): dictionary rows north and south, return buffer in two facing
+columns at the east.
 
 ## Targets and results
 
 The targets are those of the specification ("dcmp: read-path dictionary word decompressor",
-section Targets). Figures are from the whole sign-off run r20 (`make signoff`, commit 1c5c03c,
-layout of run r19); its main figures are in `runs/signoff.csv` and its record in
-`runs/r20-signoff.rst`. Slack, power and IR drop that touch the SRAMs rest on the kit's
+section Targets). Figures are from the release run r21 (commit 032851b, record
+`runs/r21-release.rst`), which rebuilt the layout of r19 from a fresh clone and gave the same
+figures as the whole sign-off run r20 (commit 1c5c03c), whose main figures are in
+`runs/signoff.csv` and whose record is `runs/r20-signoff.rst`. Slack, power and IR drop that touch the SRAMs rest on the kit's
 typical-only SRAM views and are estimates.
 
 | target | limit | result | measured by |
@@ -127,8 +131,10 @@ equal to the views just built by sign-off's rebuilt check.
 
 ## Closed and open
 
-Closed: every check of `signoff` on run r20 (SIGNOFF PASS, 29 checks, no pending row), with the
-die-area goal and the committed views judged, and the project's own checks in the same run. The
+Closed: every check of `signoff` on the release run r21 with the release bars (SIGNOFF PASS, 30
+checks, no pending row), with the locked limits compared, the die-area goal and the committed views
+judged and the figures held to r20's record, and the project's own checks in the same run. The
+release-compliance report of r21 is in its record. The
 counters are off the worst paths (+107.1 ps against +31.3 ps in r17), and the worst setup path is
 the header's prefix sum again. The four cases of the second plan review are settled (review rows
 RV-1 to RV-4, record `runs/r16-review-cases.rst`). No locked limit misstates the specification.
