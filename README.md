@@ -35,7 +35,7 @@ typical-only SRAM views and are estimates.
 | throughput, two-beat lines back to back | at least 495 lines per 1000 cycles | 500 | bench test=workload, signoff goals |
 | latency, last input beat to first output beat | at most 9 cycles | 8 in every run | bench, every run; signoff goals |
 | pass-through latency | exactly 2 cycles | 2 in every run | bench, every run; signoff goals |
-| cells | 34,000 planned (twice the count synthesised from the frozen RTL) | 16,775 synthesised (16,758 buffers and ties aside), 25,196 placed (fill aside) | signoff size, placement |
+| placed cells | about 48,000 planned before synthesis, corrected to the count at the first synthesis: 34,000 planned now (twice the 16,871 synthesised from the frozen RTL); the lane count was not raised, since 8 lanes already fill the 256-bit link port | 16,775 synthesised (16,758 buffers and ties aside), 25,196 placed (fill aside) | signoff size, placement |
 | die area | at most 17,396.1 um2, the outline fixed at RTL freeze | 17,396.1 um2 (155.628 x 111.780 um) | signoff goals |
 | macros | 16 x 256x32 + 4 x 64x64, no fakeram_256x64 | 16 + 4 in every netlist and the GDS, no fakeram_256x64 | `make check-release` |
 | starting utilisation | 54%, 1.4:1, north and south long | 54.1%, core 153.468 x 109.620 um | `make check-floorplan` |
