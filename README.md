@@ -82,8 +82,8 @@ first if you want the results outside the checkout.
 | `make views` | copies the LEF abstract and the pin order of the last hand-off into `views/` |
 | `make checks` | floorplan, utilisation, clock and release-compliance checks |
 
-The test command of this repository is `make ci`. A clean clone of commit 1c5c03c ran it in about
-20 minutes.
+The test command of this repository is `make ci`. A clean clone of commit b0e03d7 ran it in about
+16 minutes.
 
 ## Hand-off views
 
