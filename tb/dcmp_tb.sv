@@ -1672,6 +1672,11 @@ module dcmp_tb;
         clear_counters();
         apb_expect(ADDR_DICT_WORDS, 32'd0, "DICT_WORDS after counters_clear");
         apb_expect(ADDR_CONTROL, 32'h1, "CONTROL after counters_clear");
+        // read a counter whose low byte has just wrapped to 0: its upper bits step with the event
+        // that wraps the low byte, so a carry taken one event late reads 256 short here only
+        load_dictionary(1'b0, "dict");
+        apb_expect(ADDR_DICT_WORDS, 32'h200, "DICT_WORDS at 0x200, its low byte just wrapped");
+        clear_counters();
         raw_count = 0;
         poisoned = 0;
         for (int i = 0; i < 40; i++) begin
