@@ -109,6 +109,6 @@ PD-4   low   the 32-bit event counters, built for area as a 20-gate  closed: dcm
              carry chain, were the worst setup paths (+31.3 ps,      upper 24 bits from a register; +107.1 ps
              r17) ahead of every data path                           (r20), header leads at +42.2 ps
 PD-5   low   sign-off met hold at FF by 5.6 ps on pass-through       closed: hold margin 16 ps; +14.7 ps at FF
-             inputs where the flow, two corners in one session,      (r19, r20)
-             saw 11.3 ps (r18)
+             inputs, the flow 11.3 ps at worst (r18); the cause of   (r19, r20); the margin covers the
+             the difference was not analysed                         difference, its cause stays open
 =====  ====  ======================================================  =========================================

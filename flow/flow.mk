@@ -113,8 +113,9 @@ export CTS_MACRO_CLOCK_PINS = clk wclk rclk
 export CTS_SETUP_MARGIN = 10
 
 # hold margin of every repair, both corners
-# With 10 ps, layout r18 met hold by 11.3 ps at FF in the flow and by 5.6 ps in sign-off, which times
-# each corner alone: pass-through inputs lost 5.7 ps. 16 ps left 14.7 ps at sign-off (run r19).
+# With 10 ps, layout r18 met hold at FF by 11.3 ps at worst in the flow but by 5.6 ps in sign-off, on
+# pass-through inputs. The flow times SS and FF in one session and sign-off each corner alone; why the
+# two differ on these paths was not analysed. 16 ps left 14.7 ps at sign-off (run r19).
 export HOLD_MARGIN = 16
 
 # routing

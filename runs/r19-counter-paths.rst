@@ -19,8 +19,10 @@ is printed by ``flow/scripts/stage_paths.py`` from the command's per-endpoint ta
 - r18 (commit 97e3e76): the counter RTL, every other setting as in r16. Synthesis gave 16,775
   cells (16,871 before). Setup +38.3 ps at SS, hold +5.6 ps at FF.
 - r19 (commit eb9f835): as r18 with the hold margin of every repair raised from 10 to
-  16 ps. In r18 the flow met hold at FF by 11.3 ps, but sign-off, which times each corner in a
-  session of its own, found 5.6 ps on the pass-through inputs. The placement is the same as r18's
+  16 ps. In r18 the flow met hold at FF by 11.3 ps at worst, but sign-off found 5.6 ps on the
+  pass-through inputs. The flow times SS and FF in one session and sign-off each corner in a
+  session of its own; why the two differ on these paths was not analysed, and the margin covers
+  the difference rather than removing its cause. The placement is the same as r18's
   (identical DEF), and only the clock-tree, route and ECO stages ran again. Setup +42.2 ps at SS,
   hold +14.7 ps at FF, with about 700 more buffers (12,573 buffers and inverters against 11,845).
 

@@ -69,7 +69,7 @@ Static IR drop
 VDD 1.80% and VSS 1.95% of 0.70 V, against 1.60% and 1.61% in r17. The worst twelve points of VSS
 lie in one row fragment at y = 106.9 um that starts at x = 116.9 um, beside lane 7's second
 dictionary macro, where the clock leaf buffer ``clkbuf_leaf_16_core_clk`` sits; most of the worst
-500 points lie, as in r17, at the return buffer's east column (x about 150 um, y 40 to 60 um). The
+500 points lie at the return buffer's east column (x about 150 um, y 40 to 60 um). The
 cause of the new peak was not analysed. The chip's share of the 3% per rail falls to 1.20% (VDD)
 and 1.05% (VSS).
 

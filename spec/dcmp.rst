@@ -290,9 +290,11 @@ bits step with the event that wraps the low byte. The longest carry chain is the
 starts at a register. A plain 32-bit increment, which synthesis built for area as a chain of about
 20 gates, made the counters the block's worst setup paths (+31.3 ps at SS in the whole sign-off run
 r17), though no data passes through them. What software reads does not change: the flag always
-equals the AND of the low byte. The bench holds LINES to the lines accepted around each read in runs
-of 3,000 lines and more, and DICT_WORDS to 516 after a full load, so both are read after their low
-bytes have wrapped. The other three counters are the same module.
+equals the AND of the low byte. A carry taken one event late would read 256 short only while the
+low byte is 0, so test=apb reads DICT_WORDS at exactly 0x200, just after a wrap; it fails on that
+fault, and test=random, test=apb, test=reset and test=loadpause fail on a carry that never comes
+(both faults were planted in the RTL and run). The bench also holds LINES, during traffic, to the
+lines accepted around each read. The other three counters are the same module.
 
 Resets
 ------

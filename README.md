@@ -157,6 +157,7 @@ Open or not done:
   share of the 3% is 1.05% on VSS.
 - The Liberty models' clock-to-output arcs carry no OCV: the chip must derate the block's cell.
 - Lanes 0 to 6 keep shifter positions they never reach (review row SP-7); no area was taken back.
-- No bench run counts more than a few thousand events, so the counters' upper bits are not
-  exercised in simulation; their count rests on the structure (specification, section Event
-  counters).
+- No bench run sends more than 3,192 lines, so the counters' bits 12 and up never
+  toggle in simulation; the carry into the upper 24 bits is checked at a wrap (test=apb reads
+  DICT_WORDS at 0x200, added after the release run and run by `make ci`), the rest rests on the
+  structure (specification, section Event counters).
