@@ -13,6 +13,7 @@ include tools/equiv.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include checks/checks.mk
+include flow/census.mk
 
 .PHONY: ci signoff model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
     so-layout test-libset clean
