@@ -8,6 +8,7 @@
     "rtl/dcmp_rbuf_ram.v",
     "rtl/dcmp_in.v",
     "rtl/dcmp_hdr.v",
+    "rtl/dcmp_shifter.v",
     "rtl/dcmp_extract.v",
     "rtl/dcmp_lane.v",
     "rtl/dcmp_rbuf.v",

@@ -38,31 +38,34 @@ module dcmp_extract (
     wire       hl_clock;
 
     // shift the line right by twice the lane's offset
-    // Each step drops the bits that later steps can no longer reach, so the
-    // widths fall from 286 to 32. Bits above 511 read as zero.
+    // Lane j takes word j in pass A and word j + 8 in pass B. Every code
+    // takes at most 16 offset units, so word j + 8 starts at 16j + 144 or
+    // less for any header, legal or not, and raw words start lower. Word 15
+    // starts at 247 or less, or at 256, which the 8-bit offset keeps as 0,
+    // so lane 7 stops at 247.
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            wire [7:0]   offset = lane_offset[8*lane +: 8];
-            wire [285:0] step7;
-            wire [157:0] step6;
-            wire [93:0]  step5;
-            wire [61:0]  step4;
-            wire [45:0]  step3;
-            wire [37:0]  step2;
-            wire [33:0]  step1;
-            wire [31:0]  step0;
+            localparam LAST_OFFSET = (lane == LANES - 1) ? 247 : 16 * lane + 144;
+            wire [7:0] offset = lane_offset[8*lane +: 8];
 
-            assign step7 = offset[7] ? {30'd0, extract_data[511:256]} : extract_data[285:0];
-            assign step6 = offset[6] ? step7[285:128] : step7[157:0];
-            assign step5 = offset[5] ? step6[157:64] : step6[93:0];
-            assign step4 = offset[4] ? step5[93:32] : step5[61:0];
-            assign step3 = offset[3] ? step4[61:16] : step4[45:0];
-            assign step2 = offset[2] ? step3[45:8] : step3[37:0];
-            assign step1 = offset[1] ? step2[37:4] : step2[33:0];
-            assign step0 = offset[0] ? step1[33:2] : step1[31:0];
+            dcmp_shifter #(
+                .LAST_OFFSET (LAST_OFFSET)
+            ) u_shifter (
+                .line   (extract_data),
+                .offset (offset),
+                .code   (lane_code[32*lane +: 32])
+            );
 
-            assign lane_code[32*lane +: 32] = step0;
+            // flag an offset past the lane's shifter
+            // The offset registers load only with a line, so only a pass is checked.
+            always @(posedge core_clk) begin
+                if (pass_valid) begin
+                    assert (offset <= LAST_OFFSET)
+                        else $error("dcmp_extract: lane %0d offset %0d is past the shifter's last offset %0d",
+                            lane, offset, LAST_OFFSET);
+                end
+            end
         end
     endgenerate
 
