@@ -12,6 +12,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
+include tests/range/range.mk
 include checks/checks.mk
 include flow/census.mk
 

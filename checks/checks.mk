@@ -71,7 +71,7 @@ endef
 TEST_DIR = $(CHECK_DIR)/test
 comma := ,
 
-test-checks: test-checks-handoff
+test-checks: test-checks-handoff test-range
 	@mkdir -p $(TEST_DIR)
 	@test -f $(FLOW_DIR)/placed.def || { echo "test-checks: FAIL: $(FLOW_DIR)/placed.def is missing"; exit 1; }
 	sed -f $(CHECK_CASES)/floorplan_bank_turned.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan.def
