@@ -16,7 +16,7 @@ include tests/range/range.mk
 include checks/checks.mk
 include flow/census.mk
 
-.PHONY: ci signoff model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
+.PHONY: run-stage hold-compare ci signoff model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
     so-layout test-libset clean
 
 STAMPS = $(FLOW_DIR)/stamps
@@ -82,8 +82,8 @@ place: scan
 
 # clock trees, then setup and hold repair at SS and FF
 cts: place
-	$(call stage,cts,$(STAMPS)/place.key flow/scripts/cts.tcl flow/scripts/reports.tcl $(CTS_HOOK),\
-	    $(call settings,CTS_% HOLD_%),$(FLOW_DIR)/cts.odb,\
+	$(call stage,cts,$(STAMPS)/place.key flow/scripts/cts.tcl flow/scripts/reports.tcl flow/scripts/port_reference.tcl $(CTS_HOOK),\
+	    $(call settings,CTS_% HOLD_% PORT_%),$(FLOW_DIR)/cts.odb,\
 	    $(PNR_RUN) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log)
 
 # global route with repair on its wires, then detailed route
@@ -125,6 +125,27 @@ readme-picture: finish
 
 # everything through the GDS and the routed picture
 layout: gds final-picture
+
+# one layout stage run by hand on the databases in FLOW_DIR, without its key, for experiments:
+# make run-stage STAGE=cts FLOW_DIR=build/try
+run-stage:
+	@test -n "$(STAGE)" -a -f flow/scripts/$(STAGE).tcl || { echo "run-stage: name a stage, STAGE=cts"; exit 1; }
+	$(PNR_RUN) flow/scripts/$(STAGE).tcl 2>&1 | tee $(FLOW_DIR)/$(STAGE).log
+
+# hold from the pass-through inputs at FF, as the flow times it and on sign-off's parasitics with FF
+# alone: HC_LAYOUT holds final.odb, HC_SIGNOFF a sign-off run's folder (its parasitics/FF.spef)
+HC_LAYOUT = $(FLOW_DIR)
+HC_SIGNOFF = build/signoff/$(DESIGN)
+HC_DIR = build/hold-compare
+hold-compare:
+	@mkdir -p $(HC_DIR)
+	@test -f $(HC_LAYOUT)/final.odb -a -f $(HC_SIGNOFF)/parasitics/FF.spef || \
+	    { echo "hold-compare: FAIL: $(HC_LAYOUT)/final.odb or $(HC_SIGNOFF)/parasitics/FF.spef is missing"; exit 1; }
+	HC_ODB=$(HC_LAYOUT)/final.odb HC_CORNERS="SS FF" HC_SPEF= HC_OUT=$(HC_DIR)/flow.rpt \
+	    $(PNR_RUN) flow/scripts/hold_compare.tcl > $(HC_DIR)/flow.log 2>&1
+	HC_ODB=$(HC_LAYOUT)/final.odb HC_CORNERS="FF" HC_SPEF=$(HC_SIGNOFF)/parasitics/FF.spef HC_OUT=$(HC_DIR)/signoff.rpt \
+	    $(PNR_RUN) flow/scripts/hold_compare.tcl > $(HC_DIR)/signoff.log 2>&1
+	@grep -h "hold_compare\|port reference\|worst hold" $(HC_DIR)/flow.rpt $(HC_DIR)/flow.log $(HC_DIR)/signoff.rpt $(HC_DIR)/signoff.log
 
 # layout checks of sign-off on the final DEF, in a folder of their own
 LAYOUT_CHECKS = slack,clocks,electrical,placement,routing,macros,grid

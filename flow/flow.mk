@@ -110,13 +110,18 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_MAX_SLEW = 65
 export CTS_MAX_SKEW = 25
 export CTS_MACRO_CLOCK_PINS = clk wclk rclk
+# Each SRAM's clock buffer hangs this many buffers above the leaf net of its nearest register.
+export CTS_MACRO_LEVELS = 1
 export CTS_SETUP_MARGIN = 10
 
+# port budgets: registers within this many ps of the mean arrival count as tied with it, and the flow
+# takes the bound of the pick among them (flow/scripts/port_reference.tcl). The flow's and sign-off's
+# mean arrivals at FF differed by 0.4 ps on r19's layout, and the register that sign-off took by 0.42 ps
+# from the flow's mean.
+export PORT_REFERENCE_TIE = 1.0
+
 # hold margin of every repair, both corners
-# With 10 ps, layout r18 met hold at FF by 11.3 ps at worst in the flow but by 5.6 ps in sign-off, on
-# pass-through inputs. The flow times SS and FF in one session and sign-off each corner alone; why the
-# two differ on these paths was not analysed. 16 ps left 14.7 ps at sign-off (run r19).
-export HOLD_MARGIN = 16
+export HOLD_MARGIN = 7
 
 # routing
 export ROUTE_SETUP_MARGIN = 5

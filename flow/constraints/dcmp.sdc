@@ -34,56 +34,75 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fak
 
 # port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_io [at_mean_arrival core_clk]
-set apb_io [at_mean_arrival apb_clk]
+# The layout flow, which sets port_reference_corners, counts late budgets from the tied register that
+# arrives latest at SS and early budgets from the one that arrives earliest at FF, inputs and outputs
+# alike, so that a path from port to port sees one register at a corner (flow/scripts/port_reference.tcl).
+if {[info exists port_reference_corners]} {
+    source flow/scripts/port_reference.tcl
+    lassign $port_reference_corners slow_corner fast_corner
+    foreach clock {core apb} {
+        set ${clock}_in_max [corner_reference ${clock}_clk $slow_corner latest]
+        set ${clock}_in_min [corner_reference ${clock}_clk $fast_corner earliest]
+        set ${clock}_out_max [set ${clock}_in_max]
+        set ${clock}_out_min [set ${clock}_in_min]
+    }
+} else {
+    foreach clock {core apb} {
+        set ${clock}_in_max [at_mean_arrival ${clock}_clk]
+        set ${clock}_in_min [set ${clock}_in_max]
+        set ${clock}_out_max [set ${clock}_in_max]
+        set ${clock}_out_min [set ${clock}_in_max]
+    }
+}
 
 # memory controller, west
 set mc_in [get_ports -filter "direction == input" mc_*]
-set_input_delay {*}$core_io -max $mc_budget $mc_in
-set_input_delay {*}$core_io -min 0 $mc_in
-set_output_delay {*}$core_io -max $mc_budget [get_ports mc_ready]
-set_output_delay {*}$core_io -min 0 [get_ports mc_ready]
+set_input_delay {*}$core_in_max -max $mc_budget $mc_in
+set_input_delay {*}$core_in_min -min 0 $mc_in
+set_output_delay {*}$core_out_max -max $mc_budget [get_ports mc_ready]
+set_output_delay {*}$core_out_min -min 0 [get_ports mc_ready]
 
 # link controller, east
-set_input_delay {*}$core_io -max $lc_budget [get_ports lc_ready]
-set_input_delay {*}$core_io -min 0 [get_ports lc_ready]
+set_input_delay {*}$core_in_max -max $lc_budget [get_ports lc_ready]
+set_input_delay {*}$core_in_min -min 0 [get_ports lc_ready]
 set lc_out [get_ports -filter "direction == output" lc_*]
-set_output_delay {*}$core_io -max $lc_budget $lc_out
-set_output_delay {*}$core_io -min 0 $lc_out
+set_output_delay {*}$core_out_max -max $lc_budget $lc_out
+set_output_delay {*}$core_out_min -min 0 $lc_out
 
 # pass-through bus, north in and south out
-set_input_delay {*}$core_io -max $pt_budget [get_ports pt_in_*]
-set_input_delay {*}$core_io -min 0 [get_ports pt_in_*]
-set_output_delay {*}$core_io -max $pt_budget [get_ports pt_out_*]
-set_output_delay {*}$core_io -min 0 [get_ports pt_out_*]
+set_input_delay {*}$core_in_max -max $pt_budget [get_ports pt_in_*]
+set_input_delay {*}$core_in_min -min 0 [get_ports pt_in_*]
+set_output_delay {*}$core_out_max -max $pt_budget [get_ports pt_out_*]
+set_output_delay {*}$core_out_min -min 0 [get_ports pt_out_*]
 
 # APB, east
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay {*}$apb_io -max $apb_budget $apb_in
-set_input_delay {*}$apb_io -min 0 $apb_in
+set_input_delay {*}$apb_in_max -max $apb_budget $apb_in
+set_input_delay {*}$apb_in_min -min 0 $apb_in
 set apb_out [get_ports -filter "direction == output" apb_*]
-set_output_delay {*}$apb_io -max $apb_budget $apb_out
-set_output_delay {*}$apb_io -min 0 $apb_out
+set_output_delay {*}$apb_out_max -max $apb_budget $apb_out
+set_output_delay {*}$apb_out_min -min 0 $apb_out
 
 # scan ports: chains 0 to 13 on core_clk, 14 and 15 on apb_clk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set_input_delay {*}$core_io -max $core_scan_budget $core_scan_in
-set_input_delay {*}$core_io -min 0 $core_scan_in
-set_output_delay {*}$core_io -max $core_scan_budget $core_scan_out
-set_output_delay {*}$core_io -min 0 $core_scan_out
-set_input_delay {*}$apb_io -max $apb_scan_budget [get_ports {scan_in[14] scan_in[15]}]
-set_input_delay {*}$apb_io -min 0 [get_ports {scan_in[14] scan_in[15]}]
-set_output_delay {*}$apb_io -max $apb_scan_budget [get_ports {scan_out[14] scan_out[15]}]
-set_output_delay {*}$apb_io -min 0 [get_ports {scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_in_max -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_in_min -min 0 $core_scan_in
+set_output_delay {*}$core_out_max -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_out_min -min 0 $core_scan_out
+set_input_delay {*}$apb_in_max -max $apb_scan_budget [get_ports {scan_in[14] scan_in[15]}]
+set_input_delay {*}$apb_in_min -min 0 [get_ports {scan_in[14] scan_in[15]}]
+set_output_delay {*}$apb_out_max -max $apb_scan_budget [get_ports {scan_out[14] scan_out[15]}]
+set_output_delay {*}$apb_out_min -min 0 [get_ports {scan_out[14] scan_out[15]}]
 
 # scan enable, free in the layout flow
 # It changes only between shift and capture, at the 10 ns test clock, so its tree gets a whole core
 # period. It is timed on core_clk alone: its paths into apb_clk registers fall under the crossing bound.
 if {$scan_en_free} {
-    set_input_delay {*}$core_io 0 [get_ports scan_en]
+    set_input_delay {*}$core_in_max -max 0 [get_ports scan_en]
+    set_input_delay {*}$core_in_min -min 0 [get_ports scan_en]
 }
 
 # asynchronous resets

@@ -77,7 +77,20 @@ foreach item $macro_pins {
     if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
         error "cts: the leaf net [$leaf getName] of [$best getName] has no buffer"
     }
+    # climb CTS_MACRO_LEVELS buffers from the leaf net
     set parent [[$leaf_buffer findITerm A] getNet]
+    for {set level 1} {$level < $::env(CTS_MACRO_LEVELS)} {incr level} {
+        set driver ""
+        foreach sink [$parent getITerms] {
+            if {[$sink isOutputSignal]} {
+                set driver [$sink getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set parent [[$driver findITerm A] getNet]
+    }
     set name "clkbuf_macro_[incr macro_buffers]"
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
     $buffer setLocation $x $y
@@ -91,13 +104,14 @@ foreach item $macro_pins {
 }
 puts "cts: $macro_buffers SRAM clock buffers added"
 
-# read the constraints again, so that port budgets count from the built tree
+# read the constraints again, so that port budgets count from the built tree with its wires
+# estimated: registers picked on unloaded wires arrive up to 3 ps apart from those on real ones
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # repair limits, setup and hold at both corners
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

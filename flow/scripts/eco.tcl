@@ -7,6 +7,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
+# extract the routed wires and read the constraints again on them, so that port budgets count from them
+source $::env(EXTRACT_HOOK)
+read_sdc $::env(SDC_FUNC)
+
 # repair setup, hold and limits on extracted wires, and route the changes
 source $::env(ECO_HOOK)
 

@@ -15,6 +15,11 @@ switch $report_stage {
         source $::env(EXTRACT_HOOK)
     }
 }
+# port budgets count from the clock arrivals on these wires
+read_sdc $::env(SDC_FUNC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 set timing $::env(FLOW_DIR)/${report_stage}_timing.rpt
 set summary [open $::env(FLOW_DIR)/${report_stage}_summary.txt w]
 

@@ -11,7 +11,9 @@ set_propagated_clock [all_clocks]
 global_route -congestion_report_file $::env(FLOW_DIR)/groute_congestion.rpt -verbose
 
 # repair limits, setup and hold on the global routes, then route the changes again
+# The constraints are read again on these wires, so that port budgets count from them.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FUNC)
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -35,8 +35,12 @@ if {[file extension $stage_input] ne ".odb"} {
     link_design $::env(DESIGN)
 }
 
-# read the functional constraints with scan_en left free
+# read the functional constraints with scan_en left free; with SS and FF loaded, the port budgets
+# count from per-corner reference registers (flow/scripts/port_reference.tcl)
 set scan_en_free 1
+if {[info exists stage_corners] && [llength $stage_corners] == 2} {
+    set port_reference_corners $stage_corners
+}
 read_sdc $::env(SDC_FUNC)
 
 # wires, layers and cells
