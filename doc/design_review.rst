@@ -92,8 +92,12 @@ SP-5   med.  the kit leaves ``rd_out`` undefined after an edge       closed: the
              without a read                                          read it issued; the own model holds
 SP-6   low   the disabled-region error did not say whether raw       closed: test=edge (malformed set, region 6
              lines count; they are poisoned too                      disabled)
-SP-7   low   lanes 0 to 6 never reach the upper shifter              not taken: every lane keeps all 248
-             positions (lane j needs up to 32j + 288)                positions, so one lane design serves all
+SP-7   low   lanes 0 to 6 never reach the upper shifter              closed with a change: one shifter module,
+             positions (lane j needs up to 32j + 288); each lane's   with lane j's last offset 144 + 16j (247
+             shifter stops at its last offset, asserted on every     in lane 7); ``make test-range`` fails on
+             pass                                                    lane 7 cut to 246; extractor kept apart
+                                                                     in synthesis 545.9 to 485.2 um2, block
+                                                                     16,775 to 16,397 cells (``make synth``)
 SP-8   low   an APB access still presented through an APB reset      open by rule: the integration notes ask
              is served again after it                                that the APB master share apb_rst_n
 SP-9   low   a region write applies at once, not at the next         closed: the lookup is made once per line

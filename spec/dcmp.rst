@@ -209,6 +209,52 @@ and compressed lines alike. A poisoned line has every type forced to zero, so it
 It is still written to the return buffer and released in tag order with ``lc_poison`` on both
 beats, and it is counted in POISONED and sets STATUS.decode_error.
 
+Extractor
+---------
+
+``dcmp_extract`` gives each lane a shifter of its own (``dcmp_shifter``), which shifts the extract
+register right by twice the lane's offset in eight steps, from offset bit 7 down, and passes the low
+32 bits to the lane. Offsets here are in the 2-bit units of the offset registers, so a code starts
+at bit 2 x offset. Lane j takes word j in pass A and word j + 8 in pass B, so its last offset is
+that of word j + 8. No code takes more than 16 offset units, so word i starts at offset 16 + 16i or
+lower for any header, and a raw word at 16i. The bound does not rest on the length checks, which
+matters because a poisoned line still passes its offsets to the lanes. Word 15 would start at 256
+after fifteen literals, which the 8-bit offset keeps as 0, and otherwise starts at 247 at most,
+since fifteen sizes of 0, 3, 7 and 16 units never add up to 232 to 239.
+
+Each lane's shifter covers offsets 0 to its last offset and no more. Offset bit 7 is the only step
+whose reach differs between lanes: with bit 7 set, the rest of the offset is at most the last offset
+less 128, so that step moves only the low 2 x (last offset - 128) + 32 bits and passes the others
+unshifted. Every lane reaches all offsets below 128, so the later steps are 158, 94, 62, 46, 38, 34
+and 32 bits wide in all eight lanes, as before.
+
+====  ===========  ==========  ============================================================
+Lane  Last offset  Last start  Bits moved by the bit 7 step (all 286 before the change)
+====  ===========  ==========  ============================================================
+0     144          288         64
+1     160          320         96
+2     176          352         128
+3     192          384         160
+4     208          416         192
+5     224          448         224
+6     240          480         256
+7     247          494         270, of which the top 14 are zeros from above bit 511
+====  ===========  ==========  ============================================================
+
+An offset past the lane's last offset gives a wrong code. An assertion in ``dcmp_extract`` fails
+the simulation with "dcmp_extract: lane J offset N is past the shifter's last offset L" when a lane
+is given such an offset in a pass. It checks only cycles with ``pass_valid``, the valid bit that is
+aligned with the offset registers, because those registers have no reset and stay unknown until the
+first line. Every bench run and the four-state reset check (``make test-xprop``) pass with it, over
+raw, one-beat and poisoned lines. ``make test-range`` shows it failing. It cuts lane 7 to 246 in a
+copy of the RTL, and test=edge then stops at offset 247 (line 0, word 15 at bit 494). That code is a
+full match, whose 6 bits the cut leaves right, so without the assertion the run passes.
+
+The cut saves about a tenth of the extractor. A synthesis with ``dcmp_extract`` kept apart gave it
+3,710 cells and 485.2 um2, against 4,341 cells and 545.9 um2 for the released RTL. ``make synth``
+gives the block 16,397 cells and 2,487.6 um2 of cells, against 16,775 cells and 2,540.7 um2 in run
+r19.
+
 Pipeline
 --------
 
