@@ -143,9 +143,18 @@ hold-compare:
 	    { echo "hold-compare: FAIL: $(HC_LAYOUT)/final.odb or $(HC_SIGNOFF)/parasitics/FF.spef is missing"; exit 1; }
 	HC_ODB=$(HC_LAYOUT)/final.odb HC_CORNERS="SS FF" HC_SPEF= HC_OUT=$(HC_DIR)/flow.rpt \
 	    $(PNR_RUN) flow/scripts/hold_compare.tcl > $(HC_DIR)/flow.log 2>&1
-	HC_ODB=$(HC_LAYOUT)/final.odb HC_CORNERS="FF" HC_SPEF=$(HC_SIGNOFF)/parasitics/FF.spef HC_OUT=$(HC_DIR)/signoff.rpt \
-	    $(PNR_RUN) flow/scripts/hold_compare.tcl > $(HC_DIR)/signoff.log 2>&1
-	@grep -h "hold_compare\|port reference\|worst hold" $(HC_DIR)/flow.rpt $(HC_DIR)/flow.log $(HC_DIR)/signoff.rpt $(HC_DIR)/signoff.log
+	@reference=$$(grep -P 'set_input_delay\t0\.000000\t-clock\tclocks:core_clk\t-min.*ports:pt_in_data\[0\]$$' \
+	    $(HC_SIGNOFF)/timing/func/FF/sta.tsv | grep -oP 'pins:\K\S+'); \
+	test -n "$$reference" || { echo "hold-compare: FAIL: no pt_in_data[0] reference in sign-off's table"; exit 1; }; \
+	echo "hold-compare: sign-off counts pt_in_ budgets from $$reference"; \
+	HC_ODB=$(HC_LAYOUT)/final.odb HC_CORNERS="SS FF" HC_SPEF= HC_REFERENCE="$$reference" HC_OUT=$(HC_DIR)/flow_pin.rpt \
+	    $(PNR_RUN) flow/scripts/hold_compare.tcl > $(HC_DIR)/flow_pin.log 2>&1 && \
+	HC_ODB=$(HC_LAYOUT)/final.odb HC_CORNERS="FF" HC_SPEF=$(HC_SIGNOFF)/parasitics/FF.spef HC_REFERENCE="$$reference" \
+	    HC_OUT=$(HC_DIR)/signoff.rpt $(PNR_RUN) flow/scripts/hold_compare.tcl > $(HC_DIR)/signoff.log 2>&1
+	@for view in flow flow_pin signoff; do \
+	    printf '%-9s %s\n' $$view "$$(grep -m1 'slack (' $(HC_DIR)/$$view.rpt)"; done
+	@grep -P '^slack\tmin\thold\t0\t\S+\tu_pt\S+\tpt_in' $(HC_SIGNOFF)/timing/func/FF/sta.tsv | sort -t$$'\t' -k5 -g | head -1 \
+	    | awk -F'\t' '{printf "sign-off  %.2f ps, %s from %s\n", $$5 * 1000, $$6, $$7}' 
 
 # layout checks of sign-off on the final DEF, in a folder of their own
 LAYOUT_CHECKS = slack,clocks,electrical,placement,routing,macros,grid

@@ -5,8 +5,8 @@
 #   HC_CORNERS  "SS FF" (the flow's session) or "FF" (sign-off's: one corner a session)
 #   HC_SPEF     a SPEF to read for every corner (sign-off's parasitics/FF.spef), or empty for the
 #               flow's own extraction (EXTRACT_HOOK)
-# and prints the reference pin that the port budgets count from, its clock arrival at FF, and the
-# worst hold paths from pt_in_* at FF with the clock paths expanded, into HC_OUT.
+# and prints the worst hold paths from pt_in_* at FF with the clock paths expanded, the launch clock
+# path ending at the register that the budgets count from, into HC_OUT.
 # HC_SDC_BEFORE=1 reads the constraints before the parasitics, as the layout stages did up to r21.
 # make hold-compare runs it in the set-ups that runs/r22-hold-and-buffers.rst compares.
 
@@ -39,10 +39,18 @@ foreach scene [sta::scenes] {
     }
 }
 puts $out "scenes: [lmap scene [sta::scenes] {$scene name}], fast corner $ff"
-set reference [lindex [at_mean_arrival core_clk] end]
-puts $out "reference pin of the core_clk port budgets: [get_full_name $reference]"
+# HC_REFERENCE names a register clock pin that the pass-through inputs' budgets count from instead,
+# such as the one that sign-off took (its sta.tsv lists the set_input_delay it read)
+if {[info exists ::env(HC_REFERENCE)] && $::env(HC_REFERENCE) ne ""} {
+    set reference [get_pins $::env(HC_REFERENCE)]
+    set pt_in [get_ports pt_in_*]
+    set_input_delay -clock core_clk -reference_pin $reference -max $pt_budget $pt_in
+    set_input_delay -clock core_clk -reference_pin $reference -min 0 $pt_in
+    puts $out "pass-through input budgets count from HC_REFERENCE [get_full_name $reference]"
+} else {
+    puts $out "pass-through input budgets count from the constraints' own reference (the launch clock path below)"
+}
 close $out
-report_arrival -scene $ff -digits 2 $reference >> $::env(HC_OUT)
 report_checks -path_delay min -from [get_ports pt_in_*] -scenes $ff -group_path_count 5 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew capacitance input_pin} -digits 2 >> $::env(HC_OUT)
 set out [open $::env(HC_OUT) a]
