@@ -12,6 +12,9 @@ export HANDOFF_MODES = func shift
 export HANDOFF_GRID_LAYERS = M8 M9
 HANDOFF_PNR = $(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit
 
+# figures of the timing models for the integration notes, read from the models just written
+HANDOFF_FIGURES = python3 flow/scripts/handoff_figures.py
+
 # views kept in the repository, each held to the one just built by sign-off's rebuilt check
 VIEWS_DIR = views
 VIEWS = $(DESIGN).lef $(DESIGN)_pins.csv
@@ -50,6 +53,11 @@ handoff: layout
 	        > $(HANDOFF_RUN)/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_RUN)/model_$$corner.log; \
 	        echo "handoff: FAIL: timing model at $$corner, see $(HANDOFF_RUN)/model_$$corner.log"; exit 1; }; \
 	done
+	@echo "== handoff: figures of the timing models"
+	@$(HANDOFF_FIGURES) 2>&1 | tee $(HANDOFF_RUN)/figures.log; \
+	    if [ $${PIPESTATUS[0]} -ne 0 ]; then \
+	        echo "handoff: FAIL: figures of the timing models, see $(HANDOFF_RUN)/figures.log"; exit 1; \
+	    fi
 	$(call handoff_step,pin order,pins,tclsh flow/scripts/handoff_pins.tcl $(HANDOFF_SRC)/final.def $(HANDOFF_DIR)/$(DESIGN)_pins.csv)
 	@echo "== handoff: read-back of the views against the layout"
 	@HANDOFF_CHECK_DIR=$(HANDOFF_RUN)/check $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_RUN)/check.log; \
