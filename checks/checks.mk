@@ -10,7 +10,7 @@ CHECK_OPENROAD = openroad -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_PYTHON = $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 CHECK_CASES = tests/cases/checks
 
-.PHONY: checks check-floorplan check-release check-handoff check-utilisation check-clocks test-checks
+.PHONY: checks check-floorplan check-release check-handoff check-utilisation check-clocks test-checks test-checks-figures
 
 # run one check with its log, keeping its exit status
 # $(1) log name, $(2) command
@@ -71,7 +71,7 @@ endef
 TEST_DIR = $(CHECK_DIR)/test
 comma := ,
 
-test-checks: test-checks-handoff test-range
+test-checks: test-checks-handoff test-checks-figures test-range
 	@mkdir -p $(TEST_DIR)
 	@test -f $(FLOW_DIR)/placed.def || { echo "test-checks: FAIL: $(FLOW_DIR)/placed.def is missing"; exit 1; }
 	sed -f $(CHECK_CASES)/floorplan_bank_turned.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan.def
@@ -142,3 +142,38 @@ test-checks-handoff:
 	$(call expect_failure,handoff-missing,$(call handoff_test,handoff-missing,SS),\
 	    ^FAIL +inputs +.*missing $(TEST_DIR)/handoff-missing/views/dcmp.spef,^CHECK handoff FAIL: 1 of 1 )
 	@echo "test-checks: the hand-off check passed on its good input and failed on each bad one, for the expected reason"
+
+# figures of the hand-off timing models, read from a small SS model in tests/cases/checks/figures
+FIGURES_CASE = $(CHECK_CASES)/figures
+figures_test = HANDOFF_DIR=$(TEST_DIR)/$(1) HANDOFF_FIGURES_OUT=$(TEST_DIR)/$(1)/figures.txt HANDOFF_CORNERS="$(2)" $(HANDOFF_FIGURES)
+figures_copy = rm -rf $(TEST_DIR)/$(1) && cp -r $(TEST_DIR)/figures-good $(TEST_DIR)/$(1) && rm -f $(TEST_DIR)/$(1)/figures.txt
+
+test-checks-figures:
+	@rm -rf $(TEST_DIR)/figures-good
+	@mkdir -p $(TEST_DIR)/figures-good
+	cp $(FIGURES_CASE)/dcmp_SS.lib $(FIGURES_CASE)/dcmp_func.sdc $(TEST_DIR)/figures-good
+	@echo "test-checks: figures-good, expecting a pass"
+	@$(call figures_test,figures-good,SS) > $(TEST_DIR)/figures-good.log 2>&1 \
+	    || { grep -E '^FAIL' $(TEST_DIR)/figures-good.log; echo "test-checks: FAIL: the figures failed on their good input"; exit 1; }
+	@diff <(grep '^model: ' $(FIGURES_CASE)/expected.txt) <(grep '^model: ' $(TEST_DIR)/figures-good/figures.txt) \
+	    || { echo "test-checks: FAIL: the figures of the good input differ from $(FIGURES_CASE)/expected.txt"; exit 1; }
+	@echo "test-checks: figures-good gave the $$(grep -c '^model: ' $(FIGURES_CASE)/expected.txt) expected figures"
+	@$(call figures_copy,figures-arc)
+	sed -i -f $(CHECK_CASES)/figures_arc.sed $(TEST_DIR)/figures-arc/dcmp_SS.lib
+	$(call expect_failure,figures-arc,$(call figures_test,figures-arc,SS),\
+	    ^FAIL handoff_figures: $(TEST_DIR)/figures-arc/dcmp_SS.lib: rising_edge arc of lc_valid from core_clk: 0 found)
+	@$(call figures_copy,figures-table)
+	sed -i -f $(CHECK_CASES)/figures_table.sed $(TEST_DIR)/figures-table/dcmp_SS.lib
+	$(call expect_failure,figures-table,$(call figures_test,figures-table,SS),\
+	    ^FAIL handoff_figures: .*hold_rising arc of mc_data\[0\] from core_clk: not a list of numbers)
+	@$(call figures_copy,figures-falling)
+	sed -i 's/timing_type : setup_rising;/timing_type : setup_falling;/' $(TEST_DIR)/figures-falling/dcmp_SS.lib
+	$(call expect_failure,figures-falling,$(call figures_test,figures-falling,SS),\
+	    ^FAIL handoff_figures: .*: 1 pins have arcs on the falling edge of core_clk \(mc_data\[0\]\))
+	@$(call figures_copy,figures-missing)
+	$(call expect_failure,figures-missing,$(call figures_test,figures-missing,SS TT),\
+	    ^FAIL handoff_figures: $(TEST_DIR)/figures-missing/dcmp_TT.lib is missing)
+	@for case in arc table falling missing; do \
+	    test ! -e $(TEST_DIR)/figures-$$case/figures.txt || { echo "test-checks: FAIL: figures-$$case left a figures file"; exit 1; }; \
+	done
+	@echo "test-checks: the figures passed on their good input and failed on each bad one, for the expected reason"
