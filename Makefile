@@ -67,7 +67,7 @@ fp: synth
 	    $(PNR_RUN) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log)
 
 pdn: fp
-	$(call stage,pdn,$(STAMPS)/floorplan.key flow/scripts/pdn.tcl,$(call settings,PDN_%),$(FLOW_DIR)/pdn.odb,\
+	$(call stage,pdn,$(STAMPS)/floorplan.key flow/scripts/pdn.tcl $(PDN_HOOK),$(call settings,PDN_%),$(FLOW_DIR)/pdn.odb,\
 	    $(PNR_RUN) flow/scripts/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn.log)
 
 scan: pdn

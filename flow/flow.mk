@@ -60,6 +60,8 @@ export TAP_DISTANCE = 25
 export TAP_REACH = 28
 
 # power grid
+# The grid is built by a hook that also feeds the rails of row pieces ending far from the straps.
+export PDN_HOOK = tools/hooks/power_grid.tcl
 export PDN_M5_WIDTH = 0.12
 export PDN_M5_SPACING = 0.072
 export PDN_M5_PITCH = 5.4

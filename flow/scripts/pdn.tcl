@@ -63,7 +63,8 @@ foreach master {fakeram7_256x32 fakeregfile_64x64} {
     add_pdn_connect -grid $master -layers {M5 M6}
 }
 
-pdngen
+# build the grid, with straps where a row piece ends far from the regular ones
+source $::env(PDN_HOOK)
 
 # check both nets
 foreach net {VDD VSS} {
