@@ -4,7 +4,7 @@ Design review
 The plan was reviewed twice, by reading, against the targets. DR-1 to DR-11 are the findings of the
 review of the plan before any design work, and each was fixed in the plan before the RTL was
 written. RV-1 to RV-4 are the cases of the second review of the plan. SP-1 to SP-9 were found while
-the specification, its model and the interface sheet were written, and PD-1 to PD-5 while the block
+the specification, its model and the interface sheet were written, and PD-1 to PD-7 while the block
 was laid out. Each row gives the failing case, its severity, the fix, and the test or run that shows
 the fix with its result. Bench runs are named by their plusargs (``test=NAME``); every one of them
 passed in the function sign-off run of the commit that this table belongs to.
@@ -112,7 +112,16 @@ PD-3   med.  no M8 or M9 strap over the east 15 um of the core:      closed: run
 PD-4   low   the 32-bit event counters, built for area as a 20-gate  closed: dcmp_counter, low byte alone and
              carry chain, were the worst setup paths (+31.3 ps,      upper 24 bits from a register; +107.1 ps
              r17) ahead of every data path                           (r20), header leads at +42.2 ps
-PD-5   low   sign-off met hold at FF by 5.6 ps on pass-through       closed: hold margin 16 ps; +14.7 ps at FF
-             inputs, the flow 11.3 ps at worst (r18); the cause of   (r19, r20); the margin covers the
-             the difference was not analysed                         difference, its cause stays open
+PD-5   low   sign-off met hold at FF by 5.6 ps on pass-through       closed: the flow reads its constraints
+             inputs, the flow 11.3 ps at worst (r18): the flow's     after the wires, leaves macros out and
+             port budgets counted from a register picked on          bounds the pick per corner; the two agree
+             unloaded wires, among SRAM clock pins, in a tie of      within 0.45 ps with one register (r23);
+             about a thousand registers                              margin 16 to 7 ps, see PD-6
+PD-6   med.  half the 25,196 placed cells were buffers, 4,827 of     closed in part: 3,219 hold buffers (r26);
+             them hold buffers (census of r19); SRAM clock pins      SRAM classes 1,020 to 560, scan 1,272 to
+             arrived 9 ps after the registers' mean                  312; the pass-through inputs keep theirs
+                                                                     (``runs/r22-hold-and-buffers.rst``)
+PD-7   med.  static drop peaked at 1.95% on VSS at a clock leaf      closed: the grid adds short M5 straps
+             buffer 3.9 um along its rails from the nearest via      where a rail runs past its last strap by
+             stack, at a row piece beside a macro grid's halo        over half a pitch; M8 and M9 unchanged
 =====  ====  ======================================================  =========================================
