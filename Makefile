@@ -16,7 +16,7 @@ include tests/range/range.mk
 include checks/checks.mk
 include flow/census.mk
 
-.PHONY: run-stage hold-compare ci signoff model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
+.PHONY: synth-unit run-stage hold-compare ci signoff model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
     so-layout test-libset clean
 
 STAMPS = $(FLOW_DIR)/stamps
@@ -57,6 +57,21 @@ synth: lib
 	$(call stage,synth,$(STAMPS)/lib.key tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FILES),$(RTL_FILES),\
 	    $(NETLIST),$(SYNTH_RUN) $(KIT_DIR) $(SYN_DIR) $(SDC_FUNC) $(SYNTH_THREADS) $(DESIGN) $(RTL_FILES) \
 	    2>&1 | tee $(SYN_DIR)/synth.log)
+
+# synthesis with one module kept apart, for its area (cells.rpt lists it by module); the
+# layout never takes this netlist: make synth-unit SYNTH_UNIT=dcmp_extract [UNIT_RTL="files"]
+SYNTH_UNIT = dcmp_extract
+UNIT_RTL = $(RTL_FILES)
+UNIT_DIR = build/syn-unit/$(SYNTH_UNIT)
+synth-unit: lib
+	@mkdir -p $(UNIT_DIR)
+	SYNTH_KEEP_UNIT=$(SYNTH_UNIT) $(SYNTH) --run-record $(UNIT_DIR)/synth.run.json tools/synth.tcl $(KIT_DIR) \
+	    $(UNIT_DIR) $(SDC_FUNC) $(SYNTH_THREADS) $(DESIGN) $(UNIT_RTL) > $(UNIT_DIR)/synth.log 2>&1
+	@grep "Chip area for module '.$(SYNTH_UNIT)'" $(UNIT_DIR)/cells.rpt \
+	    || { echo "synth-unit: FAIL: no area of $(SYNTH_UNIT) in $(UNIT_DIR)/cells.rpt"; exit 1; }
+	@awk '/^=== $(SYNTH_UNIT) ===/{unit=1} unit && /cells$$/{print "$(SYNTH_UNIT): " $$1 " cells, " $$2 " um2"; exit}' \
+	    $(UNIT_DIR)/cells.rpt
+	@grep -m1 "^cells" $(UNIT_DIR)/counts.txt
 
 # floorplan, power grid and scan flops
 floorplan: scan

@@ -10,7 +10,8 @@ CHECK_OPENROAD = openroad -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_PYTHON = $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 CHECK_CASES = tests/cases/checks
 
-.PHONY: checks check-floorplan check-release check-handoff check-utilisation check-clocks test-checks test-checks-figures
+.PHONY: checks check-floorplan check-release check-handoff check-utilisation check-clocks test-checks test-checks-figures \
+    test-signoff-figures
 
 # run one check with its log, keeping its exit status
 # $(1) log name, $(2) command
@@ -71,7 +72,7 @@ endef
 TEST_DIR = $(CHECK_DIR)/test
 comma := ,
 
-test-checks: test-checks-handoff test-checks-figures test-range
+test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-range
 	@mkdir -p $(TEST_DIR)
 	@test -f $(FLOW_DIR)/placed.def || { echo "test-checks: FAIL: $(FLOW_DIR)/placed.def is missing"; exit 1; }
 	sed -f $(CHECK_CASES)/floorplan_bank_turned.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan.def
@@ -177,3 +178,16 @@ test-checks-figures:
 	    test ! -e $(TEST_DIR)/figures-$$case/figures.txt || { echo "test-checks: FAIL: figures-$$case left a figures file"; exit 1; }; \
 	done
 	@echo "test-checks: the figures passed on their good input and failed on each bad one, for the expected reason"
+
+# the sign-off figures script on a report without the slack check: it must stop, not print figures
+test-signoff-figures:
+	@rm -rf $(TEST_DIR)/signoff-figures
+	@mkdir -p $(TEST_DIR)/signoff-figures
+	@printf '{"verdict": "PARTIAL", "figures": {}, "checks": {"clocks": {"items": []}}}\n' \
+	    > $(TEST_DIR)/signoff-figures/report.json
+	@if $(CHECK_PYTHON) flow/scripts/signoff_figures.py $(TEST_DIR)/signoff-figures > $(TEST_DIR)/signoff-figures.log 2>&1; then \
+	    cat $(TEST_DIR)/signoff-figures.log; echo "test-signoff-figures: FAIL: the script passed on a report without slack"; exit 1; \
+	fi
+	@grep -q 'ERROR: the run has no check slack' $(TEST_DIR)/signoff-figures.log \
+	    || { cat $(TEST_DIR)/signoff-figures.log; echo "test-signoff-figures: FAIL: it stopped for another reason"; exit 1; }
+	@echo "test-signoff-figures: the script stopped on a report without slack, as expected"

@@ -122,7 +122,13 @@ export CTS_SETUP_MARGIN = 10
 # from the flow's mean.
 export PORT_REFERENCE_TIE = 1.0
 
-# hold margin of every repair, both corners
+# hold margin of every repair, both corners: 7 ps
+# - 1 ps for the flow's own wires and timer against sign-off's: with the same reference register
+#   the two read the pass-through inputs' hold at FF 0.45 ps apart (runs/r22-hold-and-buffers.rst).
+#   The tie of that register is not in it: port budgets count from its bound (PORT_REFERENCE_TIE).
+# - 6 ps that the block keeps for the chip: flat timing of a block inside a chip reads its hold 4 to
+#   6 ps worse than the block alone, and the upper end serves both instances.
+# Sign-off's hold at FF must then show at least the 6 ps; the integration notes give it.
 export HOLD_MARGIN = 7
 
 # routing

@@ -35,6 +35,11 @@ set_design_rules -same_polarity
 # one tie cell for each constant output
 set_tie_cells -per_port
 
+# keep one module apart, for its area alone (make synth-unit); the layout's netlist keeps none
+if {[info exists ::env(SYNTH_KEEP_UNIT)] && $::env(SYNTH_KEEP_UNIT) ne ""} {
+    set_keep_hierarchy -in_place $::env(SYNTH_KEEP_UNIT)
+}
+
 # read the design and the functional constraints, scan_en left free as in layout
 read_rtl -top $top $rtl
 set scan_en_free 1
