@@ -168,8 +168,8 @@ hold-compare:
 	    HC_OUT=$(HC_DIR)/signoff.rpt $(PNR_RUN) flow/scripts/hold_compare.tcl > $(HC_DIR)/signoff.log 2>&1
 	@for view in flow flow_pin signoff; do \
 	    printf '%-9s %s\n' $$view "$$(grep -m1 'slack (' $(HC_DIR)/$$view.rpt)"; done
-	@grep -P '^slack\tmin\thold\t0\t\S+\tu_pt\S+\tpt_in' $(HC_SIGNOFF)/timing/func/FF/sta.tsv | sort -t$$'\t' -k5 -g | head -1 \
-	    | awk -F'\t' '{printf "sign-off  %.2f ps, %s from %s\n", $$5 * 1000, $$6, $$7}' 
+	@grep -P '^slack\tmin\t\S+\t0\t\S+\tu_pt\S+\tpt_in' $(HC_SIGNOFF)/timing/func/FF/sta.tsv | sort -t$$'\t' -k5 -g \
+	    | awk -F'\t' 'NR == 1 {printf "sign-off  %.2f ps, %s from %s\n", $$5 * 1000, $$6, $$7}' 
 
 # layout checks of sign-off on the final DEF, in a folder of their own
 LAYOUT_CHECKS = slack,clocks,electrical,placement,routing,macros,grid

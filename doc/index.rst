@@ -17,8 +17,8 @@ bus between the two. Read its documents in this order:
    instances, what each neighbour must meet, and how to use the hand-off views.
 5. "Design review" holds the review table, with the test or run that shows each fix. The
    specification includes it.
-6. "dcmp release 1.0" lists what the release holds, the make targets that build it, and the
-   hand-off views with their paths.
+6. "dcmp releases" gives each release's commit and release run, what 1.1 changed from 1.0 with the
+   figures before and after, how to rebuild 1.0, the make targets and the hand-off views.
 
 The records of the runs named in these documents are in the ``runs`` folder.
 

@@ -30,45 +30,50 @@ the x axis takes the bus in on the south edge.
 Measured figures
 ----------------
 
-Sign-off run r20 (commit 1c5c03c) judged the layout of run r19 and gave SIGNOFF PASS. The release
-run r21 (commit 032851b, tag ``v1.0``) rebuilt that layout from a fresh clone, byte for byte, and
-gave the same figures with the release bars. This table
-holds every measured figure that the sheet uses, each with the run that made it. Power and IR drop
+The whole sign-off run r27 (commit dcd0373) judged the layout of run r26, release 1.1, and gave
+SIGNOFF PASS. This table holds every measured figure that the sheet uses, each with the run that
+made it; ``flow/scripts/signoff_figures.py`` prints the sign-off rows from r27's report, and
+``make handoff`` prints the model rows (``flow/scripts/handoff_figures.py``) from the Liberty models
+of r26 into ``build/handoff/dcmp_model_figures.txt``. Power and IR drop
 are at TT on the workload run (test=workload: two-beat lines back to back, ``lc_ready`` high, no
 dictionary loads). The model rows are arcs of the Liberty models that ``make handoff`` writes, read
-at the first point of each table (no input slew, least load). The minimum period counts the 28 ps
-setup uncertainty, and the setup and hold arcs count none. Three values are for SS, TT and FF in
+at the first point of each table (no input slew, least load), the larger of the rise and fall
+tables. The minimum period counts the 28 ps setup uncertainty, and the setup and hold arcs count
+none. The hold row of release 1.0 gave the rise table alone, 11 to 20 ps below the fall table. Three values are for SS, TT and FF in
 that order, and times are in ps. Section Estimates says why the rows marked as estimates are
 estimates.
 
 ============================================  ======================  ===  ==========
 Figure                                        Value                   Run  Estimate
 ============================================  ======================  ===  ==========
-power of one instance, TT                     128.0 mW                r20  yes
-power of the 20 SRAM macros in it, TT         109.7 mW                r20  yes
-supply current of one instance, TT            183 mA at 0.70 V        r20  yes
-static IR drop in the block, VDD, TT          1.80% (12.6 mV)         r20  yes
-static IR drop in the block, VSS, TT          1.95% (13.7 mV)         r20  yes
-share of 3% left to the chip, VDD             1.19% (8.3 mV)          r20  yes
-share of 3% left to the chip, VSS             1.04% (7.3 mV)          r20  yes
-core_clk mean arrival at the registers        194.8 / 142.3 / 114.3   r20  no
-apb_clk mean arrival at the registers         57.7 / 42.3 / 34.1      r20  no
-core_clk port registers, spread from mean     15.4 / 12.3 / 11.1      r20  no
-worst setup slack, functional mode            +42.2 / +91.8 / +108.6  r20  SRAM paths
-worst hold slack, functional mode             +41.1 / +18.4 / +14.7   r20  SRAM paths
-setup slack, ``mc_last`` to ``mc_ready``, SS  +61.3                   r20  no
-model: ``mc_data[0]`` setup                   -26.9 / -30.7 / -29.6   r20  no
-model: ``mc_data[0]`` hold                    87.1 / 70.4 / 62.2      r20  no
-model: ``mc_last`` to ``mc_ready``, late      68.8 / 47.2 / 35.1      r20  no
-model: ``core_clk`` to ``lc_valid``, late     377.9 / 265.3 / 202.7   r20  no
-model: ``core_clk`` insertion, late           199.5 / 149.9 / 122.8   r20  no
-model: ``core_clk`` minimum period            914.0 / 637.9 / 495.9   r20  SRAM paths
-scan chains on core_clk                       14, at most 332 flops   r19  no
-scan chains on apb_clk                        2 of 41 flops           r19  no
+power of one instance, TT                     128.1 mW                r27  yes
+power of the 20 SRAM macros in it, TT         109.7 mW                r27  yes
+supply current of one instance, TT            183 mA at 0.70 V        r27  yes
+static IR drop in the block, VDD, TT          1.59% (11.2 mV)         r27  yes
+static IR drop in the block, VSS, TT          1.61% (11.3 mV)         r27  yes
+share of 3% left to the chip, VDD             1.40% (9.8 mV)          r27  yes
+share of 3% left to the chip, VSS             1.38% (9.7 mV)          r27  yes
+core_clk mean arrival at the registers        215.9 / 158.8 / 128.2   r27  no
+apb_clk mean arrival at the registers         59.6 / 43.7 / 35.2      r27  no
+core_clk port registers, spread from mean     22.3 / 17.9 / 16.8      r27  no
+worst setup slack, functional mode            +28.1 / +238.2 / +306.5 r27  SRAM paths
+worst hold slack, functional mode             +28.3 / +16.2 / +6.4    r27  SRAM paths
+setup slack, ``mc_last`` to ``mc_ready``, SS  +54.7                   r27  no
+model: ``mc_data[0]`` setup                   -50.7 / -43.6 / -37.0   r26  no
+model: ``mc_data[0]`` hold                    123.7 / 96.5 / 83.2     r26  no
+model: ``mc_last`` to ``mc_ready``, late      84.6 / 58.4 / 44.2      r26  no
+model: ``core_clk`` to ``lc_valid``, late     395.8 / 277.3 / 211.8   r26  no
+model: ``core_clk`` insertion, late           208.1 / 161.4 / 136.6   r26  no
+model: ``core_clk`` minimum period            923.2 / 646.2 / 497.1   r26  SRAM paths
+scan chains on core_clk                       14, at most 332 flops   r26  no
+scan chains on apb_clk                        2 of 41 flops           r26  no
 ============================================  ======================  ===  ==========
 
-The shares left to the chip are rounded down. The pin positions in section Pin order and the grid
-in section Power are those of the layout of r19, which r20 kept.
+The shares left to the chip are rounded down. The worst hold slack at FF, +6.4 ps, is the block's
+own: the layout keeps at least 6 ps of hold for the chip, whose flat timing reads hold inside a
+block 4 to 6 ps worse than the block alone (``flow/flow.mk``, the hold margin). The pin positions in
+section Pin order and the grid in section Power are those of the layout of r26, unchanged from
+release 1.0 (layout r19).
 
 Pin order
 ---------
@@ -76,7 +81,7 @@ Pin order
 The full table, one line per signal pin with its name, edge, layer and the x and y of the pin
 shape's centre in um, is the hand-off view ``views/dcmp_pins.csv``. It is written by
 ``flow/scripts/handoff_pins.tcl`` from the routed DEF. The ranges below come from it (layout of
-r19, the same as r16's), in um from the die's lower-left corner with the block unmirrored. The die is 155.628 x
+r26, the same as r19's and r16's), in um from the die's lower-left corner with the block unmirrored. The die is 155.628 x
 111.780 um, with 1,809 signal pins: 273 west, 384 east, 576 north and 576 south.
 
 The west and east pins are on M4, spread evenly between points 3 um from the die's corners, and are
@@ -267,7 +272,7 @@ SDFH has only QN, so every stage inverts, and every chain has an odd length, so 
 its input inverted. Drive ``scan_en`` to 1 for shift, with both clocks at 10 ns. It also opens every
 clock gate. Change it only between shift and capture, because its buffer tree inside the block is
 timed with one core_clk period from the pin. Hold it at 0 in functional mode. The chains of the
-routed netlist were flushed by ``make test-scan`` in r20. No ATPG patterns exist.
+routed netlist were flushed by ``make test-scan`` in r27. No ATPG patterns exist.
 
 Power
 -----
@@ -283,9 +288,10 @@ Liberty gives for the workload.
 
 Static IR drop adds up across the levels of the hierarchy, so the specification's limit of 3% per
 rail at TT (21 mV at 0.70 V) is shared between the block and the chip. The block's own drop is
-measured with every M9 pin shape of the net held at the supply over its whole length. In r20 it is
-worst at a clock leaf buffer in a short row fragment beside lane 7's second macro (x 117, y 107 um),
-and next along the return buffer's east column. The rest of the 3% is the chip's share: the drop of
+measured with every M9 pin shape of the net held at the supply over its whole length. In r27 it is
+worst at the return buffer's macros (x 142, y 68 and 40 um). Release 1.0 peaked at a clock leaf
+buffer at the west end of a row piece beside a dictionary macro's grid halo; the grid now feeds such
+rail ends below M8, and its M8 and M9 shapes did not change. The rest of the 3% is the chip's share: the drop of
 the chip's grid from its supply to the block's pin shapes and along them, while it carries both
 instances' current, must stay within it. Both the block's drop and the share are in section Measured
 figures.
@@ -293,7 +299,7 @@ figures.
 The block's M8 and M9 mesh is a pair of 1.6 um straps every 10.8 um, 1.6 um apart and centred on the
 core (``flow/scripts/pdn.tcl``, settings in ``flow/flow.mk``). The core starts 1.08 um inside the die,
 and the offsets of 4.934 um (M9) and 4.610 um (M8) follow from the outline fixed at RTL freeze. In
-die coordinates, layout of r19 (the same as r16's):
+die coordinates, layout of r26 (the same as r19's and r16's):
 
 ======  ====  ==========  =====  =====  ======================================  =================
 Layer   Net   Direction   Width  Pitch  Centres (um), k from 0                  Extent (um)
@@ -329,13 +335,13 @@ estimates:
   derated by 10%.
 
 The port budgets, the models' port arcs, the clock arrival and the pin order do not pass through a
-macro, so they are not estimates on this account. The worst setup and hold paths of r20 do not touch
+macro, so they are not estimates on this account. The worst setup and hold paths of r27 do not touch
 a macro either.
 
 Hand-off views
 --------------
 
-"dcmp release 1.0" lists the views, the make targets that write them and the checks that read them
+"dcmp releases" lists the views, the make targets that write them and the checks that read them
 back. ``make handoff`` writes them into ``build/handoff/``. The LEF abstract and the pin order are
 also committed as ``views/dcmp.lef`` and ``views/dcmp_pins.csv``.
 
@@ -372,6 +378,6 @@ The new SRAM release withdraws fakeram_256x64. The block uses only fakeram7_256x
 fakeregfile_64x64. A build-time script writes the flow's library set without any view of the
 withdrawn shape and fails if one remains, and ``make test-libset`` shows it failing on a stale LEF
 view. The release-compliance report (``make check-release``) lists every macro's shape and the
-measured latency, and in r20 it found no instance of the withdrawn shape in the three netlists or
+measured latency, and in r27 it found no instance of the withdrawn shape in the three netlists or
 in the GDS. Build the chip's library set the same way, so that no level brings the withdrawn shape
 back.

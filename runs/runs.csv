@@ -20,3 +20,9 @@ r18,GDS,+38.3 (sign-off),0,5.6 (sign-off),0 (global route),0,-,153.5 x 109.6,r19
 r19,GDS,+42.2 (sign-off),0,14.7 (sign-off),0 (global route),0,-,153.5 x 109.6,r19-counter-paths.rst,hold margin 10 to 16 ps: sign-off hold at FF +5.6 to +14.7 ps
 r20,sign-off (whole),+42.2,0,14.7,0,0,3738.0,153.5 x 109.6,r20-signoff.rst,whole sign-off run on the layout of r19 under the revised limits: SIGNOFF PASS, 29 checks passed, die-area goal met
 r21,sign-off (release),+42.2,0,14.7,0,0,3738.0,153.5 x 109.6,r21-release.rst,release run of 1.0 on a fresh clone of commit 032851b with the release bars: SIGNOFF PASS, 30 checks passed; same layout and figures as r20
+r22,clock tree,+24.9 (flow),0,-1.0 (flow; bounded port budgets),-,-,-,153.5 x 109.6,r22-hold-and-buffers.rst,on r19's placement: port budgets read on each stage's wires and bounded per corner with the SRAMs out of the pick; hold margin 16 to 7 ps; 2619 hold buffers at the clock tree against 3192
+r23,GDS,+41.4 (sign-off),0,8.8 (sign-off),0 (global route),0,-,153.5 x 109.6,r22-hold-and-buffers.rst,r22 with each SRAM clock buffer two tree levels above its register's leaf: 3107 hold buffers against 4827; SRAM classes 1020 to 337
+r24,GDS,+35.8 (sign-off),0,12.9 (sign-off),0 (global route),0,3699.7,153.5 x 109.6,r27-signoff.rst,on r19's netlist and flow: the grid feeds rail ends with short M5 straps; IR drop 1.80 / 1.95% to 1.60 / 1.62%
+r25,GDS,+25.8 (flow),0,-1.8 (flow; bounded port budgets),0 (global route),0,-,153.5 x 109.6,r22-hold-and-buffers.rst,r23 with the pass-through's stage-1 clock gates on five clock buffers of their own: 3890 hold buffers; dropped
+r26,GDS,+11.1 (flow),0,7.3 (flow),0 (global route),0,3551.8,153.5 x 109.6,r27-signoff.rst,release 1.1 from synthesis: per-lane shifters (SP-7); rail ends fed; the flow of r23; 3219 hold buffers
+r27,sign-off (whole),+28.1,0,6.4,0,0,3551.8,153.5 x 109.6,r27-signoff.rst,whole sign-off run on the layout of r26 with --record: SIGNOFF PASS, 29 checks passed, tb/ locked

@@ -250,10 +250,10 @@ raw, one-beat and poisoned lines. ``make test-range`` shows it failing. It cuts 
 copy of the RTL, and test=edge then stops at offset 247 (line 0, word 15 at bit 494). That code is a
 full match, whose 6 bits the cut leaves right, so without the assertion the run passes.
 
-The cut saves about a tenth of the extractor. A synthesis with ``dcmp_extract`` kept apart gave it
-3,710 cells and 485.2 um2, against 4,341 cells and 545.9 um2 for the released RTL. ``make synth``
-gives the block 16,397 cells and 2,487.6 um2 of cells, against 16,775 cells and 2,540.7 um2 in run
-r19.
+The cut saves about a tenth of the extractor. ``make synth-unit``, a synthesis with
+``dcmp_extract`` kept apart, gives it 3,710 cells and 485.2 um2, against 4,341 cells and 545.9 um2
+for the RTL of release 1.0 (commit 032851b). ``make synth`` gives the block 16,397 cells and
+2,487.6 um2 of cells, against 16,775 cells and 2,540.7 um2 in run r19.
 
 Pipeline
 --------
