@@ -114,9 +114,9 @@ PD-4   low   the 32-bit event counters, built for area as a 20-gate  closed: dcm
              r17) ahead of every data path                           (r20), header leads at +42.2 ps
 PD-5   low   sign-off met hold at FF by 5.6 ps on pass-through       closed: the flow reads its constraints
              inputs, the flow 11.3 ps at worst (r18): the flow's     after the wires, leaves macros out and
-             port budgets counted from a register picked on          bounds the pick per corner; the two agree
-             unloaded wires, among SRAM clock pins, in a tie of      within 0.45 ps with one register (r23);
-             about a thousand registers                              margin 16 to 7 ps, see PD-6
+             port budgets counted from a register picked on          bounds the pick per corner; with one
+             unloaded wires, among SRAM clock pins, in a tie of      register the wires differ by 0.45 ps (r23)
+             about a thousand registers                              to 3.1 ps (r26); margin 16 to 7 ps
 PD-6   med.  half the 25,196 placed cells were buffers, 4,827 of     closed in part: 3,219 hold buffers (r26);
              them hold buffers (census of r19); SRAM clock pins      SRAM classes 1,020 to 560, scan 1,272 to
              arrived 9 ps after the registers' mean                  312; the pass-through inputs keep theirs

@@ -123,9 +123,10 @@ export CTS_SETUP_MARGIN = 10
 export PORT_REFERENCE_TIE = 1.0
 
 # hold margin of every repair, both corners: 7 ps
-# - 1 ps for the flow's own wires and timer against sign-off's: with the same reference register
-#   the two read the pass-through inputs' hold at FF 0.45 ps apart (runs/r22-hold-and-buffers.rst).
-#   The tie of that register is not in it: port budgets count from its bound (PORT_REFERENCE_TIE).
+# - 1 ps for the flow's own wires and timer against sign-off's on register paths: on layout r26 the
+#   flow read at least 7.3 ps where sign-off read 6.4 ps (runs/r27-signoff.rst). On port paths the
+#   wires differed by up to 3.1 ps (r26; 0.45 ps on r23), which the bound on the reference register
+#   covered there; the tie of that register is not in this part (PORT_REFERENCE_TIE).
 # - 6 ps that the block keeps for the chip: flat timing of a block inside a chip reads its hold 4 to
 #   6 ps worse than the block alone, and the upper end serves both instances.
 # Sign-off's hold at FF must then show at least the 6 ps; the integration notes give it.

@@ -99,10 +99,18 @@ So the flow's view is fixed at that term (commit 2e8d8a1), within what the tie a
   on the safe side. An output takes the register that bounds the inputs, not its own bound, so an
   output's hold at FF can read up to the tie's spread better in the flow than in sign-off.
 
-The hold margin is then 7 ps (``flow/flow.mk``): 1 ps for the delay terms (0.45 ps seen) and 6 ps
-that the block keeps for the chip, whose flat timing reads hold inside a block 4 to 6 ps worse than
-the block alone; the upper end serves both instances. The margin bought nothing for the tie, which
-the bound covers on the inputs.
+The hold margin is then 7 ps (``flow/flow.mk``): 1 ps for the delay terms (0.45 ps seen here) and
+6 ps that the block keeps for the chip, whose flat timing reads hold inside a block 4 to 6 ps worse
+than the block alone; the upper end serves both instances. The margin bought nothing for the tie,
+which the bound covers on the inputs. On the layout of release 1.1 (r26) the delay terms differed by
+3.1 ps on one pass-through enable path, more than the 1 ps, and the flow's worst hold over all
+paths was 7.3 ps where sign-off's is 6.4 ps (``runs/r27-signoff.rst``, section Worst paths).
+
+Each change was judged after the clock tree and hold repair in the flow (setup at SS and hold at FF,
+both corners in one session, with ``scan_en`` free so that shift paths are repaired and timed too),
+by the census at GDS, and for r23 by sign-off's timing checks in both modes at SS, TT and FF: setup
++41.4 ps and hold +8.8 ps, the same hold in shift mode; port registers 28.8 / 21.7 / 17.9 ps from the
+mean (r19: 15.4 / 12.3 / 11.1, limit 47.1 ps); clock-pin slew at TT 38.2 ps (r19: 35.5, limit 60).
 
 Runs
 ----
