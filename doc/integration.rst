@@ -30,8 +30,9 @@ the x axis takes the bus in on the south edge.
 Measured figures
 ----------------
 
-The whole sign-off run r27 (commit dcd0373) judged the layout of run r26, release 1.1, and gave
-SIGNOFF PASS. This table holds every measured figure that the sheet uses, each with the run that
+The whole sign-off run r27 (commit dcd0373) judged the layout of run r26 and gave SIGNOFF PASS; the
+release run r28 (commit 6ce98df, release 1.1) rebuilt that layout from a fresh clone, byte for byte,
+and gave the same figures with the release bars. This table holds every measured figure that the sheet uses, each with the run that
 made it; ``flow/scripts/signoff_figures.py`` prints the sign-off rows from r27's report, and
 ``make handoff`` prints the model rows (``flow/scripts/handoff_figures.py``) from the Liberty models
 of r26 into ``build/handoff/dcmp_model_figures.txt``. Power and IR drop

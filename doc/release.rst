@@ -11,9 +11,11 @@ Release 1.1
 -----------
 
 ==============  =================================================================================
-Release commit  the commit that release run r28 ran on; its record names it
+Release commit  6ce98df
 Release run     r28: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of that commit
-                (record ``runs/r28-release.rst``)
+                beside the locked files, with ``build/`` an empty link, 22.7 minutes; record
+                ``runs/r28-release.rst``, with the release-compliance report
+Verdict         ``SIGNOFF PASS dcmp: 30 passed; not applicable: frozen, antenna, levels, faults``
 Run before it   r27: ``make signoff SIGNOFF_FLAGS=--record`` on commit dcd0373, layout r26,
                 SIGNOFF PASS (record ``runs/r27-signoff.rst``)
 ==============  =================================================================================

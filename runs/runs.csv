@@ -26,3 +26,4 @@ r24,GDS,+35.8 (sign-off),0,12.9 (sign-off),0 (global route),0,3699.7,153.5 x 109
 r25,GDS,+25.8 (flow),0,-1.8 (flow; bounded port budgets),0 (global route),0,-,153.5 x 109.6,r22-hold-and-buffers.rst,r23 with the pass-through's stage-1 clock gates on five clock buffers of their own: 3890 hold buffers; dropped
 r26,GDS,+11.1 (flow),0,7.3 (flow),0 (global route),0,3551.8,153.5 x 109.6,r27-signoff.rst,release 1.1 from synthesis: per-lane shifters (SP-7); rail ends fed; the flow of r23; 3219 hold buffers
 r27,sign-off (whole),+28.1,0,6.4,0,0,3551.8,153.5 x 109.6,r27-signoff.rst,whole sign-off run on the layout of r26 with --record: SIGNOFF PASS, 29 checks passed, tb/ locked
+r28,sign-off (release),+28.1,0,6.4,0,0,3551.8,153.5 x 109.6,r28-release.rst,release run of 1.1 on a fresh clone of commit 6ce98df beside the locked files with the release bars: SIGNOFF PASS, 30 checks passed; same layout and figures as r27

@@ -7,21 +7,25 @@ lines in tag order to the link controller. Software loads the dictionary and the
 APB on its own clock, and a 576-bit pass-through bus crosses the block in two register stages. The
 chip has two instances, one per x8 host port. The block is built on ASAP7 with the new SRAM release
 (16 fakeram7_256x32, 4 fakeregfile_64x64) at core_clk 1.06 GHz (943 ps). It is released as 1.1,
-which takes back buffers, shifter area and IR drop that 1.0 carried: the whole sign-off run r27
-(commit dcd0373) gave `SIGNOFF PASS dcmp: 29 passed`, and "dcmp releases" lists what each release
-holds, what changed and how to rebuild 1.0 from its commit, 032851b.
+which takes back buffers, shifter area and IR drop that 1.0 carried: the release run r28, `make
+signoff` with the sign-off command's release bars on a fresh clone of commit 6ce98df beside the
+locked files, gave `SIGNOFF PASS dcmp: 30 passed`. "dcmp releases" lists what each release holds,
+what changed and how to rebuild 1.0 from its commit, 032851b.
 
 ![Routed layout](doc/figures/layout.png)
 
-Routed layout of release 1.1 (run r26), with its clock nets (`make readme-picture`): dictionary
-rows north and south, return buffer in two facing columns at the east.
+Routed layout of release 1.1 (run r26, rebuilt identically by the release run r28), with its clock
+nets (`make readme-picture`): dictionary rows north and south, return buffer in two facing columns
+at the east.
 
 ## Targets and results
 
 The targets are those of the specification ("dcmp: read-path dictionary word decompressor",
-section Targets). Figures are from the whole sign-off run r27 (commit dcd0373, record
-`runs/r27-signoff.rst`) on the layout of r26; its main figures are in `runs/signoff.csv`. Slack,
-power and IR drop that touch the SRAMs rest on the kit's typical-only SRAM views and are estimates.
+section Targets). Figures are from the release run r28 (commit 6ce98df, record
+`runs/r28-release.rst`), which rebuilt the layout of r26 from a fresh clone and gave the same
+figures as the whole sign-off run r27 (commit dcd0373, record `runs/r27-signoff.rst`), whose main
+figures are in `runs/signoff.csv`. Slack, power and IR drop that touch the SRAMs rest on the kit's
+typical-only SRAM views and are estimates.
 
 | target | limit | result | measured by |
 |---|---|---|---|
@@ -101,7 +105,8 @@ first if you want the results outside the checkout.
 | `make test-range` | the lane shifters' range assertion, on a copy of the RTL with lane 7 cut one offset short: the run must fail on it |
 | `python3 flow/scripts/signoff_figures.py [RUN]` | the slack, clock, power and IR figures of a sign-off run, as the integration notes give them |
 
-The test command of this repository is `make ci`.
+The test command of this repository is `make ci`. A clean clone of commit 6ce98df ran it in about
+15 minutes.
 
 ## Hand-off views
 
@@ -153,9 +158,11 @@ equal to the views just built by sign-off's rebuilt check.
 
 ## Closed and open
 
-Closed: every check of `signoff` on the whole run r27 (SIGNOFF PASS, 29 checks, no pending row),
-with the locked limits and the locked testbench compared (`tb/` as of commit 43c9d53), the die-area
-goal and the committed views judged, and the project's own checks in the same run. No locked limit
+Closed: every check of `signoff` on the release run r28 with the release bars (SIGNOFF PASS, 30
+checks, no pending row), with the locked limits and the locked testbench compared (`tb/` as of
+commit 43c9d53), the die-area goal and the committed views judged, the figures held to r27's
+record, and the project's own checks in the same run. The release-compliance report of r28 is in
+its record. No locked limit
 misstates the specification. Release 1.1 takes back, at their causes, three weaknesses of 1.0
 (records `runs/r22-hold-and-buffers.rst` and `runs/r27-signoff.rst`):
 
