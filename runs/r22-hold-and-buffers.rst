@@ -169,8 +169,11 @@ Each class of more than about 200, and what sets its requirement:
   takes two hold buffers. r25 moved the 64 gates of the first stage to five clock buffers of their
   own, fed from the net above each leaf: the gates then spread over five long nets, the census
   rose by 150 on this class and by 311 on scan stitching, and the change was dropped. The class
-  stays: its buffers meet the late clock of gated registers on heavily loaded leaves. Lighter
-  leaves for these gates (a smaller cluster diameter) were not tried.
+  stays: its buffers meet the late clock of gated registers on heavily loaded leaves. A clock
+  latency of -15 ps on the 64 gates' clock pins, for the tree builder to build as skew
+  (``-latency_as_skew``), was tried on r26's placement at the clock-tree stage only: the builder
+  reported no skew on purpose (CTS-0922) and made 391 clock buffers instead of 241, and the run was
+  stopped there. Lighter leaves for these gates (a smaller cluster diameter) were not tried.
 - ``mc_`` (654). The fill-buffer registers that these inputs reach sit behind two clock gates, as
   the pass-through's do; their arrivals were not analysed and nothing was tried on the class. It
   stays, meeting the port budget's hold with the 8 ps uncertainty.
