@@ -78,8 +78,8 @@ its commit: at a15db08 for review case RV-2 (a short core reset let a cut APB wr
 block's worst setup paths (+31.3 ps; record `runs/r19-counter-paths.rst`); and at 4f2d330 for
 review row SP-7, where each lane's shifter covers only the offsets that the lane can be given
 (specification, section Extractor), with a simulation-only assertion that fails a run in which a
-lane is asked for more. The outline is fixed from
-the freeze on: die 155.628 x 111.780 um, core 153.468 x 109.620 um, set in `flow/flow.mk`.
+lane is asked for more. The outline is fixed from the freeze on: die 155.628 x 111.780 um, core
+153.468 x 109.620 um, set in `flow/flow.mk`.
 
 ## Build
 
@@ -101,6 +101,7 @@ first if you want the results outside the checkout.
 | `make checks` | floorplan, utilisation, clock and release-compliance checks |
 | `make census` | buffers and inverters of a routed layout by origin, and hold buffers by the class of path they sit on (`CENSUS_FLOW=FOLDER` for another layout) |
 | `make hold-compare` | hold from the pass-through inputs at FF in the flow's view and on a sign-off run's parasitics, from the flow's reference register and from sign-off's |
+| `make run-stage STAGE=cts FLOW_DIR=FOLDER` | one layout stage by hand on a copy of the databases, for experiments, without its stage key |
 | `make synth-unit` | a synthesis with one module kept apart (`SYNTH_UNIT`, default `dcmp_extract`), for its area |
 | `make test-range` | the lane shifters' range assertion, on a copy of the RTL with lane 7 cut one offset short: the run must fail on it |
 | `python3 flow/scripts/signoff_figures.py [RUN]` | the slack, clock, power and IR figures of a sign-off run, as the integration notes give them |
