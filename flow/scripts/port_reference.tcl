@@ -17,7 +17,7 @@
 # in the flow than in sign-off. Before the tree every budget counts from the clock's edge, as
 # at_mean_arrival gives.
 
-# The helper's branch for this tool takes the SRAMs for registers (their is_macro property reads 0
+# In this tool at_mean_arrival counts the SRAMs among the registers (their is_macro property reads 0
 # here), so their 20 clock pins entered the mean and could win the pick: on r19's layout the flow's
 # budgets counted from g_lane[7].u_lane.u_bank0.u_ram/clk. Sign-off leaves macros out, and so does this.
 proc block_masters {} {
@@ -32,7 +32,7 @@ proc block_masters {} {
     return $names
 }
 
-# {pin {early late}} of each register that the helper counts, at one corner
+# {pin {early late}} of each register that at_mean_arrival counts, at one corner
 proc corner_arrivals {clock corner pins} {
     set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
     set head "([get_name [lindex [get_clocks $clock] 0]] ^) r "

@@ -211,9 +211,9 @@ Open or not done:
   the flow. On r26 the flow's wires and sign-off's parasitics differed by up to 3.1 ps on a
   pass-through enable path (the clock root's wire), more than the 1 ps of the margin; the bound
   covered it there, and the cause of the wire difference was not analysed.
-- The helper that the constraints source for the port budgets takes, in the layout tool, the SRAMs
-  for registers (their `is_macro` reads 0 there); the flow's own procedure leaves them out, and
-  sign-off's branch is not affected.
+- In the layout tool, `at_mean_arrival`, which picks the register that the port budgets count
+  from, counts the SRAMs among the registers (their `is_macro` property reads 0 there); the flow's
+  own procedure leaves them out, and sign-off's timing leaves them out too.
 - Margins narrowed: setup at SS from +42.2 to +28.1 ps, where synthesis built the event counters'
   upper increment as a 20-gate chain (+107.1 ps in 1.0), and hold at FF from +14.7 to +6.4 ps. With
   the SRAM clock buffers on trunk nets, the clock's mean arrival at SS rose by 21 ps and the port
