@@ -74,9 +74,9 @@ on the capture clock. Everything else is the register that the budgets count fro
 - The flow read its constraints right after the clock tree and at the start of each later stage,
   before any wire was estimated or extracted, so the register nearest the mean arrival was chosen
   on unloaded wires.
-- The helper that the constraints source (``at_mean_arrival``) takes, in the layout tool, the
-  SRAMs for registers (their ``is_macro`` property reads 0 there), so the 20 SRAM clock pins
-  entered the mean and one of them won. Sign-off leaves macros out.
+- In the layout tool, ``at_mean_arrival``, which picks that register, counts the SRAMs among the
+  registers (their ``is_macro`` property reads 0 there), so the 20 SRAM clock pins entered the
+  mean and one of them won. Sign-off's timing leaves macros out.
 - The pick is a tie. On r19's layout 1,212 registers have a mid arrival (halfway between early and
   late) within 1 ps of the mean at FF, the nearest dozen within 0.01 ps, and their early arrivals,
   which the hold budgets count from, span 100.5 to 107.5 ps: gated registers on long leaf wires
@@ -159,8 +159,8 @@ Each class of more than about 200, and what sets its requirement:
   arrived 9 ps after the registers' mean at FF (115.5 to 129.6 ps against 114.7 ps), on top of the
   macros' own 50 ps hold at every input. Hung two levels above (r23), the pins arrive 5 ps before
   the mean (83.8 to 125.7 ps against 116.3 ps), and the classes fell from 1,020 to 337 buffers. The
-  setup into the macros kept its margin (worst setup at SS in the flow +25.8 ps, not on a macro
-  pin). What is left meets the macros' 50 ps hold; the return buffer's 241 sit mostly on
+  worst setup into a macro pin at SS in sign-off went from +130.0 ps (r19) to +109.6 ps (r23) and
+  +125.6 ps (r26), all on the return buffer's ``wen_in``. What is left meets the macros' 50 ps hold; the return buffer's 241 sit mostly on
   ``wdata_in``.
 - ``pt_in_`` (1,484 in r23). The stage-1 registers take the clock through their byte's gate
   (14.7 ps at FF) on leaf nets of up to 107 fF with 15 ps of wire to the gate: 119.8 ps, 14.7 ps
