@@ -5,8 +5,10 @@ export KIT_DIR = build/kit
 export SYN_DIR = build/syn
 export FLOW_DIR = build/flow
 export NETLIST = $(SYN_DIR)/dcmp.v
-export SDC_FUNC = flow/constraints/func.sdc
-export SDC_SHIFT = flow/constraints/shift.sdc
+# The layout closes at the 1.15 GHz grade's 869 ps; the 1.06 GHz grade is a slower bin of the same
+# layout (flow/constraints/dcmp.sdc takes the grade's period as its one variable).
+export SDC_FUNC = flow/constraints/func_fast.sdc
+export SDC_SHIFT = flow/constraints/shift_fast.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) flow/constraints/dcmp.sdc
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 

@@ -1,4 +1,4 @@
-# Sign-off configuration of dcmp
+# Sign-off configuration of dcmp, 1.06 GHz grade (core_clk 943 ps)
 include = "signoff/dcmp.limits.toml"
 design = "design.json"
 

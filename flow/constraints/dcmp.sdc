@@ -1,4 +1,36 @@
-# Clocks and ports of dcmp, shared by the modes
+# Clocks and ports of dcmp, shared by the modes and the grades (ps, fF)
+# An entry file sets mode (func or shift) and grade_period, the functional core_clk period of the
+# grade: 943 ps for 1.06 GHz (func.sdc, shift.sdc), 869 ps for 1.15 GHz (func_fast.sdc,
+# shift_fast.sdc). The grades' constraints differ in nothing else.
+foreach name {mode grade_period} {
+    if {![info exists $name]} {
+        error "dcmp.sdc: $name is not set; read an entry file (func.sdc, shift.sdc, func_fast.sdc, shift_fast.sdc)"
+    }
+}
+
+# periods and port budgets by mode
+if {$mode eq "func"} {
+    set core_period $grade_period
+    set apb_period 10000
+    # the neighbours' delays in ps, the same in both grades
+    set mc_budget 380
+    set lc_budget 425
+    set pt_budget 470
+    set apb_budget 4000
+    # scan ports: 40% of their clock's period, to the ps (an SDFH checks its scan input's setup
+    # whatever scan_en is): 377 ps at 943 ps, 348 ps at 869 ps
+    set core_scan_budget [expr {round(0.4 * $grade_period)}]
+    set apb_scan_budget 4000
+} elseif {$mode eq "shift"} {
+    set core_period 10000
+    set apb_period 10000
+    # every data port at 40% of the shift period
+    foreach name {mc lc pt apb core_scan apb_scan} {
+        set ${name}_budget 4000
+    }
+} else {
+    error "dcmp.sdc: mode $mode is neither func nor shift"
+}
 
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -106,16 +138,18 @@ if {$scan_en_free} {
 }
 
 # asynchronous resets
-# Bound each reset pin to its synchronisers by one core period. The pins are asynchronous, so no hold check applies.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# Bound each reset pin to its synchronisers by one functional core period of the grade, in both
+# modes. The pins are asynchronous, so no hold check applies.
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # The reset pins are asynchronous: no hold check, the bound above stays.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # clock domain crossings
-# Bound every core_clk to apb_clk path by one core period, clock latency left out, as the handshake crossings need.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-# Bound every apb_clk to core_clk path by one core period in the same way.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# Bound every core_clk to apb_clk path by one functional core period, clock latency left out, as the
+# handshake crossings need.
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Bound every apb_clk to core_clk path by one functional core period in the same way.
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so hold is not checked from core_clk to apb_clk.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Nor from apb_clk to core_clk.

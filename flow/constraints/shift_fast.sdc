@@ -1,0 +1,4 @@
+# Scan shift mode of dcmp, 1.15 GHz grade (core_clk 869 ps in functional mode; ps, fF)
+set mode shift
+set grade_period 869
+source flow/constraints/dcmp.sdc
