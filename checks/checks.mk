@@ -72,7 +72,7 @@ endef
 TEST_DIR = $(CHECK_DIR)/test
 comma := ,
 
-test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-range
+test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-range test-failing-groups
 	@mkdir -p $(TEST_DIR)
 	@test -f $(FLOW_DIR)/placed.def || { echo "test-checks: FAIL: $(FLOW_DIR)/placed.def is missing"; exit 1; }
 	sed -f $(CHECK_CASES)/floorplan_bank_turned.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan.def
@@ -191,3 +191,23 @@ test-signoff-figures:
 	@grep -q 'ERROR: the run has no check slack' $(TEST_DIR)/signoff-figures.log \
 	    || { cat $(TEST_DIR)/signoff-figures.log; echo "test-signoff-figures: FAIL: it stopped for another reason"; exit 1; }
 	@echo "test-signoff-figures: the script stopped on a report without slack, as expected"
+
+# the grouping of failing endpoints (flow/scripts/failing_groups.py): a good table passes with its
+# three groups; an endpoint that no group takes and a row that can't be read each stop it
+GROUPS_CASE = $(CHECK_CASES)/groups
+.PHONY: test-failing-groups
+test-failing-groups:
+	@mkdir -p $(TEST_DIR)
+	@python3 flow/scripts/failing_groups.py $(GROUPS_CASE)/good > $(TEST_DIR)/groups-good.log 2>&1 \
+	    || { cat $(TEST_DIR)/groups-good.log; echo "test-failing-groups: FAIL: the good table failed"; exit 1; }
+	@grep -q "^failing_groups: 3 endpoint checks below +0.0 ps over 1 tables" $(TEST_DIR)/groups-good.log \
+	    || { cat $(TEST_DIR)/groups-good.log; echo "test-failing-groups: FAIL: the good table did not give 3 checks"; exit 1; }
+	@for case in stray:"no group takes endpoint u_spare.q_reg/D" unread:"can't read: slack"; do \
+	    name=$${case%%:*}; message=$${case#*:}; \
+	    if python3 flow/scripts/failing_groups.py $(GROUPS_CASE)/$$name > $(TEST_DIR)/groups-$$name.log 2>&1; then \
+	        echo "test-failing-groups: FAIL: $$name passed"; exit 1; fi; \
+	    grep -qF "$$message" $(TEST_DIR)/groups-$$name.log \
+	        || { cat $(TEST_DIR)/groups-$$name.log; echo "test-failing-groups: FAIL: $$name failed for another reason"; exit 1; }; \
+	    echo "test-failing-groups: $$name failed as expected: $$message"; \
+	done
+	@echo "test-failing-groups: 3 passed, 0 failed"
