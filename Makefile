@@ -13,6 +13,7 @@ include tools/equiv.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include tests/range/range.mk
+include tests/counter/counter.mk
 include checks/checks.mk
 include flow/census.mk
 
@@ -213,13 +214,13 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out build/signoff/ci-function -j 4
 	$(MAKE) model-check test-libset bench-contract
 	$(MAKE) flow
-	$(MAKE) early check-floorplan test-xprop test-scan equiv test-checks
+	$(MAKE) early check-floorplan test-xprop test-scan equiv test-checks test-counter
 
 # whole sign-off: every stage to GDS, the project's own checks, then the sign-off command
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures.
 SIGNOFF_FLAGS =
 signoff: layout handoff bench
-	$(MAKE) model-check test-libset bench-contract checks test-checks test-xprop equiv
+	$(MAKE) model-check test-libset bench-contract checks test-checks test-xprop test-counter equiv
 	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
 
