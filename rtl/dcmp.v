@@ -58,6 +58,7 @@ module dcmp (
     wire [2:0]           line_region;
     wire                 line_raw;
     wire                 line_one_beat;
+    wire [111:0]         line_sum4;
 
     wire [511:0]         extract_data;
     wire [8*LANES-1:0]   lane_offset;
@@ -148,7 +149,8 @@ module dcmp (
         .line_tag        (line_tag),
         .line_region     (line_region),
         .line_raw        (line_raw),
-        .line_one_beat   (line_one_beat)
+        .line_one_beat   (line_one_beat),
+        .line_sum4       (line_sum4)
     );
 
     // header decode and extract register
@@ -162,6 +164,7 @@ module dcmp (
         .line_region   (line_region),
         .line_raw      (line_raw),
         .line_one_beat (line_one_beat),
+        .line_sum4     (line_sum4),
         .region_en     (region_en),
         .region_map    (region_map),
         .extract_data  (extract_data),

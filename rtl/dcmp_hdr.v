@@ -10,6 +10,7 @@ module dcmp_hdr (
     input  [2:0]   line_region,
     input          line_raw,
     input          line_one_beat,
+    input  [111:0] line_sum4,
     input  [7:0]   region_en,
     input  [23:0]  region_map,
     output [511:0] extract_data,
@@ -41,8 +42,6 @@ module dcmp_hdr (
     wire         line_clock;
     wire         select_clock;
 
-    wire [8:0]   size [0:15];
-    wire [8:0]   sum2 [0:15];
     wire [8:0]   sum4 [0:15];
     wire [8:0]   sum8 [0:15];
     wire [8:0]   sum16 [0:15];
@@ -50,42 +49,15 @@ module dcmp_hdr (
     wire [7:0]   word_offset [0:15];
     wire [1:0]   word_type [0:15];
 
-    // give a code's size in 2-bit units
-    function [8:0] code_size;
-        input [1:0] code_type;
-        begin
-            case (code_type)
-                2'd1:    code_size = 9'd3;
-                2'd2:    code_size = 9'd7;
-                2'd3:    code_size = 9'd16;
-                default: code_size = 9'd0;
-            endcase
-        end
-    endfunction
-
-    // sum the code sizes with a Kogge-Stone prefix
+    // finish the code sizes' Kogge-Stone prefix
     // The header's 16 units ride on word 0. sumN[i] covers words i - N + 1 to
     // i, so sum16[i] is the end of word i's code and the start of word i + 1's.
+    // The input stage sums the first two levels as beat 0 comes in and
+    // registers sum4 with the line (line_sum4, 7 bits a word).
     genvar word;
     generate
         for (word = 0; word < 16; word = word + 1) begin : g_prefix
-            if (word == 0) begin : g_header
-                assign size[word] = 9'd16 + code_size(line_data[1:0]);
-            end else begin : g_code
-                assign size[word] = code_size(line_data[2*word +: 2]);
-            end
-
-            if (word >= 1) begin : g_add2
-                assign sum2[word] = size[word] + size[word - 1];
-            end else begin : g_keep2
-                assign sum2[word] = size[word];
-            end
-
-            if (word >= 2) begin : g_add4
-                assign sum4[word] = sum2[word] + sum2[word - 2];
-            end else begin : g_keep4
-                assign sum4[word] = sum2[word];
-            end
+            assign sum4[word] = {2'b00, line_sum4[7*word +: 7]};
 
             if (word >= 4) begin : g_add8
                 assign sum8[word] = sum4[word] + sum4[word - 4];

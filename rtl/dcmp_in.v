@@ -21,7 +21,8 @@ module dcmp_in (
     output [7:0]   line_tag,
     output [2:0]   line_region,
     output         line_raw,
-    output         line_one_beat
+    output         line_one_beat,
+    output [111:0] line_sum4
 );
 
     reg          second_beat_q;
@@ -40,6 +41,7 @@ module dcmp_in (
     reg          load_write_q;
     reg          dict_done_q;
     reg  [31:0]  dict_write_data_q;
+    reg  [111:0] line_sum4_q;
     wire         fill_low_clock;
     wire         fill_high_clock;
     wire         dict_write_data_clock;
@@ -113,12 +115,62 @@ module dcmp_in (
         .gclk    (fill_high_clock)
     );
 
-    // register beat 0 with the line fields
+    // start the header's prefix sum on beat 0
+    // The header's 16 code types ride in beat 0's bits 31:0. Summing the code
+    // sizes took the whole header stage at 869 ps (baseline groups "header
+    // types" and "header offsets"), so the first two of its four levels run
+    // here, as the beat comes in, and are registered with it: sum4[i] covers
+    // words i - 3 to i (and the header's 16 units, for i < 4), at most 80
+    // units, 7 bits. The header stage adds the last two levels.
+    function [6:0] code_size;
+        input [1:0] code_type;
+        begin
+            case (code_type)
+                2'd1:    code_size = 7'd3;
+                2'd2:    code_size = 7'd7;
+                2'd3:    code_size = 7'd16;
+                default: code_size = 7'd0;
+            endcase
+        end
+    endfunction
+
+    wire [6:0] size [0:15];
+    wire [6:0] sum2 [0:15];
+    wire [6:0] sum4 [0:15];
+    wire [111:0] line_sum4_next;
+
+    genvar word;
+    generate
+        for (word = 0; word < 16; word = word + 1) begin : g_prefix
+            if (word == 0) begin : g_header
+                assign size[word] = 7'd16 + code_size(mc_data[1:0]);
+            end else begin : g_code
+                assign size[word] = code_size(mc_data[2*word +: 2]);
+            end
+
+            if (word >= 1) begin : g_add2
+                assign sum2[word] = size[word] + size[word - 1];
+            end else begin : g_keep2
+                assign sum2[word] = size[word];
+            end
+
+            if (word >= 2) begin : g_add4
+                assign sum4[word] = sum2[word] + sum2[word - 2];
+            end else begin : g_keep4
+                assign sum4[word] = sum2[word];
+            end
+
+            assign line_sum4_next[7*word +: 7] = sum4[word];
+        end
+    endgenerate
+
+    // register beat 0 with the line fields and its partial sums
     always @(posedge fill_low_clock) begin
         fill_low_q <= mc_data;
         line_tag_q <= mc_tag;
         line_region_q <= mc_region;
         line_raw_q <= mc_raw;
+        line_sum4_q <= line_sum4_next;
     end
 
     // register beat 1
@@ -147,6 +199,7 @@ module dcmp_in (
     assign line_region = line_region_q;
     assign line_raw = line_raw_q;
     assign line_one_beat = line_one_beat_q;
+    assign line_sum4 = line_sum4_q;
 
     // drive the load to the lanes and the register block
     assign load_issue = load_issue_q;
