@@ -134,6 +134,10 @@ export PORT_REFERENCE_TIE = 1.0
 # Sign-off's hold at FF must then show at least the 6 ps; the integration notes give it.
 export HOLD_MARGIN = 7
 
+# paths from port to port that hold repair leaves alone (flow/scripts/port_paths.tcl): the flow's
+# timer reads them without the reference register's common clock path, which sign-off takes off
+export PORT_PATHS_KEPT = mc_last>mc_ready
+
 # routing
 export ROUTE_SETUP_MARGIN = 5
 

@@ -114,7 +114,10 @@ set_propagated_clock [all_clocks]
 # repair limits, setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+source flow/scripts/port_paths.tcl
+set kept [keep_port_paths]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+release_port_paths $kept
 detailed_placement
 check_placement -verbose
 

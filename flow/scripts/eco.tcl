@@ -12,7 +12,10 @@ source $::env(EXTRACT_HOOK)
 read_sdc $::env(SDC_FUNC)
 
 # repair setup, hold and limits on extracted wires, and route the changes
+source flow/scripts/port_paths.tcl
+set kept [keep_port_paths]
 source $::env(ECO_HOOK)
+release_port_paths $kept
 
 # check the rules once more and save the stage
 drt::check_drc -output_file $::env(FLOW_DIR)/eco_drc.rpt

@@ -16,7 +16,10 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FUNC)
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+source flow/scripts/port_paths.tcl
+set kept [keep_port_paths]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+release_port_paths $kept
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(FLOW_DIR)/groute_congestion.rpt -verbose

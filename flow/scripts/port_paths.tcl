@@ -1,0 +1,51 @@
+# Paths from port to port that hold repair leaves alone
+#
+# mc_last to mc_ready runs through the block in one gate (the locked testbench keeps it
+# combinational), and its budget counts from one reference register at both ends. Sign-off takes the
+# reference's common clock path off such a path; the flow's timer does not, so it reads the path
+# 36 ps worse at SS and about 12 ps worse at FF than sign-off (layout r26) and pays for that in
+# hold: r26 put a 43.6 ps hold buffer on it, where sign-off read +35.8 ps of hold at FF with the
+# buffer and +19.3 ps short of setup at 869 ps. The nets of each path in PORT_PATHS_KEPT (pairs
+# FROM>TO) are marked dont_touch around hold repair, so that no hold buffer is put on them; their
+# hold is then sign-off's to judge (at least the 6 ps kept for the chip, as everywhere).
+
+proc port_path_nets {pair} {
+    lassign [split $pair >] from to
+    set paths [find_timing_paths -from [get_ports $from] -to [get_ports $to] -path_delay max -group_path_count 1]
+    if {[llength $paths] != 1} {
+        error "port_paths: no path from $from to $to"
+    }
+    set nets {}
+    foreach pin [[[lindex $paths 0] path] pins] {
+        set name [get_full_name $pin]
+        set object [expr {[$pin is_top_level_port] ? [get_ports $name] : [get_pins $name]}]
+        set net [get_nets -quiet -of_objects $object]
+        if {[llength $net] == 1 && [lsearch -exact $nets [get_full_name $net]] < 0} {
+            lappend nets [get_full_name $net]
+        }
+    }
+    if {[llength $nets] < 2} {
+        error "port_paths: the path from $from to $to has [llength $nets] nets"
+    }
+    return $nets
+}
+
+# mark the nets of every kept path dont_touch and return them
+proc keep_port_paths {} {
+    set kept {}
+    foreach pair $::env(PORT_PATHS_KEPT) {
+        set nets [port_path_nets $pair]
+        foreach name $nets {
+            set_dont_touch [get_nets $name]
+        }
+        puts "port paths: $pair kept from hold repair: [llength $nets] nets: $nets"
+        lappend kept {*}$nets
+    }
+    return $kept
+}
+
+proc release_port_paths {kept} {
+    foreach name $kept {
+        unset_dont_touch [get_nets $name]
+    }
+}
