@@ -118,6 +118,7 @@ source flow/scripts/port_paths.tcl
 set kept [keep_port_paths]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 release_port_paths $kept
+place_port_paths
 detailed_placement
 check_placement -verbose
 
