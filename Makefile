@@ -21,7 +21,10 @@ include flow/census.mk
     so-layout test-libset clean
 
 STAMPS = $(FLOW_DIR)/stamps
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+# the two grades of the one layout: 1.06 GHz (signoff/dcmp.toml) and 1.15 GHz (signoff/dcmp_fast.toml);
+# the layout closes at the faster, which the layout checks and the early run judge
+SIGNOFF_CONFIGS = signoff/$(DESIGN).toml signoff/$(DESIGN)_fast.toml
+SIGNOFF_CONFIG = signoff/$(DESIGN)_fast.toml
 KIT = $(FLOW_HOME)/platforms/asap7
 VIEWER = openroad
 
@@ -212,16 +215,29 @@ model-check:
 # test command of the repository: function, the flow through placement, and the checks on it
 CI_FUNCTION = lock,design,bench,coverage,mutants
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out build/signoff/ci-function -j 4
+	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j 4
+	signoff run signoff/$(DESIGN)_fast.toml --only lock,design --out build/signoff/ci-fast -j 4
 	$(MAKE) model-check test-libset bench-contract
 	$(MAKE) flow
 	$(MAKE) early check-floorplan test-xprop test-scan equiv test-checks test-counter
 
-# whole sign-off: every stage to GDS, the project's own checks, then the sign-off command
-# SIGNOFF_FLAGS takes --record after a change that moves the main figures.
+# whole sign-off: every stage to GDS, the project's own checks, then the sign-off command on each
+# grade's configuration in turn, whole, on the same databases; it fails if either run fails
+# SIGNOFF_FLAGS takes --record after a change that moves the main figures, --release for a release.
 SIGNOFF_FLAGS =
 signoff: layout handoff bench
 	$(MAKE) model-check test-libset bench-contract checks test-checks test-xprop test-counter equiv
 	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    echo "== signoff: $$config"; \
+	    signoff run $$config $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_$$name.log; \
+	    if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; fi; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    echo "signoff: $$name: $$(grep -h '^SIGNOFF' build/signoff_$$name.log | tail -n 1)"; \
+	done; \
+	exit $$status
 

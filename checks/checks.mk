@@ -50,7 +50,7 @@ check-release:
 # hand-off views read back against the routed layout; make handoff runs it too
 HANDOFF_CHECK = $(CHECK_PYTHON) checks/handoff.py
 check-handoff:
-	$(call run_check,handoff,HANDOFF_CHECK_DIR=$(CHECK_DIR)/handoff $(HANDOFF_CHECK))
+	$(call run_check,handoff,HANDOFF_CHECK_DIR=$(CHECK_DIR)/handoff $(HANDOFF_SOURCES) $(HANDOFF_CHECK))
 
 # each check on its bad input: it must fail, and every pattern must match its log
 # $(1) case name, $(2) command, $(3) to $(5) patterns of the expected failure
@@ -99,7 +99,8 @@ test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-r
 # hand-off views of a small layout in tests/cases/checks/handoff, read back with its own constraints
 HANDOFF_CASE = $(CHECK_CASES)/handoff
 handoff_test = HANDOFF_DIR=$(TEST_DIR)/$(1)/views HANDOFF_SRC=$(TEST_DIR)/$(1)/layout HANDOFF_CHECK_DIR=$(TEST_DIR)/$(1)/check \
-    SDC_FUNC=$(HANDOFF_CASE)/func.sdc SDC_SHIFT=$(HANDOFF_CASE)/shift.sdc HANDOFF_CORNERS="$(2)" $(HANDOFF_CHECK)
+    SDC_FUNC=$(HANDOFF_CASE)/func.sdc SDC_SHIFT=$(HANDOFF_CASE)/shift.sdc HANDOFF_MODES="func shift" HANDOFF_CORNERS="$(2)" \
+    $(HANDOFF_CHECK)
 handoff_copy = rm -rf $(TEST_DIR)/$(1) && cp -r $(TEST_DIR)/handoff-good $(TEST_DIR)/$(1)
 
 .PHONY: test-checks-handoff

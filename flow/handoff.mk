@@ -7,7 +7,14 @@ export HANDOFF_DIR = build/handoff
 export HANDOFF_RUN = build/handoff-run
 export HANDOFF_THREADS = 4
 export HANDOFF_CORNERS = SS TT FF
-export HANDOFF_MODES = func shift
+# constraint views: each mode of each grade, from its entry file (view name:file); the 1.06 GHz
+# grade's keep 1.1's names, the 1.15 GHz grade's take _fast
+export HANDOFF_MODES = func shift func_fast shift_fast
+HANDOFF_SDC_VIEWS = func:flow/constraints/func.sdc shift:flow/constraints/shift.sdc \
+    func_fast:flow/constraints/func_fast.sdc shift_fast:flow/constraints/shift_fast.sdc
+# the read-back check takes each view's source from SDC_<VIEW>
+HANDOFF_SOURCES = SDC_FUNC=flow/constraints/func.sdc SDC_SHIFT=flow/constraints/shift.sdc \
+    SDC_FUNC_FAST=flow/constraints/func_fast.sdc SDC_SHIFT_FAST=flow/constraints/shift_fast.sdc
 # M8 and M9 carry the power grid alone, and the chip's grid joins it there.
 export HANDOFF_GRID_LAYERS = M8 M9
 HANDOFF_PNR = $(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit
@@ -36,10 +43,14 @@ handoff: layout
 	cp $(HANDOFF_SRC)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	$(call handoff_step,abstract LEF,abstract,$(HANDOFF_PNR) flow/scripts/handoff_abstract.tcl)
 	$(call handoff_step,parasitics,spef,$(HANDOFF_PNR) flow/scripts/handoff_spef.tcl)
-	$(call handoff_step,functional constraints,sdc_func,HANDOFF_MODE=func HANDOFF_MODE_SDC=$(SDC_FUNC) \
-	    $(HANDOFF_PNR) flow/scripts/handoff_sdc.tcl)
-	$(call handoff_step,scan shift constraints,sdc_shift,HANDOFF_MODE=shift HANDOFF_MODE_SDC=$(SDC_SHIFT) \
-	    $(HANDOFF_PNR) flow/scripts/handoff_sdc.tcl)
+	@for item in $(HANDOFF_SDC_VIEWS); do \
+	    view=$${item%%:*}; source=$${item#*:}; \
+	    echo "== handoff: constraints $$view from $$source"; \
+	    HANDOFF_MODE=$$view HANDOFF_MODE_SDC=$$source $(HANDOFF_PNR) flow/scripts/handoff_sdc.tcl \
+	        > $(HANDOFF_RUN)/sdc_$$view.log 2>&1 || { tail -20 $(HANDOFF_RUN)/sdc_$$view.log; \
+	        echo "handoff: FAIL: constraints $$view, see $(HANDOFF_RUN)/sdc_$$view.log"; exit 1; }; \
+	    test -f $(HANDOFF_DIR)/$(DESIGN)_$$view.sdc || { echo "handoff: FAIL: no $(HANDOFF_DIR)/$(DESIGN)_$$view.sdc"; exit 1; }; \
+	done
 	@# copy the functional constraints without set_driving_cell, for the timing models
 	@sed '/set_driving_cell/d' flow/constraints/dcmp.sdc > $(HANDOFF_RUN)/dcmp.sdc
 	@sed 's|flow/constraints/dcmp.sdc|$(HANDOFF_RUN)/dcmp.sdc|' $(SDC_FUNC) > $(HANDOFF_RUN)/func.sdc
@@ -60,7 +71,7 @@ handoff: layout
 	    fi
 	$(call handoff_step,pin order,pins,tclsh flow/scripts/handoff_pins.tcl $(HANDOFF_SRC)/final.def $(HANDOFF_DIR)/$(DESIGN)_pins.csv)
 	@echo "== handoff: read-back of the views against the layout"
-	@HANDOFF_CHECK_DIR=$(HANDOFF_RUN)/check $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_RUN)/check.log; \
+	@HANDOFF_CHECK_DIR=$(HANDOFF_RUN)/check $(HANDOFF_SOURCES) $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_RUN)/check.log; \
 	    status=$${PIPESTATUS[0]}; \
 	    if [ $$status -ne 0 ] || ! grep -q '^CHECK handoff PASS' $(HANDOFF_RUN)/check.log; then \
 	        echo "handoff: FAIL: the read-back, see $(HANDOFF_RUN)/check.log"; exit 1; \
