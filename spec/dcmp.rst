@@ -78,7 +78,8 @@ Clocks, corners and modes:
 =====================  ===========================================================================
 Target                 Value
 =====================  ===========================================================================
-core_clk               943 ps (1.06 GHz)
+core_clk               869 ps (1.15 GHz) and 943 ps (1.06 GHz): one layout, closed at 869 ps, signed
+                       off in two grades that differ only in the period (section Grades)
 apb_clk                10 ns (100 MHz), asynchronous to core_clk
 modes                  ``func``, and ``shift`` (scan shift at 100 MHz: both clocks at 10 ns)
 setup                  no negative slack in either mode at SS (0.63 V, 100 C)
@@ -127,7 +128,7 @@ starting utilisation   54% (synthesised cells and macros over the core), in a 1.
 outline                fixed at RTL freeze: die 155.628 x 111.780 um, at most 17,396.1 um2
 threshold voltage      SLVT at most 35% of cells, LVT unrestricted
 static IR drop         at most 3% per rail at TT, with 1.8 mW per fakeram7_256x32 and 2.4 mW per
-                       fakeregfile_64x64 at full activity
+                       fakeregfile_64x64 at full activity at 1.06 GHz, 1.96 and 2.61 mW at 1.15 GHz
 layers                 signals on M1 to M7, M8 and M9 for power only
 DRC and LVS            no class of error beyond those of a stock ASAP7 block
 =====================  ===========================================================================
@@ -149,6 +150,20 @@ hand-off               routed GDS, signed-off netlist, LEF abstract, Liberty tim
 
 The block is done when sign-off passes on the new release's memory set and the testbench measures
 the latency bound and one line every 2 cycles.
+
+Grades
+------
+
+One layout is sold in two grades from the same databases and views: 1.15 GHz (core_clk 869 ps,
+1/1.15 GHz rounded down to the ps) and 1.06 GHz (943 ps), a slower bin of the same layout. The
+grades differ only in the period: function, the 8-cycle line latency, throughput per cycle, ports,
+pin order, outline, power grid, budgets in ps, uncertainty, OCV, corners, modes and scan at 10 ns
+are the same. The neighbours' delays do not scale with the block's clock, so the port budgets stay
+in ps, and mc_last to mc_ready, combinational through the block, keeps 869 - 380 - 380 - 28 = 81 ps
+at 1.15 GHz. The scan ports' budget is 40% of the period in each grade: 348 ps and 377 ps. Each
+grade's power runs its workload at its own period, and its IR drop takes its SRAM power.
+``flow/constraints/dcmp.sdc`` takes the grade's period as its one variable; ``func_fast.sdc`` and
+``shift_fast.sdc`` set 869 ps, ``func.sdc`` and ``shift.sdc`` 943 ps. The layout is timed at 869 ps.
 
 Interface
 ---------
@@ -192,6 +207,12 @@ of words 0 to i-1 (in 2-bit units, since every size is even), the total, the err
 looked-up ``dregion``. A raw line gets offset(i) = 32i and type literal for every word. The
 extractor then pulls 32 bits from each word's offset (bits above 511 read as 0) and keeps the low
 6, 14 or 32. The dictionary address is {dregion[2:0], idx[5:0]}.
+
+The sum runs over two clock edges. The types all ride in beat 0, so ``dcmp_in`` sums the first two
+of the prefix's four levels from the beat as it comes in, the sizes of words i-3 to i for each
+word (and the header's 16 units for words 0 to 3, at most 80 units, 7 bits), and registers them with
+beat 0; ``dcmp_hdr`` adds the last two levels at E1. A one-beat line and a two-beat line take the
+same path, since beat 0 is registered at or before E0 in both.
 
 The model enumerates every type pattern by a dynamic programme over the reachable code sums
 (``python3 model/dcmp_model.py offsets``). Of the 4^16 patterns, 4,294,967,263 are legal (total
@@ -263,7 +284,7 @@ E0 is the clock edge that accepts a line's last beat.
 =====  ==================================================================================
 Edge   Registered at this edge
 =====  ==================================================================================
-E0     last beat in the fill buffer
+E0     last beat in the fill buffer; beat 0 carries its types' partial sums (section Decode)
 E1     header, prefix sum, region lookup and errors; line moves to the extract register
        and the fill buffer is free on the same edge
 E2     pass A (words 0-7): each lane's bank, row, enable, type and literal beside its macros
@@ -330,17 +351,21 @@ Event counters
 --------------
 
 The five counters of "dcmp interface", section "Registers", count one event a cycle at most, wrap at
-32 bits and read exactly in every cycle. Each is a ``dcmp_counter``: its low byte counts alone, and
-a register written together with it holds whether the low byte is all ones, so that the upper 24
-bits step with the event that wraps the low byte. The longest carry chain is then 24 bits long and
-starts at a register. A plain 32-bit increment, which synthesis built for area as a chain of about
-20 gates, made the counters the block's worst setup paths (+31.3 ps at SS in the whole sign-off run
-r17), though no data passes through them. What software reads does not change: the flag always
-equals the AND of the low byte. A carry taken one event late would read 256 short only while the
-low byte is 0, so test=apb reads DICT_WORDS at exactly 0x200, just after a wrap; it fails on that
-fault, and test=random, test=apb, test=reset and test=loadpause fail on a carry that never comes
-(both faults were planted in the RTL and run). The bench also holds LINES, during traffic, to the
-lines accepted around each read. The other three counters are the same module.
+32 bits and read exactly in every cycle. Each is a ``dcmp_counter`` of four bytes. Byte 0 counts the
+events, and byte k steps with an event when bytes 0 to k-1 are all ones; a register written together
+with each of bytes 0 to 2 holds whether it is all ones. The deepest carry is then an AND of the event
+and three registers, and the longest increment is 8 bits from a register, whatever synthesis builds.
+Built as one 32-bit increment, and then as a low byte and a 24-bit upper increment, the carry chain
+was as long as synthesis chose: 20 gates in release 1.1, whose worst setup path it was (+28.1 ps at
+943 ps, 45.9 ps short at 869 ps; runs/r29-baseline-869.rst), though no data passes through it. What
+software reads does not change: each flag always equals the AND of its byte.
+
+``make test-counter`` holds the count to a reference in every cycle: 300,000 cycles of random
+events and clears, then preloads of the bytes and flags below each carry and below the wrap from
+0xFFFFFFFF to 0, counted through (carries into byte 1, 2 and 3, and eight wraps, in the committed
+seed). It fails on a copy whose top byte steps without its carry. In the bench, test=apb reads
+DICT_WORDS at exactly 0x200, just after a carry, and LINES is held during traffic to the lines
+accepted around each read.
 
 Resets
 ------
