@@ -80,7 +80,7 @@ test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-r
 	    ^FAIL +bank orientation +lane 2: g_lane.2..u_lane.u_bank0.u_ram at [0-9.]+ [0-9.]+ R0. pins west;,^CHECK floorplan FAIL: 1 of)
 	sed -f $(CHECK_CASES)/utilisation_slvt.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/utilisation.def
 	$(call expect_failure,utilisation,CHECK_DEF=$(TEST_DIR)/utilisation.def $(CHECK_OPENROAD) checks/utilisation.tcl,\
-	    ^FAIL +slvt share +9[0-9.]*% of cells,^CHECK utilisation FAIL: 1 of)
+	    ^FAIL +slvt share +[0-9.]+% of cells .*limit 35% of cells,^CHECK utilisation FAIL: 1 of)
 	$(call expect_failure,clocks,CHECK_DEF=$(CHECK_CASES)/clocks_no_tree.def CHECK_SDC=$(CHECK_CASES)/clocks_no_tree.sdc \
 	    $(CHECK_OPENROAD) checks/clocks.tcl,^FAIL +apb_clk tree +2 of 2,^PASS +core_clk tree +0 of 3,^CHECK clocks FAIL: 1 of)
 	$(CHECK_PYTHON) $(CHECK_CASES)/release_withdrawn_gds.py $(TEST_DIR)/release.gds
