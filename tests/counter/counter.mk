@@ -3,7 +3,10 @@
 COUNTER_DIR = build/verif/counter
 COUNTER_RTL = rtl/dcmp_counter.v
 COUNTER_TB = tests/counter/counter_tb.sv
+# bad copies, each of which must fail: a top byte that steps without its carry, and the mutant that
+# survived the bench in r32 (full[2] inverted in step3)
 COUNTER_PATCH = tests/cases/counter/broken_carry.patch
+COUNTER_SURVIVOR = tests/cases/counter/survivor_full2.patch
 COUNTER_SEED = 1
 COUNTER_THREADS = 4
 
@@ -33,8 +36,24 @@ define counter_run
 	echo $$verdict > $(COUNTER_DIR)/$(1)/verdict
 endef
 
-# the counter as it is must pass; a copy whose byte 3 steps without byte 2 being all ones must
-# fail on the first wrong count
+# a bad copy: $(1) patch, $(2) name; it must fail on the first wrong count
+define counter_bad
+	@echo "test-counter: $(COUNTER_RTL) with $(1), expecting a failure"
+	@mkdir -p $(COUNTER_DIR)/$(2)/rtl
+	@cp $(COUNTER_RTL) $(COUNTER_DIR)/$(2)/rtl/dcmp_counter.v
+	@patch --no-backup-if-mismatch -s -d $(COUNTER_DIR)/$(2) -p0 < $(1) \
+	    || { echo "test-counter: FAIL: $(1) no longer applies to $(COUNTER_RTL)"; exit 1; }
+	$(call counter_build,$(2),$(COUNTER_DIR)/$(2)/rtl/dcmp_counter.v)
+	$(call counter_run,$(2))
+	@test "$$(cat $(COUNTER_DIR)/$(2)/verdict)" = fail \
+	    || { tail -n 5 $(COUNTER_DIR)/$(2)/run.log; echo "test-counter: FAIL: the bad copy $(2) passed"; exit 1; }
+	@grep -E "^COUNTER FAIL: cycle [0-9]+ \(.*\): (count|full) " $(COUNTER_DIR)/$(2)/run.log \
+	    || { tail -n 5 $(COUNTER_DIR)/$(2)/run.log; echo "test-counter: FAIL: $(2) failed for another reason"; exit 1; }
+
+endef
+
+# the counter as it is must pass; a copy whose byte 3 steps without byte 2 being all ones, and one
+# whose byte 3 steps when byte 2 is not all ones, must each fail on the first wrong count
 test-counter:
 	@rm -rf $(COUNTER_DIR)
 	@mkdir -p $(COUNTER_DIR)
@@ -44,15 +63,6 @@ test-counter:
 	@grep -v '^- ' $(COUNTER_DIR)/good/run.log
 	@test "$$(cat $(COUNTER_DIR)/good/verdict)" = pass \
 	    || { echo "test-counter: FAIL: $(COUNTER_RTL) failed"; exit 1; }
-	@echo "test-counter: $(COUNTER_RTL) with $(COUNTER_PATCH), expecting a failure"
-	@mkdir -p $(COUNTER_DIR)/broken/rtl
-	@cp $(COUNTER_RTL) $(COUNTER_DIR)/broken/rtl/dcmp_counter.v
-	@patch --no-backup-if-mismatch -s -d $(COUNTER_DIR)/broken -p0 < $(COUNTER_PATCH) \
-	    || { echo "test-counter: FAIL: the broken carry no longer applies to $(COUNTER_RTL)"; exit 1; }
-	$(call counter_build,broken,$(COUNTER_DIR)/broken/rtl/dcmp_counter.v)
-	$(call counter_run,broken)
-	@test "$$(cat $(COUNTER_DIR)/broken/verdict)" = fail \
-	    || { tail -n 5 $(COUNTER_DIR)/broken/run.log; echo "test-counter: FAIL: the broken carry passed"; exit 1; }
-	@grep -E "^COUNTER FAIL: cycle [0-9]+ \(.*\): count 0x[0-9a-f]{8}, expected 0x[0-9a-f]{8}$$" $(COUNTER_DIR)/broken/run.log \
-	    || { tail -n 5 $(COUNTER_DIR)/broken/run.log; echo "test-counter: FAIL: the broken carry failed for another reason"; exit 1; }
-	@echo "test-counter: 2 passed, 0 failed"
+	$(call counter_bad,$(COUNTER_PATCH),broken)
+	$(call counter_bad,$(COUNTER_SURVIVOR),survivor)
+	@echo "test-counter: 3 passed, 0 failed"
