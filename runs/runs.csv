@@ -27,3 +27,8 @@ r25,GDS,+25.8 (flow),0,-1.8 (flow; bounded port budgets),0 (global route),0,-,15
 r26,GDS,+11.1 (flow),0,7.3 (flow),0 (global route),0,3551.8,153.5 x 109.6,r27-signoff.rst,release 1.1 from synthesis: per-lane shifters (SP-7); rail ends fed; the flow of r23; 3219 hold buffers
 r27,sign-off (whole),+28.1,0,6.4,0,0,3551.8,153.5 x 109.6,r27-signoff.rst,whole sign-off run on the layout of r26 with --record: SIGNOFF PASS, 29 checks passed, tb/ locked
 r28,sign-off (release),+28.1,0,6.4,0,0,3551.8,153.5 x 109.6,r28-release.rst,release run of 1.1 on a fresh clone of commit 6ce98df beside the locked files with the release bars: SIGNOFF PASS, 30 checks passed; same layout and figures as r27
+r29,sign-off (timing),-45.9 at 869 ps,-1349.3,6.4,-,-,3551.8,153.5 x 109.6,r29-baseline-869.rst,sign-off timing of the 1.1 layout (r26) at 869 ps and 943 ps (+28.1 there); flow through placement at 869 ps on the 1.1 RTL: 55 failing checks in five causes
+r30,GDS,+6.8 (sign-off at 869 ps),0,7.9,0 (global route),0,3635.7,153.5 x 109.6,r32-signoff.rst,counters in four bytes; header prefix sum started on beat 0; hold repair off mc_last to mc_ready; flow at 869 ps
+r31,GDS,+14.2 (sign-off at 869 ps),0,10.2,0 (global route),0,3698.4,153.5 x 109.6,r32-signoff.rst,r30 and mc_last to mc_ready's cells placed between its pins
+r32,sign-off (whole both grades),+14.3 at 869 ps / +88.3 at 943 ps,0,8.9,0 (global route),0,3701.2,153.5 x 109.6,r32-signoff.rst,r31 with the path's cells in path order; make signoff --record on commit f1b09a4: SIGNOFF PASS dcmp and dcmp_fast (29 checks each); 4256 hold buffers
+r33,GDS,+4.0 (sign-off at 869 ps),0,10.4,0 (global route),0,3678.0,153.5 x 109.6,r32-signoff.rst,r32 with each SRAM clock buffer one tree level higher: 3917 hold buffers but mc_data into the partial sums at +4.0 ps; not taken
