@@ -5,7 +5,8 @@ The plan was reviewed twice, by reading, against the targets. DR-1 to DR-11 are 
 review of the plan before any design work, and each was fixed in the plan before the RTL was
 written. RV-1 to RV-4 are the cases of the second review of the plan. SP-1 to SP-9 were found while
 the specification, its model and the interface sheet were written, and PD-1 to PD-7 while the block
-was laid out. Each row gives the failing case, its severity, the fix, and the test or run that shows
+was laid out. R12-1 to R12-5 are the findings of the review of the plan for release 1.2, the
+1.15 GHz grade, each fixed in the plan and the locked limits before the work began. Each row gives the failing case, its severity, the fix, and the test or run that shows
 the fix with its result. Bench runs are named by their plusargs (``test=NAME``); every one of them
 passed in the function sign-off run of the commit that this table belongs to.
 
@@ -124,4 +125,21 @@ PD-6   med.  half the 25,196 placed cells were buffers, 4,827 of     closed in p
 PD-7   med.  static drop peaked at 1.95% on VSS at a clock leaf      closed: the grid adds short M5 straps
              buffer 3.9 um along its rails from the nearest via      where a rail runs past its last strap by
              stack, at a row piece beside a macro grid's halo        over half a pitch; M8 and M9 unchanged
+R12-1  high  port budgets scaled with the period would have been  closed: both grades keep 380, 425, 470 ps
+             kinder than the neighbours' delays in ps; mc_last to    and 4.0 ns (one SDC source); mc_last to
+             mc_ready then has 869 - 760 - 28 = 81 ps                mc_ready has its own line in r29 (-19.3
+                                                                     ps on 1.1) and in r32's record
+R12-2  med.  one design file cannot run the power workload at       closed: signoff/dcmp_fast.toml takes
+             both periods                                            design_fast.json (869 ps); the power
+                                                                     check's period item passes in both
+                                                                     grades (r32)
+R12-3  med.  any SLVT cell adds the SLVT implants to the LEF         closed: decided before layout to close
+             abstract                                                without SLVT (0 cells, barred in the
+                                                                     flow); the LEF and pin order equal 1.1's
+R12-4  high  fixing one path per stage would leave the rest of the   closed: r29 groups all 55 checks below 0
+             checks that fail at 869 ps                              at 869 ps (the same 55 below +74 at 943
+                                                                     ps, both modes, clock gates included)
+                                                                     into five causes; each fix names its group
+R12-5  low   870 ps is 1.149 GHz                                     closed: 869 ps in the limits and the
+                                                                     constraints
 =====  ====  ======================================================  =========================================

@@ -2,7 +2,8 @@ dcmp documents
 ==============
 
 dcmp is the read-path dictionary word decompressor of the CXL memory-expansion controller, built on
-ASAP7 with the new SRAM release at a 943 ps core clock. It expands compressed 64-byte lines from the
+ASAP7 with the new SRAM release at an 869 ps core clock (1.15 GHz), and sold from the same layout
+as a 1.06 GHz grade (943 ps) too. It expands compressed 64-byte lines from the
 memory controller, returns them in tag order to the link controller, and carries the write-data
 bus between the two. Read its documents in this order:
 

@@ -30,51 +30,61 @@ the x axis takes the bus in on the south edge.
 Measured figures
 ----------------
 
-The whole sign-off run r27 (commit dcd0373) judged the layout of run r26 and gave SIGNOFF PASS; the
-release run r28 (commit 6ce98df, release 1.1) rebuilt that layout from a fresh clone, byte for byte,
-and gave the same figures with the release bars. This table holds every measured figure that the sheet uses, each with the run that
-made it; ``flow/scripts/signoff_figures.py`` prints the sign-off rows from r27's report, and
-``make handoff`` prints the model rows (``flow/scripts/handoff_figures.py``) from the Liberty models
-of r26 into ``build/handoff/dcmp_model_figures.txt``. Power and IR drop
-are at TT on the workload run (test=workload: two-beat lines back to back, ``lc_ready`` high, no
-dictionary loads). The model rows are arcs of the Liberty models that ``make handoff`` writes, read
-at the first point of each table (no input slew, least load), the larger of the rise and fall
-tables. The minimum period counts the 28 ps setup uncertainty, and the setup and hold arcs count
-none. The hold row of release 1.0 gave the rise table alone, 11 to 20 ps below the fall table. Three values are for SS, TT and FF in
-that order, and times are in ps. Section Estimates says why the rows marked as estimates are
-estimates.
+The block is sold in two grades of one layout: 1.15 GHz (core_clk 869 ps) and 1.06 GHz (943 ps),
+which differ only in the period ("dcmp: read-path dictionary word decompressor", section Grades).
+The whole sign-off run r32 (commit f1b09a4) judged the layout of r32 in both grades,
+``signoff/dcmp_fast.toml`` and ``signoff/dcmp.toml``, and gave SIGNOFF PASS in each; the release
+run r34 rebuilt that layout from a fresh clone and judged it again with the release bars
+(``runs/r34-release.rst``). This table holds every measured figure that the sheet uses, each with
+the run that made it; ``flow/scripts/signoff_figures.py`` prints the sign-off rows from each
+grade's report (``build/signoff/dcmp_fast`` and ``build/signoff/dcmp``), and ``make handoff``
+prints the model rows (``flow/scripts/handoff_figures.py``) from the Liberty models of r32 into
+``build/handoff/dcmp_model_figures.txt``. Power and IR drop are at TT on the workload run
+(test=workload: two-beat lines back to back, ``lc_ready`` high, no dictionary loads), at each grade's
+period and with each grade's SRAM power. The model rows are arcs of the Liberty models that ``make
+handoff`` writes, one set for both grades, read at the first point of each table (no input slew,
+least load), the larger of the rise and fall tables. The minimum period counts the 28 ps setup
+uncertainty, and the setup and hold arcs count none. Three values are for SS, TT and FF in that
+order, and times are in ps. Section Estimates says why the rows marked as estimates are estimates.
 
-============================================  ======================  ===  ==========
-Figure                                        Value                   Run  Estimate
-============================================  ======================  ===  ==========
-power of one instance, TT                     128.1 mW                r27  yes
-power of the 20 SRAM macros in it, TT         109.7 mW                r27  yes
-supply current of one instance, TT            183 mA at 0.70 V        r27  yes
-static IR drop in the block, VDD, TT          1.59% (11.2 mV)         r27  yes
-static IR drop in the block, VSS, TT          1.61% (11.3 mV)         r27  yes
-share of 3% left to the chip, VDD             1.40% (9.8 mV)          r27  yes
-share of 3% left to the chip, VSS             1.38% (9.7 mV)          r27  yes
-core_clk mean arrival at the registers        215.9 / 158.8 / 128.2   r27  no
-apb_clk mean arrival at the registers         59.6 / 43.7 / 35.2      r27  no
-core_clk port registers, spread from mean     22.3 / 17.9 / 16.8      r27  no
-worst setup slack, functional mode            +28.1 / +238.2 / +306.5 r27  SRAM paths
-worst hold slack, functional mode             +28.3 / +16.2 / +6.4    r27  SRAM paths
-setup slack, ``mc_last`` to ``mc_ready``, SS  +54.7                   r27  no
-model: ``mc_data[0]`` setup                   -50.7 / -43.6 / -37.0   r26  no
-model: ``mc_data[0]`` hold                    123.7 / 96.5 / 83.2     r26  no
-model: ``mc_last`` to ``mc_ready``, late      84.6 / 58.4 / 44.2      r26  no
-model: ``core_clk`` to ``lc_valid``, late     395.8 / 277.3 / 211.8   r26  no
-model: ``core_clk`` insertion, late           208.1 / 161.4 / 136.6   r26  no
-model: ``core_clk`` minimum period            923.2 / 646.2 / 497.1   r26  SRAM paths
-scan chains on core_clk                       14, at most 332 flops   r26  no
-scan chains on apb_clk                        2 of 41 flops           r26  no
-============================================  ======================  ===  ==========
+============================================  ======================  ======================  ===  ==========
+Figure                                        1.15 GHz (869 ps)       1.06 GHz (943 ps)       Run  Estimate
+============================================  ======================  ======================  ===  ==========
+power of one instance, TT                     139.9 mW                129.0 mW                r32  yes
+power of the 20 SRAM macros in it, TT         119.0 mW                109.7 mW                r32  yes
+supply current of one instance, TT            200 mA at 0.70 V        184 mA at 0.70 V        r32  yes
+static IR drop in the block, VDD, TT          1.73% (12.1 mV)         1.60% (11.2 mV)         r32  yes
+static IR drop in the block, VSS, TT          1.76% (12.3 mV)         1.62% (11.3 mV)         r32  yes
+share of 3% left to the chip, VDD             1.26% (8.8 mV)          1.40% (9.8 mV)          r32  yes
+share of 3% left to the chip, VSS             1.24% (8.7 mV)          1.38% (9.6 mV)          r32  yes
+core_clk mean arrival at the registers        230.1 / 167.7 / 134.4   the same                r32  no
+apb_clk mean arrival at the registers         56.7 / 41.4 / 33.4      the same                r32  no
+core_clk port registers, spread from mean     17.5 / 13.0 / 11.0      the same                r32  no
+worst setup slack, functional mode            +14.3 / +153.0 / +227.0 +88.3 / +227.0 / +301.0 r32  SRAM paths
+worst hold slack, functional mode             +32.4 / +18.0 / +8.9    the same                r32  SRAM paths
+setup slack, ``mc_last`` to ``mc_ready``, SS  +14.5                   +88.5                   r32  no
+hold slack, ``mc_last`` to ``mc_ready``, FF   +20.2                   the same                r32  no
+model: ``mc_data[0]`` setup                   196.8 / 126.2 / 87.8    the same                r32  no
+model: ``mc_data[0]`` hold                    115.4 / 92.3 / 80.3     the same                r32  no
+model: ``mc_last`` to ``mc_ready``, late      52.1 / 36.6 / 27.8      the same                r32  no
+model: ``core_clk`` to ``lc_valid``, late     383.0 / 272.0 / 209.7   the same                r32  no
+model: ``core_clk`` insertion, late           221.8 / 168.6 / 140.3   the same                r32  no
+model: ``core_clk`` minimum period            834.7 / 581.5 / 449.9   the same                r32  SRAM paths
+scan chains on core_clk                       14, at most 341 flops   the same                r32  no
+scan chains on apb_clk                        2 of 41 flops           the same                r32  no
+============================================  ======================  ======================  ===  ==========
 
-The shares left to the chip are rounded down. The worst hold slack at FF, +6.4 ps, is the block's
+The shares left to the chip are rounded down. The worst hold slack at FF, +8.9 ps, is the block's
 own: the layout keeps at least 6 ps of hold for the chip, whose flat timing reads hold inside a
 block 4 to 6 ps worse than the block alone (``flow/flow.mk``, the hold margin). The pin positions in
-section Pin order and the grid in section Power are those of the layout of r26, unchanged from
-release 1.0 (layout r19).
+section Pin order and the grid in section Power are those of the layout of r32, unchanged from
+release 1.0 (layout r19): the LEF abstract and the pin order of 1.2 equal those of 1.1 and 1.0.
+
+Release 1.2 changed one port's timing that the chip sees: ``mc_data[31:0]``, the header bits of
+beat 0, now pass the first two levels of the header's prefix sum before the fill register, so their
+setup arc is 196.8 ps at SS (release 1.1: -50.7 ps for ``mc_data[0]``). They still meet the 380 ps
+budget in both grades (+14.3 ps at 869 ps, the block's worst setup path). ``mc_last`` to
+``mc_ready`` is faster (52.1 ps late at SS, against 84.6 ps), since its hold buffer is gone.
 
 Pin order
 ---------
@@ -82,7 +92,7 @@ Pin order
 The full table, one line per signal pin with its name, edge, layer and the x and y of the pin
 shape's centre in um, is the hand-off view ``views/dcmp_pins.csv``. It is written by
 ``flow/scripts/handoff_pins.tcl`` from the routed DEF. The ranges below come from it (layout of
-r26, the same as r19's and r16's), in um from the die's lower-left corner with the block unmirrored. The die is 155.628 x
+r32, the same as r26's, r19's and r16's), in um from the die's lower-left corner with the block unmirrored. The die is 155.628 x
 111.780 um, with 1,809 signal pins: 273 west, 384 east, 576 north and 576 south.
 
 The west and east pins are on M4, spread evenly between points 3 um from the die's corners, and are
@@ -148,15 +158,17 @@ Ports                                  Edge   Clock     In, func    Out, func   
 ``pt_in_data``, ``pt_in_be``           north  core_clk  470 ps                  4.0 ns
 ``pt_out_data``, ``pt_out_be``         south  core_clk              470 ps      4.0 ns
 ``apb_`` inputs and outputs            east   apb_clk   4.0 ns      4.0 ns      4.0 ns
-``scan_in``, ``scan_out`` 0 to 13      east   core_clk  377 ps      377 ps      4.0 ns
+``scan_in``, ``scan_out`` 0 to 13      east   core_clk  348 / 377   348 / 377   4.0 ns
 ``scan_in``, ``scan_out`` 14 and 15    east   apb_clk   4.0 ns      4.0 ns      4.0 ns
 =====================================  =====  ========  ==========  ==========  ==============
 
 The functional budgets of the ``mc_``, ``lc_``, ``pt_`` and ``apb_`` ports are the specification's
 (section "Targets"). The scan ports have 40% of their clock's period in functional mode, because an
 SDFH checks its scan input's setup whatever ``scan_en`` is. In scan shift every data port has 40% of
-the 10 ns period on its own clock. ``signoff/dcmp.toml`` and ``flow/constraints/func.sdc`` and
-``shift.sdc`` hold these figures.
+the 10 ns period on its own clock. The scan budgets on core_clk are 348 ps in the 1.15 GHz grade
+and 377 ps in the 1.06 GHz grade; every other budget is the same in both.
+``signoff/dcmp_fast.toml``, ``signoff/dcmp.toml`` and ``flow/constraints/dcmp.sdc`` hold these
+figures.
 
 ``scan_en`` is held at 0 by case analysis in functional mode and at 1 in scan shift, so it has no
 budget. The reset pins are asynchronous and have no budget at the boundary.
@@ -170,8 +182,9 @@ south edge it receives the write-data bus from ``pt_out_``.
 ``mc_ready`` comes from two flops and has one combinational term, from ``mc_last`` ("dcmp
 interface", section "Memory-controller input"). The memory controller must not derive ``mc_last``
 from ``mc_ready``, or the two form a loop through both blocks (review row SP-1). With 380 ps outside
-the block at each end, the path from ``mc_last`` to ``mc_ready`` has 183 ps of the period inside the
-block, or 155 ps after the setup uncertainty. ``mc_ready`` does not depend on ``mc_valid`` or
+the block at each end, the path from ``mc_last`` to ``mc_ready`` has 109 ps of the period inside the
+block at 869 ps, or 81 ps after the setup uncertainty (183 and 155 ps at 943 ps); its cells sit at
+the west pins and take 52.1 ps at SS in the model. ``mc_ready`` does not depend on ``mc_valid`` or
 ``lc_ready``. No other ``mc_`` input may pass through logic that ``mc_ready`` feeds in the same cycle
 either, since its budget counts from the clock edge.
 
@@ -212,8 +225,9 @@ an access while the core is in reset ends at once with ``apb_pslverr`` ("dcmp in
 Clocks
 ------
 
-``core_clk`` enters on the west edge and ``apb_clk`` on the east edge. core_clk runs at 943 ps
-(1.06 GHz) and apb_clk at 10 ns, and the two are asynchronous. In scan shift both run at 10 ns.
+``core_clk`` enters on the west edge and ``apb_clk`` on the east edge. core_clk runs at 869 ps
+in the 1.15 GHz grade and at 943 ps in the 1.06 GHz grade, apb_clk at 10 ns, and the two are
+asynchronous. In scan shift both run at 10 ns.
 Neither is divided, gated or sent out at the boundary. Every path between the two clocks lies inside
 the block and is bounded there, so the chip needs no constraint between them for this block.
 
@@ -221,14 +235,14 @@ Every port budget counts from the mean arrival of its clock at the block's regis
 corner in section Measured figures. Balance the chip's clock tree so that the neighbours' registers
 are clocked at that mean arrival, because any difference comes out of the neighbour's budget. The
 block's port registers are clocked within the spread given in the same table, against sign-off's
-limit of 47.2 ps (5% of the period). The Liberty models carry the insertion as their clock arcs.
+limit of 5% of the period (43.5 ps at 869 ps, 47.1 ps at 943 ps). The Liberty models carry the insertion as their clock arcs.
 
 Resets
 ------
 
 ``core_rst_n`` (west) and ``apb_rst_n`` (east) are active low and asynchronous at the pins. Each pin
 goes only to a two-flop synchroniser in its own clock domain, which it must reach inside the block
-within 943 ps, with no hold check. The core reset is then held for 64 more core_clk cycles, and each
+within one functional core period (869 ps or 943 ps by grade), with no hold check. The core reset is then held for 64 more core_clk cycles, and each
 domain takes the other's reset from these flops. Both domains therefore see every reset, and no
 minimum pulse width applies ("dcmp interface", section "Resets"). Both clocks must run during either
 reset. ``mc_ready`` rises at the 68th rising core_clk edge after ``core_rst_n`` rises, or the 69th
@@ -273,7 +287,7 @@ SDFH has only QN, so every stage inverts, and every chain has an odd length, so 
 its input inverted. Drive ``scan_en`` to 1 for shift, with both clocks at 10 ns. It also opens every
 clock gate. Change it only between shift and capture, because its buffer tree inside the block is
 timed with one core_clk period from the pin. Hold it at 0 in functional mode. The chains of the
-routed netlist were flushed by ``make test-scan`` in r27. No ATPG patterns exist.
+routed netlist were flushed by ``make test-scan`` in r32. No ATPG patterns exist.
 
 Power
 -----
@@ -289,8 +303,8 @@ Liberty gives for the workload.
 
 Static IR drop adds up across the levels of the hierarchy, so the specification's limit of 3% per
 rail at TT (21 mV at 0.70 V) is shared between the block and the chip. The block's own drop is
-measured with every M9 pin shape of the net held at the supply over its whole length. In r27 it is
-worst at the return buffer's macros (x 142, y 68 and 40 um). Release 1.0 peaked at a clock leaf
+measured with every M9 pin shape of the net held at the supply over its whole length. In r32 it is
+worst at the return buffer's macros (x 142, y 68 um) in both grades. Release 1.0 peaked at a clock leaf
 buffer at the west end of a row piece beside a dictionary macro's grid halo; the grid now feeds such
 rail ends below M8, and its M8 and M9 shapes did not change. The rest of the 3% is the chip's share: the drop of
 the chip's grid from its supply to the block's pin shapes and along them, while it carries both
@@ -300,7 +314,7 @@ figures.
 The block's M8 and M9 mesh is a pair of 1.6 um straps every 10.8 um, 1.6 um apart and centred on the
 core (``flow/scripts/pdn.tcl``, settings in ``flow/flow.mk``). The core starts 1.08 um inside the die,
 and the offsets of 4.934 um (M9) and 4.610 um (M8) follow from the outline fixed at RTL freeze. In
-die coordinates, layout of r26 (the same as r19's and r16's):
+die coordinates, layout of r32 (the same as r26's, r19's and r16's):
 
 ======  ====  ==========  =====  =====  ======================================  =================
 Layer   Net   Direction   Width  Pitch  Centres (um), k from 0                  Extent (um)
@@ -336,7 +350,7 @@ estimates:
   derated by 10%.
 
 The port budgets, the models' port arcs, the clock arrival and the pin order do not pass through a
-macro, so they are not estimates on this account. The worst setup and hold paths of r27 do not touch
+macro, so they are not estimates on this account. The worst setup and hold paths of r32 do not touch
 a macro either.
 
 Hand-off views
@@ -379,6 +393,6 @@ The new SRAM release withdraws fakeram_256x64. The block uses only fakeram7_256x
 fakeregfile_64x64. A build-time script writes the flow's library set without any view of the
 withdrawn shape and fails if one remains, and ``make test-libset`` shows it failing on a stale LEF
 view. The release-compliance report (``make check-release``) lists every macro's shape and the
-measured latency, and in r27 it found no instance of the withdrawn shape in the three netlists or
+measured latency, and in r32 it found no instance of the withdrawn shape in the three netlists or
 in the GDS. Build the chip's library set the same way, so that no level brings the withdrawn shape
 back.

@@ -15,7 +15,7 @@ Ports
 ==================  ====  =====  ========  ==========================================================
 Port                Dir   Width  Clock     Function
 ==================  ====  =====  ========  ==========================================================
-core_clk            in    1                core clock, 943 ps
+core_clk            in    1                core clock, 869 ps or 943 ps by grade
 core_rst_n          in    1      async     core reset, active low
 mc_valid            in    1      core_clk  a beat is offered
 mc_data             in    256    core_clk  beat 0 carries line bits 255:0, beat 1 bits 511:256
@@ -139,7 +139,7 @@ access waiting when the APB domain sees a core reset    ends in the next cycle w
 write to a read-only register                           completes normally, nothing written
 ======================================================  ==========================================
 
-The wait states hold at the functional periods (943 ps and 10 ns). Their number depends on the phase
+The wait states hold at the functional periods (869 ps or 943 ps, and 10 ns). Their number depends on the phase
 between the two clocks. A read samples its register in the core domain during the wait states. You
 may start an access in the cycle after the previous one ended. If the setup phase of an access falls
 in an APB reset, the slave takes the access from its access phase once the APB domain has left

@@ -150,14 +150,14 @@ each (fakeregfile_64x64), 38.4 mW in all.
 Clocking
 --------
 
-core_clk (943 ps) and apb_clk (10 ns) are asynchronous and have no clock groups. In scan shift both
+core_clk (869 ps in the 1.15 GHz grade, 943 ps in the 1.06 GHz grade) and apb_clk (10 ns) are asynchronous and have no clock groups. In scan shift both
 run at 10 ns (the specification, section "Targets"). One register crossing joins them. The APB side
 holds the access's write bit, address and data in registers and toggles a request, the core side
 synchronises the request, applies the access and toggles an acknowledge back, and the APB side
 synchronises the acknowledge. The request and acknowledge each pass a two-flop ``dcmp_sync``. The
 held words and the core's read value are qualified by them and stay stable from before the toggle
-until the answer returns. Every path between the clocks carries ``set_max_delay 943
--ignore_clock_latency`` and ``set_false_path -hold``. One core period keeps a held word settled
+until the answer returns. Every path between the clocks carries ``set_max_delay`` of one
+functional core period (869 or 943 ps by grade) ``-ignore_clock_latency`` and ``set_false_path -hold``. One core period keeps a held word settled
 before its toggle has passed two synchroniser flops, and each toggle holds for at least five apb_clk
 cycles.
 
@@ -166,7 +166,7 @@ into apb_clk. ``dcmp_reset_hold`` keeps the core reset low for 64 more core_clk 
 Two more ``dcmp_sync`` take the held core reset into apb_clk and the synchronised APB reset into
 core_clk, so a pulse reaches both domains or neither. Their outputs are synchronous resets. Both
 ends of the request and acknowledge reset on either reset. The reset pins go only to their own
-synchronisers and are bounded by 943 ps with no hold check; the two reset crossings are flop to
+synchronisers and are bounded by one functional core period with no hold check; the two reset crossings are flop to
 flop and take the bound of every path between the clocks. No flop has an asynchronous reset, since
 ASAP7's scan flops have none.
 

@@ -7,6 +7,73 @@ holds the design, its testbench and reference model, the flow that builds the bl
 checkout, and the views of the routed block, which the chip places twice, once per x8 host port.
 Releases are named here by their commits; a fresh clone of the repository carries no release tags.
 
+Release 1.2
+-----------
+
+==============  =================================================================================
+Grades          1.15 GHz (core_clk 869 ps, ``signoff/dcmp_fast.toml``) and 1.06 GHz (943 ps,
+                ``signoff/dcmp.toml``), one layout and one set of views
+Release commit  the commit whose release run is given here
+Release run     ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone beside the locked files,
+                with ``build/`` an empty link, both configurations in it
+Run before it   r32: ``make signoff SIGNOFF_FLAGS=--record`` on commit f1b09a4, layout r32,
+                ``SIGNOFF PASS dcmp: 29 passed`` and ``SIGNOFF PASS dcmp_fast: 29 passed`` (record
+                ``runs/r32-signoff.rst``)
+==============  =================================================================================
+
+Release 1.2 closes the block at 869 ps and signs the same layout off at 943 ps as a slower bin.
+The function, the 8-cycle line latency, the ports and pin order, the outline, the power grid and
+its pins, the budgets in ps, the uncertainty, OCV, corners and modes are those of 1.1; the locked
+testbench (commit 43c9d53) judges it unchanged. What changed, each at a cause that the baseline run
+r29 named (sign-off's timing of the 1.1 layout at 869 ps: 55 failing checks in five causes, record
+``runs/r29-baseline-869.rst``):
+
+- Event counters (RTL, commit 1295d89). The upper increment was a 19-gate ripple that synthesis
+  chose (-45.9 ps at 869 ps). The counters now count in four bytes, each stepping from registered
+  all-ones flags of the bytes below, so the depth is the RTL's. ``make test-counter`` counts
+  through every carry and the 2^32 wrap against a reference.
+- Header (RTL, commit 8047628). The type decode and the four levels of the prefix sum took the
+  whole stage (-43.1 ps). The first two levels now run as beat 0 comes in, in the input stage,
+  registered with the beat; the header adds the last two. The ``mc_data[31:0]`` inputs' setup arc
+  rose from -50.7 to 196.8 ps at SS in the models, within their 380 ps budget.
+- mc_last to mc_ready (flow, commits 113d4f6 and b41675e). It stays combinational, with 81 ps at
+  869 ps. The flow's timer reads a path from port to port without the common clock credit that
+  sign-off gives, and hold repair had put a 43.6 ps buffer on it; hold repair now keeps off its
+  nets, and its three cells are placed between the west pins. -19.3 ps on 1.1's layout, +14.5 ps
+  on 1.2's.
+- The extractor into the lane registers closed in the flow at 869 ps, without an RTL change.
+- The constraints come from one source with the grade's period as its one variable (commit
+  9918f08); no exception was added. Each grade's power runs its workload at its own period, and
+  its IR drop takes its SRAM power (1.96 and 2.61 mW per macro at 1.15 GHz).
+- No SLVT, decided before layout: the LEF abstract and the pin order equal 1.1's byte for byte. One
+  SDC view per grade: ``dcmp_func_fast.sdc`` and ``dcmp_shift_fast.sdc`` beside 1.1's names.
+
+==========================================  ==================  ==================  ==================
+Figure (record of r32)                      1.1 (r26, r27)      1.2 at 943 ps       1.2 at 869 ps
+==========================================  ==================  ==================  ==================
+cells synthesised                           16,397              16,598              the same
+cells placed (fill and taps aside)          23,302              24,771              the same
+buffers and inverters                       11,237              12,484              the same
+hold buffers (``make census``)              3,219               4,256               the same
+cell area                                   3,551.8 um2         3,701.2 um2         the same
+power, TT workload                          128.1 mW            129.0 mW            139.9 mW
+static IR drop, VDD / VSS                   1.59% / 1.61%       1.60% / 1.62%       1.73% / 1.76%
+worst setup slack, SS                       +28.1 ps            +88.3 ps            +14.3 ps
+worst hold slack, FF                        +6.4 ps             +8.9 ps             +8.9 ps
+mc_last to mc_ready, setup at SS            +54.7 ps            +88.5 ps            +14.5 ps
+wire length                                 292,858 um          298,682 um          the same
+==========================================  ==================  ==================  ==================
+
+Hold buffers rose by 1,037; ``runs/r32-signoff.rst`` gives each class's growth and its cause where
+it was found. A mutant in the new counter survived the bench (no bench run counts into byte 2);
+``make test-counter`` catches it.
+
+To rebuild 1.1, clone the repository, ``git checkout 6ce98df``, make ``build/`` a link to an empty
+folder, and run ``make signoff SIGNOFF_FLAGS=--release``. 1.1 has no 1.15 GHz configuration, and its
+lock check compares the project with the locked files, which now hold
+``signoff/dcmp_fast.limits.toml`` as well; 1.1's checkout has no such file, so beside today's locked
+files that check is expected to fail on the missing file. This was not run.
+
 Release 1.1
 -----------
 
@@ -97,13 +164,14 @@ RTL, one module a file     ``rtl/``                         ``make synth`` (``bu
 testbench and SRAM models  ``tb/``, with vectors in         ``make bench``, ``make bench-contract``
                            ``tests/cases/``
 reference model            ``model/dcmp_model.py``          ``make model-check``
-constraints by mode        ``flow/constraints/``            read by every stage and by sign-off
+constraints by mode and    ``flow/constraints/``            read by every stage (1.15 GHz) and by
+grade                                                       sign-off (each grade its own)
 flow settings and scripts  ``flow/``, ``tools/``            ``make flow`` (through placement),
                                                             ``make layout`` (through the routed GDS in
                                                             ``build/flow/``)
 project checks             ``checks/``, ``tests/scan/``,    ``make checks``, ``make test-scan``,
-                           ``tests/xprop/``                 ``make test-xprop``, ``make equiv``,
-                                                            ``make test-checks``
+                           ``tests/xprop/``,                ``make test-xprop``, ``make equiv``,
+                           ``tests/counter/``               ``make test-checks``, ``make test-counter``
 sign-off configuration     ``signoff/``                     ``make signoff``
 documents and run records  ``spec/``, ``doc/``, ``runs/``,
                            ``README.md``
@@ -132,9 +200,11 @@ Liberty timing models      ``dcmp_SS.lib``, ``dcmp_TT.lib``,  ``write_timing_mod
                            ``dcmp_FF.lib``                    constraints without the driving cell
 SPEF                       ``dcmp.spef``                      ``extract_parasitics`` with the platform's
                                                               ``rcx_patterns.rules``, then ``write_spef``
-SDC, functional mode       ``dcmp_func.sdc``                  ``write_sdc`` of the functional mode, with
+SDC, functional mode       ``dcmp_func.sdc``                  ``write_sdc`` of the functional mode (1.06 GHz), with
                                                               the port budgets as numbers
-SDC, scan shift mode       ``dcmp_shift.sdc``                 ``write_sdc`` of the shift mode
+SDC, scan shift mode       ``dcmp_shift.sdc``                 ``write_sdc`` of the shift mode (1.06 GHz)
+SDC, 1.15 GHz grade        ``dcmp_func_fast.sdc``,            ``write_sdc`` of each mode at 869 ps
+                           ``dcmp_shift_fast.sdc``
 pin order                  ``dcmp_pins.csv``, committed as    ``flow/scripts/handoff_pins.tcl``, from the
                            ``views/dcmp_pins.csv``            routed DEF
 =========================  =================================  =============================================
@@ -153,27 +223,32 @@ order against the DEF; the SPEF's annotation; each mode's SDC read alone; each L
 against the netlist's ports; and at each corner, in a session with that corner alone, the models'
 setup, hold and clock-to-output arcs against STA of the routed block at its ports, within 3 ps on
 the optimistic side and 19 ps (2% of the period) on the pessimistic side. On layout r19 it passed
-34 items, and on layout r26 again 34. ``flow/scripts/handoff_figures.py`` then prints the models'
+34 items, on layout r26 again 34, and on layout r32 36, with the SDC views of both grades. ``flow/scripts/handoff_figures.py`` then prints the models'
 figures that the integration notes give into ``build/handoff/dcmp_model_figures.txt``. ``make test-checks`` shows it failing on five bad inputs: a moved pin with an M8
 obstruction, a GDS with two top cells, a port missing from the FF model, the SS model in place of
 the FF one, and a missing SPEF.
 
-Limits of release 1.1
+Limits of release 1.2
 ---------------------
 
 - SRAM timing, power and IR drop are estimates on the kit's typical-only SRAM views ("dcmp
   integration notes", section "Estimates").
-- DRC ran on the sign-off command's sample of 39 of the 192 windows. ASAP7 has no LVS deck, so LVS traced metal to
-  pins without device extraction. The SRAMs are black boxes in both, and their cells are empty in
-  the GDS.
+- DRC ran on the sign-off command's sample of 39 of the 192 windows. ASAP7 has no LVS deck, so LVS
+  traced metal to pins without device extraction. The SRAMs are black boxes in both, and their
+  cells are empty in the GDS.
 - Sign-off times the scan shift mode and the project's own bench flushes every chain, but no ATPG
   patterns exist.
 - An access that the APB master still presents through an APB reset is served again after it
   (review row SP-8), so the master must share ``apb_rst_n``.
 - The Liberty models' clock-to-output and combinational arcs carry no OCV: the chip derates the
   block's cell ("dcmp integration notes", section "Hand-off views").
-- The block's static IR drop is 1.59% (VDD) and 1.61% (VSS) of the 3% per rail, so the chip's grid
-  has 1.40% and 1.38% left; the peak sits at the return buffer's macros.
-- The pass-through inputs keep 1,668 hold buffers, the ``mc_`` inputs 618 (not analysed) and scan
-  stitching 312; the flow bounds the register that sign-off's port budgets count from rather than
-  reproducing it (README, section "Closed and open").
+- The block's static IR drop is 1.73% (VDD) and 1.76% (VSS) of the 3% per rail at 1.15 GHz, 1.60%
+  and 1.62% at 1.06 GHz; the peak sits at the return buffer's macros.
+- Setup at 869 ps is thin: +14.3 ps on ``mc_data[23]`` into the partial-sum registers and +14.5 ps
+  on ``mc_last`` to ``mc_ready``.
+- A mutant in the new counter survived the bench: no bench run counts into byte 2, and the locked
+  testbench takes no new test; ``make test-counter`` catches it.
+- Hold buffers rose to 4,256; part of the growth was not analysed (``runs/r32-signoff.rst``). The
+  flow bounds the register that sign-off's port budgets count from rather than reproducing it, and
+  its timer keeps a false hold miss on ``mc_last`` to ``mc_ready`` (README, section "Closed and
+  open").

@@ -6,61 +6,65 @@ sixteen words against per-lane copies of a 512-word dictionary, and a return buf
 lines in tag order to the link controller. Software loads the dictionary and the region table over
 APB on its own clock, and a 576-bit pass-through bus crosses the block in two register stages. The
 chip has two instances, one per x8 host port. The block is built on ASAP7 with the new SRAM release
-(16 fakeram7_256x32, 4 fakeregfile_64x64) at core_clk 1.06 GHz (943 ps). It is released as 1.1,
-which takes back buffers, shifter area and IR drop that 1.0 carried: the release run r28, `make
-signoff` with the sign-off command's release bars on a fresh clone of commit 6ce98df beside the
-locked files, gave `SIGNOFF PASS dcmp: 30 passed`. "dcmp releases" lists what each release holds,
-what changed and how to rebuild 1.0 from its commit, 032851b.
+(16 fakeram7_256x32, 4 fakeregfile_64x64). Release 1.2 closes one layout at core_clk 869 ps and
+sells it in two grades from the same databases and views: 1.15 GHz (869 ps, `signoff/dcmp_fast.toml`)
+and 1.06 GHz (943 ps, `signoff/dcmp.toml`), a slower bin with 74 ps more of the period. The whole
+sign-off run r32 (`make signoff SIGNOFF_FLAGS=--record` on commit f1b09a4) gave `SIGNOFF PASS` in both
+grades, 29 checks each; the release run of 1.2 is named in "dcmp releases" once it has run. Release
+1.1 (commit 6ce98df, 1.06 GHz alone) and 1.0 (032851b) stay rebuildable from their commits.
 
 ![Routed layout](doc/figures/layout.png)
 
-Routed layout of release 1.1 (run r26, rebuilt identically by the release run r28), with its clock
-nets (`make readme-picture`): dictionary rows north and south, return buffer in two facing columns
-at the east.
+Routed layout of release 1.2 (run r32), with its clock nets (`make readme-picture`): dictionary
+rows north and south, return buffer in two facing columns at the east.
 
 ## Targets and results
 
 The targets are those of the specification ("dcmp: read-path dictionary word decompressor",
-section Targets). Figures are from the release run r28 (commit 6ce98df, record
-`runs/r28-release.rst`), which rebuilt the layout of r26 from a fresh clone and gave the same
-figures as the whole sign-off run r27 (commit dcd0373, record `runs/r27-signoff.rst`), whose main
-figures are in `runs/signoff.csv`. Slack, power and IR drop that touch the SRAMs rest on the kit's
-typical-only SRAM views and are estimates.
+sections Targets and Grades); the two grades differ only in the period. Figures are from the whole
+sign-off run r32 of both grades on the layout of r32 (commit f1b09a4, record
+`runs/r32-signoff.rst`), whose main figures are in `runs/signoff.csv` under the names dcmp and
+dcmp_fast. Slack, power and IR drop that touch the SRAMs rest on the kit's typical-only SRAM views
+and are estimates.
 
-| target | limit | result | measured by |
+| target | limit | 1.15 GHz grade | 1.06 GHz grade | measured by |
+|---|---|---|---|---|
+| core_clk, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 869 ps / 943 ps | +14.3 ps setup slack (mc_data[23] into the header's partial sums) | +88.3 ps (the same path) | signoff slack |
+| mc_last to mc_ready, through the block (81 ps at 869 ps) | 0 ps | +14.5 ps setup, +20.2 ps hold at FF | +88.5 ps setup | signoff slack |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +8.9 ps (FF, a pass-through scan path), at least the 6 ps kept for the chip | the same | signoff slack |
+| apb_clk, asynchronous | 10 ns | met; crossings bounded at 869 ps | met; bounded at 943 ps | signoff slack, crossings |
+| modes | func and shift | both met at every corner | the same | signoff slack |
+| throughput, two-beat lines back to back | at least 495 lines per 1000 cycles | 500 | 500 | bench test=workload, signoff goals |
+| latency, last input beat to first output beat | at most 9 cycles | 8 in every run | 8 | bench, every run; signoff goals |
+| pass-through latency | exactly 2 cycles | 2 in every run | 2 | bench, every run; signoff goals |
+| power, TT workload at the grade's period | (reported) | 139.9 mW | 129.0 mW | signoff power |
+| static IR drop at TT, with the grade's SRAM power | at most 3% per rail | VDD 1.73%, VSS 1.76% | VDD 1.60%, VSS 1.62% | signoff ir |
+| placed cells | about 48,000 planned before synthesis, corrected to the count at the first synthesis: 34,000 planned now (twice the 16,871 synthesised from the frozen RTL); the lane count was not raised, since 8 lanes already fill the 256-bit link port | 16,598 synthesised (16,580 buffers and ties aside), 24,771 placed (fill aside) | the same layout | signoff size, placement |
+| die area | at most 17,396.1 um2, the outline fixed at RTL freeze | 17,396.1 um2 (155.628 x 111.780 um) | the same | signoff goals |
+| macros | 16 x 256x32 + 4 x 64x64, no fakeram_256x64 | 16 + 4 in every netlist and the GDS, no fakeram_256x64 | the same | `make check-release` |
+| starting utilisation | 54%, 1.4:1, north and south long | 54.0%, core 153.468 x 109.620 um | the same | `make check-floorplan` |
+| SLVT share | at most 35% of cells | 0% (decided before layout, so the LEF keeps 1.1's implants) | the same | `make check-utilisation` |
+| signal layers | M1 to M7; M8, M9 power | signals on M2 to M7 | the same | signoff routing |
+| DRC, LVS | no class beyond a stock block's | pass | pass | signoff drc, lvs |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.4%, 97.6%; 30 of 30, 19 of 20 (one survivor in the counters, below) | the same | signoff coverage, mutants |
+| scan | full scan, chains within a domain, at most 500 flops | 16 chains (14 on core_clk of at most 341 flops, 2 of 41 on apb_clk), flushed | the same | `make test-scan` |
+| hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC per grade, pin order | all built and read back (36 items); LEF and pin order equal to 1.1's | the same views | `make handoff`, signoff rebuilt |
+
+Release 1.2 against 1.1 (layout r26, run r27), from the record of r32:
+
+| figure | 1.1 (943 ps) | 1.2 at 943 ps | 1.2 at 869 ps |
 |---|---|---|---|
-| core_clk, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | +28.1 ps setup slack (event counter, upper 24 bits) | signoff slack |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +6.4 ps (FF, a shift path into an SI pin), at least the 6 ps kept for the chip | signoff slack |
-| apb_clk, asynchronous | 10 ns | met; crossings bounded at 943 ps | signoff slack, crossings |
-| modes | func and shift | both met at every corner | signoff slack |
-| throughput, two-beat lines back to back | at least 495 lines per 1000 cycles | 500 | bench test=workload, signoff goals |
-| latency, last input beat to first output beat | at most 9 cycles | 8 in every run | bench, every run; signoff goals |
-| pass-through latency | exactly 2 cycles | 2 in every run | bench, every run; signoff goals |
-| placed cells | about 48,000 planned before synthesis, corrected to the count at the first synthesis: 34,000 planned now (twice the 16,871 synthesised from the frozen RTL); the lane count was not raised, since 8 lanes already fill the 256-bit link port | 16,397 synthesised (16,380 buffers and ties aside), 23,302 placed (fill aside) | signoff size, placement |
-| die area | at most 17,396.1 um2, the outline fixed at RTL freeze | 17,396.1 um2 (155.628 x 111.780 um) | signoff goals |
-| macros | 16 x 256x32 + 4 x 64x64, no fakeram_256x64 | 16 + 4 in every netlist and the GDS, no fakeram_256x64 | `make check-release` |
-| starting utilisation | 54%, 1.4:1, north and south long | 53.8%, core 153.468 x 109.620 um | `make check-floorplan` |
-| SLVT share | at most 35% of cells | 0% | `make check-utilisation` |
-| static IR drop at TT | at most 3% per rail | VDD 1.59%, VSS 1.61% | signoff ir |
-| signal layers | M1 to M7; M8, M9 power | signals on M2 to M7 | signoff routing |
-| DRC, LVS | no class beyond a stock block's | pass | signoff drc, lvs |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 99.7%, 99.2%; 30 of 30, 20 of 20 | signoff coverage, mutants |
-| scan | full scan, chains within a domain, at most 500 flops | 16 chains (14 on core_clk, 2 of 41 flops on apb_clk), flushed | `make test-scan` |
-| hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC, pin order | all built and read back (34 items) | `make handoff`, signoff rebuilt |
-
-Release 1.1 against 1.0 (layout r19, runs r20 and r21), from the record of r27:
-
-| figure | 1.0 | 1.1 |
-|---|---|---|
-| cells synthesised | 16,775 | 16,397 |
-| extractor, kept apart in synthesis (`make synth-unit`) | 545.9 um2 | 485.2 um2 |
-| cells placed | 25,196 | 23,302 |
-| buffers and inverters | 12,574 | 11,237 |
-| hold buffers (`make census`) | 4,827 | 3,219 |
-| cell area | 3,738.0 um2 | 3,551.8 um2 |
-| static IR drop, VDD / VSS | 1.80% / 1.95% | 1.59% / 1.61% |
-| worst setup, SS / hold, FF | +42.2 / +14.7 ps | +28.1 / +6.4 ps |
-| power, TT workload | 128.0 mW | 128.1 mW |
+| cells synthesised | 16,397 | 16,598 | the same |
+| cells placed | 23,302 | 24,771 | the same |
+| buffers and inverters | 11,237 | 12,484 | the same |
+| hold buffers (`make census`) | 3,219 | 4,256 | the same |
+| cell area | 3,551.8 um2 | 3,701.2 um2 | the same |
+| utilisation at GDS | 61.0% | 61.9% | the same |
+| worst setup, SS / hold, FF | +28.1 / +6.4 ps | +88.3 / +8.9 ps | +14.3 / +8.9 ps |
+| mc_last to mc_ready, setup at SS | +54.7 ps | +88.5 ps | +14.5 ps (-19.3 on 1.1's layout) |
+| power, TT workload | 128.1 mW | 129.0 mW | 139.9 mW |
+| static IR drop, VDD / VSS | 1.59% / 1.61% | 1.60% / 1.62% | 1.73% / 1.76% |
+| wire length | 292,858 um | 298,682 um | the same |
 
 The planned size of about 48,000 placed cells was set before synthesis and was corrected to the
 count at the first synthesis (16,423 cells in r01, 16,871 from the frozen RTL), so the locked limits
@@ -78,7 +82,13 @@ its commit: at a15db08 for review case RV-2 (a short core reset let a cut APB wr
 block's worst setup paths (+31.3 ps; record `runs/r19-counter-paths.rst`); and at 4f2d330 for
 review row SP-7, where each lane's shifter covers only the offsets that the lane can be given
 (specification, section Extractor), with a simulation-only assertion that fails a run in which a
-lane is asked for more. The outline is fixed from the freeze on: die 155.628 x 111.780 um, core
+lane is asked for more. For release 1.2 it changed twice more, each change naming the group of the
+baseline at 869 ps (record `runs/r29-baseline-869.rst`) that it closes: at 1295d89 the event
+counters count in four bytes, each stepping from registered all-ones flags, so that their carry
+depth is the RTL's (group "event counters' upper increment"); at 8047628 the input stage sums the
+first two levels of the header's prefix sum as beat 0 comes in (groups "header types" and "header
+offsets"). Function and cycle latency are unchanged; every bench run passes with the locked
+testbench. The outline is fixed from the freeze on: die 155.628 x 111.780 um, core
 153.468 x 109.620 um, set in `flow/flow.mk`.
 
 ## Build
@@ -91,7 +101,7 @@ first if you want the results outside the checkout.
 | command | does |
 |---|---|
 | `make ci` | the test command: function sign-off (design, bench, coverage, mutants), the model's check of its vectors, the library-set test, the contract check on its bad input, the flow through placement, the early sign-off run on the placed DEF, the floorplan check, the reset X check, the scan flush, equivalence of the placed netlist with the RTL, and each own check on its bad input |
-| `make signoff` | every stage to GDS, the hand-off views, the bench, the project's own checks, then `signoff run signoff/dcmp.toml` in full |
+| `make signoff` | every stage to GDS, the hand-off views, the bench, the project's own checks, then `signoff run signoff/dcmp.toml` and `signoff run signoff/dcmp_fast.toml`, each in full, on the same databases; it fails if either fails |
 | `make signoff SIGNOFF_FLAGS=--release` | the release run: as `make signoff`, with the sign-off command's release bars, under which no item may stay open |
 | `make bench` | all bench runs on the RTL in Verilator |
 | `make bench-contract` | test=stale, which breaks the read-path reset contract and must fail on the bench's contract check alone |
@@ -104,10 +114,14 @@ first if you want the results outside the checkout.
 | `make run-stage STAGE=cts FLOW_DIR=FOLDER` | one layout stage by hand on a copy of the databases, for experiments, without its stage key |
 | `make synth-unit` | a synthesis with one module kept apart (`SYNTH_UNIT`, default `dcmp_extract`), for its area |
 | `make test-range` | the lane shifters' range assertion, on a copy of the RTL with lane 7 cut one offset short: the run must fail on it |
+| `make test-counter` | the event counter against a reference in every cycle, through every carry and the 2^32 wrap, then on two bad copies (a broken carry, and the mutant that survived the bench), each of which must fail |
+| `python3 flow/scripts/failing_groups.py TIMING [BELOW] [max]` | every endpoint of a sign-off run's timing below a slack, by cause, with count, worst and total (`make test-failing-groups` shows it stopping on bad tables) |
+| `flow/scripts/path_detail.tcl` | the worst setup path into named endpoints, gate by gate with each cell's place, on sign-off's parasitics (variables in its header) |
+| `flow/scripts/clock_arrivals.tcl` | the clock arrivals at the registers and at each SRAM kind of a stage database, at one corner (variables in its header) |
 | `python3 flow/scripts/signoff_figures.py [RUN]` | the slack, clock, power and IR figures of a sign-off run, as the integration notes give them |
 
 The test command of this repository is `make ci`. A clean clone of commit 6ce98df ran it in about
-15 minutes.
+15 minutes; the run on the last commit of release 1.2 is named in "dcmp releases".
 
 ## Hand-off views
 
@@ -130,8 +144,9 @@ an unreadable table (four bad inputs in `make test-checks`). How the chip uses e
 | LEF abstract | `make handoff`; `make views` copies it | `build/handoff/dcmp.lef`; committed as `views/dcmp.lef` |
 | Liberty models at SS, TT, FF | `make handoff` | `build/handoff/dcmp_SS.lib`, `dcmp_TT.lib`, `dcmp_FF.lib` |
 | SPEF | `make handoff` | `build/handoff/dcmp.spef` |
-| SDC, functional mode | `make handoff` | `build/handoff/dcmp_func.sdc` |
-| SDC, scan shift mode | `make handoff` | `build/handoff/dcmp_shift.sdc` |
+| SDC, functional mode, 1.06 GHz grade | `make handoff` | `build/handoff/dcmp_func.sdc` |
+| SDC, scan shift mode, 1.06 GHz grade | `make handoff` | `build/handoff/dcmp_shift.sdc` |
+| SDC, functional and scan shift modes, 1.15 GHz grade | `make handoff` | `build/handoff/dcmp_func_fast.sdc`, `dcmp_shift_fast.sdc` |
 | pin order | `make handoff`; `make views` copies it | `build/handoff/dcmp_pins.csv`; committed as `views/dcmp_pins.csv` |
 | read-back of the views | `make handoff` (alone: `make check-handoff`) | `build/handoff-run/check.log` |
 | figures of the timing models | `make handoff` | `build/handoff/dcmp_model_figures.txt` |
@@ -159,30 +174,26 @@ equal to the views just built by sign-off's rebuilt check.
 
 ## Closed and open
 
-Closed: every check of `signoff` on the release run r28 with the release bars (SIGNOFF PASS, 30
-checks, no pending row), with the locked limits and the locked testbench compared (`tb/` as of
-commit 43c9d53), the die-area goal and the committed views judged, the figures held to r27's
-record, and the project's own checks in the same run. The release-compliance report of r28 is in
-its record. No locked limit
-misstates the specification. Release 1.1 takes back, at their causes, three weaknesses of 1.0
-(records `runs/r22-hold-and-buffers.rst` and `runs/r27-signoff.rst`):
+Closed: every check of `signoff` in both grades on the whole run r32 (SIGNOFF PASS for dcmp and
+dcmp_fast, 29 checks each, no pending row), with the locked limits of both grades and the locked
+testbench compared (`tb/` as of commit 43c9d53), the die-area goal and the committed views judged,
+and the project's own checks in the same run. No locked limit misstates the specification. Release
+1.2 closes the 1.15 GHz grade on one layout (records `runs/r29-baseline-869.rst` and
+`runs/r32-signoff.rst`):
 
-- Hold. The flow's hold at FF on the pass-through inputs had read 2.1 to 5.7 ps better than
-  sign-off's, because the flow chose the register that port budgets count from on unloaded wires,
-  with the SRAM clock pins among the candidates. The flow now reads its constraints on each stage's
-  wires and bounds sign-off's pick (`flow/scripts/port_reference.tcl`), the hold margin fell from 16
-  to 7 ps (1 ps for the flow's wires, 6 ps kept for the chip), and the SRAM clock buffers hang two
-  levels up the tree. Hold buffers fell from 4,827 to 3,219: SRAM pins 1,020 to 560, scan stitching
-  1,272 to 312, register to register 290 to 41. Review rows PD-5 and PD-6.
-- Shifter area (review row SP-7). Each lane's shifter covers only its reachable offsets, from one
-  module with a parameter; the extractor fell from 545.9 to 485.2 um2 and the block from 16,775 to
-  16,397 synthesised cells. An assertion in the RTL fails any bench run that asks a lane for more,
-  and `make test-range` shows it failing on lane 7 cut one offset short. Mutants caught 30 of 30
-  and 20 of 20, one of them in the new shifter.
-- IR peak (review row PD-7). A clock leaf buffer at a row piece beside a macro's grid halo stood
-  3.9 um along its rails from the nearest via stack; the grid now feeds rail ends with short M5
-  straps, below M8, and the drop fell from 1.80% / 1.95% to 1.59% / 1.61%. The block's power pins
-  (M8 and M9) and signal pins are those of 1.0.
+- The baseline: sign-off's timing of the 1.1 layout at 869 ps failed 55 checks in five causes, the
+  same 55 that were below +74 ps at 943 ps; each fix names its cause (review rows R12-1 to R12-5).
+- Event counters: four bytes with registered carries; `make test-counter` counts through every
+  carry and the 2^32 wrap against a reference, which closes the open item of 1.1 that the upper
+  bits were exact by structure only.
+- Header: the first two levels of the prefix sum run as beat 0 comes in; the header stage went from
+  +30.9 ps at 943 ps to +52.6 ps at 869 ps.
+- mc_last to mc_ready stays combinational: hold repair keeps off its nets and its three cells sit
+  at the west pins (+14.5 ps at 869 ps, +20.2 ps hold at FF).
+- The extractor into the lane registers closed in the flow at 869 ps without an RTL change
+  (+46.7 ps).
+- No SLVT (decided before layout): the LEF abstract and pin order equal 1.1's, byte for byte.
+- One constraint source with the grade's period as its one variable; no new exception.
 
 Open or not done:
 
@@ -199,26 +210,27 @@ Open or not done:
 - test=shortreset sweeps pulses of 1 to 8.3 ns at a few phases; the argument for every width and
   phase is written in the interface sheet, not simulated.
 - The Liberty models' clock-to-output arcs carry no OCV: the chip must derate the block's cell.
-- The pass-through inputs keep 1,668 hold buffers, more than 1.0's 1,400: their stage-1 registers
-  take the clock late, behind their gates on heavily loaded leaves, and the bound on the reference
-  register reads their hold 2.7 to 3.3 ps worse than sign-off does. Moving the gates to clock
-  buffers of their own (run r25) added buffers and was dropped; lighter leaves were not tried. The
-  `mc_` inputs' 618 were not analysed; the 312 on scan stitching would need chains stitched by clock
-  leaf after the tree, which was not done; the return buffer's 420 meet the macros' 50 ps hold.
-- The flow cannot reproduce the register that sign-off's port budgets count from: about a thousand
-  registers tie within 1 ps of the mean arrival, and their early arrivals span 7 ps. The flow takes
-  a bound, which no input reads better than sign-off; an output may read up to that spread better in
-  the flow. On r26 the flow's wires and sign-off's parasitics differed by up to 3.1 ps on a
-  pass-through enable path (the clock root's wire), more than the 1 ps of the margin; the bound
-  covered it there, and the cause of the wire difference was not analysed.
-- In the layout tool, `at_mean_arrival`, which picks the register that the port budgets count
-  from, counts the SRAMs among the registers (their `is_macro` property reads 0 there); the flow's
-  own procedure leaves them out, and sign-off's timing leaves them out too.
-- Margins narrowed: setup at SS from +42.2 to +28.1 ps, where synthesis built the event counters'
-  upper increment as a 20-gate chain (+107.1 ps in 1.0), and hold at FF from +14.7 to +6.4 ps. With
-  the SRAM clock buffers on trunk nets, the clock's mean arrival at SS rose by 21 ps and the port
-  registers' spread from it from 15.4 to 22.3 ps (limit 47.1 ps).
-- The return buffer's macros now set the IR peak (1.61% on VSS), the floor that the grid left in r14.
-- No bench run sends more than 3,192 lines, so the counters' bits 12 and up never toggle in
-  simulation; the carry into the upper 24 bits is checked at a wrap (test=apb reads DICT_WORDS at
-  0x200), the rest rests on the structure (specification, section Event counters).
+- A mutant survived the bench in new code: `full[2]` inverted in the DICT_WORDS counter's top-byte
+  step (mutants 19 of 20 in the control draw, bar 14). No bench run counts into byte 2, and the
+  locked testbench takes no new test; `make test-counter` fails on this very mutant. The design was
+  not changed. Coverage misses the same lines (steps of bytes 2 and 3).
+- Margins at 869 ps are thin: setup +14.3 ps (mc_data[23] into the partial-sum registers, whose
+  hold buffers on the port nets delay the sums too) and +14.5 ps on mc_last to mc_ready.
+- Hold buffers rose from 3,219 to 4,256. The routed repair ran on every round, kept going by the
+  flow's false hold miss on mc_last to mc_ready (its timer takes no common clock credit on a path
+  from port to port: -3.6 ps in the flow, +20.2 ps in sign-off), and padded 747 ends to the 7 ps
+  margin; the deeper clock tree (six levels) clocks the SRAMs after the registers (+467 on SRAM
+  pins) and the fill registers later against the mean (+276 on mc_). Hanging the SRAM clock buffers
+  a level higher (r33) cut 339 hold buffers but cost 10 ps of setup and was not taken. The scan
+  stitching growth outside the ECO (+196) and the header's register-to-register hold buffers were
+  not analysed.
+- The hold margin stays 7 ps (1 ps for the flow's wires, 6 ps kept for the chip); on r32 the wires
+  differ by 1.2 ps on the pass-through path that `make hold-compare` reads, 0.2 ps more than that
+  part. Sign-off's worst hold at FF is +8.9 ps.
+- The flow cannot reproduce the register that sign-off's port budgets count from (a tie of about
+  500 registers within 1 ps of the mean); it takes a bound, which no input reads better than
+  sign-off, and an output may read up to the tie's spread better in the flow.
+- In the layout tool, `at_mean_arrival` counts the SRAMs among the registers (their `is_macro` reads
+  0 there); the flow's own procedure leaves them out, and sign-off's timing leaves them out too.
+- The return buffer's macros set the IR peak in both grades (1.76% on VSS at 869 ps).
+- The pass-through inputs keep 1,373 hold buffers (1,668 in 1.1); the scan stitching 810.
