@@ -363,7 +363,9 @@ software reads does not change: each flag always equals the AND of its byte.
 ``make test-counter`` holds the count to a reference in every cycle: 300,000 cycles of random
 events and clears, then preloads of the bytes and flags below each carry and below the wrap from
 0xFFFFFFFF to 0, counted through (carries into byte 1, 2 and 3, and eight wraps, in the committed
-seed). It fails on a copy whose top byte steps without its carry. In the bench, test=apb reads
+seed). It fails on a copy whose top byte steps without its carry, and on a copy whose top byte
+steps when byte 2 is not all ones: the mutant that survived the bench in r32, since no bench run
+counts into byte 2. In the bench, test=apb reads
 DICT_WORDS at exactly 0x200, just after a carry, and LINES is held during traffic to the lines
 accepted around each read.
 

@@ -100,7 +100,7 @@ first if you want the results outside the checkout.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: function sign-off (design, bench, coverage, mutants), the model's check of its vectors, the library-set test, the contract check on its bad input, the flow through placement, the early sign-off run on the placed DEF, the floorplan check, the reset X check, the scan flush, equivalence of the placed netlist with the RTL, and each own check on its bad input |
+| `make ci` | the test command: function sign-off of the 1.06 GHz configuration (lock, design, bench, coverage, mutants) and the lock and design checks of the 1.15 GHz one, the model's check of its vectors, the library-set test, the contract check on its bad input, the flow through placement, the early sign-off run on the placed DEF, the floorplan check, the reset X check, the scan flush, equivalence of the placed netlist with the RTL, the counter check, and each own check on its bad input |
 | `make signoff` | every stage to GDS, the hand-off views, the bench, the project's own checks, then `signoff run signoff/dcmp.toml` and `signoff run signoff/dcmp_fast.toml`, each in full, on the same databases; it fails if either fails |
 | `make signoff SIGNOFF_FLAGS=--release` | the release run: as `make signoff`, with the sign-off command's release bars, under which no item may stay open |
 | `make bench` | all bench runs on the RTL in Verilator |
