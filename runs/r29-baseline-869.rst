@@ -52,7 +52,7 @@ The worst path of each group, gate by gate
 ------------------------------------------
 
 Sign-off's parasitics at SS, 869 ps (``path_detail.tcl``; its own timer agrees with sign-off's
-slack within 0.5 ps on the register paths). "Gates" counts the cells after the launching register
+slack within 0.8 ps on the register paths, and reads mc_ready differently, below). "Gates" counts the cells after the launching register
 or port; "cells" is their delay with the register's clock to output.
 
 ===================================  ======  =====  ========  =====  =======  ==========================================
@@ -75,8 +75,8 @@ mc_last to mc_ready                  -55.1   4      100       0.8    2        in
                                                                               buffer (BUFx4) 43.6, output buffer 23.6 ps
 ===================================  ======  =====  ========  =====  =======  ==========================================
 
-No path of these groups touches a macro pin. The wires are short: every group's cells sit within
-a few um of each other, and the mc_ready path's four cells sit at the west pins (x 1.2 um, y 58.3
+No path of these groups touches a macro pin. The wires are short, at most 11.2 ps on a path: each
+group's logic sits within about 15 um, and the mc_ready path's four cells sit at the west pins (x 1.2 um, y 58.3
 to 59.4 um, the pins at y 58.6 and 59.0 um). The launch clocks are late against the captures: the
 fill buffer's registers (behind the gate ``u_in.u_gate_fill_low``, placed at x 24 um, 55 um west
 of them) are clocked 243 ps after the edge and the header's registers 204 ps; the lane offset

@@ -57,9 +57,9 @@ r33    r32, each SRAM clock buffer one tree level    3,917    +4.0         +10.4
 
 In r30 the placer had put the mc_ready path's cells 15 um east of the pins (x 15.3 to 16.7 um); in
 r31 they sit at x 1.2 um and the path lost 15 ps of wire. r33 took the SRAM-pin hold buffers from
-1,027 to 295 but moved the worst setup to +4.0 ps, on mc_data[24] into the partial-sum registers,
-whose hold buffers sit on the port nets ahead of the input buffers; it was not taken, and r32 is
-the layout of release 1.2.
+1,027 to 295 but moved the worst setup to +4.0 ps, on mc_data[24] into the partial-sum registers:
+the hold buffers that the fill register's input needs (two, 64 ps) sit on the shared part of the
+path, ahead of the sums. It was not taken, and r32 is the layout of release 1.2.
 
 The 1.06 GHz and 1.15 GHz grades on r32
 ---------------------------------------
@@ -203,7 +203,8 @@ Open
 - The flow's timer reads paths from port to port without the common clock credit, so it keeps a
   false hold miss on mc_last to mc_ready (-3.6 ps at FF) and a setup miss (-28.6 ps at SS) that
   sign-off does not see; the first keeps the routed repair running (the ECO column above).
-- The mc_data[31:0] inputs carry the partial sums: their hold buffers, on the port nets, delay the
-  sums too, and that path is now the block's worst at 869 ps (+14.3 ps).
+- The mc_data[31:0] inputs carry the partial sums: the hold buffers that their fill registers need
+  sit on the port nets, ahead of the input buffers (r32: two, 64 ps on mc_data[23]), and delay the
+  sums too; that path is now the block's worst at 869 ps (+14.3 ps).
 - The scan-stitching growth outside the ECO, and the header's register-to-register hold buffers,
   were not analysed.

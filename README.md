@@ -214,8 +214,9 @@ Open or not done:
   step (mutants 19 of 20 in the control draw, bar 14). No bench run counts into byte 2, and the
   locked testbench takes no new test; `make test-counter` fails on this very mutant. The design was
   not changed. Coverage misses the same lines (steps of bytes 2 and 3).
-- Margins at 869 ps are thin: setup +14.3 ps (mc_data[23] into the partial-sum registers, whose
-  hold buffers on the port nets delay the sums too) and +14.5 ps on mc_last to mc_ready.
+- Margins at 869 ps are thin: setup +14.3 ps (mc_data[23] into the partial-sum registers: the two
+  hold buffers that the fill register needs sit on the port net and delay the sums too) and
+  +14.5 ps on mc_last to mc_ready.
 - Hold buffers rose from 3,219 to 4,256. The routed repair ran on every round, kept going by the
   flow's false hold miss on mc_last to mc_ready (its timer takes no common clock credit on a path
   from port to port: -3.6 ps in the flow, +20.2 ps in sign-off), and padded 747 ends to the 7 ps
