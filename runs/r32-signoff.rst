@@ -202,7 +202,9 @@ Open
 
 - The flow's timer reads paths from port to port without the common clock credit, so it keeps a
   false hold miss on mc_last to mc_ready (-3.6 ps at FF) and a setup miss (-28.6 ps at SS) that
-  sign-off does not see; the first keeps the routed repair running (the ECO column above).
+  sign-off does not see; the first keeps the routed repair running (the ECO column above). In the
+  flow's own report at GDS that is the one failing endpoint (total -28.6 ps); every other endpoint
+  meets 869 ps there, the worst +9.2 ps (mc_data[23] into ``u_in.line_sum4_q[89]``).
 - The mc_data[31:0] inputs carry the partial sums: the hold buffers that their fill registers need
   sit on the port nets, ahead of the input buffers (r32: two, 64 ps on mc_data[23]), and delay the
   sums too; that path is now the block's worst at 869 ps (+14.3 ps).
