@@ -13,15 +13,20 @@ Release 1.2
 ==============  =================================================================================
 Grades          1.15 GHz (core_clk 869 ps, ``signoff/dcmp_fast.toml``) and 1.06 GHz (943 ps,
                 ``signoff/dcmp.toml``), one layout and one set of views
-Release commit  the commit whose release run is given here
-Release run     ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone beside the locked files,
-                with ``build/`` an empty link, both configurations in it
+Release commit  306090a
+Release run     r34: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of that commit
+                beside the locked files, with ``build/`` an empty link, both configurations in it,
+                28.6 minutes; record ``runs/r34-release.rst``, with the release-compliance report
+Verdicts        ``SIGNOFF PASS dcmp: 30 passed; not applicable: frozen, antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_fast: 30 passed; not applicable: frozen, antenna, levels, faults``
 Run before it   r32: ``make signoff SIGNOFF_FLAGS=--record`` on commit f1b09a4, layout r32,
                 ``SIGNOFF PASS dcmp: 29 passed`` and ``SIGNOFF PASS dcmp_fast: 29 passed`` (record
                 ``runs/r32-signoff.rst``)
 ==============  =================================================================================
 
 Release 1.2 closes the block at 869 ps and signs the same layout off at 943 ps as a slower bin.
+The release run rebuilt r32's netlist and routed DEF byte for byte and gave r32's figures in both
+grades; ``make ci`` passed on another clean clone of the release commit in 14.7 minutes.
 The function, the 8-cycle line latency, the ports and pin order, the outline, the power grid and
 its pins, the budgets in ps, the uncertainty, OCV, corners and modes are those of 1.1; the locked
 testbench (commit 43c9d53) judges it unchanged. What changed, each at a cause that the baseline run

@@ -32,3 +32,4 @@ r30,GDS,+6.8 (sign-off at 869 ps),0,7.9,0 (global route),0,3635.7,153.5 x 109.6,
 r31,GDS,+14.2 (sign-off at 869 ps),0,10.2,0 (global route),0,3698.4,153.5 x 109.6,r32-signoff.rst,r30 and mc_last to mc_ready's cells placed between its pins
 r32,sign-off (whole both grades),+14.3 at 869 ps / +88.3 at 943 ps,0,8.9,0 (global route),0,3701.2,153.5 x 109.6,r32-signoff.rst,r31 with the path's cells in path order; make signoff --record on commit f1b09a4: SIGNOFF PASS dcmp and dcmp_fast (29 checks each); 4256 hold buffers
 r33,GDS,+4.0 (sign-off at 869 ps),0,10.4,0 (global route),0,3678.0,153.5 x 109.6,r32-signoff.rst,r32 with each SRAM clock buffer one tree level higher: 3917 hold buffers but mc_data into the partial sums at +4.0 ps; not taken
+r34,sign-off (release both grades),+14.3 at 869 ps / +88.3 at 943 ps,0,8.9,0,0,3701.2,153.5 x 109.6,r34-release.rst,release run of 1.2 on a fresh clone of commit 306090a beside the locked files with the release bars: SIGNOFF PASS dcmp and dcmp_fast (30 checks each); same layout and figures as r32

@@ -10,19 +10,22 @@ chip has two instances, one per x8 host port. The block is built on ASAP7 with t
 sells it in two grades from the same databases and views: 1.15 GHz (869 ps, `signoff/dcmp_fast.toml`)
 and 1.06 GHz (943 ps, `signoff/dcmp.toml`), a slower bin with 74 ps more of the period. The whole
 sign-off run r32 (`make signoff SIGNOFF_FLAGS=--record` on commit f1b09a4) gave `SIGNOFF PASS` in both
-grades, 29 checks each; the release run of 1.2 is named in "dcmp releases" once it has run. Release
-1.1 (commit 6ce98df, 1.06 GHz alone) and 1.0 (032851b) stay rebuildable from their commits.
+grades, and the release run r34, `make signoff` with the sign-off command's release bars on a fresh
+clone of the release commit 306090a beside the locked files, gave `SIGNOFF PASS dcmp: 30 passed` and
+`SIGNOFF PASS dcmp_fast: 30 passed` on the same layout, byte for byte. "dcmp releases" lists what
+each release holds and how to rebuild 1.1 (commit 6ce98df, 1.06 GHz alone) and 1.0 (032851b).
 
 ![Routed layout](doc/figures/layout.png)
 
-Routed layout of release 1.2 (run r32), with its clock nets (`make readme-picture`): dictionary
+Routed layout of release 1.2 (run r32, rebuilt identically by the release run r34), with its clock nets (`make readme-picture`): dictionary
 rows north and south, return buffer in two facing columns at the east.
 
 ## Targets and results
 
 The targets are those of the specification ("dcmp: read-path dictionary word decompressor",
-sections Targets and Grades); the two grades differ only in the period. Figures are from the whole
-sign-off run r32 of both grades on the layout of r32 (commit f1b09a4, record
+sections Targets and Grades); the two grades differ only in the period. Figures are from the release
+run r34 (commit 306090a, record `runs/r34-release.rst`), which rebuilt the layout of r32 from a fresh
+clone and gave the same figures as the whole sign-off run r32 of both grades (commit f1b09a4, record
 `runs/r32-signoff.rst`), whose main figures are in `runs/signoff.csv` under the names dcmp and
 dcmp_fast. Slack, power and IR drop that touch the SRAMs rest on the kit's typical-only SRAM views
 and are estimates.
@@ -120,8 +123,8 @@ first if you want the results outside the checkout.
 | `flow/scripts/clock_arrivals.tcl` | the clock arrivals at the registers and at each SRAM kind of a stage database, at one corner (variables in its header) |
 | `python3 flow/scripts/signoff_figures.py [RUN]` | the slack, clock, power and IR figures of a sign-off run, as the integration notes give them |
 
-The test command of this repository is `make ci`. A clean clone of commit 6ce98df ran it in about
-15 minutes; the run on the last commit of release 1.2 is named in "dcmp releases".
+The test command of this repository is `make ci`. Through `.ci/run` with an empty HOME, a clean
+clone of the release commit 306090a ran it in 14.7 minutes, beside the release run.
 
 ## Hand-off views
 
@@ -174,10 +177,11 @@ equal to the views just built by sign-off's rebuilt check.
 
 ## Closed and open
 
-Closed: every check of `signoff` in both grades on the whole run r32 (SIGNOFF PASS for dcmp and
-dcmp_fast, 29 checks each, no pending row), with the locked limits of both grades and the locked
-testbench compared (`tb/` as of commit 43c9d53), the die-area goal and the committed views judged,
-and the project's own checks in the same run. No locked limit misstates the specification. Release
+Closed: every check of `signoff` in both grades on the release run r34 with the release bars
+(SIGNOFF PASS for dcmp and dcmp_fast, 30 checks each, no pending row), with the locked limits of
+both grades and the locked testbench compared (`tb/` as of commit 43c9d53), the die-area goal and
+the committed views judged, the figures held to r32's record, and the project's own checks in the
+same run. The release-compliance report of r34 is in its record. No locked limit misstates the specification. Release
 1.2 closes the 1.15 GHz grade on one layout (records `runs/r29-baseline-869.rst` and
 `runs/r32-signoff.rst`):
 
