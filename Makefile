@@ -219,14 +219,14 @@ ci:
 	signoff run signoff/$(DESIGN)_fast.toml --only lock,design --out build/signoff/ci-fast -j 4
 	$(MAKE) model-check test-libset bench-contract
 	$(MAKE) flow
-	$(MAKE) early check-floorplan test-xprop test-scan equiv test-checks test-counter
+	$(MAKE) early check-floorplan check-grades test-xprop test-scan equiv test-checks test-counter
 
 # whole sign-off: every stage to GDS, the project's own checks, then the sign-off command on each
 # grade's configuration in turn, whole, on the same databases; it fails if either run fails
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures, --release for a release.
 SIGNOFF_FLAGS =
 signoff: layout handoff bench
-	$(MAKE) model-check test-libset bench-contract checks test-checks test-xprop test-counter equiv
+	$(MAKE) model-check test-libset bench-contract checks check-grades test-checks test-xprop test-counter equiv
 	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \

@@ -72,7 +72,7 @@ endef
 TEST_DIR = $(CHECK_DIR)/test
 comma := ,
 
-test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-range test-failing-groups
+test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-range test-failing-groups test-check-grades
 	@mkdir -p $(TEST_DIR)
 	@test -f $(FLOW_DIR)/placed.def || { echo "test-checks: FAIL: $(FLOW_DIR)/placed.def is missing"; exit 1; }
 	sed -f $(CHECK_CASES)/floorplan_bank_turned.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan.def
@@ -212,3 +212,23 @@ test-failing-groups:
 	    echo "test-failing-groups: $$name failed as expected: $$message"; \
 	done
 	@echo "test-failing-groups: 3 passed, 0 failed"
+
+# the two grades' configurations differ only in the period (checks/grades.py)
+.PHONY: check-grades test-check-grades
+check-grades:
+	$(CHECK_PYTHON) checks/grades.py
+
+# a copy of the grades' files whose 1.15 GHz design file runs one bench run more must fail
+GRADES_CASE = $(TEST_DIR)/grades
+test-check-grades:
+	@rm -rf $(GRADES_CASE)
+	@mkdir -p $(GRADES_CASE)/signoff $(GRADES_CASE)/flow/constraints
+	@cp design.json $(GRADES_CASE)/
+	@sed -f $(CHECK_CASES)/grades_plusarg.sed design_fast.json > $(GRADES_CASE)/design_fast.json
+	@cmp -s design_fast.json $(GRADES_CASE)/design_fast.json \
+	    && { echo "test-check-grades: FAIL: the bad case no longer changes design_fast.json"; exit 1; } || true
+	@cp signoff/dcmp.toml signoff/dcmp_fast.toml $(GRADES_CASE)/signoff/
+	@cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/func_fast.sdc \
+	    flow/constraints/shift_fast.sdc $(GRADES_CASE)/flow/constraints/
+	$(call expect_failure,grades,$(CHECK_PYTHON) checks/grades.py $(GRADES_CASE),\
+	    ^FAIL +design rest +the design files differ in bench,^CHECK grades FAIL: 1 of 14)

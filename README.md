@@ -103,7 +103,7 @@ first if you want the results outside the checkout.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: function sign-off of the 1.06 GHz configuration (lock, design, bench, coverage, mutants) and the lock and design checks of the 1.15 GHz one, the model's check of its vectors, the library-set test, the contract check on its bad input, the flow through placement, the early sign-off run on the placed DEF, the floorplan check, the reset X check, the scan flush, equivalence of the placed netlist with the RTL, the counter check, and each own check on its bad input |
+| `make ci` | the test command: function sign-off of the 1.06 GHz configuration (lock, design, bench, coverage, mutants) and the lock and design checks of the 1.15 GHz one, the model's check of its vectors, the library-set test, the contract check on its bad input, the flow through placement, the early sign-off run on the placed DEF, the floorplan check, the grades check, the reset X check, the scan flush, equivalence of the placed netlist with the RTL, the counter check, and each own check on its bad input |
 | `make signoff` | every stage to GDS, the hand-off views, the bench, the project's own checks, then `signoff run signoff/dcmp.toml` and `signoff run signoff/dcmp_fast.toml`, each in full, on the same databases; it fails if either fails |
 | `make signoff SIGNOFF_FLAGS=--release` | the release run: as `make signoff`, with the sign-off command's release bars, under which no item may stay open |
 | `make bench` | all bench runs on the RTL in Verilator |
@@ -117,6 +117,7 @@ first if you want the results outside the checkout.
 | `make run-stage STAGE=cts FLOW_DIR=FOLDER` | one layout stage by hand on a copy of the databases, for experiments, without its stage key |
 | `make synth-unit` | a synthesis with one module kept apart (`SYNTH_UNIT`, default `dcmp_extract`), for its area |
 | `make test-range` | the lane shifters' range assertion, on a copy of the RTL with lane 7 cut one offset short: the run must fail on it |
+| `make check-grades` | the two grades' design files, sign-off configurations and constraint entry files differ only in the period (`checks/grades.py`; `make test-check-grades` shows it failing on a design file with one bench run more) |
 | `make test-counter` | the event counter against a reference in every cycle, through every carry and the 2^32 wrap, then on two bad copies (a broken carry, and the mutant that survived the bench), each of which must fail |
 | `python3 flow/scripts/failing_groups.py TIMING [BELOW] [max]` | every endpoint of a sign-off run's timing below a slack, by cause, with count, worst and total (`make test-failing-groups` shows it stopping on bad tables) |
 | `flow/scripts/path_detail.tcl` | the worst setup path into named endpoints, gate by gate with each cell's place, on sign-off's parasitics (variables in its header) |
