@@ -33,9 +33,10 @@ testbench (commit 43c9d53) judges it unchanged. What changed, each at a cause th
 r29 named (sign-off's timing of the 1.1 layout at 869 ps: 55 failing checks in five causes, record
 ``runs/r29-baseline-869.rst``):
 
-- Event counters (RTL, commit 1295d89). The upper increment was a 19-gate ripple that synthesis
-  chose (-45.9 ps at 869 ps). The counters now count in four bytes, each stepping from registered
-  all-ones flags of the bytes below, so the depth is the RTL's. ``make test-counter`` counts
+- Event counters (RTL, commit 1295d89). The upper increment was a ripple of 19 gates after its
+  launching register, as synthesis chose it (-45.9 ps at 869 ps). The counters now count in four
+  bytes, each stepping from registered all-ones flags of the bytes below, so the depth is the
+  RTL's. ``make test-counter`` counts
   through every carry and the 2^32 wrap against a reference.
 - Header (RTL, commit 8047628). The type decode and the four levels of the prefix sum took the
   whole stage (-43.1 ps). The first two levels now run as beat 0 comes in, in the input stage,

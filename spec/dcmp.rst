@@ -356,8 +356,9 @@ events, and byte k steps with an event when bytes 0 to k-1 are all ones; a regis
 with each of bytes 0 to 2 holds whether it is all ones. The deepest carry is then an AND of the event
 and three registers, and the longest increment is 8 bits from a register, whatever synthesis builds.
 Built as one 32-bit increment, and then as a low byte and a 24-bit upper increment, the carry chain
-was as long as synthesis chose: 20 gates in release 1.1, whose worst setup path it was (+28.1 ps at
-943 ps, 45.9 ps short at 869 ps; runs/r29-baseline-869.rst), though no data passes through it. What
+was as long as synthesis chose: 19 gates after the launching register in release 1.1, whose worst
+setup path it was (+28.1 ps at 943 ps, 45.9 ps short at 869 ps; runs/r29-baseline-869.rst), though
+no data passes through it. What
 software reads does not change: each flag always equals the AND of its byte.
 
 ``make test-counter`` holds the count to a reference in every cycle: 300,000 cycles of random
