@@ -135,7 +135,9 @@ reads each view back against the layout (`checks/handoff.py`): the LEF's size, p
 positions against the routed DEF, its obstructions on M1 to M7 with M8 and M9 left to the chip's
 grid, the GDS's one top cell, every netlist port in each Liberty, and at each corner the Liberty's
 setup, hold and clock-to-output arcs within 3 ps (optimistic) and 19 ps (pessimistic) of the routed
-block's own timing at its ports. The check fails on five bad inputs in `make test-checks`. A
+block's own timing at its ports, and each constraint view of each grade read alone against its
+source. The 19 ps bound is 2% of 943 ps; at 869 ps 2% is 17.4 ps, and the largest pessimism on r32
+is 12.0 ps (setup of an APB input at SS). The check fails on five bad inputs in `make test-checks`. A
 script of the hand-off (`flow/scripts/handoff_figures.py`) then prints the models' figures that the
 integration notes give, into `build/handoff/dcmp_model_figures.txt`, and stops on a missing arc or
 an unreadable table (four bad inputs in `make test-checks`). How the chip uses each view is in
