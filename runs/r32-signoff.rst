@@ -6,7 +6,9 @@ in five causes. This record gives the fixes, the layouts r30 to r33 that judged 
 sign-off run r32 of both grades on the layout of r32: ``make signoff SIGNOFF_FLAGS=--record`` on
 commit f1b09a4, which ran ``signoff run signoff/dcmp.toml`` and ``signoff run signoff/dcmp_fast.toml``
 whole, one after the other, on the same databases and views, and wrote both names into
-``runs/signoff.csv``. Layouts ran with 8 threads from the synthesis of commit 8047628's RTL.
+``runs/signoff.csv``. The working folder held uncommitted edits of the README and the design
+review then, which no stage or check reads; the release run r34 repeated the run from a clean
+clone. Layouts ran with 8 threads from the synthesis of commit 8047628's RTL.
 
 Verdicts (r32)::
 
