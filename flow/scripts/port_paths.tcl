@@ -2,8 +2,9 @@
 #
 # mc_last to mc_ready runs through the block in one gate (the locked testbench keeps it
 # combinational), and its budget counts from one reference register at both ends. Sign-off takes the
-# reference's common clock path off such a path; the flow's timer does not, so it reads the path
-# 36 ps worse at SS and about 12 ps worse at FF than sign-off (layout r26) and pays for that in
+# reference's common clock path off such a path; the flow's timer does not: on r26 it read the path
+# 36 ps worse at SS than sign-off, and on r32 the flow read its hold at FF 23.8 ps worse (-3.6
+# against +20.2 ps, the flow's bound on the reference register included). It paid for that in
 # hold: r26 put a 43.6 ps hold buffer on it, where sign-off read +35.8 ps of hold at FF with the
 # buffer and +19.3 ps short of setup at 869 ps. The nets of each path in PORT_PATHS_KEPT (pairs
 # FROM>TO) are marked dont_touch around hold repair, so that no hold buffer is put on them; their
