@@ -80,11 +80,12 @@ block 4 to 6 ps worse than the block alone (``flow/flow.mk``, the hold margin). 
 section Pin order and the grid in section Power are those of the layout of r32, unchanged from
 release 1.0 (layout r19): the LEF abstract and the pin order of 1.2 equal those of 1.1 and 1.0.
 
-Release 1.2 changed one port's timing that the chip sees: ``mc_data[31:0]``, the header bits of
-beat 0, now pass the first two levels of the header's prefix sum before the fill register, so their
-setup arc is 196.8 ps at SS (release 1.1: -50.7 ps for ``mc_data[0]``). They still meet the 380 ps
-budget in both grades (+14.3 ps at 869 ps, the block's worst setup path). ``mc_last`` to
-``mc_ready`` is faster (52.1 ps late at SS, against 84.6 ps), since its hold buffer is gone.
+Every model figure moved with the new layout (the clock insertion at SS, for one, from 208.1 to
+221.8 ps); two changed by design. ``mc_data[31:0]``, the header bits of beat 0, now pass the first
+two levels of the header's prefix sum before the fill register, so their setup arc is 196.8 ps at SS
+(release 1.1: -50.7 ps for ``mc_data[0]``); they still meet the 380 ps budget in both grades
+(+14.3 ps at 869 ps, the block's worst setup path). ``mc_last`` to ``mc_ready`` is faster (52.1 ps
+late at SS, against 84.6 ps): its hold buffer is gone and its cells sit at the pins.
 
 Pin order
 ---------

@@ -139,8 +139,9 @@ access waiting when the APB domain sees a core reset    ends in the next cycle w
 write to a read-only register                           completes normally, nothing written
 ======================================================  ==========================================
 
-The wait states hold at the functional periods (869 ps or 943 ps, and 10 ns). Their number depends on the phase
-between the two clocks. A read samples its register in the core domain during the wait states. You
+The wait states hold at the functional periods (869 ps or 943 ps, and 10 ns): the core side's part
+takes a few core cycles, well inside an apb_clk period. The bench holds every access to at most 8
+wait states in both grades' runs. Their number depends on the phase between the two clocks. A read samples its register in the core domain during the wait states. You
 may start an access in the cycle after the previous one ended. If the setup phase of an access falls
 in an APB reset, the slave takes the access from its access phase once the APB domain has left
 reset.

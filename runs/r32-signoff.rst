@@ -155,14 +155,15 @@ total                                      3,219  2,782    727    747  4,256  +1
 What made the classes grow, from ``flow/scripts/clock_arrivals.tcl`` on each clock-tree database at
 FF (the flow's wires) and from the stage logs:
 
-- The ECO column (747, none in r26). The routed repair runs when an end misses hold, and then
-  brings every end below the 7 ps margin up to it. In r26 no end missed after global routing and
-  the repair did not run. In r32 one end misses in the flow's view, mc_last to mc_ready (-3.6 ps at
-  FF; sign-off: +20.2 ps), which the repair may not touch, so it ran in every round and padded the
-  ends that the extracted wires left between 0 and 7 ps: 302 on scan stitching, 163 on pt_in_, 129
-  on mc_, 108 on SRAM pins.
-- SRAM pins (+467). The tree grew from five to six levels (4,761 sinks, latency 228 to 258 ps at
-  SS against 208 to 253). Each SRAM's clock buffer hangs one level above its register's leaf, and
+- The ECO column (747, none in r26). On r26's extracted wires every end met the 7 ps margin (the
+  ECO log's worst hold: +7.254 ps), and the routed repair added nothing. On r32's the worst end was
+  mc_last to mc_ready (-3.55 ps in the flow's view; sign-off: +20.2 ps), which the repair may not
+  touch; the log counts that one end as violating and then reports 747 buffers, on ends below the
+  margin: 302 on scan stitching, 163 on pt_in_, 129 on mc_, 108 on SRAM pins. How many ends were
+  below the margin before the repair, and whether the repair would have padded them without the one
+  miss, was not measured or tried.
+- SRAM pins (+467). The tree grew from five to six levels (4,761 sinks, latency 228 to 258 ps
+  against 208 to 253, as the tree builder reports them). Each SRAM's clock buffer hangs one level above its register's leaf, and
   its clock now arrives after the registers: the dictionary macros' early arrival is 136.2 ps
   against the registers' 129.8 ps (r26: 117.4 against 121.8), the return buffer's 141.2 against
   129.8 (r26: 128.5 against 121.8). Hanging them a level higher (r33) took the classes to 295 and
@@ -204,7 +205,8 @@ Open
 
 - The flow's timer reads paths from port to port without the common clock credit, so it keeps a
   false hold miss on mc_last to mc_ready (-3.6 ps at FF) and a setup miss (-28.6 ps at SS) that
-  sign-off does not see; the first keeps the routed repair running (the ECO column above). In the
+  sign-off does not see; the routed repair then works at an end that it may not touch (the ECO
+  column above). In the
   flow's own report at GDS that is the one failing endpoint (total -28.6 ps); every other endpoint
   meets 869 ps there, the worst +9.2 ps (mc_data[23] into ``u_in.line_sum4_q[89]``).
 - The mc_data[31:0] inputs carry the partial sums: the hold buffers that their fill registers need

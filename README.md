@@ -224,10 +224,11 @@ Open or not done:
 - Margins at 869 ps are thin: setup +14.3 ps (mc_data[23] into the partial-sum registers: the two
   hold buffers that the fill register needs sit on the port net and delay the sums too) and
   +14.5 ps on mc_last to mc_ready.
-- Hold buffers rose from 3,219 to 4,256. The routed repair ran on every round, kept going by the
-  flow's false hold miss on mc_last to mc_ready (its timer takes no common clock credit on a path
-  from port to port: -3.6 ps in the flow, +20.2 ps in sign-off), and padded 747 ends to the 7 ps
-  margin; the deeper clock tree (six levels) clocks the SRAMs after the registers (+467 on SRAM
+- Hold buffers rose from 3,219 to 4,256. The routed repair added 747 (none on r26, whose extracted
+  wires met the 7 ps margin everywhere); on r32 it worked beside the flow's false hold miss on
+  mc_last to mc_ready (its timer takes no common clock credit on a path from port to port: -3.6 ps
+  in the flow, +20.2 ps in sign-off), and how many ends were below the margin before it was not
+  measured. The deeper clock tree (six levels) clocks the SRAMs after the registers (+467 on SRAM
   pins) and the fill registers later against the mean (+276 on mc_). Hanging the SRAM clock buffers
   a level higher (r33) cut 339 hold buffers but cost 10 ps of setup and was not taken. The scan
   stitching growth outside the ECO (+196) and the header's register-to-register hold buffers were
