@@ -153,7 +153,8 @@ run-stage:
 	$(PNR_RUN) flow/scripts/$(STAGE).tcl 2>&1 | tee $(FLOW_DIR)/$(STAGE).log
 
 # hold from the pass-through inputs at FF, as the flow times it and on sign-off's parasitics with FF
-# alone: HC_LAYOUT holds final.odb, HC_SIGNOFF a sign-off run's folder (its parasitics/FF.spef)
+# alone (flow/scripts/path_report.tcl): HC_LAYOUT holds final.odb, HC_SIGNOFF a sign-off run's folder
+# (its parasitics/FF.spef)
 HC_LAYOUT = $(FLOW_DIR)
 HC_SIGNOFF = build/signoff/$(DESIGN)
 HC_DIR = build/hold-compare
@@ -161,16 +162,16 @@ hold-compare:
 	@mkdir -p $(HC_DIR)
 	@test -f $(HC_LAYOUT)/final.odb -a -f $(HC_SIGNOFF)/parasitics/FF.spef || \
 	    { echo "hold-compare: FAIL: $(HC_LAYOUT)/final.odb or $(HC_SIGNOFF)/parasitics/FF.spef is missing"; exit 1; }
-	HC_ODB=$(HC_LAYOUT)/final.odb HC_CORNERS="SS FF" HC_SPEF= HC_OUT=$(HC_DIR)/flow.rpt \
-	    $(PNR_RUN) flow/scripts/hold_compare.tcl > $(HC_DIR)/flow.log 2>&1
+	PR_PATHS=hold PR_SCAN_EN=free PR_ODB=$(HC_LAYOUT)/final.odb PR_CORNERS="SS FF" PR_SPEF= PR_OUT=$(HC_DIR)/flow.rpt \
+	    $(PNR_RUN) flow/scripts/path_report.tcl > $(HC_DIR)/flow.log 2>&1
 	@reference=$$(grep -P 'set_input_delay\t0\.000000\t-clock\tclocks:core_clk\t-min.*ports:pt_in_data\[0\]$$' \
 	    $(HC_SIGNOFF)/timing/func/FF/sta.tsv | grep -oP 'pins:\K\S+'); \
 	test -n "$$reference" || { echo "hold-compare: FAIL: no pt_in_data[0] reference in sign-off's table"; exit 1; }; \
 	echo "hold-compare: sign-off counts pt_in_ budgets from $$reference"; \
-	HC_ODB=$(HC_LAYOUT)/final.odb HC_CORNERS="SS FF" HC_SPEF= HC_REFERENCE="$$reference" HC_OUT=$(HC_DIR)/flow_pin.rpt \
-	    $(PNR_RUN) flow/scripts/hold_compare.tcl > $(HC_DIR)/flow_pin.log 2>&1 && \
-	HC_ODB=$(HC_LAYOUT)/final.odb HC_CORNERS="FF" HC_SPEF=$(HC_SIGNOFF)/parasitics/FF.spef HC_REFERENCE="$$reference" \
-	    HC_OUT=$(HC_DIR)/signoff.rpt $(PNR_RUN) flow/scripts/hold_compare.tcl > $(HC_DIR)/signoff.log 2>&1
+	PR_PATHS=hold PR_SCAN_EN=free PR_ODB=$(HC_LAYOUT)/final.odb PR_CORNERS="SS FF" PR_SPEF= PR_REFERENCE="$$reference" \
+	    PR_OUT=$(HC_DIR)/flow_pin.rpt $(PNR_RUN) flow/scripts/path_report.tcl > $(HC_DIR)/flow_pin.log 2>&1 && \
+	PR_PATHS=hold PR_SCAN_EN=free PR_ODB=$(HC_LAYOUT)/final.odb PR_CORNERS="FF" PR_SPEF=$(HC_SIGNOFF)/parasitics/FF.spef \
+	    PR_REFERENCE="$$reference" PR_OUT=$(HC_DIR)/signoff.rpt $(PNR_RUN) flow/scripts/path_report.tcl > $(HC_DIR)/signoff.log 2>&1
 	@for view in flow flow_pin signoff; do \
 	    printf '%-9s %s\n' $$view "$$(grep -m1 'slack (' $(HC_DIR)/$$view.rpt)"; done
 	@grep -P '^slack\tmin\t\S+\t0\t\S+\tu_pt\S+\tpt_in' $(HC_SIGNOFF)/timing/func/FF/sta.tsv | sort -t$$'\t' -k5 -g \

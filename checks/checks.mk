@@ -137,8 +137,8 @@ test-checks-handoff:
 	@$(call handoff_copy,handoff-timing)
 	sed 's/^library (dcmp_SS)/library (dcmp_FF)/' $(HANDOFF_CASE)/dcmp_SS.lib > $(TEST_DIR)/handoff-timing/views/dcmp_FF.lib
 	$(call expect_failure,handoff-timing,$(call handoff_test,handoff-timing,FF),\
-	    ^FAIL +timing FF late +late clock to output: 2 arcs.*2 outside -3/\+19 ps,\
-	    ^FAIL +timing FF early +early clock to output: 2 arcs.*2 outside -3/\+19 ps,^CHECK handoff FAIL: 2 of)
+	    ^FAIL +timing FF late +late clock to output: 2 arcs.*2 outside -3/\+17.4 ps,\
+	    ^FAIL +timing FF early +early clock to output: 2 arcs.*2 outside -3/\+17.4 ps,^CHECK handoff FAIL: 2 of)
 	@$(call handoff_copy,handoff-missing)
 	rm $(TEST_DIR)/handoff-missing/views/dcmp.spef
 	$(call expect_failure,handoff-missing,$(call handoff_test,handoff-missing,SS),\
@@ -193,8 +193,9 @@ test-signoff-figures:
 	    || { cat $(TEST_DIR)/signoff-figures.log; echo "test-signoff-figures: FAIL: it stopped for another reason"; exit 1; }
 	@echo "test-signoff-figures: the script stopped on a report without slack, as expected"
 
-# the grouping of failing endpoints (flow/scripts/failing_groups.py): a good table passes with its
-# three groups; an endpoint that no group takes and a row that can't be read each stop it
+# the grouping of endpoints (flow/scripts/failing_groups.py): a good table passes with its three
+# groups below 0; an endpoint that no group takes and a row that can't be read each stop it, and stop
+# its grouping by stage (--stages), which also stops on a missing hold table
 GROUPS_CASE = $(CHECK_CASES)/groups
 .PHONY: test-failing-groups
 test-failing-groups:
@@ -203,32 +204,55 @@ test-failing-groups:
 	    || { cat $(TEST_DIR)/groups-good.log; echo "test-failing-groups: FAIL: the good table failed"; exit 1; }
 	@grep -q "^failing_groups: 3 endpoint checks below +0.0 ps over 1 tables" $(TEST_DIR)/groups-good.log \
 	    || { cat $(TEST_DIR)/groups-good.log; echo "test-failing-groups: FAIL: the good table did not give 3 checks"; exit 1; }
-	@for case in stray:"no group takes endpoint u_spare.q_reg/D" unread:"can't read: slack"; do \
-	    name=$${case%%:*}; message=$${case#*:}; \
-	    if python3 flow/scripts/failing_groups.py $(GROUPS_CASE)/$$name > $(TEST_DIR)/groups-$$name.log 2>&1; then \
+	@echo "test-failing-groups: good passed with 3 checks below 0"
+	@for case in stray:"no group takes endpoint u_spare.q_reg/D" unread:"can't read: slack" \
+	    stages/stray:"no stage takes endpoint u_spare.q_reg/D" stages/unread:"can't read: slack" \
+	    stages/good:"good/func/FF/sta.tsv is missing"; do \
+	    name=$${case%%:*}; message=$${case#*:}; table=$${name#stages/}; \
+	    if [ "$$name" = "$$table" ]; then flags=""; else flags="--stages"; fi; \
+	    if python3 flow/scripts/failing_groups.py $$flags $(GROUPS_CASE)/$$table > $(TEST_DIR)/groups-$${name/\//-}.log 2>&1; then \
 	        echo "test-failing-groups: FAIL: $$name passed"; exit 1; fi; \
-	    grep -qF "$$message" $(TEST_DIR)/groups-$$name.log \
-	        || { cat $(TEST_DIR)/groups-$$name.log; echo "test-failing-groups: FAIL: $$name failed for another reason"; exit 1; }; \
+	    grep -qF "$$message" $(TEST_DIR)/groups-$${name/\//-}.log \
+	        || { cat $(TEST_DIR)/groups-$${name/\//-}.log; echo "test-failing-groups: FAIL: $$name failed for another reason"; exit 1; }; \
 	    echo "test-failing-groups: $$name failed as expected: $$message"; \
 	done
-	@echo "test-failing-groups: 3 passed, 0 failed"
+	@echo "test-failing-groups: 6 passed, 0 failed"
 
-# the two grades' configurations differ only in the period (checks/grades.py)
+# the two grades' configurations differ only in the period (checks/grades.py), for each pair of
+# configurations: the 1.06 GHz grade's configuration and design file, then the 1.15 GHz grade's; the
+# base layout's pair and the metal-only ECO's. A pair is added by one line:
+# GRADE_PAIRS += SLOW.toml,SLOW.json,FAST.toml,FAST.json
+GRADE_PAIRS = signoff/dcmp.toml,design.json,signoff/dcmp_fast.toml,design_fast.json
+GRADES_CHECK = $(CHECK_PYTHON) checks/grades.py $(foreach pair,$(GRADE_PAIRS),--pair $(pair))
 .PHONY: check-grades test-check-grades
 check-grades:
-	$(CHECK_PYTHON) checks/grades.py
+	$(GRADES_CHECK)
 
-# a copy of the grades' files whose 1.15 GHz design file runs one bench run more must fail
+# copies of the grades' files, each with one bad file of the 1.15 GHz grade, must each fail that
+# file's item alone: the design file runs one bench run more, the configuration loads the outputs
+# with 5 fF, the functional entry file takes another setup uncertainty
+# $(1) case, $(2) file to spoil, $(3) its sed script
 GRADES_CASE = $(TEST_DIR)/grades
+GRADES_FILES = $(sort $(subst $(comma), ,$(GRADE_PAIRS)) flow/constraints/func.sdc flow/constraints/shift.sdc \
+    flow/constraints/func_fast.sdc flow/constraints/shift_fast.sdc)
+define grades_case
+	@rm -rf $(GRADES_CASE)-$(1)
+	@for file in $(GRADES_FILES); do mkdir -p $(GRADES_CASE)-$(1)/$$(dirname $$file) && cp $$file $(GRADES_CASE)-$(1)/$$file; done
+	@sed -f $(3) $(2) > $(GRADES_CASE)-$(1)/$(2)
+	@cmp -s $(2) $(GRADES_CASE)-$(1)/$(2) \
+	    && { echo "test-check-grades: FAIL: the bad case $(1) no longer changes $(2)"; exit 1; } || true
+endef
+
 test-check-grades:
-	@rm -rf $(GRADES_CASE)
-	@mkdir -p $(GRADES_CASE)/signoff $(GRADES_CASE)/flow/constraints
-	@cp design.json $(GRADES_CASE)/
-	@sed -f $(CHECK_CASES)/grades_plusarg.sed design_fast.json > $(GRADES_CASE)/design_fast.json
-	@cmp -s design_fast.json $(GRADES_CASE)/design_fast.json \
-	    && { echo "test-check-grades: FAIL: the bad case no longer changes design_fast.json"; exit 1; } || true
-	@cp signoff/dcmp.toml signoff/dcmp_fast.toml $(GRADES_CASE)/signoff/
-	@cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/func_fast.sdc \
-	    flow/constraints/shift_fast.sdc $(GRADES_CASE)/flow/constraints/
-	$(call expect_failure,grades,$(CHECK_PYTHON) checks/grades.py $(GRADES_CASE),\
-	    ^FAIL +design rest +the design files differ in bench,^CHECK grades FAIL: 1 of 14)
+	$(call grades_case,design,design_fast.json,$(CHECK_CASES)/grades_plusarg.sed)
+	$(call expect_failure,grades-design,$(GRADES_CHECK) --root $(GRADES_CASE)-design,\
+	    ^FAIL +design rest +design.json and design_fast.json differ in bench,^CHECK grades FAIL: 1 of [0-9]+ items)
+	$(call grades_case,config,signoff/dcmp_fast.toml,$(CHECK_CASES)/grades_config.sed)
+	$(call expect_failure,grades-config,$(GRADES_CHECK) --root $(GRADES_CASE)-config,\
+	    ^FAIL +config rest +signoff/dcmp.toml and signoff/dcmp_fast.toml differ: .load_ff = 4. / .load_ff = 5.,\
+	    ^CHECK grades FAIL: 1 of [0-9]+ items)
+	$(call grades_case,sdc,flow/constraints/func_fast.sdc,$(CHECK_CASES)/grades_sdc.sed)
+	$(call expect_failure,grades-sdc,$(GRADES_CHECK) --root $(GRADES_CASE)-sdc,\
+	    ^FAIL +sdc rest +flow/constraints/func.sdc and flow/constraints/func_fast.sdc differ in more than the period: \
+	    only in func_fast.sdc: .set_clock_uncertainty -setup 20 \[all_clocks\].,^CHECK grades FAIL: 1 of [0-9]+ items)
+	@echo "test-check-grades: the design file, configuration and constraint entry file items each failed on their bad input"

@@ -27,10 +27,16 @@ TIMING_MODE = "func"
 # A model that reads faster than the layout hides a miss at the top, so it may be at most 3 ps
 # optimistic: the model writer and OpenSTA were seen to agree within 1.4 ps on most arcs, and 3 ps
 # leaves room for the tables' rounding. A slower model only costs the top margin, so it may be up to
-# 19 ps (2% of the 943 ps core period) pessimistic: the two timers were seen to differ by up to 12 ps
-# on paths through one complex cell (OA332x1).
+# 2% of the core period pessimistic: the two timers were seen to differ by up to 12 ps on paths
+# through one complex cell (OA332x1), and the largest pessimism on the layout of release 1.2 (r32)
+# is 12.0 ps (setup of an APB input at SS).
+# The read-back is done once for both grades: one layout and one model at each corner serve both,
+# and the arcs compared (setup and hold of the inputs, clock to output) are delays that the period
+# does not move, so the timing session reads the layout with its input and output delays taken out.
+# The one bound is therefore the tighter grade's: 2% of the 1.15 GHz grade's 869 ps, 17.4 ps, which
+# also keeps within the 1.06 GHz grade's 18.9 ps (2% of 943 ps).
 OPTIMISM_PS = 3.0
-PESSIMISM_PS = 19.0
+PESSIMISM_PS = 17.4
 
 failures = []
 count = 0

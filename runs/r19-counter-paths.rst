@@ -16,6 +16,9 @@ Both layouts ran the whole flow from synthesis to GDS with 8 threads. Figures ar
 ``signoff run signoff/dcmp.toml --only timing`` on each layout, in functional mode; the stage table
 is printed by ``flow/scripts/stage_paths.py`` from the command's per-endpoint tables.
 
+``stage_paths.py`` has since been merged into ``flow/scripts/failing_groups.py``, as its
+``--stages`` mode.
+
 - r18 (commit 97e3e76): the counter RTL, every other setting as in r16. Synthesis gave 16,775
   cells (16,871 before). Setup +38.3 ps at SS, hold +5.6 ps at FF.
 - r19 (commit eb9f835): as r18 with the hold margin of every repair raised from 10 to

@@ -50,6 +50,9 @@ name it does not match). Run r13's 3,805 hold buffers came from its log; its lay
 Hold on the pass-through inputs: flow against sign-off
 ------------------------------------------------------
 
+``hold_compare.tcl`` has since been merged with ``path_detail.tcl`` into
+``flow/scripts/path_report.tcl`` (``PR_PATHS=hold``), which ``make hold-compare`` runs.
+
 ``flow/scripts/hold_compare.tcl`` times r19's routed database at FF from ``pt_in_*`` in the
 flow's session (SS and FF loaded, the flow's own extraction) and in one like sign-off's (FF alone,
 sign-off's ``parasitics/FF.spef`` of run r20). Worst path ``pt_in_data[152]`` into

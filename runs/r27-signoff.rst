@@ -14,6 +14,9 @@ step passed, and its figures went into ``runs/signoff.csv``. The figures below a
 ``flow/scripts/signoff_figures.py``, ``flow/scripts/stage_paths.py``, ``flow/scripts/ir_places.py``
 and ``make census`` from r27's report and the layout of r26.
 
+``stage_paths.py`` has since been merged into ``flow/scripts/failing_groups.py``, as its
+``--stages`` mode.
+
 Verdict
 -------
 

@@ -19,6 +19,9 @@ What was run
 - ``make place SYN_DIR=build/syn-b869 FLOW_DIR=build/flow-b869`` on the 1.1 RTL with the flow's
   constraints at 869 ps (8 threads).
 
+``path_detail.tcl`` has since been merged with ``hold_compare.tcl`` into
+``flow/scripts/path_report.tcl`` (``PR_PATHS=setup``).
+
 The 1.06 GHz grade under the new constraint source
 ---------------------------------------------------
 

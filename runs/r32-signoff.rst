@@ -106,6 +106,9 @@ The fill buffer's worst setup is now mc_data[23] into the partial-sum registers 
 two levels, moved there); in 1.1 it was mc_last to mc_ready. The counters are in the APB row:
 +101.2 ps at 869 ps, where 1.1 had +28.1 ps at 943 ps.
 
+``stage_paths.py`` has since been merged into ``flow/scripts/failing_groups.py``, as its
+``--stages`` mode.
+
 Against release 1.1
 -------------------
 

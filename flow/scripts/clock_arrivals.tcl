@@ -4,7 +4,8 @@
 # (CA_SPEF), the functional constraints (SDC_FUNC) and one corner (CA_CORNER), and prints the rising
 # core_clk arrival, early and late, at the clock pins of the registers, of each SRAM kind, and of the
 # registers behind each clock gate that drives more than CA_GATE_MIN of them: count, mean, least
-# and most, in ps. Compares the trees of two layouts where hold repair differs.
+# and most, in ps. Compares the trees of two layouts where hold repair differs. It reads each
+# arrival as the flow's port budgets do, by corner_arrivals of flow/scripts/port_reference.tcl.
 #     CA_ODB=build/flow/cts.odb CA_CORNER=FF CA_OUT=... laypnr -exit flow/scripts/clock_arrivals.tcl
 # A missing input or a kind without sinks stops it with an error.
 
@@ -32,13 +33,28 @@ if {[info exists ::env(CA_SPEF)] && $::env(CA_SPEF) ne ""} {
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-# early and late rising arrival of core_clk at a clock pin, in ps
-proc arrival {pin} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} {
-        return {}
+# early and late rising arrival of core_clk at a clock pin, in ps, as the flow's port budgets read
+# them (corner_arrivals of flow/scripts/port_reference.tcl); none at a pin that core_clk's rising
+# edge does not reach, such as an apb_clk register's
+source flow/scripts/port_reference.tcl
+set scene ""
+foreach candidate [sta::scenes] {
+    if {[string equal -nocase [$candidate name] $::env(CA_CORNER)]} {
+        set scene [$candidate name]
     }
-    return [list $early $late]
+}
+if {$scene eq ""} {
+    puts "clock_arrivals: ERROR: no scene for corner $::env(CA_CORNER)"
+    exit 1
+}
+proc arrival {pin} {
+    if {[catch {corner_arrivals core_clk $::scene [dict create $pin {}]} found]} {
+        if {[string match "corner_reference: no rising arrival of core_clk at *" $found]} {
+            return {}
+        }
+        error $found
+    }
+    return [lindex [dict values $found] 0]
 }
 
 set block [ord::get_db_block]
