@@ -95,27 +95,27 @@ scan: pdn
 
 # global placement, scan chains, repair and detailed placement
 place: scan
-	$(call stage,place,$(STAMPS)/scan.key flow/scripts/place.tcl flow/scripts/reports.tcl,\
-	    $(call settings,PLACE_% SCAN_% UNIT_% READ_%),$(FLOW_DIR)/placed.def,\
+	$(call stage,place,$(STAMPS)/scan.key flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/reports.tcl,\
+	    $(call settings,PLACE_% SCAN_% UNIT_% READ_% SPARE_%),$(FLOW_DIR)/placed.def,\
 	    $(PNR_RUN) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log)
 
 # clock trees, then setup and hold repair at SS and FF
 cts: place
 	$(call stage,cts,$(STAMPS)/place.key flow/scripts/cts.tcl flow/scripts/reports.tcl flow/scripts/port_reference.tcl \
-	    flow/scripts/port_paths.tcl $(CTS_HOOK),\
+	    flow/scripts/port_paths.tcl flow/scripts/port_branches.tcl flow/scripts/scan_order.tcl $(CTS_HOOK),\
 	    $(call settings,CTS_% HOLD_% PORT_%),$(FLOW_DIR)/cts.odb,\
 	    $(PNR_RUN) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log)
 
 # global route with repair on its wires, then detailed route
 route: cts
-	$(call stage,route,$(STAMPS)/cts.key flow/scripts/route.tcl flow/scripts/reports.tcl flow/scripts/port_paths.tcl $(EXTRACT_HOOK),\
-	    $(call settings,ROUTE_% HOLD_% PORT_PATHS_%),$(FLOW_DIR)/route.odb,\
+	$(call stage,route,$(STAMPS)/cts.key flow/scripts/route.tcl flow/scripts/reports.tcl flow/scripts/port_branches.tcl \
+	    $(EXTRACT_HOOK),$(call settings,ROUTE_% HOLD_% PORT_BRANCH_%),$(FLOW_DIR)/route.odb,\
 	    $(PNR_RUN) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log)
 
 # ECO on the routed database: repair on extracted wires, route and extract the changes again
 eco: route
-	$(call stage,eco,$(STAMPS)/route.key flow/scripts/eco.tcl flow/scripts/reports.tcl flow/scripts/port_paths.tcl $(ECO_HOOK),\
-	    $(call settings,ECO_% HOLD_% PORT_PATHS_%),$(FLOW_DIR)/eco.odb,\
+	$(call stage,eco,$(STAMPS)/route.key flow/scripts/eco.tcl flow/scripts/reports.tcl flow/scripts/port_branches.tcl \
+	    $(ECO_HOOK),$(call settings,ECO_% HOLD_% PORT_BRANCH_%),$(FLOW_DIR)/eco.odb,\
 	    $(PNR_RUN) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log)
 
 # filler cells, final database, DEF and netlist

@@ -101,6 +101,31 @@ export SCAN_BAND = 4.32
 # placement
 export PLACE_DENSITY = 0.60
 
+# spare cells for metal-only changes (flow/scripts/spares.tcl), placed after the first global placement
+# - reach: every functional cell within 15 um of a cluster (a regular grid of 21 um pitch would do on
+#   an open core: 34 points); the macros cut the standard-cell area into channels and bands, and the
+#   greedy cover takes 51 clusters here, the APB corner's included
+# - a full cluster: two inverters, two buffers, one each of NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2
+#   and AO22 (the kit has no two-input multiplexer: AO22 with a spare inverter on one select serves),
+#   two scan flops and the tie cell, 15 cells; where a reach cluster's disc held fewer than 200 cells
+#   not yet covered, it takes the small mix: one inverter, buffer, NAND2, NOR2, AOI21 and OAI21, one
+#   scan flop and the tie cell, 8 cells (those gates make any function of a small patch)
+# - density: 4 more full clusters where the logic is densest, 7.5 um from the others
+# On the netlist of release 1.2 this gives 55 clusters (22 full, 33 small) and 594 cells, about 2.3% of
+# the placed cells; 2% would be about 500 cells, but the reach needs 51 clusters.
+export SPARE_REACH = 15
+export SPARE_FULL_CELLS = 200
+export SPARE_DENSE_REACH = 7.5
+export SPARE_DENSE_CLUSTERS = 4
+export SPARE_GATES = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+    NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R \
+    AO22x1_ASAP7_75t_R
+export SPARE_FLOPS = SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_SMALL_GATES = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+    AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+export SPARE_SMALL_FLOPS = SDFHx1_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+
 # units of the pipeline for the timing reports: name and cell pattern
 export UNIT_GROUPS = input u_in.* header u_hdr.* extractor u_extract.* lane g_lane* return_buffer u_rbuf.* \
     apb u_apb.* pass_through u_pt.*
@@ -116,7 +141,16 @@ export CTS_MAX_SKEW = 25
 export CTS_MACRO_CLOCK_PINS = clk wclk rclk
 # Each SRAM's clock buffer hangs this many buffers above the leaf net of its nearest register.
 export CTS_MACRO_LEVELS = 1
-export CTS_SETUP_MARGIN = 10
+# Every setup repair aims at 20 ps at 869 ps: the flow's view of mc_data[31:0] into the partial sums
+# moved between +6.5 and +21 ps from one layout to the next with placement and repair alone, and the
+# grade may not fall below release 1.2's +14.3 ps; at 10/5/5 ps sign-off read +10.8 ps on the same
+# netlist where 20/20/20 ps gave +18.3 ps (runs/r45-base.rst).
+export CTS_SETUP_MARGIN = 20
+# options of the hold repair after the tree
+export CTS_HOLD_ARGS =
+# after the tree, each scan chain in falling order of clock arrival at FF, in bins of this many ps
+# (flow/scripts/scan_order.tcl)
+export CTS_SCAN_ORDER_BIN = 1
 
 # port budgets: registers within this many ps of the mean arrival count as tied with it, and the flow
 # takes the bound of the pick among them (flow/scripts/port_reference.tcl). The flow's and sign-off's
@@ -134,12 +168,17 @@ export PORT_REFERENCE_TIE = 1.0
 # Sign-off's hold at FF must then show at least the 6 ps; the integration notes give it.
 export HOLD_MARGIN = 7
 
-# paths from port to port that hold repair leaves alone (flow/scripts/port_paths.tcl): the flow's
-# timer reads them without the reference register's common clock path, which sign-off takes off
-export PORT_PATHS_KEPT = mc_last>mc_ready
+# paths from port to port whose cells are placed between their pins (flow/scripts/port_paths.tcl)
+export PORT_PATHS = mc_last>mc_ready
+
+# input ports whose registers get a branch of their own for hold delay (flow/scripts/port_branches.tcl)
+export PORT_BRANCH_INPUTS = mc_data*
+export PORT_BRANCH_BUFFER = BUFx2_ASAP7_75t_R
 
 # routing
-export ROUTE_SETUP_MARGIN = 5
+export ROUTE_SETUP_MARGIN = 20
+# options of the hold repair on the global routes
+export ROUTE_HOLD_ARGS =
 
 # fill and stream
 # Fillers come in each threshold flavour that the rows hold. The kit's SRAM abstracts come with no
@@ -149,4 +188,11 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # ECO on the routed database
 export ECO_ROUNDS = 3
-export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_MARGIN = 20
+# The routed repair pads only the ends that miss the hold margin. Without -hold_missed_only it also
+# pads ends that meet the margin, to keep slack in hand, once any end misses: on the layout of commit
+# 8fcd1ab's flow with spares, two ends at 6.89 ps brought 763 hold buffers; with it, two resized cells
+# met the margin (7.20 ps) and no buffer was added. On r32 a false miss of the flow's timer on
+# mc_last to mc_ready set it off (747 buffers); on r26 no end missed and it added none. The margin
+# itself holds the flow-to-sign-off spread and the part kept for the chip (HOLD_MARGIN).
+export ECO_HOLD_ARGS = -hold_missed_only

@@ -154,3 +154,26 @@ set_max_delay $grade_period -ignore_clock_latency -from [get_clocks apb_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Nor from apb_clk to core_clk.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# paths from port to port, in the layout flow
+# mc_last to mc_ready runs through the block in gates alone, and both its budgets count from the one
+# reference register. Sign-off takes that register's clock path off the path (common clock credit),
+# so that the check is period - 380 - 380 - 28 ps of setup uncertainty for the gates, and 8 ps of hold
+# uncertainty; the layout tool's timer gives no such credit on a path from port to port and read it
+# 28.6 ps worse at SS and 23.8 ps worse at FF on r32. The flow therefore times this path on a virtual
+# clock with no latency, which is the same check with the credit taken in full, and takes it off the
+# core_clk budgets, which stay for every other path of the two ports. The exception within core_clk
+# removes no check: the virtual clock's check replaces it, term by term equal to sign-off's.
+if {[info exists port_reference_corners]} {
+    create_clock -name core_clk_ports -period $core_period
+    set_clock_uncertainty -setup 28 [get_clocks core_clk_ports]
+    set_clock_uncertainty -hold 8 [get_clocks core_clk_ports]
+    set_input_delay -clock core_clk_ports -max $mc_budget -add_delay [get_ports mc_last]
+    set_input_delay -clock core_clk_ports -min 0 -add_delay [get_ports mc_last]
+    set_output_delay -clock core_clk_ports -max $mc_budget -add_delay [get_ports mc_ready]
+    set_output_delay -clock core_clk_ports -min 0 -add_delay [get_ports mc_ready]
+    set_false_path -from [get_clocks core_clk] -to [get_clocks core_clk_ports]
+    set_false_path -from [get_clocks core_clk_ports] -to [get_clocks core_clk]
+    set_false_path -from [get_clocks core_clk] -through [get_nets -of_objects [get_ports mc_last]] \
+        -to [get_ports mc_ready]
+}

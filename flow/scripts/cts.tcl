@@ -111,13 +111,26 @@ estimate_parasitics -placement
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-# repair limits, setup and hold at both corners
+# scan chains again, each in falling order of clock arrival at FF (flow/scripts/scan_order.tcl)
+source flow/scripts/scan_order.tcl
+set chains [scan_order::chains $block]
+set arrivals [scan_order::arrivals FF]
+scan_order::hop_report $chains $arrivals "as placed"
+scan_order::restitch $block $chains $arrivals $::env(FLOW_DIR)/scan_chains_cts.rpt
+scan_order::hop_report [scan_order::chains $block] $arrivals "by arrival"
+estimate_parasitics -placement
+
+# repair limits, setup and hold at both corners; registers on input ports shared with logic get a
+# branch of their own, and hold delay goes on the branches, not the trunks (flow/scripts/port_branches.tcl)
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+source flow/scripts/port_branches.tcl
+port_branches::split
+port_branches::clear_trunks
+set kept [port_branches::hold_trunks]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(CTS_HOLD_ARGS)
+port_branches::release $kept
 source flow/scripts/port_paths.tcl
-set kept [keep_port_paths]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-release_port_paths $kept
 place_port_paths
 detailed_placement
 check_placement -verbose

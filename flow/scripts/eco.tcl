@@ -11,11 +11,12 @@ set_propagated_clock [all_clocks]
 source $::env(EXTRACT_HOOK)
 read_sdc $::env(SDC_FUNC)
 
-# repair setup, hold and limits on extracted wires, and route the changes
-source flow/scripts/port_paths.tcl
-set kept [keep_port_paths]
+# repair setup, hold and limits on extracted wires, and route the changes; hold delay goes on the
+# register branches of input ports, not their trunks (flow/scripts/port_branches.tcl)
+source flow/scripts/port_branches.tcl
+set kept [port_branches::hold_trunks]
 source $::env(ECO_HOOK)
-release_port_paths $kept
+port_branches::release $kept
 
 # check the rules once more and save the stage
 drt::check_drc -output_file $::env(FLOW_DIR)/eco_drc.rpt

@@ -60,6 +60,10 @@ proc source_of {net} {
     return ""
 }
 
+# spare cells, before the chains, so that their flops join their domain's chains
+source flow/scripts/spares.tcl
+spares::insert $block
+
 # sort the scan flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -166,6 +170,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+spares::reach_report $block
 
 # save the stage
 write_db $::env(FLOW_DIR)/place.odb

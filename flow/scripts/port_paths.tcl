@@ -1,64 +1,19 @@
-# Paths from port to port that hold repair leaves alone
+# Paths from port to port, placed by their pins
 #
 # mc_last to mc_ready runs through the block in one gate (the locked testbench keeps it
-# combinational), and its budget counts from one reference register at both ends. Sign-off takes the
-# reference's common clock path off such a path; the flow's timer does not: on r26 it read the path
-# 36 ps worse at SS than sign-off, and on r32 the flow read its hold at FF 23.8 ps worse (-3.6
-# against +20.2 ps, the flow's bound on the reference register included). It paid for that in
-# hold: r26 put a 43.6 ps hold buffer on it, where sign-off read +35.8 ps of hold at FF with the
-# buffer and +19.3 ps short of setup at 869 ps. The nets of each path in PORT_PATHS_KEPT (pairs
-# FROM>TO) are marked dont_touch around hold repair, so that no hold buffer is put on them; their
-# hold is then sign-off's to judge (at least the 6 ps kept for the chip, as everywhere).
+# combinational), with 869 - 760 - 28 = 81 ps at 869 ps for input buffer, logic, output buffer and
+# wire. The constraints time it with the common clock credit that sign-off takes
+# (flow/constraints/dcmp.sdc, last section), so hold repair treats it as any other path.
+# PORT_PATHS names such paths as pairs FROM>TO.
 
-proc port_path_nets {pair} {
-    lassign [split $pair >] from to
-    set paths [find_timing_paths -from [get_ports $from] -to [get_ports $to] -path_delay max -group_path_count 1]
-    if {[llength $paths] != 1} {
-        error "port_paths: no path from $from to $to"
-    }
-    set nets {}
-    foreach pin [[[lindex $paths 0] path] pins] {
-        set name [get_full_name $pin]
-        set object [expr {[$pin is_top_level_port] ? [get_ports $name] : [get_pins $name]}]
-        set net [get_nets -quiet -of_objects $object]
-        if {[llength $net] == 1 && [lsearch -exact $nets [get_full_name $net]] < 0} {
-            lappend nets [get_full_name $net]
-        }
-    }
-    if {[llength $nets] < 2} {
-        error "port_paths: the path from $from to $to has [llength $nets] nets"
-    }
-    return $nets
-}
-
-# mark the nets of every kept path dont_touch and return them
-proc keep_port_paths {} {
-    set kept {}
-    foreach pair $::env(PORT_PATHS_KEPT) {
-        set nets [port_path_nets $pair]
-        foreach name $nets {
-            set_dont_touch [get_nets $name]
-        }
-        puts "port paths: $pair kept from hold repair: [llength $nets] nets: $nets"
-        lappend kept {*}$nets
-    }
-    return $kept
-}
-
-proc release_port_paths {kept} {
-    foreach name $kept {
-        unset_dont_touch [get_nets $name]
-    }
-}
-
-# place the cells of every kept path beside its pins, in path order from the input pin to the
+# place the cells of every such path beside its pins, in path order from the input pin to the
 # output pin, for the detailed placer to legalise: the placer had put mc_last to mc_ready's three
 # cells 15 um east of their pins (layout r30), 15 ps of wire on a path of 81 ps
 proc place_port_paths {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]] core_left core_right
-    foreach pair $::env(PORT_PATHS_KEPT) {
+    foreach pair $::env(PORT_PATHS) {
         lassign [split $pair >] from to
         set ends {}
         foreach port [list $from $to] {

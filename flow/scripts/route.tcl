@@ -16,10 +16,12 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FUNC)
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-source flow/scripts/port_paths.tcl
-set kept [keep_port_paths]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-release_port_paths $kept
+source flow/scripts/port_branches.tcl
+port_branches::split
+port_branches::clear_trunks
+set kept [port_branches::hold_trunks]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ROUTE_HOLD_ARGS)
+port_branches::release $kept
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(FLOW_DIR)/groute_congestion.rpt -verbose
