@@ -13,11 +13,12 @@ census_command = python3 flow/scripts/buffer_census.py --synth $(1) --kit $(2) -
 
 .PHONY: census test-census
 
-# buffers and inverters by origin, hold buffers by the class of path
+# buffers and inverters by origin, hold buffers by the class of path, spare cells by master
 census:
 	$(call census_command,$(CENSUS_SYNTH),$(CENSUS_KIT),$(CENSUS_FLOW),$(CENSUS_DIR)/$(CENSUS_RUN))
 
-# the census on a layout folder without its ECO database, then on a cut synthesised netlist
+# the census on a layout folder without its ECO database, on a cut synthesised netlist, then on the
+# census layout with a placement log whose spare line disagrees with the spare cells of its databases
 CENSUS_CASE = $(CHECK_DIR)/test/census
 CENSUS_INPUTS = floorplan.odb pdn.odb scan.odb place.odb cts.odb groute.odb route.odb eco.odb final.odb \
     place.log cts.log route.log eco.log eco_summary.txt
@@ -35,4 +36,26 @@ test-census:
 	    $(call census_command,$(CHECK_CASES)/census_cut.v,$(CENSUS_CASE)/kit,$(CENSUS_CASE)/flow,$(CENSUS_CASE)/work),\
 	    ^FAIL census: synthesised netlist $(CHECK_CASES)/census_cut.v: 1 module headers and 0 endmodule lines,\
 	    ^CENSUS FAIL: input)
+	@mkdir -p $(CENSUS_CASE)/spares
+	@for input in $(CENSUS_INPUTS); do \
+	    test -f $(CENSUS_FLOW)/$$input || { echo "test-census: FAIL: $(CENSUS_FLOW)/$$input is missing"; exit 1; }; \
+	    ln -sf $(abspath $(CENSUS_FLOW))/$$input $(CENSUS_CASE)/spares/$$input; \
+	done
+	@rm $(CENSUS_CASE)/spares/place.log
+	sed -f $(CHECK_CASES)/census_spares.sed $(CENSUS_FLOW)/place.log > $(CENSUS_CASE)/spares/place.log
+	$(call expect_failure,census-spares,\
+	    $(call census_command,$(CENSUS_SYNTH),$(CENSUS_KIT),$(CENSUS_CASE)/spares,$(CENSUS_CASE)/work),\
+	    ^FAIL census: spare cells: place.log says 1 cells in 1 clusters$(comma) but place.odb holds [0-9]+ in [0-9]+,\
+	    ^CENSUS FAIL: 1 of the totals do not add up)
 	@echo "test-census: the census failed on each bad input, for the expected reason"
+
+# Picture of the layout with its spare-cell clusters (red boxes) over the macros and standard cells
+SPARE_PICTURE_DEF = $(FLOW_DIR)/final.def
+SPARE_PICTURE_PNG = build/flow/spares.png
+SPARE_PICTURE_PYTHON = $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
+.PHONY: spare-picture
+spare-picture:
+	@mkdir -p $(dir $(SPARE_PICTURE_PNG))
+	$(SPARE_PICTURE_PYTHON) flow/scripts/spare_picture.py --def $(SPARE_PICTURE_DEF) --lef-list $(KIT_DIR)/lef.list \
+	    --out $(SPARE_PICTURE_PNG)

@@ -26,7 +26,19 @@ Origin
     repairs on global routes in flow/scripts/route.tcl. A name that the stage cannot have given
     (hold* before the clock tree, clkbuf_* after it, a port buffer after placement, any cell added by
     the finish) is counted as origin unclear. The stage logs' counts of inserted hold, port and clock
-    buffers bound the counts found: more found than a log inserted fails the run.
+    buffers bound the counts found: more found than a log inserted fails the run. Spare cells are
+    not among these rows (below).
+
+Spare cells
+    The cells that the placement stage puts in clusters for later metal-only changes
+    (flow/scripts/spares.tcl), named spare_<cluster>_tie, spare_<cluster>_dff<i> and
+    spare_<cluster>_g<i>_<cell>, are a class of their own, counted by master and in total with
+    their clusters (table 4). Their inverters and buffers are not counted by origin: table 1 gives
+    them on a row of their own below its total, and the reconciliation with the flow's summary,
+    which counts them, names them. The placement log's line "spares: N cells in K clusters" (none:
+    no spares) must give the spare cells and clusters found in place.odb and in final.odb, every
+    spare cell must date from placement, every cluster hold one tie cell, and an instance named
+    spare_* must have one of the forms above, or the run fails.
 
 Class of a hold buffer's path
     From each hold buffer the census walks forward through buffers and inverters, and then through
@@ -44,6 +56,10 @@ Class of a hold buffer's path
     The column "several" counts the buffers of a row that reach more than one end class (SRAM,
     scan, output port, end unit) or start at ports of more than one group.
     The rows of the hold table add up to the hold buffers of the origin table, or the run fails.
+    A line under the table counts the hold buffers on a spare flop's scan path: those that reach a
+    spare flop's SI pin through buffers and inverters alone, or that buffers and inverters alone
+    lead back to from a spare flop's output; they stay in their class (scan stitching, or scan_in
+    for a chain that starts at a spare flop).
 
 Exit status 1, with a FAIL line, on a missing or unreadable input, a dump that did not complete,
 a synthesised netlist that is not the layout's, or totals that do not add up.
@@ -66,6 +82,9 @@ SUMMARY = "eco_summary.txt"
 MACRO_NAMES = {"fakeram7_256x32": "dictionary", "fakeregfile_64x64": "return buffer"}
 PORT_GROUPS = ["mc_", "lc_", "apb_", "pt_in_", "scan_in"]
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"spare_(\d+)_(tie|dff\d+|g\d+_[A-Za-z0-9]+)")
+SPARE_LOG = re.compile(r"^spares:\s+(\d+)\s+cells\s+in\s+(\d+)\s+clusters\s*$", re.M)
 
 
 class CensusError(Exception):
@@ -239,6 +258,27 @@ def read_logs(flow):
     return counts
 
 
+def read_spare_log(flow):
+    """Spare cells and clusters that the placement log's "spares: N cells in K clusters" line gives;
+    no such line is no spares, two of them or a spares line about clusters in another form is an error."""
+    path = os.path.join(flow, STAGE_LOGS["place"])
+    with open(path, errors="replace") as handle:
+        text = handle.read()
+    counts = [(int(cells), int(clusters)) for cells, clusters in SPARE_LOG.findall(text)]
+    unread = [line for line in text.splitlines() if line.startswith("spares:") and "clusters" in line
+              and not SPARE_LOG.match(line)]
+    if unread or len(counts) > 1:
+        raise CensusError("%s: can't read the spare cells: %s" % (path, "; ".join(unread[:2]) or
+                                                                  "%d lines 'spares: N cells in K clusters'" % len(counts)))
+    return counts[0] if counts else (0, 0)
+
+
+def spare_cluster(name):
+    """Cluster of a spare cell's name, or None for a name not of the spare forms."""
+    match = SPARE_NAME.fullmatch(name)
+    return int(match.group(1)) if match else None
+
+
 def read_summary(flow):
     path = os.path.join(flow, SUMMARY)
     figures = {}
@@ -379,7 +419,7 @@ class Graph:
             if cell["pins"].get(pin, ("", None, False))[2]:
                 return ("clock pin", inst)
             if pin == "SI":
-                return ("scan", "SI")
+                return ("scan", "SI spare" if spare_cluster(inst) is not None else "SI")
             return ("reg", self.unit(inst))
         return None
 
@@ -484,6 +524,27 @@ def classify(graph, inst, unit_order):
     return row, end_classes, port_classes, start_unit, end_unit
 
 
+def spare_scan(graph, inst):
+    """Whether a hold buffer sits on a spare flop's scan path: (into a spare flop's SI pin through
+    buffers and inverters alone, out of a spare flop's output through buffers and inverters alone)."""
+    out = next(iter(graph.out_net.get(inst, {}).values()), None)
+    into = out is not None and ("scan", "SI spare") in graph.forward(out, True)
+    net = next(iter(graph.in_pins.get(inst, {}).values()), None)
+    seen = set()
+    from_spare = False
+    while net is not None:
+        driver = graph.driver.get(net)
+        if driver is None or driver[0] != "pin" or driver[1] in seen:
+            break
+        seen.add(driver[1])
+        if graph.is_buffer(driver[1]):
+            net = next(iter(graph.in_pins.get(driver[1], {}).values()), None)
+            continue
+        from_spare = bool(graph.cell(driver[1]).get("sequential")) and spare_cluster(driver[1]) is not None
+        break
+    return into, from_spare
+
+
 def short_class(name):
     """End class in a few words, for the detail lines."""
     for prefix, short in (("into SRAM pins: ", ""), ("register to register, end in ", ""),
@@ -547,6 +608,7 @@ def main():
         progress("reading the synthesised netlist %s" % args.synth)
         synth = read_synth_netlist(args.synth)
         logs = read_logs(flow)
+        spare_log = read_spare_log(flow)
         summary = read_summary(flow)
 
         # dump every stage database, then read them
@@ -587,10 +649,15 @@ def main():
         _, width, height = masters[master]
         return width * height / float(dbu * dbu)
 
-    buffers = {name: master for name, master in final.items()
-               if liberty.get(master, {}).get("kind") in ("buffer", "inverter")}
+    # spare cells, a class of their own: out of the buffers by origin
+    spares = {name: master for name, master in final.items() if name.startswith(SPARE_PREFIX)}
+    all_buffers = {name: master for name, master in final.items()
+                   if liberty.get(master, {}).get("kind") in ("buffer", "inverter")}
+    spare_buffers = {name: master for name, master in all_buffers.items() if name in spares}
+    buffers = {name: master for name, master in all_buffers.items() if name not in spares}
     origin = {name: origin_of(name, first[name], synth) for name in buffers}
     by_name = {name for name, master in final.items() if master.startswith(("BUF", "INV", "HB"))}
+    spare_by_name = by_name & set(spares)
     cells = [name for name, master in final.items() if master not in masters or not masters[master][0]]
     cells = [name for name in cells if not final[name].startswith(PHYSICAL)]
     synth_not_buffer = sorted(name for name in buffers if origin[name] == "synthesis"
@@ -638,28 +705,50 @@ def main():
         if bound is not None and len(names) > bound:
             failures.append("%s at %s: %d found, but the stage log inserted %d" % (label, stage, len(names), bound))
     say("-" * len(header))
-    say("%-46s %-8s %-30s %7s %9s %7s %9.1f" % ("total", "", "", fmt_int(total["buffer"]), fmt_int(total["inverter"]),
-                                               fmt_int(len(buffers)), total_area))
+    say("%-46s %-8s %-30s %7s %9s %7s %9.1f" % ("total, without the spare cells", "", "", fmt_int(total["buffer"]),
+                                               fmt_int(total["inverter"]), fmt_int(len(buffers)), total_area))
+    spare_kinds = Counter(liberty[master]["kind"] for master in spare_buffers.values())
+    spare_buffer_area = sum(area(master) for master in spare_buffers.values())
+    say("%-46s %-8s %-30s %7s %9s %7s %9.1f %8s" % ("spare cells' buffers and inverters (table 4)", "place", "spare_*",
+                                                    fmt_int(spare_kinds["buffer"]), fmt_int(spare_kinds["inverter"]),
+                                                    fmt_int(len(spare_buffers)), spare_buffer_area, "-"))
+    say("%-46s %-8s %-30s %7s %9s %7s %9.1f" % ("all buffers and inverters of final.odb", "", "",
+                                               fmt_int(total["buffer"] + spare_kinds["buffer"]),
+                                               fmt_int(total["inverter"] + spare_kinds["inverter"]),
+                                               fmt_int(len(buffers) + len(spare_buffers)), total_area + spare_buffer_area))
     say("")
     say("log: buffers that the stage log says its repair inserted (RSZ-0027/0028 port, CTS-0018 tree,")
     say("cts.tcl SRAM clock buffers, RSZ-0032 hold); the rows may be lower where a later repair took some out.")
     say("Stages whose databases added no buffer or inverter (floorplan, pdn, scan, route, final) have no row.")
+    if any(spare_log):
+        say("Spare cells are in neither the rows by origin nor their total: %s says that placement put %s spare cells"
+            % (STAGE_LOGS["place"], fmt_int(spare_log[0])))
+        say("in %s clusters; table 4 counts them against that line, the spare row gives their buffers and inverters."
+            % fmt_int(spare_log[1]))
+    else:
+        say("Spare cells are in neither the rows by origin nor their total; %s has no spares line (no spare cells)," %
+            STAGE_LOGS["place"])
+        say("and table 4 counts them against that; the spare row gives their buffers and inverters.")
     if rows.get("unclear"):
         say("origin unclear: " + ", ".join(sorted(rows["unclear"])[:20]))
     if synth_not_buffer:
         say("synthesised instances that are buffers only in the layout: %d (%s)" %
             (len(synth_not_buffer), ", ".join(synth_not_buffer[:5])))
-    if sum(len(names) for names in rows.values()) != len(buffers):
-        failures.append("origin rows hold %d of %d buffers and inverters"
-                        % (sum(len(names) for names in rows.values()), len(buffers)))
+    if sum(len(names) for names in rows.values()) + len(spare_buffers) != len(all_buffers):
+        failures.append("origin rows hold %d and the spare row %d of %d buffers and inverters"
+                        % (sum(len(names) for names in rows.values()), len(spare_buffers), len(all_buffers)))
 
     # reconciliation with the flow's own count
-    differ = Counter(final[name] for name in set(buffers) ^ by_name)
+    differ = Counter(final[name] for name in set(all_buffers) ^ by_name)
+    spare_cells = [name for name in cells if name in spares]
     say("")
-    say("Cells of final.odb without fill, taps and macros: %s (%s: cells %s)" %
-        (fmt_int(len(cells)), SUMMARY, fmt_int(int(summary["cells"]))))
-    say("Buffers and inverters by Liberty function: %s; by the flow's name rule BUF*/INV*/HB*: %s (%s: buffers %s)" %
-        (fmt_int(len(buffers)), fmt_int(len(by_name)), SUMMARY, fmt_int(int(summary["buffers"]))))
+    say("Cells of final.odb without fill, taps and macros: %s, of them %s spare cells (%s: cells %s)" %
+        (fmt_int(len(cells)), fmt_int(len(spare_cells)), SUMMARY, fmt_int(int(summary["cells"]))))
+    say("Buffers and inverters by Liberty function: %s = %s by origin + %s spare; by the flow's name rule" %
+        (fmt_int(len(all_buffers)), fmt_int(len(buffers)), fmt_int(len(spare_buffers))))
+    say("BUF*/INV*/HB*: %s = %s + %s spare (%s: buffers %s, the spare cells included)" %
+        (fmt_int(len(by_name)), fmt_int(len(by_name) - len(spare_by_name)), fmt_int(len(spare_by_name)), SUMMARY,
+         fmt_int(int(summary["buffers"]))))
     if differ:
         say("cells that the two rules count differently: " +
             ", ".join("%s %d" % (master, count) for master, count in sorted(differ.items())))
@@ -680,8 +769,16 @@ def main():
     several = Counter()
     pairs = Counter()
     port_ends = defaultdict(Counter)
+    spare_rows = Counter()
+    spare_ways = Counter()
     for name in sorted(hold):
         row, end_classes, port_classes, start_unit, end_unit = classify(graph, name, unit_order)
+        into, from_spare = spare_scan(graph, name)
+        if into or from_spare:
+            spare_rows[row] += 1
+            spare_ways["into"] += into
+            spare_ways["out of"] += from_spare
+            spare_ways["both"] += into and from_spare
         if row not in class_order:
             class_order.insert(len(class_order) - 1, row)
         placed[row].append(name)
@@ -731,6 +828,11 @@ def main():
          ", ".join("%s %s" % (stage, fmt_int(origin_hold[stage])) for stage in stage_names)))
     if placed_total != len(hold) or any(column_total[stage] != origin_hold[stage] for stage in stage_names):
         failures.append("hold classes sum to %d, table 1 has %d hold buffers" % (placed_total, len(hold)))
+    say("On a spare flop's scan path: %s hold buffers (%s); into a spare flop's SI %s, out of one %s, both %s." %
+        (fmt_int(sum(spare_rows.values())),
+         ", ".join("%s %s" % (re.sub(r" \(.*|^from input ports: ", "", row), fmt_int(spare_rows[row]))
+                   for row in class_order if spare_rows[row]) or "in no row",
+         fmt_int(spare_ways["into"]), fmt_int(spare_ways["out of"]), fmt_int(spare_ways["both"])))
 
     # start and end units of the register-to-register rows
     if pairs:
@@ -750,6 +852,77 @@ def main():
         say("start: the first of the start's units in UNIT_GROUPS order ('-': from constants only,")
         say("'SRAM read': an SRAM output); end: the unit of the row in table 2.")
 
+    # spare cells by master, their clusters, and their count against the placement log
+    say("")
+    say("4. Spare cells of final.odb by master (spare_<cluster>_<kind>, placed for metal-only changes)")
+    say("")
+    header = "%-28s %-10s %7s %9s %9s" % ("master", "function", "cells", "clusters", "area um2")
+    say(header)
+    say("-" * len(header))
+    clusters = defaultdict(list)
+    for name, master in spares.items():
+        cluster = spare_cluster(name)
+        if cluster is not None:
+            clusters[cluster].append(name)
+
+    def function(master):
+        cell = liberty.get(master, {})
+        inputs = [pin for pin, fact in cell.get("pins", {}).items() if fact[0] == "input"]
+        if cell.get("kind"):
+            return cell["kind"]
+        if cell.get("sequential"):
+            return "scan flop" if "SI" in inputs else "register"
+        return "gate" if inputs else "tie"
+
+    function_order = ["inverter", "buffer", "gate", "scan flop", "register", "tie"]
+    by_master = Counter(spares.values())
+    spare_area = 0.0
+    for master in sorted(by_master, key=lambda master: (function_order.index(function(master)), master)):
+        held = sum(1 for names in clusters.values() if any(spares[name] == master for name in names))
+        spare_area += by_master[master] * area(master)
+        say("%-28s %-10s %7s %9s %9.1f" % (master, function(master), fmt_int(by_master[master]), fmt_int(held),
+                                           by_master[master] * area(master)))
+    say("-" * len(header))
+    say("%-28s %-10s %7s %9s %9.1f" % ("total", "", fmt_int(len(spares)), fmt_int(len(clusters)), spare_area))
+    say("")
+    sizes = Counter(len(names) for names in clusters.values())
+    say("clusters: %s (%s)" % (fmt_int(len(clusters)), ", ".join("%d of %d cells" % (sizes[size], size)
+                                                                 for size in sorted(sizes, reverse=True)) or "none"))
+    place_spares = [name for name in stage_instances["place"] if name.startswith(SPARE_PREFIX)]
+    place_clusters = {spare_cluster(name) for name in place_spares} - {None}
+    log_line = "spares: %d cells in %d clusters" % spare_log
+    say("%s; place.odb holds %s spare cells in %s clusters, final.odb %s in %s" %
+        ("%s: \"%s\"" % (STAGE_LOGS["place"], log_line) if any(spare_log) else
+         "%s: no line \"spares: N cells in K clusters\" (no spares)" % STAGE_LOGS["place"],
+         fmt_int(len(place_spares)), fmt_int(len(place_clusters)), fmt_int(len(spares)), fmt_int(len(clusters))))
+    flops = [name for name, master in spares.items() if liberty.get(master, {}).get("sequential")]
+    chained = [name for name in flops if graph.driver.get(graph.in_pins[name].get("SI"), ("none",))[0] != "none"]
+    clocked = [name for name in flops if graph.driver.get(graph.in_pins[name].get("CLK"), ("none",))[0] != "none"]
+    say("spare flops: %s, with a driven SI pin (on a scan chain) %s, with a driven CLK pin %s" %
+        (fmt_int(len(flops)), fmt_int(len(chained)), fmt_int(len(clocked))))
+    resized = sorted(name for name in spares if stage_instances["place"].get(name, spares[name]) != spares[name])
+    say("spare cells whose master changed since place.odb: %s%s" %
+        (fmt_int(len(resized)), (" (%s)" % ", ".join(resized[:5])) if resized else ""))
+    say("The spare cells are counted in the cells of %s and their buffers and inverters in its buffers;" % SUMMARY)
+    say("table 1 keeps them out of its rows by origin and its total.")
+    if (len(place_spares), len(place_clusters), len(spares), len(clusters)) != spare_log * 2:
+        failures.append("spare cells: %s says %d cells in %d clusters, but place.odb holds %d in %d and final.odb %d in %d"
+                        % (STAGE_LOGS["place"], spare_log[0], spare_log[1], len(place_spares), len(place_clusters),
+                           len(spares), len(clusters)))
+    malformed = sorted(name for name in spares if spare_cluster(name) is None)
+    if malformed:
+        failures.append("%d instances named %s* are not spare_<cluster>_tie, _dff<i> or _g<i>_<cell>: %s"
+                        % (len(malformed), SPARE_PREFIX, ", ".join(malformed[:5])))
+    not_placed = sorted(name for name in spares if first[name] != "place")
+    if not_placed:
+        failures.append("%d spare cells do not date from place.odb: %s"
+                        % (len(not_placed), ", ".join("%s (%s)" % (name, first[name]) for name in not_placed[:5])))
+    ties = Counter(spare_cluster(name) for name, master in spares.items() if function(master) == "tie")
+    odd = sorted(cluster for cluster in clusters if ties[cluster] != 1)
+    if odd:
+        failures.append("%d spare clusters without exactly one tie cell: %s"
+                        % (len(odd), ", ".join("spare_%d (%d)" % (cluster, ties[cluster]) for cluster in odd[:5])))
+
     say("")
     for failure in failures:
         say("FAIL census: " + failure)
@@ -757,8 +930,9 @@ def main():
     if failures:
         say("CENSUS FAIL: %d of the totals do not add up (%.1f s)" % (len(failures), elapsed))
     else:
-        say("CENSUS PASS: %s buffers and inverters, %s of them hold buffers, every one in exactly one row (%.1f s)"
-            % (fmt_int(len(buffers)), fmt_int(len(hold)), elapsed))
+        say("CENSUS PASS: %s buffers and inverters and %s spare cells (%s of them buffers and inverters), %s hold "
+            "buffers, every one in exactly one row (%.1f s)"
+            % (fmt_int(len(buffers)), fmt_int(len(spares)), fmt_int(len(spare_buffers)), fmt_int(len(hold)), elapsed))
     for line in lines:
         print(line)
     out = args.out or os.path.join(work, "census.txt")
