@@ -16,14 +16,18 @@ include tests/range/range.mk
 include tests/counter/counter.mk
 include checks/checks.mk
 include flow/census.mk
+include eco/eco.mk
+include eco/layout.mk
 
 .PHONY: synth-unit run-stage hold-compare ci signoff model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
     so-layout test-libset clean
 
 STAMPS = $(FLOW_DIR)/stamps
-# the two grades of the one layout: 1.06 GHz (signoff/dcmp.toml) and 1.15 GHz (signoff/dcmp_fast.toml);
-# the layout closes at the faster, which the layout checks and the early run judge
-SIGNOFF_CONFIGS = signoff/$(DESIGN).toml signoff/$(DESIGN)_fast.toml
+# the two grades of the base layout: 1.06 GHz (signoff/dcmp.toml) and 1.15 GHz (signoff/dcmp_fast.toml),
+# and the same two of the metal-only ECO on it (signoff/dcmp_eco.toml, signoff/dcmp_eco_fast.toml); the
+# layout closes at the faster grade, which the layout checks and the early run judge
+SIGNOFF_CONFIGS = signoff/$(DESIGN).toml signoff/$(DESIGN)_fast.toml signoff/$(DESIGN)_eco.toml \
+    signoff/$(DESIGN)_eco_fast.toml
 SIGNOFF_CONFIG = signoff/$(DESIGN)_fast.toml
 KIT = $(FLOW_HOME)/platforms/asap7
 VIEWER = openroad
@@ -218,17 +222,28 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j 4
 	signoff run signoff/$(DESIGN)_fast.toml --only lock,design --out build/signoff/ci-fast -j 4
+	$(MAKE) eco-src
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design --out build/signoff/ci-eco -j 4
+	signoff run signoff/$(DESIGN)_eco_fast.toml --only lock,design --out build/signoff/ci-eco-fast -j 4
+	$(MAKE) eco-bench eco-bench-base
 	$(MAKE) model-check test-libset bench-contract
 	$(MAKE) flow
 	$(MAKE) early check-floorplan check-grades test-xprop test-scan equiv test-checks test-counter
 
-# whole sign-off: every stage to GDS, the project's own checks, then the sign-off command on each
-# grade's configuration in turn, whole, on the same databases; it fails if either run fails
+# whole sign-off: every stage to GDS, the metal-only ECO on it with its patched RTL synthesised, the
+# project's own checks, then the sign-off command on each configuration in turn, whole: the base
+# layout's two grades, then the ECO's; it fails if any run fails
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures, --release for a release.
 SIGNOFF_FLAGS =
-signoff: layout handoff bench
+signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
 	$(MAKE) model-check test-libset bench-contract checks check-grades test-checks test-xprop test-counter equiv
-	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) eco-bench-base test-metal-eco-compare test-metal-eco-gds
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_cts.rpt
+	$(MAKE) test-scan SCAN_NETLIST=$(METAL_ECO_OUT)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_cts.rpt \
+	    SCAN_DIR=build/verif/scan-eco
+	$(MAKE) test-xprop XPROP_NETLIST=$(METAL_ECO_OUT)/final.v XPROP_DIR=build/verif/xprop-eco \
+	    RTL_FILES="$(PATCH_RTL_FILES)"
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \

@@ -223,6 +223,7 @@ test-failing-groups:
 # base layout's pair and the metal-only ECO's. A pair is added by one line:
 # GRADE_PAIRS += SLOW.toml,SLOW.json,FAST.toml,FAST.json
 GRADE_PAIRS = signoff/dcmp.toml,design.json,signoff/dcmp_fast.toml,design_fast.json
+GRADE_PAIRS += signoff/dcmp_eco.toml,design_eco.json,signoff/dcmp_eco_fast.toml,design_eco_fast.json
 GRADES_CHECK = $(CHECK_PYTHON) checks/grades.py $(foreach pair,$(GRADE_PAIRS),--pair $(pair))
 .PHONY: check-grades test-check-grades
 check-grades:

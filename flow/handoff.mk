@@ -2,7 +2,8 @@
 
 .PHONY: handoff views
 
-export HANDOFF_SRC = $(FLOW_DIR)
+# the released layout is the metal-only ECO on the base (eco/layout.mk)
+export HANDOFF_SRC = $(METAL_ECO_OUT)
 export HANDOFF_DIR = build/handoff
 export HANDOFF_RUN = build/handoff-run
 export HANDOFF_THREADS = 4
@@ -35,7 +36,7 @@ define handoff_step
 endef
 
 # GDS, netlist, abstract, parasitics, constraints of each mode, timing models and pin order, then read them back
-handoff: layout
+handoff: metal-eco
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_RUN)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_RUN)
 	@echo "== handoff: views of $(HANDOFF_SRC) into $(HANDOFF_DIR)"

@@ -1,0 +1,135 @@
+# Sign-off configuration of dcmp with the metal-only change of review row SP-8, 1.15 GHz grade
+# (core_clk 869 ps): as signoff/dcmp_eco.toml, with the 1.15 GHz entry files of the constraints and a
+# design file whose core_clk runs the bench, and so the power workload, at 869 ps
+include = "signoff/dcmp_fast.limits.toml"
+design = "design_eco_fast.json"
+
+# layout folder: a run on a kept copy of the layout takes -D layout=FOLDER
+[vars]
+layout = "build/metal-eco"
+
+[files]
+synth = "build/eco/syn/dcmp.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func_fast.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift_fast.sdc"]
+
+# drivers and loads of every port, and the budgets that the locked limits leave to the specification
+[[timing.port]]
+name = ["scan_in[14]", "scan_in[15]", "scan_out[14]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.348]
+output_ns = [0.0, 0.348]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# the run that the ECO's bench patch adds (eco/bench.patch): a design file's bench holds twelve runs
+# at most, and the locked bench has twelve, so the added run is an extra bench of the same top; it
+# counts for coverage and mutants (not at a release), and make eco-bench runs it with the twelve
+[[extra_bench]]
+top = "dcmp_tb"
+files = ["build/eco/src/tb/dcmp_tb.sv"]
+plusargs = ["+test=apbheld"]
+timescale = "1ns/1ps"
+
+# macro models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronised by two flops in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_hold.rst_n_q", "u_sync_apb_rst.second_stage"]
+reason = "each domain's synchronised reset into the other domain: the held core reset and the APB reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_slave.request", "u_apb.u_regs.acknowledge"]
+reason = "request and acknowledge toggles of the register crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_slave.hold_write", "u_apb.u_slave.hold_address", "u_apb.u_slave.hold_data", "u_apb.u_regs.read_data"]
+reason = "held request and read words, stable from before the toggle until the acknowledge returns"
+
+# activity for power
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# hand-off views kept in views/, each equal to the one that make handoff has just built
+[[rebuilt]]
+committed = "views/dcmp.lef"
+built = "build/handoff/dcmp.lef"
+
+[[rebuilt]]
+committed = "views/dcmp_pins.csv"
+built = "build/handoff/dcmp_pins.csv"
+
+# the metal-only change on the signed-off base layout: the layout that signoff/dcmp.toml judges is
+# the start; no cell, pin or outline moves, the clock tree and every cell layer stay, and the layers
+# that the change does not need keep every shape
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "review row SP-8 made from the APB corner's spare cells: the changed nets are routed on M2 to M4 with every other net held; M1 to M4 and V1 to V3 change, every layer above stays"
+
+# own goals of the change, not locked: metal only
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
