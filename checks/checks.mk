@@ -139,6 +139,11 @@ test-checks-handoff:
 	$(call expect_failure,handoff-timing,$(call handoff_test,handoff-timing,FF),\
 	    ^FAIL +timing FF late +late clock to output: 2 arcs.*2 outside -3/\+17.4 ps,\
 	    ^FAIL +timing FF early +early clock to output: 2 arcs.*2 outside -3/\+17.4 ps,^CHECK handoff FAIL: 2 of)
+	@$(call handoff_copy,handoff-spef)
+	awk '/^\*D_NET/ && !cut {skip = 1; cut = 1} !skip; skip && /^\*END/ {skip = 0}' $(HANDOFF_CASE)/dcmp.spef \
+	    > $(TEST_DIR)/handoff-spef/views/dcmp.spef
+	$(call expect_failure,handoff-spef,$(call handoff_test,handoff-spef,SS),\
+	    ^FAIL +spef SS +dcmp.spef on the routed DEF: [1-9][0-9]* unannotated,^CHECK handoff FAIL: 1 of)
 	@$(call handoff_copy,handoff-missing)
 	rm $(TEST_DIR)/handoff-missing/views/dcmp.spef
 	$(call expect_failure,handoff-missing,$(call handoff_test,handoff-missing,SS),\

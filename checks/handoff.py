@@ -733,9 +733,10 @@ def main():
             result(False, "timing %s" % corner, "session %s" % problem)
             continue
         annotation = [fields for fields in lines if fields[0] == "annotation"]
-        ok = bool(annotation) and annotation[0][1:] == ["0", "0"]
-        result(ok, "spef %s" % corner, "%s.spef on the routed DEF: %s unannotated, %s partially annotated drivers" % (
-            DESIGN, *(annotation[0][1:3] if annotation else ("unread", "unread"))))
+        ok = bool(annotation) and len(annotation[0]) == 4 and annotation[0][1:3] == ["0", "0"]
+        result(ok, "spef %s" % corner, "%s.spef on the routed DEF: %s unannotated, %s partially annotated drivers "
+               "(%s open outputs apart)" % (DESIGN, *(annotation[0][1:4] if annotation and len(annotation[0]) > 3
+                                                       else ("unread", "unread", "unread"))))
         layout_checks = {}
         layout_delays = {}
         for fields in lines:

@@ -27,13 +27,37 @@ foreach lib [read_list $::env(KIT_DIR)/lib_$corner.list] {
 }
 read_def $::env(HANDOFF_CHECK_DEF)
 read_spef $::env(HANDOFF_CHECK_SPEF)
-with_output_to_variable text { report_parasitic_annotation }
+# Drivers whose pin is on no net (the open outputs of spare gates) carry no parasitics and drive
+# nothing: they are counted apart, not as unannotated.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set unannotated -1
 set partial -1
-regexp {Found (\d+) unannotated drivers} $text -> unannotated
+set open 0
+set found -1
+set section ""
+foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> found]} {
+        set section unannotated
+        set unannotated 0
+    } elseif {[regexp {^Found} $line]} {
+        set section ""
+    } elseif {$section eq "unannotated" && [string trim $line] ne ""} {
+        set name [string trim $line]
+        set pins [get_pins -quiet $name]
+        if {![llength $pins] || [set iterm [sta::sta_to_db_pin $pins]] eq "NULL" || [$iterm getNet] ne "NULL"} {
+            incr unannotated
+        } else {
+            incr open
+        }
+    }
+}
+if {$found >= 0 && $unannotated + $open != $found} {
+    error "handoff timing: $found unannotated drivers reported, [expr {$unannotated + $open}] listed"
+}
 regexp {Found (\d+) partially unannotated drivers} $text -> partial
-emit annotation $unannotated $partial
-puts "timing $corner: layout and parasitics read, $unannotated unannotated and $partial partially annotated drivers"
+emit annotation $unannotated $partial $open
+puts "timing $corner: layout and parasitics read, $unannotated unannotated and $partial partially annotated drivers,\
+    $open open outputs"
 
 # read the constraints without port budgets, drivers and loads, the tree built
 # Each input then starts at 0 with no slew and each output drives no load outside the block, the
