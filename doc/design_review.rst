@@ -6,9 +6,13 @@ review of the plan before any design work, and each was fixed in the plan before
 written. RV-1 to RV-4 are the cases of the second review of the plan. SP-1 to SP-9 were found while
 the specification, its model and the interface sheet were written, and PD-1 to PD-7 while the block
 was laid out. R12-1 to R12-5 are the findings of the review of the plan for release 1.2, the
-1.15 GHz grade, each fixed in the plan and the locked limits before the work began. Each row gives the failing case, its severity, the fix, and the test or run that shows
-the fix with its result. Bench runs are named by their plusargs (``test=NAME``); every one of them
-passed in the function sign-off run of the commit that this table belongs to.
+1.15 GHz grade, each fixed in the plan and the locked limits before the work began. R13-1 to R13-4
+are the findings of the review of the plan for release 1.3 (spare cells in the base layout, and a
+metal-only ECO on it for row SP-8), each fixed in the plan before the work began. Each row gives
+the failing case, its severity, the fix, and the test or run that shows the fix with its result.
+Bench runs are named by their plusargs (``test=NAME``); every one of them passed in the function
+sign-off run of the commit that this table belongs to, except test=apbheld, which the ECO's bench
+patch adds: ``make eco-bench`` runs it with the locked runs on the patched RTL.
 
 =====  ====  ======================================================  =========================================
 ID     Sev.  Failing case; fix                                       Shown by; state
@@ -99,8 +103,15 @@ SP-7   low   lanes 0 to 6 never reach the upper shifter              closed with
              pass                                                    lane 7 cut to 246; extractor kept apart
                                                                      in synthesis 545.9 to 485.2 um2, block
                                                                      16,775 to 16,397 cells (``make synth``)
-SP-8   low   an APB access still presented through an APB reset      open by rule: the integration notes ask
-             is served again after it                                that the APB master share apb_rst_n
+SP-8   low   an APB access still presented through an APB reset is   closed by the metal ECO (run r46):
+             served again after it; a flop without reset records a   test=apbheld passes under make eco-bench
+             setup phase seen, and an access first seen in its       with the twelve locked runs at 943 and
+             access phase without it is refused with pslverr and no  869 ps, and fails on the unpatched RTL
+             effect (release 1.3, metal ECO from the spare cluster   under make eco-bench-base; it is the
+             spare_0)                                                extra bench of signoff/dcmp_eco.toml and
+                                                                     dcmp_eco_fast.toml; the ECO netlist is
+                                                                     checked against the patched RTL by their
+                                                                     equiv and rtl checks
 SP-9   low   a region write applies at once, not at the next         closed: the lookup is made once per line
              line boundary as planned                                at E1, so the outcome is the same
 PD-1   high  a variable part-select on the left side of the          closed: each table entry has its own
@@ -125,11 +136,11 @@ PD-6   med.  half the 25,196 placed cells were buffers, 4,827 of     closed in p
 PD-7   med.  static drop peaked at 1.95% on VSS at a clock leaf      closed: the grid adds short M5 straps
              buffer 3.9 um along its rails from the nearest via      where a rail runs past its last strap by
              stack, at a row piece beside a macro grid's halo        over half a pitch; M8 and M9 unchanged
-R12-1  high  port budgets scaled with the period would have been  closed: both grades keep 380, 425, 470 ps
+R12-1  high  port budgets scaled with the period would have been     closed: both grades keep 380, 425, 470 ps
              kinder than the neighbours' delays in ps; mc_last to    and 4.0 ns (one SDC source); mc_last to
              mc_ready then has 869 - 760 - 28 = 81 ps                mc_ready has its own line in r29 (-19.3
                                                                      ps on 1.1) and in r32's record
-R12-2  med.  one design file cannot run the power workload at       closed: signoff/dcmp_fast.toml takes
+R12-2  med.  one design file cannot run the power workload at        closed: signoff/dcmp_fast.toml takes
              both periods                                            design_fast.json (869 ps); the power
                                                                      check's period item passes in both
                                                                      grades (r32)
@@ -142,4 +153,27 @@ R12-4  high  fixing one path per stage would leave the rest of the   closed: r29
                                                                      into five causes; each fix names its group
 R12-5  low   870 ps is 1.149 GHz                                     closed: 869 ps in the limits and the
                                                                      constraints
+R13-1  high  refusing every access first seen in its access phase    closed: test=reset passes on the patched
+             refuses test=reset's first read after the APB reset,    RTL (make eco-bench, 943 and 869 ps), and
+             whose setup phase falls in the slave's reset; one flop  so does test=apbheld
+             without reset records a seen setup phase, and only an
+             access-phase start without it is refused
+R13-2  high  a [frozen].layers list of the layers that the ECO       closed: [frozen].layers of the ECO
+             changes fails the frozen check on every rewired net;    configurations lists V4, M5 to M9 and V5
+             it lists the layers that must not change                to V9; the per-layer comparison
+                                                                     (eco/compare_layers.py, make metal-eco's
+                                                                     layers.txt) counts those that changed: M1
+                                                                     to M4, V1 to V3
+R13-3  high  an incremental reroute moves neighbours and clock       closed: the 10 changed nets are routed on
+             trunks, a timing change that a metal-only ECO cannot    M2 to M4 with every other net held as
+             repair at 869 ps; only the changed nets are routed,     special wiring; compare_layers shows no
+             with every other net's wiring held                      other net's wiring changed; [frozen]
+                                                                     keeps clock_tree and base_layers in the
+                                                                     ECO configurations
+R13-4  high  the router's output lacks the routed hold repair and    closed: [frozen].start is the DEF that
+             the fill, and the name eco is the routed repair         signoff/dcmp.toml judges (after the
+             stage's; the ECO starts from the layout that            routed repair and the fill); make
+             signoff/dcmp.toml judges, with its own target and       metal-eco is its own target with
+             settings                                                METAL_ECO_* settings; the routed repair
+                                                                     stage keeps the name eco
 =====  ====  ======================================================  =========================================

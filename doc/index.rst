@@ -9,13 +9,14 @@ bus between the two. Read its documents in this order:
 
 1. "dcmp: read-path dictionary word decompressor", the specification in the ``spec`` folder. It
    gives the function, the line format, the decode, the pipeline, the dictionary, the return
-   buffer, the memories, the reference model and the review table.
+   buffer, the resets, the memories, the spare cells, the reference model and the review table.
 2. "dcmp interface" gives every port, the handshakes, the APB access, the register map, the
    behaviour in reset and the outcome wherever requests meet.
 3. "dcmp plan: floorplan and clocking" derives the outline and plans the macro rows, pins, power
    grid, clocks, clock gates and scan chains, with the placed timing by stage and the cell count.
 4. "dcmp integration notes" tell the chip how to place, connect, time, power and test the two
-   instances, what each neighbour must meet, and how to use the hand-off views.
+   instances, what each neighbour must meet, where the spare cells for later metal-only changes
+   are, and how to use the hand-off views.
 5. "Design review" holds the review table, with the test or run that shows each fix. The
    specification includes it.
 6. "dcmp releases" gives each release's commit and release run, what 1.1 changed from 1.0 with the

@@ -47,32 +47,32 @@ least load), the larger of the rise and fall tables. The minimum period counts t
 uncertainty, and the setup and hold arcs count none. Three values are for SS, TT and FF in that
 order, and times are in ps. Section Estimates says why the rows marked as estimates are estimates.
 
-============================================  ======================  ======================  ===  ==========
-Figure                                        1.15 GHz (869 ps)       1.06 GHz (943 ps)       Run  Estimate
-============================================  ======================  ======================  ===  ==========
-power of one instance, TT                     139.9 mW                129.0 mW                r32  yes
-power of the 20 SRAM macros in it, TT         119.0 mW                109.7 mW                r32  yes
-supply current of one instance, TT            200 mA at 0.70 V        184 mA at 0.70 V        r32  yes
-static IR drop in the block, VDD, TT          1.73% (12.1 mV)         1.60% (11.2 mV)         r32  yes
-static IR drop in the block, VSS, TT          1.76% (12.3 mV)         1.62% (11.3 mV)         r32  yes
-share of 3% left to the chip, VDD             1.26% (8.8 mV)          1.40% (9.8 mV)          r32  yes
-share of 3% left to the chip, VSS             1.24% (8.7 mV)          1.38% (9.6 mV)          r32  yes
-core_clk mean arrival at the registers        230.1 / 167.7 / 134.4   the same                r32  no
-apb_clk mean arrival at the registers         56.7 / 41.4 / 33.4      the same                r32  no
-core_clk port registers, spread from mean     17.5 / 13.0 / 11.0      the same                r32  no
-worst setup slack, functional mode            +14.3 / +153.0 / +227.0 +88.3 / +227.0 / +301.0 r32  SRAM paths
-worst hold slack, functional mode             +32.4 / +18.0 / +8.9    the same                r32  SRAM paths
-setup slack, ``mc_last`` to ``mc_ready``, SS  +14.5                   +88.5                   r32  no
-hold slack, ``mc_last`` to ``mc_ready``, FF   +20.2                   the same                r32  no
-model: ``mc_data[0]`` setup                   196.8 / 126.2 / 87.8    the same                r32  no
-model: ``mc_data[0]`` hold                    115.4 / 92.3 / 80.3     the same                r32  no
-model: ``mc_last`` to ``mc_ready``, late      52.1 / 36.6 / 27.8      the same                r32  no
-model: ``core_clk`` to ``lc_valid``, late     383.0 / 272.0 / 209.7   the same                r32  no
-model: ``core_clk`` insertion, late           221.8 / 168.6 / 140.3   the same                r32  no
-model: ``core_clk`` minimum period            834.7 / 581.5 / 449.9   the same                r32  SRAM paths
-scan chains on core_clk                       14, at most 341 flops   the same                r32  no
-scan chains on apb_clk                        2 of 41 flops           the same                r32  no
-============================================  ======================  ======================  ===  ==========
+============================================  =======================  =======================  ===  ==========
+Figure                                        1.15 GHz (869 ps)        1.06 GHz (943 ps)        Run  Estimate
+============================================  =======================  =======================  ===  ==========
+power of one instance, TT                     139.9 mW                 129.0 mW                 r32  yes
+power of the 20 SRAM macros in it, TT         119.0 mW                 109.7 mW                 r32  yes
+supply current of one instance, TT            200 mA at 0.70 V         184 mA at 0.70 V         r32  yes
+static IR drop in the block, VDD, TT          1.73% (12.1 mV)          1.60% (11.2 mV)          r32  yes
+static IR drop in the block, VSS, TT          1.76% (12.3 mV)          1.62% (11.3 mV)          r32  yes
+share of 3% left to the chip, VDD             1.26% (8.8 mV)           1.40% (9.8 mV)           r32  yes
+share of 3% left to the chip, VSS             1.24% (8.7 mV)           1.38% (9.6 mV)           r32  yes
+core_clk mean arrival at the registers        230.1 / 167.7 / 134.4    the same                 r32  no
+apb_clk mean arrival at the registers         56.7 / 41.4 / 33.4       the same                 r32  no
+core_clk port registers, spread from mean     17.5 / 13.0 / 11.0       the same                 r32  no
+worst setup slack, functional mode            +14.3 / +153.0 / +227.0  +88.3 / +227.0 / +301.0  r32  SRAM paths
+worst hold slack, functional mode             +32.4 / +18.0 / +8.9     the same                 r32  SRAM paths
+setup slack, ``mc_last`` to ``mc_ready``, SS  +14.5                    +88.5                    r32  no
+hold slack, ``mc_last`` to ``mc_ready``, FF   +20.2                    the same                 r32  no
+model: ``mc_data[0]`` setup                   196.8 / 126.2 / 87.8     the same                 r32  no
+model: ``mc_data[0]`` hold                    115.4 / 92.3 / 80.3      the same                 r32  no
+model: ``mc_last`` to ``mc_ready``, late      52.1 / 36.6 / 27.8       the same                 r32  no
+model: ``core_clk`` to ``lc_valid``, late     383.0 / 272.0 / 209.7    the same                 r32  no
+model: ``core_clk`` insertion, late           221.8 / 168.6 / 140.3    the same                 r32  no
+model: ``core_clk`` minimum period            834.7 / 581.5 / 449.9    the same                 r32  SRAM paths
+scan chains on core_clk                       14, at most 341 flops    the same                 r32  no
+scan chains on apb_clk                        2 of 41 flops            the same                 r32  no
+============================================  =======================  =======================  ===  ==========
 
 The shares left to the chip are rounded down. The worst hold slack at FF, +8.9 ps, is the block's
 own: the layout keeps at least 6 ps of hold for the chip, whose flat timing reads hold inside a
@@ -221,7 +221,9 @@ The APB master
 The APB master on the east edge has 4.0 ns of each apb_clk period outside the block, in and out.
 Every mapped access crosses into core_clk and back, so ``apb_pready`` rises after wait states, and
 an access while the core is in reset ends at once with ``apb_pslverr`` ("dcmp interface", section
-"APB access"). The master must take the same reset as ``apb_rst_n`` (section Resets).
+"APB access"). The master need not share ``apb_rst_n``: an access that it still presents when the
+APB domain leaves reset is served only if the block saw its setup phase, and otherwise ends at once
+with ``apb_pslverr`` and no effect (section Resets).
 
 Clocks
 ------
@@ -265,9 +267,15 @@ Reset                  What the neighbours must do
 ``core_rst_n``, bus    Keep the write-data bus idle from the fall of ``core_rst_n`` until
                        ``mc_ready`` rises. A transfer with either of its two edges in the core
                        reset or its hold leaves with ``pt_out_be`` = 0.
-``apb_rst_n``, SP-8    The APB master takes the same reset. An access that it still presents
-                       when the APB domain leaves reset is served again, so a write could be
-                       applied twice.
+``apb_rst_n``, SP-8    Nothing: the APB master need not share the reset. An access that it
+                       still presents when the APB domain leaves reset is served only if the
+                       block saw its setup phase (one whose setup phase fell in the last cycles
+                       of the reset is served). Otherwise it ends at once with ``apb_pslverr``,
+                       read data 0 and no effect, so no write is applied twice: a DICT_DATA
+                       write with dict_autoinc held through the reset writes at most one word.
+                       ``apb_pslverr`` does not say whether the core applied the access before
+                       the reset; DICT_WORDS and DICT_ADDR, which the APB reset leaves as they
+                       are, do ("dcmp interface", section "Resets").
 =====================  ========================================================================
 
 The core reset is the reset of the whole read path because the block cannot tell a beat or a read
@@ -289,6 +297,92 @@ its input inverted. Drive ``scan_en`` to 1 for shift, with both clocks at 10 ns.
 clock gate. Change it only between shift and capture, because its buffer tree inside the block is
 timed with one core_clk period from the pin. Hold it at 0 in functional mode. The chains of the
 routed netlist were flushed by ``make test-scan`` in r32. No ATPG patterns exist.
+
+Spare cells
+-----------
+
+The block carries 55 clusters of spare cells for later metal-only changes, placed so that every
+functional cell is within 15 um of one: 22 full clusters (2 INVx2, 2 BUFx2, NAND2, NOR2, AND2, OR2,
+AOI21, OAI21, XOR2, AO22, 2 SDFHx1 and a TIELOx1, 15 cells) and 33 small ones (INVx2, BUFx2, NAND2,
+NOR2, AOI21, OAI21, 1 SDFHx1 and a TIELOx1, 8 cells), 594 cells in all ("dcmp: read-path dictionary
+word decompressor", section "Spare cells", gives the plan and its derivation).
+
+In a cluster ``spare_<k>``, every gate input and flop D pin is tied to the cluster's tie cell
+``spare_<k>_tie`` (net ``spare_<k>_low``), and every gate output is open. The gates, the tie cell
+and the tie net are dont_touch. The flops ``spare_<k>_dff<i>`` are clocked by the tree of the
+cluster's clock, have SE on ``scan_en`` and sit in that clock's scan chains. A change that uses one
+rewires its D pin and adds loads to its QN (an SDFH has QN only, which also feeds the next flop's
+scan input), and keeps its clock and scan connections. Gates are named
+``spare_<k>_g<i>_<cell>``. Release 1.3's change (review row SP-8) took ``spare_0_dff0``,
+``spare_0_g4_NAND2x1``, ``spare_0_g5_NOR2x1``, ``spare_0_g6_AND2x2`` and ``spare_0_g7_OR2x2``;
+every other spare cell is free. The change moved no cell, so the places below are those of the
+released layout.
+
+x and y are the cluster's point in um from the die's lower-left corner, block unmirrored; its cells
+abut in one row on the free sites nearest that point. "Placed for" says which step of the plan
+placed it: the APB corner, reach, or density. The table below is generated by
+``flow/scripts/spare_table.py`` from the placement stage's ``spares.rpt`` of run r45 (``python3
+flow/scripts/spare_table.py build/flow/spares.rpt`` after ``make flow``).
+
+========  ==========  =========  ======  ======  ========
+Cluster   Placed for  Mix        x (um)  y (um)  Clock
+========  ==========  =========  ======  ======  ========
+spare_0   APB corner  full (15)  152.28   96.12  apb_clk
+spare_1   reach       full (15)   44.28   55.08  core_clk
+spare_2   reach       full (15)   16.20   55.08  core_clk
+spare_3   reach       full (15)   72.36   55.08  core_clk
+spare_4   reach       full (15)  106.92   57.24  core_clk
+spare_5   reach       full (15)  135.00   96.12  core_clk
+spare_6   reach       full (15)  137.16   37.80  core_clk
+spare_7   reach       full (15)  147.96   59.40  core_clk
+spare_8   reach       full (15)   18.36   72.36  core_clk
+spare_9   reach       full (15)   50.76   81.00  core_clk
+spare_10  reach       full (15)   46.44   29.16  core_clk
+spare_11  reach       full (15)   20.52    7.56  core_clk
+spare_12  reach       full (15)  113.40    3.24  core_clk
+spare_13  reach       full (15)   65.88    3.24  core_clk
+spare_14  reach       full (15)  141.48   11.88  core_clk
+spare_15  reach       full (15)   18.36   35.64  core_clk
+spare_16  reach       full (15)   24.84  102.60  core_clk
+spare_17  reach       full (15)  130.68   65.88  core_clk
+spare_18  reach       small (8)   52.92  102.60  core_clk
+spare_19  reach       small (8)   46.44    9.72  core_clk
+spare_20  reach       small (8)  147.96   31.32  core_clk
+spare_21  reach       small (8)   89.64    3.24  core_clk
+spare_22  reach       small (8)  100.44  102.60  core_clk
+spare_23  reach       small (8)  100.44   31.32  core_clk
+spare_24  reach       small (8)   76.68   98.28  core_clk
+spare_25  reach       small (8)    3.24   57.24  core_clk
+spare_26  reach       small (8)   72.36   27.00  core_clk
+spare_27  reach       small (8)   93.96   63.72  core_clk
+spare_28  reach       small (8)  143.64   83.16  core_clk
+spare_29  reach       small (8)    3.24   98.28  core_clk
+spare_30  reach       small (8)  119.88   96.12  core_clk
+spare_31  reach       small (8)   72.36   70.20  core_clk
+spare_32  reach       small (8)  122.04   11.88  core_clk
+spare_33  reach       small (8)    3.24    5.40  core_clk
+spare_34  reach       small (8)    3.24   29.16  core_clk
+spare_35  reach       small (8)    7.56   81.00  core_clk
+spare_36  reach       small (8)   44.28   59.40  core_clk
+spare_37  reach       small (8)  104.76   74.52  core_clk
+spare_38  reach       small (8)   24.84   85.32  core_clk
+spare_39  reach       small (8)  137.16  104.76  core_clk
+spare_40  reach       small (8)   24.84   33.48  core_clk
+spare_41  reach       small (8)  115.56   46.44  core_clk
+spare_42  reach       small (8)  141.48    1.08  core_clk
+spare_43  reach       small (8)   46.44   39.96  core_clk
+spare_44  reach       small (8)   83.16   46.44  core_clk
+spare_45  reach       small (8)   20.52   14.04  core_clk
+spare_46  reach       small (8)   52.92   87.48  core_clk
+spare_47  reach       small (8)  117.72   72.36  core_clk
+spare_48  reach       small (8)   98.28    3.24  core_clk
+spare_49  reach       small (8)  109.08  106.92  core_clk
+spare_50  reach       small (8)  139.32  104.76  core_clk
+spare_51  density     full (15)   29.16   55.08  core_clk
+spare_52  density     full (15)   59.40   55.08  core_clk
+spare_53  density     full (15)   50.76   65.88  core_clk
+spare_54  density     full (15)  132.84   50.76  core_clk
+========  ==========  =========  ======  ======  ========
 
 Power
 -----
@@ -358,7 +452,9 @@ Hand-off views
 --------------
 
 "dcmp releases" lists the views, the make targets that write them and the checks that read them
-back. ``make handoff`` writes them into ``build/handoff/``. The LEF abstract and the pin order are
+back. ``make handoff`` writes them into ``build/handoff/``. From release 1.3 they come from the
+layout with the metal-only change of review row SP-8 (``make metal-eco``, run r46, on the base
+layout r45), on which ``make handoff`` depends. The LEF abstract and the pin order are
 also committed as ``views/dcmp.lef`` and ``views/dcmp_pins.csv``.
 
 The abstract has the size of the die, the signal pins on M4 (west and east) and M5 (north and

@@ -136,6 +136,8 @@ unmapped or unaligned address                           no wait state, ``pslverr
 any access while the APB domain sees the core in reset  no wait state, ``pslverr`` = 1, nothing
                                                         written
 access waiting when the APB domain sees a core reset    ends in the next cycle with ``pslverr`` = 1
+access first seen in its access phase after an APB      no wait state, ``pslverr`` = 1, read data 0,
+reset, its setup phase not seen (section Resets)        nothing written
 write to a read-only register                           completes normally, nothing written
 ======================================================  ==========================================
 
@@ -144,7 +146,8 @@ takes a few core cycles, well inside an apb_clk period. The bench holds every ac
 wait states in both grades' runs. Their number depends on the phase between the two clocks. A read samples its register in the core domain during the wait states. You
 may start an access in the cycle after the previous one ended. If the setup phase of an access falls
 in an APB reset, the slave takes the access from its access phase once the APB domain has left
-reset.
+reset, provided that it saw that setup phase; an access that it first sees in its access phase
+without having seen its setup phase is refused (section Resets).
 
 Registers
 ---------
@@ -231,10 +234,35 @@ then be released in place of the reissued one.
 An APB reset alone clears the APB side of the register crossing and, through its synchronised copy,
 the core end of the handshake. The core-side registers and the line traffic are untouched, and a
 dictionary load already under way runs to its end. ``apb_pready`` is low during the reset. An access
-cut by the reset may or may not have been applied. If ``apb_psel`` is still high when the APB domain
-leaves reset, the slave serves that access again, so a write can be applied twice: the APB master
-takes the same reset. An access whose setup phase falls in the first apb_clk cycle after the APB
-domain leaves reset completes normally.
+cut by the reset may or may not have been applied.
+
+An access that the master still presents when the APB domain leaves reset is served only if the
+slave saw its setup phase. The slave keeps one flop without reset, ``setup_seen``, which samples at
+every apb_clk edge, during an APB reset too:
+
+- it is set at an edge with ``apb_psel`` high and ``apb_penable`` low while the slave is idle (it is
+  idle from the first edge of its reset on): a setup phase seen;
+- it stays set at each edge while ``apb_psel`` stays high and the slave stays idle;
+- it is cleared at an edge with ``apb_psel`` low, or once the slave is busy with an access.
+
+When the slave leaves reset and finds ``apb_psel`` and ``apb_penable`` both high, it is in an
+access's access phase. If ``setup_seen`` is set, the access is served as any other, with its wait
+states. If not, the access is refused at once: ``apb_pready`` and ``apb_pslverr`` rise at the first
+apb_clk edge after the slave leaves reset, read data is 0, and nothing is written or sent to the
+core. So:
+
+- an access whose setup phase falls in the last cycles of the APB reset, or in its first apb_clk
+  cycle after ``apb_rst_n`` rises while the slave's synchronised reset is still low, completes
+  normally. Bench run test=reset starts its first read after the APB reset that way, and the read is
+  served.
+- an access that the slave took before the reset, and that the master still presents after it,
+  ends with ``pslverr`` and has no further effect, so no write is applied twice. A DICT_DATA write
+  with dict_autoinc held through an APB reset writes at most one word, and DICT_ADDR steps by as
+  many words as were written (bench run test=apbheld). Since ``pslverr`` does not say whether the
+  core applied the access before the reset, read DICT_WORDS or DICT_ADDR if you need to know.
+
+The master therefore need not take the same reset as ``apb_rst_n``. Release 1.2 served the held
+access again, so that a write could be applied twice, and asked the master to share the reset.
 
 Where requests meet
 -------------------
@@ -262,4 +290,6 @@ DICT_ADDR write and DICT_DATA write      one APB access is in flight at a time, 
 core reset and an APB access             as in APB access and Resets. An access answered by the core
                                          before the reset reached the APB domain completes normally
 APB reset and a dictionary load          the load completes, and the next access waits for it
+APB reset and an access held through it  served only if the slave saw its setup phase, otherwise
+                                         it ends with ``pslverr`` and no effect (section Resets)
 =======================================  ===========================================================

@@ -59,3 +59,8 @@ spare-picture:
 	@mkdir -p $(dir $(SPARE_PICTURE_PNG))
 	$(SPARE_PICTURE_PYTHON) flow/scripts/spare_picture.py --def $(SPARE_PICTURE_DEF) --lef-list $(KIT_DIR)/lef.list \
 	    --out $(SPARE_PICTURE_PNG)
+
+# the spare clusters of a layout as the table of the integration notes (section Spare cells)
+.PHONY: spare-table
+spare-table:
+	python3 flow/scripts/spare_table.py $(FLOW_DIR)/spares.rpt

@@ -130,6 +130,9 @@ threshold voltage      SLVT at most 35% of cells, LVT unrestricted
 static IR drop         at most 3% per rail at TT, with 1.8 mW per fakeram7_256x32 and 2.4 mW per
                        fakeregfile_64x64 at full activity at 1.06 GHz, 1.96 and 2.61 mW at 1.15 GHz
 layers                 signals on M1 to M7, M8 and M9 for power only
+spare cells            clusters of spare gates, scan flops and a tie cell in the base layout, every
+                       functional cell within 15 um of one; about 2% of the placed cells, or what
+                       that reach needs (section Spare cells)
 DRC and LVS            no class of error beyond those of a stock ASAP7 block
 =====================  ===========================================================================
 
@@ -387,6 +390,22 @@ restart the tags at 0, since the block cannot tell a beat left from before the r
 of bench run test=reset, and test=stale, which breaks the contract and must fail on it). The timing
 of each reset and the contract are in "dcmp interface", section "Resets".
 
+An APB access that the master still presents when the APB domain leaves reset is served only if
+the slave saw its setup phase. The slave keeps one flop without reset, ``setup_seen``, that samples
+through the reset and records that the setup phase of the access now presented was seen and the
+access not yet taken: ``setup_seen <= apb_psel & ~busy & (~apb_penable | setup_seen)``. An access
+that the slave first sees in its access phase is served when that flop is set, and is otherwise
+refused at once with ``pslverr`` and no effect. An access whose setup phase falls in the last
+cycles of the APB reset is therefore still served (bench run test=reset, whose first read after
+the APB reset is such an access). An access that the slave took before the reset has cleared the
+flop, so if the master still presents it after the reset it is refused and never applied a second
+time: a DICT_DATA write with dict_autoinc held through an APB reset writes at most one word and
+ends with ``pslverr`` (bench run test=apbheld, review row SP-8). The master need not share the
+APB reset. This is release 1.3's one functional change. rtl/ stays as released in 1.2; the change
+is kept as a patch to ``dcmp_apb_slave`` (``eco/rtl.patch``, applied to a copy by ``make
+eco-src``) and made in the layout in metal only, from the APB corner's spare cells (section Spare
+cells).
+
 Memories
 --------
 
@@ -416,6 +435,57 @@ Floorplan and clocking
 
 You find the outline, macro rows, pins, power grid, clocks, clock gates and scan chains planned in
 "dcmp plan: floorplan and clocking".
+
+Spare cells
+-----------
+
+The base layout carries clusters of unused cells, so that a later functional change can be made in
+metal only, as release 1.3's change of section Resets is. The placement stage puts them in after
+the first global placement (``flow/scripts/spares.tcl``, settings ``SPARE_*`` in ``flow/flow.mk``),
+FIXED on free row sites, so that later stages place and route around them and no change moves them.
+All are RVT.
+
+=====  =====  ===============================================================================
+Mix    Cells  Content
+=====  =====  ===============================================================================
+full   15     2 INVx2, 2 BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, XOR2x1,
+              AO22x1, 2 SDFHx1 scan flops, 1 TIELOx1 tie cell
+small  8      INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, 1 SDFHx1, 1 TIELOx1
+=====  =====  ===============================================================================
+
+The kit has no two-input multiplexer: AO22 with a spare inverter on one select serves. The small
+mix's gates still make any function of a small patch.
+
+Where they go, and how many:
+
+- Reach: every functional cell within 15 um of a cluster. On an open core a regular grid of 21 um
+  pitch would do it with 34 clusters, but the macro rows cut the standard-cell area into channels
+  and bands. The flow therefore covers the placed cells greedily: on a grid of candidate points
+  2.16 um apart on the rows, it takes the point whose 15 um disc holds the most cells not yet
+  covered, until none is left. With the APB corner's cluster (``spare_0``, at the centre of the
+  apb_clk registers, placed first) this takes 51 clusters.
+- Mix: a reach cluster whose disc held at least 200 cells not yet covered gets the full mix, the
+  others, at the edges of the logic, the small mix.
+- Density: 4 more full clusters where the logic is densest, by the same cover with a 7.5 um disc.
+
+On the netlist of release 1.2 (base layout r45) this gives 55 clusters, 22 full and 33 small, and
+594 cells, about 2.3% of the placed cells. About 2% (some 500 cells) was planned, but the reach
+alone needs 51 clusters. After legalisation the farthest functional cell is 14.46 um from a
+cluster, and none is beyond 15 um. The clusters and their places are listed in "dcmp integration
+notes", section "Spare cells".
+
+Each cluster is wired so that a metal change can use any of its cells:
+
+- gate inputs and flop D pins are tied to the cluster's own tie cell (net ``spare_<k>_low``), and
+  gate outputs are open. The gates, the tie cell and the tie net are dont_touch.
+- the flops are on their region's clock root net (apb_clk for ``spare_0``, core_clk for the
+  others) and clocked by the tree, with SE on ``scan_en``, and the scan stitching threads them into
+  their own domain's chains. An ECO flop is thus scanned and clocked without a new clock-tree cell.
+- cells are named ``spare_<k>_tie``, ``spare_<k>_g<i>_<cell>`` and ``spare_<k>_dff<i>``. The census
+  (``make census``) counts them as a class of their own, and ``make spare-picture`` draws them.
+
+Release 1.3's metal change takes ``spare_0``'s first flop and its NAND2, NOR2, AND2 and OR2; what
+is left free for later changes is in "dcmp integration notes", section "Spare cells".
 
 Reference model and vectors
 ---------------------------
