@@ -121,33 +121,21 @@ METAL_ECO_ALLOWED_LAYERS     M1-M4, V1-V3         layers that may differ from th
 Outputs in METAL_ECO_OUT: final.odb, final.def, final.gds, final.v (and logic.v, the same netlist
 written by step 1, for equivalence), changed_nets.txt, reconnect.txt, checks.txt and layers.txt.
 
-Results on a base with the release's spares
---------------------------------------------
+Results
+-------
 
-On a complete base (16,598 functional cells, 55 clusters), the cluster spare_0 was found 2.8 um
+The run record of the release's ECO (run r46, on the base layout r45) gives the pins reconnected,
+the nets changed and rerouted, and the per-layer table. On that base the cluster spare_0 sat 2.8 um
 from the slave's registers; 14 pins were reconnected and 10 nets changed: the four new ones
 (seen_d, bad, nt, paddr0'), the cluster's tie net, psel's, penable's and paddr0's tree nets, busy's
-QN net and the spare flop's QN. All ten were rerouted on M2 to M4 in about 4 s, with no rule
-violation, no wiring fault and no antenna violation over the whole die, and every other net's
-wiring equal to the base's shape for shape. The run took 50 s with the comparison.
-
-============  =====  =======  ====
-Layers        Added  Removed  Nets
-============  =====  =======  ====
-M1            23     18       10
-M2            114    59       10
-M3            107    27       10
-M4            36     5        8
-V1            23     18       10
-V2            45     13       10
-V3            24     3        8
-M5-M9, V4-V9  0      0        0
-============  =====  =======  ====
+QN net and the spare flop's QN. All ten were rerouted on M2 to M4 with no rule violation, no wiring
+fault and no antenna violation over the whole die, and every other net's wiring equal to the
+base's shape for shape; M1 to M4 and V1 to V3 changed, V4 to V9 and M5 to M9 did not.
 
 M1 changes only by the landings of V1 on the cells' pins. Routed on M2 and M3 alone, the change
 still touched M4 and V3, by removing the old wires of the tie net and of busy's QN net, so M2 to M4
-cost no extra mask. The changed nets' wire grew from 15 um to 86 um: the tree nets of apb_psel,
-apb_penable and apb_paddr[0] now reach the cluster, about 10 um from their input buffers.
+cost no extra mask. The tree nets of apb_psel, apb_penable and apb_paddr[0] now reach the cluster,
+about 10 um from their input buffers.
 
 Limits
 ------

@@ -26,7 +26,10 @@ Origin
     repairs on global routes in flow/scripts/route.tcl. A name that the stage cannot have given
     (hold* before the clock tree, clkbuf_* after it, a port buffer after placement, any cell added by
     the finish) is counted as origin unclear. The stage logs' counts of inserted hold, port and clock
-    buffers bound the counts found: more found than a log inserted fails the run. Spare cells are
+    buffers bound the counts found: more found than a log inserted fails the run, except hold
+    buffers that a stage's setup repair inserted by its own hold passes before the stage's last hold
+    repair, whose log gives only part of them: where the last hold repair's count (its last RSZ-0032
+    line) leaves room among the older names, the excess is a note. Spare cells are
     not among these rows (below).
 
 Spare cells
@@ -255,6 +258,10 @@ def read_logs(flow):
             raise CensusError("stage log %s is empty" % path)
         counts[stage] = {key: sum(int(value) for value in re.findall(pattern, text, re.M))
                          for key, pattern in patterns.items()}
+        # the stage's last hold repair: the last RSZ-0032 count (earlier ones come from the setup
+        # repair's own hold passes, whose log gives only part of what they insert)
+        holds = re.findall(patterns["hold"], text, re.M)
+        counts[stage]["hold_last"] = int(holds[-1]) if holds else 0
     return counts
 
 
@@ -636,6 +643,7 @@ def main():
         return 1
 
     failures = []
+    notes = []
 
     # first stage of each instance's unbroken presence up to the final database
     first = {}
@@ -703,7 +711,18 @@ def main():
         total.update(kinds)
         total_area += row_area
         if bound is not None and len(names) > bound:
-            failures.append("%s at %s: %d found, but the stage log inserted %d" % (label, stage, len(names), bound))
+            excess = len(names) - bound
+            last = logs.get(stage, {}).get("hold_last", 0) if key.startswith("hold_") else 0
+            numbered = sorted((int(name[4:]) for name in names if re.fullmatch(r"hold\d+", name)), reverse=True)
+            # hold buffers beyond the log are taken as the setup repair's only if the stage's last hold
+            # repair (its last RSZ-0032 line) accounts for the newest names, so that the excess falls
+            # among the names that the setup repair's own passes gave before it
+            if last and len(numbered) == len(names) and len(names) - last >= excess:
+                notes.append("%s at %s: %d found, %d more than its log's %d: the setup repair's own hold passes "
+                             "before the last hold repair (whose %d the log gives) logged only part of theirs"
+                             % (label, stage, len(names), excess, bound, last))
+            else:
+                failures.append("%s at %s: %d found, but the stage log inserted %d" % (label, stage, len(names), bound))
     say("-" * len(header))
     say("%-46s %-8s %-30s %7s %9s %7s %9.1f" % ("total, without the spare cells", "", "", fmt_int(total["buffer"]),
                                                fmt_int(total["inverter"]), fmt_int(len(buffers)), total_area))
@@ -924,6 +943,8 @@ def main():
                         % (len(odd), ", ".join("spare_%d (%d)" % (cluster, ties[cluster]) for cluster in odd[:5])))
 
     say("")
+    for note in notes:
+        say("note: " + note)
     for failure in failures:
         say("FAIL census: " + failure)
     elapsed = time.time() - started
