@@ -242,7 +242,7 @@ signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
 	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_cts.rpt
 	$(MAKE) test-scan SCAN_NETLIST=$(METAL_ECO_OUT)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_cts.rpt \
 	    SCAN_DIR=build/verif/scan-eco
-	$(MAKE) test-xprop XPROP_NETLIST=$(METAL_ECO_OUT)/final.v XPROP_DIR=build/verif/xprop-eco \
+	$(MAKE) test-xprop XPROP_NETLIST=$(PATCH_SYN_DIR)/$(DESIGN).v XPROP_DIR=build/verif/xprop-eco \
 	    RTL_FILES="$(PATCH_RTL_FILES)"
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
