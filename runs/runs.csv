@@ -33,3 +33,15 @@ r31,GDS,+14.2 (sign-off at 869 ps),0,10.2,0 (global route),0,3698.4,153.5 x 109.
 r32,sign-off (whole both grades),+14.3 at 869 ps / +88.3 at 943 ps,0,8.9,0 (global route),0,3701.2,153.5 x 109.6,r32-signoff.rst,r31 with the path's cells in path order; make signoff --record on commit f1b09a4: SIGNOFF PASS dcmp and dcmp_fast (29 checks each); 4256 hold buffers
 r33,GDS,+4.0 (sign-off at 869 ps),0,10.4,0 (global route),0,3678.0,153.5 x 109.6,r32-signoff.rst,r32 with each SRAM clock buffer one tree level higher: 3917 hold buffers but mc_data into the partial sums at +4.0 ps; not taken
 r34,sign-off (release both grades),+14.3 at 869 ps / +88.3 at 943 ps,0,8.9,0,0,3701.2,153.5 x 109.6,r34-release.rst,release run of 1.2 on a fresh clone of commit 306090a beside the locked files with the release bars: SIGNOFF PASS dcmp and dcmp_fast (30 checks each); same layout and figures as r32
+r35,GDS,+16.5 (flow at 869 ps),0,7.6,0 (global route),0,-,153.5 x 109.6,r45-base.rst,spare clusters placed after the first global placement; mc_last to mc_ready timed on a virtual clock (common clock credit); register branches on mc_data; the routed repair padded 763 hold buffers for two ends at 6.89 ps
+r36,GDS,+10.3 (sign-off at 869 ps),0,7.3,0 (global route),0,-,153.5 x 109.6,r45-base.rst,r35 with branches by buffer tree and the routed repair on ends that miss the margin alone (-hold_missed_only): 1 hold buffer there; sign-off parasitics failed on the spare tie nets
+r37,GDS,+16.9 (flow at 869 ps),0,7.0,0 (global route),0,-,153.5 x 109.6,r45-base.rst,r36 with the setup repair's hold buffers taken off the trunks before hold repair
+r38,GDS,+14.6 (sign-off at 869 ps),0,8.8,0 (global route),0,-,153.5 x 109.6,r45-base.rst,r37 with scan chains taken again by clock arrival after the tree (the final netlist later found not equivalent: repeaters shared with logic moved)
+r39,GDS,+9.5 (sign-off at 869 ps),0,4.6,0 (global route),0,-,153.5 x 109.6,r45-base.rst,r38 with -hold_missed_only in every hold repair: 2862 hold buffers but sign-off hold at FF +4.6 ps below the 6 ps kept for the chip; dropped
+r40,GDS,+14.4 (flow at 869 ps),0,-3.9,0 (global route),0,-,153.5 x 109.6,r45-base.rst,r38 with a tie cell for each spare flop: a fill register's trunk left without a branch at global route missed hold; tie nets still without parasitics in sign-off
+r41,GDS,+14.4 (flow at 869 ps),0,7.1,0 (global route),0,-,153.5 x 109.6,r45-base.rst,r38 with the spare tie nets named apart from any instance (sign-off parasitics pass) and branches also at global route; equivalence of the final netlist failed (scan order)
+r42,GDS,+10.8 (sign-off at 869 ps),0,8.8,0 (global route),0,-,153.5 x 109.6,r45-base.rst,r41 with the scan order moving no repeater shared with logic: final netlist equivalent
+r43,clock tree,+0.7 (flow at 869 ps),-,7.1,-,-,-,153.5 x 109.6,r45-base.rst,r42 with the partial-sum registers one clock buffer later (BUFx4 per leaf): +38 ps of clock at SS and hold pads on their short paths; dropped
+r44,GDS,+18.3 (sign-off at 869 ps),0,7.3,0 (global route),0,-,153.5 x 109.6,r45-base.rst,r42 with every setup repair aiming at 20 ps (10/5/5 ps before)
+r45,sign-off (whole four configurations),+18.3 at 869 ps / +92.3 at 943 ps,0,7.3,0 (global route),0,3746.0,153.5 x 109.6,r45-base.rst,r44's layout rebuilt (equal byte for byte); make signoff --record on commit 3f44704: SIGNOFF PASS dcmp and dcmp_fast (29 checks each) and dcmp_eco and dcmp_eco_fast (30 each); 3731 hold buffers; 594 spare cells
+r46,metal ECO,+18.3 at 869 ps / +92.3 at 943 ps,0,7.3,-,0,3746.0,153.5 x 109.6,r46-metal-eco.rst,make metal-eco on r45: review row SP-8 from spare_0 (one flop and four gates); 14 pins reconnected; 10 nets rerouted on M2 to M4 with every other net held; M1 to M4 and V1 to V3 changed; signed off under dcmp_eco and dcmp_eco_fast in r45's run

@@ -4,34 +4,70 @@ dcmp,bench_lines_per_kcycle,500
 dcmp,bench_pt_latency_cycles,2
 dcmp,bench_workload_end_ns,36506
 dcmp,bench_workload_start_ns,34305
-dcmp,cell_area_um2,3701.18
+dcmp,cell_area_um2,3745.97
 dcmp,core_area_um2,16823.2
 dcmp,die_area_um2,17396.1
 dcmp,excepted_endpoints,308
 dcmp,exceptions,8
-dcmp,hold_slack_ns,0.008875
+dcmp,hold_slack_ns,0.007324
 dcmp,max_delays_ns,0.943
 dcmp,period_ns,0.943
-dcmp,power_mw,128.991
-dcmp,setup_slack_ns,0.088341
+dcmp,power_mw,129.428
+dcmp,setup_slack_ns,0.092324
 dcmp,synth_cells,16598
-dcmp,timed_endpoints,23450
-dcmp,wire_length_um,298682
+dcmp,timed_endpoints,23604
+dcmp,wire_length_um,323567
+dcmp_eco,bench_latency_cycles,8
+dcmp_eco,bench_lines_per_kcycle,500
+dcmp_eco,bench_pt_latency_cycles,2
+dcmp_eco,bench_workload_end_ns,36506
+dcmp_eco,bench_workload_start_ns,34305
+dcmp_eco,cell_area_um2,3745.97
+dcmp_eco,core_area_um2,16823.2
+dcmp_eco,die_area_um2,17396.1
+dcmp_eco,excepted_endpoints,308
+dcmp_eco,exceptions,8
+dcmp_eco,hold_slack_ns,0.007324
+dcmp_eco,max_delays_ns,0.943
+dcmp_eco,period_ns,0.943
+dcmp_eco,power_mw,129.428
+dcmp_eco,setup_slack_ns,0.092324
+dcmp_eco,synth_cells,17041
+dcmp_eco,timed_endpoints,23606
+dcmp_eco,wire_length_um,323638
+dcmp_eco_fast,bench_latency_cycles,8
+dcmp_eco_fast,bench_lines_per_kcycle,500
+dcmp_eco_fast,bench_pt_latency_cycles,2
+dcmp_eco_fast,bench_workload_end_ns,33161
+dcmp_eco_fast,bench_workload_start_ns,31133
+dcmp_eco_fast,cell_area_um2,3745.97
+dcmp_eco_fast,core_area_um2,16823.2
+dcmp_eco_fast,die_area_um2,17396.1
+dcmp_eco_fast,excepted_endpoints,308
+dcmp_eco_fast,exceptions,8
+dcmp_eco_fast,hold_slack_ns,0.007324
+dcmp_eco_fast,max_delays_ns,0.869
+dcmp_eco_fast,period_ns,0.869
+dcmp_eco_fast,power_mw,140.336
+dcmp_eco_fast,setup_slack_ns,0.018324
+dcmp_eco_fast,synth_cells,17041
+dcmp_eco_fast,timed_endpoints,23606
+dcmp_eco_fast,wire_length_um,323638
 dcmp_fast,bench_latency_cycles,8
 dcmp_fast,bench_lines_per_kcycle,500
 dcmp_fast,bench_pt_latency_cycles,2
 dcmp_fast,bench_workload_end_ns,33161
 dcmp_fast,bench_workload_start_ns,31133
-dcmp_fast,cell_area_um2,3701.18
+dcmp_fast,cell_area_um2,3745.97
 dcmp_fast,core_area_um2,16823.2
 dcmp_fast,die_area_um2,17396.1
 dcmp_fast,excepted_endpoints,308
 dcmp_fast,exceptions,8
-dcmp_fast,hold_slack_ns,0.008875
+dcmp_fast,hold_slack_ns,0.007324
 dcmp_fast,max_delays_ns,0.869
 dcmp_fast,period_ns,0.869
-dcmp_fast,power_mw,139.862
-dcmp_fast,setup_slack_ns,0.014341
+dcmp_fast,power_mw,140.335
+dcmp_fast,setup_slack_ns,0.018324
 dcmp_fast,synth_cells,16598
-dcmp_fast,timed_endpoints,23450
-dcmp_fast,wire_length_um,298682
+dcmp_fast,timed_endpoints,23604
+dcmp_fast,wire_length_um,323567
