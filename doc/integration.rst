@@ -32,13 +32,14 @@ Measured figures
 
 The block is sold in two grades of one layout: 1.15 GHz (core_clk 869 ps) and 1.06 GHz (943 ps),
 which differ only in the period ("dcmp: read-path dictionary word decompressor", section Grades).
-The whole sign-off run r32 (commit f1b09a4) judged the layout of r32 in both grades,
-``signoff/dcmp_fast.toml`` and ``signoff/dcmp.toml``, and gave SIGNOFF PASS in each; the release
-run r34 rebuilt that layout from a fresh clone and judged it again with the release bars
-(``runs/r34-release.rst``). This table holds every measured figure that the sheet uses, each with
-the run that made it; ``flow/scripts/signoff_figures.py`` prints the sign-off rows from each
-grade's report (``build/signoff/dcmp_fast`` and ``build/signoff/dcmp``), and ``make handoff``
-prints the model rows (``flow/scripts/handoff_figures.py``) from the Liberty models of r32 into
+Release 1.3's layout is the metal ECO r46 on the base layout r45. The whole sign-off run r45
+(commit 3f44704) judged the base under ``signoff/dcmp_fast.toml`` and ``signoff/dcmp.toml`` and the
+ECO'd layout under ``signoff/dcmp_eco_fast.toml`` and ``signoff/dcmp_eco.toml``, SIGNOFF PASS in
+each, and the ECO left every figure below unchanged but the wire length (``runs/r46-metal-eco.rst``).
+This table holds every measured figure that the sheet uses, each with the run that made it;
+``flow/scripts/signoff_figures.py`` prints the sign-off rows from each configuration's report
+(``build/signoff/dcmp_eco_fast`` and ``build/signoff/dcmp_eco``), and ``make handoff`` prints the
+model rows (``flow/scripts/handoff_figures.py``) from the Liberty models of the ECO'd layout into
 ``build/handoff/dcmp_model_figures.txt``. Power and IR drop are at TT on the workload run
 (test=workload: two-beat lines back to back, ``lc_ready`` high, no dictionary loads), at each grade's
 period and with each grade's SRAM power. The model rows are arcs of the Liberty models that ``make
@@ -50,42 +51,43 @@ order, and times are in ps. Section Estimates says why the rows marked as estima
 ============================================  =======================  =======================  ===  ==========
 Figure                                        1.15 GHz (869 ps)        1.06 GHz (943 ps)        Run  Estimate
 ============================================  =======================  =======================  ===  ==========
-power of one instance, TT                     139.9 mW                 129.0 mW                 r32  yes
-power of the 20 SRAM macros in it, TT         119.0 mW                 109.7 mW                 r32  yes
-supply current of one instance, TT            200 mA at 0.70 V         184 mA at 0.70 V         r32  yes
-static IR drop in the block, VDD, TT          1.73% (12.1 mV)          1.60% (11.2 mV)          r32  yes
-static IR drop in the block, VSS, TT          1.76% (12.3 mV)          1.62% (11.3 mV)          r32  yes
-share of 3% left to the chip, VDD             1.26% (8.8 mV)           1.40% (9.8 mV)           r32  yes
-share of 3% left to the chip, VSS             1.24% (8.7 mV)           1.38% (9.6 mV)           r32  yes
-core_clk mean arrival at the registers        230.1 / 167.7 / 134.4    the same                 r32  no
-apb_clk mean arrival at the registers         56.7 / 41.4 / 33.4       the same                 r32  no
-core_clk port registers, spread from mean     17.5 / 13.0 / 11.0       the same                 r32  no
-worst setup slack, functional mode            +14.3 / +153.0 / +227.0  +88.3 / +227.0 / +301.0  r32  SRAM paths
-worst hold slack, functional mode             +32.4 / +18.0 / +8.9     the same                 r32  SRAM paths
-setup slack, ``mc_last`` to ``mc_ready``, SS  +14.5                    +88.5                    r32  no
-hold slack, ``mc_last`` to ``mc_ready``, FF   +20.2                    the same                 r32  no
-model: ``mc_data[0]`` setup                   196.8 / 126.2 / 87.8     the same                 r32  no
-model: ``mc_data[0]`` hold                    115.4 / 92.3 / 80.3      the same                 r32  no
-model: ``mc_last`` to ``mc_ready``, late      52.1 / 36.6 / 27.8       the same                 r32  no
-model: ``core_clk`` to ``lc_valid``, late     383.0 / 272.0 / 209.7    the same                 r32  no
-model: ``core_clk`` insertion, late           221.8 / 168.6 / 140.3    the same                 r32  no
-model: ``core_clk`` minimum period            834.7 / 581.5 / 449.9    the same                 r32  SRAM paths
-scan chains on core_clk                       14, at most 341 flops    the same                 r32  no
-scan chains on apb_clk                        2 of 41 flops            the same                 r32  no
+power of one instance, TT                     140.3 mW                 129.4 mW                 r46  yes
+power of the 20 SRAM macros in it, TT         119.0 mW                 109.7 mW                 r46  yes
+supply current of one instance, TT            200 mA at 0.70 V         185 mA at 0.70 V         r46  yes
+static IR drop in the block, VDD, TT          1.73% (12.1 mV)          1.60% (11.2 mV)          r46  yes
+static IR drop in the block, VSS, TT          1.75% (12.3 mV)          1.62% (11.3 mV)          r46  yes
+share of 3% left to the chip, VDD             1.27% (8.8 mV)           1.40% (9.8 mV)           r46  yes
+share of 3% left to the chip, VSS             1.24% (8.7 mV)           1.38% (9.6 mV)           r46  yes
+core_clk mean arrival at the registers        221.6 / 161.6 / 130.2    the same                 r46  no
+apb_clk mean arrival at the registers         58.1 / 42.5 / 34.3       the same                 r46  no
+core_clk port registers, spread from mean     21.2 / 18.7 / 17.9       the same                 r46  no
+worst setup slack into a register             +27.1 / +160.2 / +232.1  +101.1 / +234.2 /        r46  SRAM paths
+                                                                       +306.1
+worst hold slack, functional mode             +18.7 / +11.1 / +7.3     the same                 r46  SRAM paths
+setup slack, ``mc_last`` to ``mc_ready``, SS  +18.3                    +92.3                    r46  no
+hold slack, ``mc_last`` to ``mc_ready``, FF   +18.7                    the same                 r46  no
+model: ``mc_data[0]`` setup                   194.9 / 123.9 / 85.8     the same                 r46  no
+model: ``mc_data[0]`` hold                    101.7 / 85.7 / 78.4      the same                 r46  no
+model: ``mc_last`` to ``mc_ready``, late      48.4 / 33.9 / 25.9       the same                 r46  no
+model: ``core_clk`` to ``lc_valid``, late     403.0 / 287.6 / 222.2    the same                 r46  no
+model: ``core_clk`` insertion, late           219.2 / 170.6 / 145.3    the same                 r46  no
+model: ``core_clk`` minimum period            786.6 / 561.2 / 441.3    the same                 r46  SRAM paths
+scan chains on core_clk                       14, at most 346 flops    the same                 r46  no
+scan chains on apb_clk                        2 of 42 flops            the same                 r46  no
 ============================================  =======================  =======================  ===  ==========
 
-The shares left to the chip are rounded down. The worst hold slack at FF, +8.9 ps, is the block's
+The shares left to the chip are rounded down. The worst setup slack at SS in the 1.15 GHz grade is
+that of ``mc_last`` to ``mc_ready`` (+18.3 ps). The worst hold slack at FF, +7.3 ps, is the block's
 own: the layout keeps at least 6 ps of hold for the chip, whose flat timing reads hold inside a
 block 4 to 6 ps worse than the block alone (``flow/flow.mk``, the hold margin). The pin positions in
-section Pin order and the grid in section Power are those of the layout of r32, unchanged from
-release 1.0 (layout r19): the LEF abstract and the pin order of 1.2 equal those of 1.1 and 1.0.
+section Pin order and the grid in section Power are unchanged from release 1.0 (layout r19): the LEF
+abstract and the pin order of 1.3 equal those of 1.2, 1.1 and 1.0. The scan chains hold the spare
+flops (77) among their registers.
 
-Every model figure moved with the new layout (the clock insertion at SS, for one, from 208.1 to
-221.8 ps); two changed by design. ``mc_data[31:0]``, the header bits of beat 0, now pass the first
-two levels of the header's prefix sum before the fill register, so their setup arc is 196.8 ps at SS
-(release 1.1: -50.7 ps for ``mc_data[0]``); they still meet the 380 ps budget in both grades
-(+14.3 ps at 869 ps, the block's worst setup path). ``mc_last`` to ``mc_ready`` is faster (52.1 ps
-late at SS, against 84.6 ps): its hold buffer is gone and its cells sit at the pins.
+Every model figure moved a little with the new layout (the clock insertion at SS from 221.8 to
+219.2 ps); ``mc_data[0]``'s arcs stay those of the partial sums that release 1.2 moved into the
+input stage (setup 194.9 ps at SS, within the 380 ps budget), and ``mc_last`` to ``mc_ready`` is a
+little faster (48.4 ps late at SS, against 52.1 ps).
 
 Pin order
 ---------

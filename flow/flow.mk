@@ -190,9 +190,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 20
 # The routed repair pads only the ends that miss the hold margin. Without -hold_missed_only it also
-# pads ends that meet the margin, to keep slack in hand, once any end misses: on the layout of commit
-# 8fcd1ab's flow with spares, two ends at 6.89 ps brought 763 hold buffers; with it, two resized cells
-# met the margin (7.20 ps) and no buffer was added. On r32 a false miss of the flow's timer on
+# pads ends that meet the margin, to keep slack in hand, once any end misses: on layout r35 two ends
+# at 6.89 ps brought 763 hold buffers; with it, two resized cells met the margin (7.20 ps) and no
+# buffer was added (runs/r45-base.rst). On r32 a false miss of the flow's timer on
 # mc_last to mc_ready set it off (747 buffers); on r26 no end missed and it added none. The margin
 # itself holds the flow-to-sign-off spread and the part kept for the chip (HOLD_MARGIN).
 export ECO_HOLD_ARGS = -hold_missed_only

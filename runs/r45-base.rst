@@ -34,12 +34,13 @@ port_branches.tcl)                     from mc_data[31:0] to the partial sums on
                                        feeding a register directly (net195), against 12 on r32
 routed hold repair on ends that miss   the routed repair, once any end missed the 7 ps margin, also
 the margin alone (-hold_missed_only)   padded ends that met it: on r35 two ends at 6.89 ps brought
-                                       763 hold buffers; with -hold_missed_only two resized cells met
-                                       the margin and no buffer was added (r36). On r32 the end that
+                                       763 hold buffers; with -hold_missed_only (the ECO stage run
+                                       again on r35's routed database) two resized cells met the
+                                       margin and no buffer was added. On r32 the end that
                                        set it off was the flow's false miss on mc_ready (747 buffers)
 scan chains by clock arrival after     placed in a serpentine before the tree, a chain's hops cross
-the tree (flow/scripts/scan_order.tcl) leaves; after the tree each chain takes its flops in falling
-                                       order of arrival at FF, in 1 ps bins (hops whose capture is
+the tree (flow/scripts/                leaves; after the tree each chain takes its flops in falling
+scan_order.tcl)                        order of arrival at FF, in 1 ps bins (hops whose capture is
                                        later than their launch: 2,407 of 4,904, by up to 21.7 ps,
                                        as placed; 2,371 after, all but one by less than 5 ps)
 setup repairs aim at 20 ps             the flow's view of mc_data[31:0] into the partial sums moved
