@@ -237,7 +237,7 @@ ci:
 SIGNOFF_FLAGS =
 signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
 	$(MAKE) model-check test-libset bench-contract checks check-grades test-checks test-xprop test-counter equiv
-	$(MAKE) eco-bench-base test-metal-eco-compare test-metal-eco-gds
+	$(MAKE) eco-bench-base test-metal-eco-compare test-metal-eco-gds test-census-spares
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_cts.rpt
 	$(MAKE) test-scan SCAN_NETLIST=$(METAL_ECO_OUT)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_cts.rpt \

@@ -17,8 +17,7 @@ census_command = python3 flow/scripts/buffer_census.py --synth $(1) --kit $(2) -
 census:
 	$(call census_command,$(CENSUS_SYNTH),$(CENSUS_KIT),$(CENSUS_FLOW),$(CENSUS_DIR)/$(CENSUS_RUN))
 
-# the census on a layout folder without its ECO database, on a cut synthesised netlist, then on the
-# census layout with a placement log whose spare line disagrees with the spare cells of its databases
+# the census on a layout folder without its ECO database, then on a cut synthesised netlist
 CENSUS_CASE = $(CHECK_DIR)/test/census
 CENSUS_INPUTS = floorplan.odb pdn.odb scan.odb place.odb cts.odb groute.odb route.odb eco.odb final.odb \
     place.log cts.log route.log eco.log eco_summary.txt
@@ -36,6 +35,14 @@ test-census:
 	    $(call census_command,$(CHECK_CASES)/census_cut.v,$(CENSUS_CASE)/kit,$(CENSUS_CASE)/flow,$(CENSUS_CASE)/work),\
 	    ^FAIL census: synthesised netlist $(CHECK_CASES)/census_cut.v: 1 module headers and 0 endmodule lines,\
 	    ^CENSUS FAIL: input)
+	@echo "test-census: the census failed on each bad input, for the expected reason"
+
+# the census on a routed layout folder whose placement log's spare line disagrees with the spare
+# cells of its databases; it needs every stage of a layout, so make signoff runs it after make layout
+# (make ci builds through placement alone)
+.PHONY: test-census-spares
+test-census-spares:
+	@rm -rf $(CENSUS_CASE)/spares
 	@mkdir -p $(CENSUS_CASE)/spares
 	@for input in $(CENSUS_INPUTS); do \
 	    test -f $(CENSUS_FLOW)/$$input || { echo "test-census: FAIL: $(CENSUS_FLOW)/$$input is missing"; exit 1; }; \
@@ -47,7 +54,7 @@ test-census:
 	    $(call census_command,$(CENSUS_SYNTH),$(CENSUS_KIT),$(CENSUS_CASE)/spares,$(CENSUS_CASE)/work),\
 	    ^FAIL census: spare cells: place.log says 1 cells in 1 clusters$(comma) but place.odb holds [0-9]+ in [0-9]+,\
 	    ^CENSUS FAIL: 1 of the totals do not add up)
-	@echo "test-census: the census failed on each bad input, for the expected reason"
+	@echo "test-census-spares: the census failed on the placement log's spare line, as expected"
 
 # Picture of the layout with its spare-cell clusters (red boxes) over the macros and standard cells
 SPARE_PICTURE_DEF = $(FLOW_DIR)/final.def
