@@ -7,6 +7,85 @@ holds the design, its testbench and reference model, the flow that builds the bl
 checkout, and the views of the routed block, which the chip places twice, once per x8 host port.
 Releases are named here by their commits; a fresh clone of the repository carries no release tags.
 
+Release 1.3
+-----------
+
+==============  =================================================================================
+Grades          1.15 GHz (core_clk 869 ps) and 1.06 GHz (943 ps), one layout and one set of views
+Layout          the metal-only ECO r46 (``make metal-eco``) of review row SP-8 on the base layout
+                r45, which carries 55 clusters of spare cells; the views come from the ECO'd layout
+Configurations  base: ``signoff/dcmp.toml``, ``signoff/dcmp_fast.toml``; ECO:
+                ``signoff/dcmp_eco.toml``, ``signoff/dcmp_eco_fast.toml`` (patched RTL and bench,
+                a [frozen] table on the base)
+Release commit  9dee6b8
+Release run     r47: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of that commit
+                beside the locked files, with ``build/`` an empty link, the four configurations in
+                it, 59.8 minutes; record ``runs/r47-release.rst``
+Verdicts        ``SIGNOFF PASS dcmp: 30 passed; not applicable: frozen, antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_fast: 30 passed; not applicable: frozen, antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_eco: 31 passed; not applicable: antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_eco_fast: 31 passed; not applicable: antenna, levels, faults``
+Run before it   r45: ``make signoff SIGNOFF_FLAGS=--record`` on commit 3f44704, base r45 and
+                ECO r46, ``SIGNOFF PASS`` for dcmp (29), dcmp_fast (29), dcmp_eco (30) and
+                dcmp_eco_fast (30) (records ``runs/r45-base.rst``, ``runs/r46-metal-eco.rst``)
+==============  =================================================================================
+
+Release 1.3 makes the block ready for a metal respin and makes one. The RTL of 1.2 is laid out
+again with spare cells designed in (RTL unchanged, the freeze holds), and on that base one
+functional change is made in metal only. The locked limits and the locked testbench are those of
+1.2; no lock file was added.
+
+- Spare cells (``flow/scripts/spares.tcl``): 55 clusters, 594 cells, where the logic is, every
+  functional cell within 15 um of one (specification, section "Spare cells"; the clusters are listed
+  in "dcmp integration notes", section "Spare cells"). Flops on their region's clock, scanned.
+- The APB reset (review row SP-8): an access that the master still presents when the APB domain
+  leaves reset is no longer served again; an access first seen in its access phase is served only
+  when the slave saw its setup phase, and is otherwise refused at once with pslverr and no effect.
+  The master need not share the APB reset any more. Made from the APB corner's cluster: one scan
+  flop and four gates, 14 pins reconnected, 10 nets rerouted on M2 to M4 with every other net held;
+  no cell added, removed, moved or resized; the masks that change are M1 to M4 and V1 to V3. The
+  RTL change is ``eco/rtl.patch`` (rtl/ stays as in 1.2), its test ``eco/bench.patch``
+  (test=apbheld, which fails on 1.2's RTL).
+- The findings of the review of 1.2, each at its cause in the base (record ``runs/r45-base.rst``):
+  the flow times mc_last to mc_ready with the common clock credit that sign-off takes, so the
+  hold-repair exclusion on its nets is gone; the fill registers take their hold delay on their own
+  branch, off the partial sums' path; the routed repair pads only the ends that miss the margin
+  (747 hold buffers on r32, none on r45); the scan chains take their flops in order of clock
+  arrival after the tree; every setup repair aims at 20 ps at 869 ps.
+- Scripts merged: ``path_report.tcl`` serves both path reports, ``failing_groups.py --stages``
+  replaces ``stage_paths.py``, ``clock_arrivals.tcl`` reads through ``port_reference.tcl``. The
+  hand-off read-back bounds the models' pessimism at 17.4 ps (2% of 869 ps) for both grades, since
+  the delays that it compares do not depend on the period.
+- The LEF abstract and the pin order equal 1.2's byte for byte: no interface change at the pins.
+  The interface changes in function only: the APB reset behaviour above ("dcmp interface", sections
+  "APB access" and "Resets").
+
+==========================================  ==================  ==================  ==================  ==================
+Figure (records of r32 and r45)             1.2 at 943 ps       1.2 at 869 ps       1.3 at 943 ps       1.3 at 869 ps
+==========================================  ==================  ==================  ==================  ==================
+cells synthesised                           16,598              the same            16,598              the same
+cells placed (fill and taps aside)          24,771              the same            24,919, 594 spare   the same
+buffers and inverters, spares aside         12,484              the same            12,007              the same
+hold buffers (``make census``)              4,256               the same            3,731               the same
+cell area                                   3,701.2 um2         the same            3,746.0 um2         the same
+power, TT workload                          129.0 mW            139.9 mW            129.4 mW            140.3 mW
+static IR drop, VDD / VSS                   1.60% / 1.62%       1.73% / 1.76%       1.60% / 1.62%       1.73% / 1.75%
+worst setup slack, SS                       +88.3 ps            +14.3 ps            +92.3 ps            +18.3 ps
+worst setup slack into a register, SS       +88.3 ps            +14.3 ps            +101.1 ps           +27.1 ps
+worst hold slack, FF                        +8.9 ps             +8.9 ps             +7.3 ps             +7.3 ps
+mc_last to mc_ready, setup at SS            +88.5 ps            +14.5 ps            +92.3 ps            +18.3 ps
+wire length                                 298,682 um          the same            323,638 um          the same
+==========================================  ==================  ==================  ==================  ==================
+
+The figures of 1.3 are those of the ECO'd layout r46, equal to the base r45's but for the wire
+length (+71 um). Hold buffers fell by 525; ``runs/r45-base.rst`` gives each class and the cause of
+each that grew (the fill registers' branches, the pass-through inputs, the header's register
+paths).
+
+To rebuild 1.2, clone the repository, ``git checkout 306090a``, make ``build/`` a link to an empty
+folder, and run ``make signoff SIGNOFF_FLAGS=--release``. The locked files are those of 1.2, so its
+lock check compares as it did in r34. This was not run.
+
 Release 1.2
 -----------
 
@@ -119,7 +198,7 @@ one later check (the DICT_WORDS read at a wrap), so the recovery is judged by it
 Figure (record of r27)                      1.0 (r19, r20)      1.1 (r26, r27)
 ==========================================  ==================  ==================
 cells synthesised                           16,775              16,397
-extractor, kept apart (``make synth-unit``)  545.9 um2           485.2 um2
+extractor alone (``make synth-unit``)       545.9 um2           485.2 um2
 cells placed (fill and taps aside)          25,196              23,302
 buffers and inverters                       12,574              11,237
 hold buffers (``make census``)              4,827               3,219
@@ -186,9 +265,9 @@ documents and run records  ``spec/``, ``doc/``, ``runs/``,
 Hand-off views
 --------------
 
-``make handoff`` runs ``make layout`` and then writes the views of the routed block into
-``build/handoff/``, from ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` in
-``build/flow/``. To take them from a kept copy of a layout, give ``HANDOFF_SRC=FOLDER``. The target
+``make handoff`` runs ``make layout`` and ``make metal-eco`` and then writes the views of the
+ECO'd block into ``build/handoff/``, from ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
+in ``build/metal-eco/`` (before release 1.3: ``build/flow/``). To take them from a kept copy of a layout, give ``HANDOFF_SRC=FOLDER``. The target
 runs on 4 threads and takes about 5 minutes after the layout, most of it in the read-back. The LEF
 abstract and the pin order are also committed in ``views/`` (``make views`` copies them), and
 sign-off's rebuilt check holds them equal to the views just built.
@@ -228,11 +307,60 @@ its obstructions (M1 to M7 blocked, M8 and M9 free); the GDS's one top cell and 
 order against the DEF; the SPEF's annotation; each mode's SDC read alone; each Liberty's pins
 against the netlist's ports; and at each corner, in a session with that corner alone, the models'
 setup, hold and clock-to-output arcs against STA of the routed block at its ports, within 3 ps on
-the optimistic side and 19 ps (2% of the period) on the pessimistic side. On layout r19 it passed
-34 items, on layout r26 again 34, and on layout r32 36, with the SDC views of both grades. ``flow/scripts/handoff_figures.py`` then prints the models'
-figures that the integration notes give into ``build/handoff/dcmp_model_figures.txt``. ``make test-checks`` shows it failing on five bad inputs: a moved pin with an M8
+the optimistic side and 17.4 ps (2% of 869 ps; 19 ps, 2% of 943 ps, until release 1.2) on the
+pessimistic side; the SPEF's annotation counts the open outputs of spare gates apart. On layout r19
+it passed 34 items, on layout r26 again 34, on layout r32 36 with the SDC views of both grades, and
+on the ECO'd layout r46 36. ``flow/scripts/handoff_figures.py`` then prints the models' figures that
+the integration notes give into ``build/handoff/dcmp_model_figures.txt``. ``make test-checks``
+shows it failing on six bad inputs: a moved pin with an M8
 obstruction, a GDS with two top cells, a port missing from the FF model, the SS model in place of
-the FF one, and a missing SPEF.
+the FF one, a SPEF with one net cut, and a missing SPEF.
+
+Limits of release 1.3
+---------------------
+
+- SRAM timing, power and IR drop are estimates on the kit's typical-only SRAM views ("dcmp
+  integration notes", section "Estimates").
+- DRC ran on the sign-off command's sample of 39 of the 192 windows. ASAP7 has no LVS deck, so LVS
+  traced metal to pins without device extraction. The SRAMs are black boxes in both, and their
+  cells are empty in the GDS.
+- Sign-off times the scan shift mode and the project's own bench flushes every chain, but no ATPG
+  patterns exist.
+- The block cannot tell a beat held by the memory controller through a core reset from a new one
+  (review row RV-4): the core reset is the reset of the whole read path, by contract. test=shortreset
+  sweeps pulses of 1 to 8.3 ns at a few phases; the argument for every width and phase is written
+  in "dcmp interface", not simulated.
+- The Liberty models' clock-to-output and combinational arcs carry no OCV: the chip derates the
+  block's cell ("dcmp integration notes", section "Hand-off views"). One pessimism bound of the
+  models' read-back, 17.4 ps (2% of 869 ps), serves both grades.
+- The run that the ECO's bench patch adds (test=apbheld) is an extra bench of the ECO's
+  configurations: a design file's bench holds twelve runs at most, and the locked bench has twelve.
+  It counts for coverage and mutants outside a release, and at a release only ``make eco-bench``
+  (inside ``make signoff``) runs it.
+- A mutant in the event counter's top bytes survives the bench (no bench run counts into byte 2,
+  and the locked testbench takes no new test); ``make test-counter`` catches it.
+- Margins at 869 ps: +18.3 ps on ``mc_last`` to ``mc_ready`` (one gate between two buffers, 81 ps
+  of budget), +27.1 ps into a register; hold at FF +7.3 ps, of which 6 ps are kept for the chip.
+- The spare cells are 2.3% of the placed cells (594), not the planned 2%: the reach of 15 um takes
+  51 clusters where the macros cut the rows (specification, section "Spare cells"). The table of
+  clusters in the integration notes is printed by ``make spare-table`` and copied in; nothing holds
+  it equal to the layout.
+- Hold buffers that grew against 1.2 and were not reduced: the fill registers' branches (mc\_,
+  1,087, over-padded before routing), the pass-through inputs (1,515, the same delay in smaller
+  steps) and the header's register paths (183, padded on pre-route estimates); one trunk of
+  ``mc_data`` (of 113) kept a hold buffer, left free at global route because a setup repair had
+  put a register on it (``runs/r45-base.rst``). The census finds 12 hold buffers more at global
+  route than the stage log reports (the setup repair's own hold passes) and notes them.
+- The flow bounds the register that sign-off's port budgets count from rather than reproducing it
+  (a tie of hundreds of registers within 1 ps of the mean), and the layout tool's ``at_mean_arrival``
+  counts the SRAMs among the registers; the flow's own procedure leaves them out.
+- The metal ECO reroutes each changed net whole (the tree nets of ``apb_psel``, ``apb_penable``
+  and ``apb_paddr[0]``, busy's QN net), not only its new branch; keeping their old wires would save
+  no mask here. Its database is read back from a DEF, so the marks that a DEF cannot carry
+  (dont_touch, FIRM) are set again by script.
+- The static IR drop peaks at the return buffer's macros: 1.73% (VDD) and 1.75% (VSS) of the 3%
+  per rail at 1.15 GHz.
+- Rebuilding 1.2 from its release commit was reasoned, not run.
 
 Limits of release 1.2
 ---------------------

@@ -45,3 +45,4 @@ r43,clock tree,+0.7 (flow at 869 ps),-,7.1,-,-,-,153.5 x 109.6,r45-base.rst,r42 
 r44,GDS,+18.3 (sign-off at 869 ps),0,7.3,0 (global route),0,-,153.5 x 109.6,r45-base.rst,r42 with every setup repair aiming at 20 ps (10/5/5 ps before)
 r45,sign-off (whole four configurations),+18.3 at 869 ps / +92.3 at 943 ps,0,7.3,0 (global route),0,3746.0,153.5 x 109.6,r45-base.rst,r44's layout rebuilt (equal byte for byte); make signoff --record on commit 3f44704: SIGNOFF PASS dcmp and dcmp_fast (29 checks each) and dcmp_eco and dcmp_eco_fast (30 each); 3731 hold buffers; 594 spare cells
 r46,metal ECO,+18.3 at 869 ps / +92.3 at 943 ps,0,7.3,-,0,3746.0,153.5 x 109.6,r46-metal-eco.rst,make metal-eco on r45: review row SP-8 from spare_0 (one flop and four gates); 14 pins reconnected; 10 nets rerouted on M2 to M4 with every other net held; M1 to M4 and V1 to V3 changed; signed off under dcmp_eco and dcmp_eco_fast in r45's run
+r47,sign-off (release four configurations),+18.3 at 869 ps / +92.3 at 943 ps,0,7.3,0,0,3746.0,153.5 x 109.6,r47-release.rst,release run of 1.3 on a fresh clone of commit 9dee6b8 beside the locked files with the release bars: SIGNOFF PASS dcmp and dcmp_fast (30 checks each) and dcmp_eco and dcmp_eco_fast (31 each); same layouts and figures as r45 and r46
