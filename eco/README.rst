@@ -65,9 +65,10 @@ Target              What it does
 ``eco-src``         copies rtl/ and tb/ into build/eco/src and applies both patches there. It
                     fails if either patch needs an offset or fuzz, or does not apply
 ``eco-bench``       builds the bench from the patched copy with tb/bench.mk's options (4
-                    threads), and runs every plusargs entry of design_eco.json at 943 ps and of
-                    design_eco_fast.json at 869 ps. Logs are in build/eco/bench/PERIOD/. It
-                    fails if any run fails, and ends with a summary line
+                    threads), and runs every run of signoff/dcmp_eco.toml at 943 ps and of
+                    signoff/dcmp_eco_fast.toml at 869 ps: its design file's twelve and its extra
+                    bench's +test=apbheld. Logs are in build/eco/bench/PERIOD/. It fails if any
+                    run fails or if +test=apbheld is missing, and ends with a summary line
 ``eco-bench-base``  builds the patched bench against the unpatched rtl/ and runs +test=apbheld at
                     both periods. It passes only if each run fails, and every ERROR line is a
                     "two words written" or "no pslverr" of the held write
@@ -78,5 +79,6 @@ Target              What it does
 ==================  ==========================================================================
 
 design_eco.json and design_eco_fast.json are design.json and design_fast.json with the RTL and
-bench files taken from build/eco/src and the run ``+test=apbheld`` added, so run ``make eco-src``
-before anything reads them.
+bench files taken from build/eco/src, so run ``make eco-src`` before anything reads them. They keep
+the twelve locked runs: a design file's bench holds twelve runs at most, so the ECO's
+configurations add ``+test=apbheld`` as an extra bench of the same top.

@@ -114,7 +114,8 @@ from input ports: pt_in\_                     1,373    1,515    grows: every one
                                                                 (2.6 against 2.4 buffers a path). Not reduced.
 from input ports: scan_in                     22       8
 scan stitching                                810      288      the routed repair's in-hand padding gone (302 on
-                                                                r32) and the chains ordered by arrival
+                                                                r32; r36, before the chains were ordered: 707)
+                                                                and the chains ordered by arrival (707 -> 288)
 register to register, into the header         100      183      grows: the partial-sum registers feed the header's
                                                                 last two levels through about two gates. Padded
                                                                 before routing on estimates; on the final wires only

@@ -77,7 +77,8 @@ release run r47 (59.8 minutes).
 
 Closed in release 1.3: the four configurations with the release bars (r47), with the locked limits
 and testbench compared; review row SP-8, by the metal ECO; and the findings of the review of 1.2,
-each at its cause in the base (`runs/r45-base.rst`). No locked limit misstates the specification,
+each fixed at its cause in the base or, for the header's register-path hold buffers, explained
+(`runs/r45-base.rst`). No locked limit misstates the specification,
 and no item is pending.
 
 "dcmp releases", section "Limits of release 1.3", lists what is open and why: the SRAM figures are
