@@ -3,7 +3,7 @@ r46: the metal-only ECO of review row SP-8 on the base layout r45
 
 ``make metal-eco`` (eco/layout.mk; method in eco/layout.rst) on the base layout r45, the database
 and DEF that ``signoff/dcmp.toml`` judges (``build/flow/final.odb`` and ``final.def``, after the
-routed hold repair and the fill), wrote the ECO'd layout into ``build/metal-eco/`` in 48 s on 8
+routed hold repair and the fill), wrote the ECO'd layout into ``build/metal-eco/`` in 47 to 53 s on 8
 threads. Its configurations ``signoff/dcmp_eco.toml`` (943 ps) and ``signoff/dcmp_eco_fast.toml``
 (869 ps) judge it against the patched RTL and bench (``make eco-src``) and the patched RTL's
 synthesis (``make eco-synth``, 17,041 cells), with a [frozen] table on the base's DEF.
