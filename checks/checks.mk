@@ -25,7 +25,8 @@ endef
 
 checks: check-floorplan check-utilisation check-clocks check-release
 
-# floorplan and scan targets of the placed design
+# floorplan and scan targets of the placed design, those of the layout's outline (OUTLINE of its
+# settings, base where unset), with the layout's own lane and return-buffer channel widths
 check-floorplan:
 	$(call run_check,floorplan,$(CHECK_OPENROAD) checks/floorplan.tcl)
 
@@ -37,14 +38,24 @@ check-utilisation:
 check-clocks:
 	$(call run_check,clocks,$(CHECK_OPENROAD) checks/clocks.tcl)
 
-# release-compliance report of the routed layout and the last bench runs
-# RELEASE_BENCH_LOG='build/signoff/dcmp/bench/run.{run}.log' takes the figures of the last sign-off run instead.
-RELEASE_NETLISTS = $(NETLIST) $(FLOW_DIR)/placed.v $(FLOW_DIR)/final.v
-RELEASE_BENCH_LOG = $(BENCH_DIR)/{run}.log
-RELEASE_REPORT = build/release/compliance.rpt
+# release-compliance report of the product that ships: the netlist and GDS of its hand-off views
+# (HANDOFF_DIR, made from the layout in HANDOFF_SRC), its synthesised netlist, the routed DEF of that
+# layout, and the last runs of its bench at the design file's core_clk period. Release 1.3's product is
+# the metal-only ECO, whose bench is the patched one of make eco-bench (PATCH_BENCH_DIR/PERIOD/RUN.log).
+# A derivative layout gets its own report from its settings: HANDOFF_DIR, HANDOFF_SRC, NETLIST,
+# CHECK_DIR and RELEASE_REPORT.
+# RELEASE_BENCH_LOG='build/signoff/dcmp_eco/bench/run.{run}.log' takes the figures of the last sign-off run instead.
+RELEASE_NETLISTS ?= synthesised=$(NETLIST) hand-off=$(HANDOFF_DIR)/$(DESIGN).v
+RELEASE_GDS ?= $(HANDOFF_DIR)/$(DESIGN).gds
+RELEASE_DEF ?= $(HANDOFF_SRC)/final.def
+RELEASE_DESIGN ?= design_eco.json
+RELEASE_BENCH_PERIOD ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+    $(RELEASE_DESIGN))
+RELEASE_BENCH_LOG ?= $(PATCH_BENCH_DIR)/$(RELEASE_BENCH_PERIOD)/{run}.log
+RELEASE_REPORT ?= build/release/compliance.rpt
 check-release:
-	$(call run_check,release,RELEASE_NETLISTS="$(RELEASE_NETLISTS)" RELEASE_GDS=$(FLOW_DIR)/final.gds \
-	    RELEASE_DEF=$(FLOW_DIR)/final.def RELEASE_BENCH_LOG='$(RELEASE_BENCH_LOG)' RELEASE_REPORT=$(RELEASE_REPORT) \
+	$(call run_check,release,RELEASE_NETLISTS="$(RELEASE_NETLISTS)" RELEASE_GDS=$(RELEASE_GDS) RELEASE_DEF=$(RELEASE_DEF) \
+	    RELEASE_DESIGN=$(RELEASE_DESIGN) RELEASE_BENCH_LOG='$(RELEASE_BENCH_LOG)' RELEASE_REPORT=$(RELEASE_REPORT) \
 	    $(CHECK_PYTHON) checks/release.py)
 
 # hand-off views read back against the routed layout; make handoff runs it too
@@ -72,7 +83,8 @@ endef
 TEST_DIR = $(CHECK_DIR)/test
 comma := ,
 
-test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-range test-failing-groups test-check-grades
+test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-range test-failing-groups test-check-grades \
+    test-checks-narrow
 	@mkdir -p $(TEST_DIR)
 	@test -f $(FLOW_DIR)/placed.def || { echo "test-checks: FAIL: $(FLOW_DIR)/placed.def is missing"; exit 1; }
 	sed -f $(CHECK_CASES)/floorplan_bank_turned.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan.def
@@ -91,10 +103,36 @@ test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-r
 	$(call expect_failure,release-missing,RELEASE_GDS=$(TEST_DIR)/missing.gds RELEASE_REPORT=$(TEST_DIR)/missing.rpt \
 	    $(CHECK_PYTHON) checks/release.py,^FAIL +inputs +GDS $(TEST_DIR)/missing.gds is missing,^CHECK release FAIL: .*inputs)
 	$(CHECK_PYTHON) $(CHECK_CASES)/release_bench_logs.py $(TEST_DIR)/bench
-	$(call expect_failure,release-figure,RELEASE_BENCH_LOG='$(TEST_DIR)/bench/{run}.log' RELEASE_REPORT=$(TEST_DIR)/figure.rpt \
+	$(call expect_failure,release-figure,RELEASE_DESIGN=design.json RELEASE_BENCH_LOG='$(TEST_DIR)/bench/{run}.log' \
+	    RELEASE_REPORT=$(TEST_DIR)/figure.rpt \
 	    $(CHECK_PYTHON) checks/release.py,^FAIL +bench figures +$(TEST_DIR)/bench/test=workload.log: no FIGURE lines_per_kcycle,\
 	    ^CHECK release FAIL: .*bench figures)
 	@echo "test-checks: every check failed on its bad input, for the expected reason"
+
+# the floorplan check on the derivative's placed design, with the derivative's settings (make
+# LAYOUT=narrow: its outline's targets, its lane column widths): a core of 2,553 sites, whose die is
+# 140.022 um wide; lane 2's bank 1 moved 3 sites west, into lane column 2's channel; and a west pin
+# 0.192 um off the base's y
+.PHONY: test-checks-narrow
+test-checks-narrow:
+ifneq ($(OUTLINE),narrow)
+	@$(MAKE) --no-print-directory LAYOUT=narrow test-checks-narrow
+else
+	@mkdir -p $(TEST_DIR)
+	@test -f $(FLOW_DIR)/placed.def || { echo "test-checks: FAIL: $(FLOW_DIR)/placed.def is missing"; exit 1; }
+	sed -f $(CHECK_CASES)/floorplan_narrow_die.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan-die.def
+	$(call expect_failure,floorplan-die,CHECK_DEF=$(TEST_DIR)/floorplan-die.def $(CHECK_OPENROAD) checks/floorplan.tcl,\
+	    ^FAIL +die size +140.022 x 111.780 um.*2553 sites \(target 139.968 x 111.780 um exactly\),\
+	    ^FAIL +die slot +140.022 x 111.780 um against .*width at most 140.000 um,^CHECK floorplan FAIL: 2 of)
+	awk -f $(CHECK_CASES)/floorplan_narrow_channel.awk $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan-channel.def
+	$(call expect_failure,floorplan-channel,CHECK_DEF=$(TEST_DIR)/floorplan-channel.def $(CHECK_OPENROAD) checks/floorplan.tcl,\
+	    ^FAIL +lane channel +lane 2: 6.868 um between the banks. pin edges \(FP_LANE_CHANNELS column 2: 7 um\),\
+	    ^FAIL +macro halos +[0-9]+ faults.* halo of g_lane.2..u_lane.u_bank1.u_ram,^CHECK floorplan FAIL: 2 of)
+	awk -f $(CHECK_CASES)/floorplan_narrow_pin.awk $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan-pin.def
+	$(call expect_failure,floorplan-pin,CHECK_DEF=$(TEST_DIR)/floorplan-pin.def $(CHECK_OPENROAD) checks/floorplan.tcl,\
+	    ^FAIL +pin y .*mc_data.200.,^CHECK floorplan FAIL: 1 of)
+	@echo "test-checks: the floorplan check failed on each bad derivative floorplan, for the expected reason"
+endif
 
 # hand-off views of a small layout in tests/cases/checks/handoff, read back with its own constraints
 HANDOFF_CASE = $(CHECK_CASES)/handoff

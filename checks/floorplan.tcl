@@ -1,11 +1,23 @@
 # Floorplan and scan check
 
-# targets of "dcmp: read-path dictionary word decompressor" (Targets) and of
-# "dcmp plan: floorplan and clocking" (Outline, Macro arrangement, Pin plan, Scan)
-set target_utilisation 54.0
-set utilisation_tolerance 1.0
-set target_aspect 1.4
-set aspect_tolerance 0.02
+# targets of "dcmp: read-path dictionary word decompressor" (Targets; Derivative in the narrow outline)
+# and of "dcmp plan: floorplan and clocking" (Outline, Macro arrangement, Pin plan, Scan)
+# Each outline (OUTLINE, which the layout's settings export; base where unset) has its own starting
+# utilisation in percent and aspect, each with its tolerance, the flow's settings that give them, and
+# its die in um; where the chip gives the block a slot, the die stays within it (width at most, height
+# exactly). The targets are the specification's, not the settings that this check holds to them.
+set outlines {
+    base {
+        utilisation 54.0 utilisation_tolerance 1.0 aspect 1.4 aspect_tolerance 0.02
+        fp_utilization 0.54 fp_aspect 1.4 die_width 155.628 die_height 111.780 slot {}
+        limits signoff/dcmp.limits.toml
+    }
+    narrow {
+        utilisation 60.0 utilisation_tolerance 1.0 aspect 1.257 aspect_tolerance 0.02
+        fp_utilization 0.60 fp_aspect 1.257 die_width 139.968 die_height 111.780 slot {140.0 111.780}
+        limits signoff/dcmp_narrow.limits.toml
+    }
+}
 set macro_counts {fakeram7_256x32 16 fakeregfile_64x64 4 fakeram_256x64 0}
 set chain_counts {core_clk 14 apb_clk 2}
 set chain_limit 500
@@ -51,11 +63,31 @@ proc first_few {items} {
     return ": [join [lrange $items 0 4] {, }][expr {[llength $items] > 5 ? ", ..." : ""}]"
 }
 
-# read the limits file for the layer targets
-set limits [read [open signoff/dcmp.limits.toml]]
+# take the targets of the layout's outline
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "base"}]
+if {![dict exists $outlines $outline]} {
+    puts "FAIL  settings               OUTLINE = $outline, not one of [join [dict keys $outlines] {, }]"
+    puts "CHECK floorplan FAIL: the outline has no targets"
+    exit 1
+}
+set targets [dict get $outlines $outline]
+set target_utilisation [dict get $targets utilisation]
+set utilisation_tolerance [dict get $targets utilisation_tolerance]
+set target_aspect [dict get $targets aspect]
+set aspect_tolerance [dict get $targets aspect_tolerance]
+puts "floorplan: targets of the $outline outline"
+
+# read the outline's limits file for the layer targets
+set limits_file [dict get $targets limits]
+if {![file readable $limits_file]} {
+    puts "FAIL  inputs                 $limits_file is missing"
+    puts "CHECK floorplan FAIL: an input is missing"
+    exit 1
+}
+set limits [read [open $limits_file]]
 if {![regexp -line {^top_layer\s*=\s*"(M[0-9]+)"} $limits -> top_signal] ||
     ![regexp -line {^top_supply_layer\s*=\s*"(M[0-9]+)"} $limits -> top_supply]} {
-    puts "FAIL  settings               no top_layer or top_supply_layer in signoff/dcmp.limits.toml"
+    puts "FAIL  settings               no top_layer or top_supply_layer in $limits_file"
     puts "CHECK floorplan FAIL: the layer targets are missing"
     exit 1
 }
@@ -88,15 +120,34 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" [expr {[$die d
     $core_width $core_height]
 
 # check the flow's outline settings
-result [expr {abs([setting FP_UTILIZATION] * 100.0 - $target_utilisation) < 1e-6}] "setting utilisation" \
-    "FP_UTILIZATION = [setting FP_UTILIZATION] (target [expr {$target_utilisation / 100.0}])"
-result [expr {abs([setting FP_ASPECT] - $target_aspect) < 1e-6}] "setting aspect" \
-    "FP_ASPECT = [setting FP_ASPECT] (target $target_aspect)"
+foreach {name key item} {FP_UTILIZATION fp_utilization "setting utilisation" FP_ASPECT fp_aspect "setting aspect"} {
+    set value [setting $name]
+    set ok [expr {[string is double -strict $value] && abs($value - [dict get $targets $key]) < 1e-6}]
+    result $ok $item "$name = $value (target [dict get $targets $key])"
+}
+
+# check the die to the database unit, and against the chip's slot where it gives one
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set want_width [dict get $targets die_width]
+set want_height [dict get $targets die_height]
+set ok [expr {[$die dx] == round($want_width * $dbu) && [$die dy] == round($want_height * $dbu)}]
+set first_row [lindex [$block getRows] 0]
+set sites [expr {$first_row ne "" ? [format "%g sites" [expr {double([$core dx]) / [[$first_row getSite] getWidth]}]] : "no rows"}]
+result $ok "die size" [format "%.3f x %.3f um, core %.3f um, %s (target %.3f x %.3f um exactly)" \
+    $die_width $die_height $core_width $sites $want_width $want_height]
+set slot [dict get $targets slot]
+if {[llength $slot]} {
+    lassign $slot slot_width slot_height
+    set ok [expr {[$die dx] <= round($slot_width * $dbu) && [$die dy] == round($slot_height * $dbu)}]
+    result $ok "die slot" [format "%.3f x %.3f um against the chip's slot (width at most %.3f um, height %.3f um)" \
+        $die_width $die_height $slot_width $slot_height]
+}
 
 # check the core aspect, north and south the long edges
 set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect / $target_aspect - 1.0) <= $aspect_tolerance}] "core aspect" \
-    [format "%.3f:1, width over height (target %.1f:1 within %.0f%%)" $aspect $target_aspect [expr {100 * $aspect_tolerance}]]
+    [format "%.3f:1, width over height (target %s:1 within %.0f%%)" $aspect $target_aspect [expr {100 * $aspect_tolerance}]]
 result [expr {$core_width > $core_height}] "long edges" \
     [format "north and south %.3f um, west and east %.3f um" $core_width $core_height]
 
@@ -169,7 +220,24 @@ proc describe {inst} {
 # check each lane's banks: bank 0 mirrored with pins east, bank 1 with pins west, across the channel
 set lane_re [setting DICT_LANE_RE]
 set bank_re [setting DICT_BANK_RE]
-set channel [setting FP_LANE_CHANNEL]
+# The channel of each lane column west to east (lane n and lane n + 4 share column n % 4) is the
+# column's entry in FP_LANE_CHANNELS where a layout sizes them one by one, else FP_LANE_CHANNEL.
+set column_widths {}
+if {[info exists ::env(FP_LANE_CHANNELS)] && [llength $::env(FP_LANE_CHANNELS)]} {
+    set widths $::env(FP_LANE_CHANNELS)
+    if {[llength $widths] != 4 || [llength [lsearch -all -not -regexp $widths {^[0-9]+(\.[0-9]*)?$}]]} {
+        result 0 "lane channel" "FP_LANE_CHANNELS = '$widths', not four widths in um, one for each lane column"
+    } else {
+        foreach width $widths column {0 1 2 3} {
+            lappend column_widths $width "FP_LANE_CHANNELS column $column: $width um"
+        }
+    }
+} else {
+    set width [setting FP_LANE_CHANNEL]
+    foreach column {0 1 2 3} {
+        lappend column_widths $width "FP_LANE_CHANNEL $width um"
+    }
+}
 set banks {}
 if {[dict exists $macros fakeram7_256x32]} {
     foreach inst [dict get $macros fakeram7_256x32] {
@@ -191,9 +259,13 @@ foreach lane [lsort -integer [dict keys $banks]] {
     set ok [expr {[$bank0 getOrient] eq "MY" && [pin_side $bank0] eq "east" && [$bank1 getOrient] eq "R0" &&
         [pin_side $bank1] eq "west"}]
     result $ok "bank orientation" "lane $lane: [describe $bank0]; [describe $bank1]"
+    if {![llength $column_widths]} {
+        continue
+    }
+    lassign [lrange $column_widths [expr {2 * ($lane % 4)}] end] channel source
     set gap [expr {([[$bank1 getBBox] xMin] - [[$bank0 getBBox] xMax]) / $dbu}]
     set ok [expr {abs($gap - $channel) < 0.06 && [[$bank0 getBBox] yMin] == [[$bank1 getBBox] yMin]}]
-    result $ok "lane channel" [format "lane %d: %.3f um between the banks' pin edges (FP_LANE_CHANNEL %s)" $lane $gap $channel]
+    result $ok "lane channel" [format "lane %d: %.3f um between the banks' pin edges (%s)" $lane $gap $source]
 }
 
 # check the return buffer: west column mirrored with pins east, east column unmirrored with pins west
@@ -216,7 +288,7 @@ if {[llength $xs] != 2 || [llength [dict get $columns [lindex $xs 0]]] != 2} {
     set west_edge [[[lindex [dict get $columns [lindex $xs 0]] 0] getBBox] xMax]
     set gap [expr {([lindex $xs 1] - $west_edge) / $dbu}]
     result [expr {abs($gap - [setting FP_RBUF_CHANNEL]) < 0.06}] "buffer channel" \
-        [format "%.3f um between the columns' pin edges (FP_RBUF_CHANNEL %s)" $gap [setting FP_RBUF_CHANNEL]]
+        [format "%.3f um between the columns' pin edges (FP_RBUF_CHANNEL %s um)" $gap [setting FP_RBUF_CHANNEL]]
 }
 
 # check the halos: no row and no cell within the flow's halo around each macro
@@ -293,6 +365,7 @@ set die_x1 [$die xMax]
 set die_y0 [$die yMin]
 set die_y1 [$die yMax]
 set pin_x {}
+set pin_y {}
 set pin_layers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -313,6 +386,7 @@ foreach bterm [$block getBTerms] {
     }
     set edge_of($name) $edge
     dict set pin_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
+    dict set pin_y $name [expr {([$box yMin] + [$box yMax]) / 2.0}]
     foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
             dict set pin_layers $name [[$shape getTechLayer] getName]
@@ -346,6 +420,68 @@ foreach name [array names edge_of] {
     }
 }
 result [expr {![llength $unruled]}] "pin sides" "[llength $unruled] ports without a side rule[first_few $unruled]"
+
+# check that each edge keeps the base layout's pin order, and the west and east pins their y
+# (the pin order view of the base, west and east south to north, north and south west to east)
+set pin_view views/dcmp_pins.csv
+set view_order {}
+set view_y {}
+set unread {}
+if {![file exists $pin_view]} {
+    lappend unread "$pin_view is missing"
+} else {
+    foreach line [read_list $pin_view] {
+        if {[string match #* $line] || $line eq "pin,side,layer,x_um,y_um"} {
+            continue
+        }
+        set fields [split $line ,]
+        lassign $fields name side layer x y
+        if {[llength $fields] != 5 || $side ni {west north east south} || ![string is double -strict $y]} {
+            lappend unread "unread line of $pin_view: $line"
+            continue
+        }
+        dict lappend view_order $side $name
+        dict set view_y $name $y
+    }
+}
+if {[llength $unread] || ![dict size $view_order]} {
+    result 0 "pin order" "the base's pin order can't be read[first_few $unread]"
+} else {
+    foreach side {west north east south} {
+        set want [expr {[dict exists $view_order $side] ? [dict get $view_order $side] : {}}]
+        set placed {}
+        foreach name [array names edge_of] {
+            if {$edge_of($name) eq $side} {
+                set along [dict get [if {$side in {west east}} {set pin_y} {set pin_x}] $name]
+                lappend placed [list $along $name]
+            }
+        }
+        set got [lmap item [lsort -real -index 0 $placed] {lindex $item 1}]
+        set first ""
+        foreach a $want b $got {
+            if {$a ne $b} {
+                set first ", first difference: $a expected where [expr {$b eq "" ? "no pin" : $b}] stands"
+                break
+            }
+        }
+        result [expr {[llength $want] > 0 && $first eq ""}] "pin order" \
+            "$side: [llength $got] pins, [llength $want] in the base's order of $pin_view$first"
+    }
+    set moved {}
+    set count 0
+    foreach side {west east} {
+        foreach name [expr {[dict exists $view_order $side] ? [dict get $view_order $side] : {}}] {
+            incr count
+            if {![dict exists $pin_y $name]} {
+                lappend moved "$name missing"
+            } elseif {abs([dict get $pin_y $name] - [dict get $view_y $name] * $dbu) > 0.5} {
+                lappend moved [format "%s at y %.3f, base %s" $name [expr {[dict get $pin_y $name] / $dbu}] [dict get $view_y $name]]
+            }
+        }
+    }
+    result [expr {$count > 0 && ![llength $moved]}] "pin y" \
+        "$count west and east pins of $pin_view, [llength $moved] away from the base's y[first_few $moved]"
+}
 
 # check the pass-through order west to east: be[b], then data[8b+7] down to data[8b]
 set order {}
