@@ -4,8 +4,20 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := flow
 
+# the layout to build: base (flow/flow.mk), or narrow, the derivative in the chip's narrower slot,
+# whose settings (flow/narrow.mk) override the base's and put every stage under build/narrow
+LAYOUT ?= base
+ifeq ($(LAYOUT),narrow)
+LAYOUT_SETTINGS = flow/narrow.mk
+else ifneq ($(LAYOUT),base)
+$(error LAYOUT is base or narrow, not $(LAYOUT))
+endif
+
 include tools/tools.mk
 include flow/flow.mk
+ifdef LAYOUT_SETTINGS
+include $(LAYOUT_SETTINGS)
+endif
 include flow/handoff.mk
 include tb/bench.mk
 include tools/sim.mk
@@ -15,11 +27,12 @@ include tests/xprop/xprop.mk
 include tests/range/range.mk
 include tests/counter/counter.mk
 include checks/checks.mk
+include checks/sums.mk
 include flow/census.mk
 include eco/eco.mk
 include eco/layout.mk
 
-.PHONY: synth-unit run-stage hold-compare ci signoff model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
+.PHONY: synth-unit run-stage hold-compare ci signoff narrow-869 model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
     so-layout test-libset clean
 
 STAMPS = $(FLOW_DIR)/stamps
@@ -60,7 +73,8 @@ lib:
 	    -macros "$(LIBSET_MACROS)" -withdrawn "$(LIBSET_WITHDRAWN)" -models $(LIBSET_MODELS))
 
 # synthesis at the slow corner
-synth: lib
+SYNTH_DEPS =
+synth: lib $(SYNTH_DEPS)
 	@mkdir -p $(SYN_DIR)
 	$(call stage,synth,$(STAMPS)/lib.key tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FILES),$(RTL_FILES),\
 	    $(NETLIST),$(SYNTH_RUN) $(KIT_DIR) $(SYN_DIR) $(SDC_FUNC) $(SYNTH_THREADS) $(DESIGN) $(RTL_FILES) \
@@ -183,8 +197,9 @@ hold-compare:
 
 # layout checks of sign-off on the final DEF, in a folder of their own
 LAYOUT_CHECKS = slack,clocks,electrical,placement,routing,macros,grid
+SO_LAYOUT_OUT = build/so-layout
 so-layout: layout
-	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/so-layout 2>&1 | tee build/so-layout.log
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SO_LAYOUT_OUT) 2>&1 | tee $(SO_LAYOUT_OUT).log
 
 # picture of the placed layout
 picture: place
@@ -217,7 +232,9 @@ model-check:
 	python3 model/dcmp_model.py selftest
 	python3 model/dcmp_model.py check tests/cases
 
-# test command of the repository: function, the flow through placement, and the checks on it
+# test command of the repository: function, both layouts through placement, and the checks on them
+# The derivative (LAYOUT=narrow) builds its own synthesis and placement under build/narrow, with the
+# early sign-off run of its configuration, so that a change that breaks it alone is seen.
 CI_FUNCTION = lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j 4
@@ -225,33 +242,54 @@ ci:
 	$(MAKE) eco-src
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design --out build/signoff/ci-eco -j 4
 	signoff run signoff/$(DESIGN)_eco_fast.toml --only lock,design --out build/signoff/ci-eco-fast -j 4
+	signoff run $(NARROW_CONFIG) --only lock,design --out build/signoff/ci-narrow -j 4
 	$(MAKE) eco-bench eco-bench-base
-	$(MAKE) model-check test-libset bench-contract
+	$(MAKE) model-check test-libset bench-contract test-base-sums
 	$(MAKE) flow
+	$(MAKE) LAYOUT=narrow flow
+	$(MAKE) LAYOUT=narrow early check-floorplan
 	$(MAKE) early check-floorplan check-grades test-xprop test-scan equiv test-checks test-counter
 
-# whole sign-off: every stage to GDS, the metal-only ECO on it with its patched RTL synthesised, the
-# project's own checks, then the sign-off command on each configuration in turn, whole: the base
-# layout's two grades, then the ECO's; it fails if any run fails
-# SIGNOFF_FLAGS takes --record after a change that moves the main figures, --release for a release.
+# the derivative's setup and hold at the 1.15 GHz grade's 869 ps, a figure and not a grade: the slack
+# check alone of signoff/dcmp_narrow_869.toml on the derivative's routed layout
+# (its verdict is the figure, so a failing slack check doesn't stop make; a run without a report does)
+narrow-869:
+	-signoff run signoff/$(DESIGN)_narrow_869.toml --only slack --out build/narrow/so-869 2>&1 | tee build/narrow/so-869.log
+	python3 flow/scripts/signoff_figures.py build/narrow/so-869 | head -12
+
+# whole sign-off: every stage of both layouts to GDS, the metal-only ECO on the base with its patched
+# RTL synthesised, release 1.3's files against their recorded checksums, the project's own checks,
+# then the sign-off command on each configuration in turn, whole: the base layout's two grades, the
+# ECO's two, then the derivative's one; it fails if any run fails
+# SIGNOFF_FLAGS takes --record after a change that moves the main figures, --release for a release;
+# NARROW_SIGNOFF_FLAGS gives the derivative's run its own (the same unless set).
 SIGNOFF_FLAGS =
+NARROW_CONFIG = signoff/$(DESIGN)_narrow.toml
+NARROW_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
 signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
+	$(MAKE) check-base-sums
 	$(MAKE) model-check test-libset bench-contract checks check-grades test-checks test-xprop test-counter equiv
-	$(MAKE) eco-bench-base test-metal-eco-compare test-metal-eco-gds test-census-spares
+	$(MAKE) eco-bench-base test-metal-eco-compare test-metal-eco-gds test-census-spares test-base-sums
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_cts.rpt
 	$(MAKE) test-scan SCAN_NETLIST=$(METAL_ECO_OUT)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_cts.rpt \
 	    SCAN_DIR=build/verif/scan-eco
 	$(MAKE) test-xprop XPROP_NETLIST=$(PATCH_SYN_DIR)/$(DESIGN).v XPROP_DIR=build/verif/xprop-eco \
 	    RTL_FILES="$(PATCH_RTL_FILES)"
+	$(MAKE) LAYOUT=narrow layout handoff
+	$(MAKE) LAYOUT=narrow checks equiv test-xprop
+	$(MAKE) LAYOUT=narrow equiv EQUIV_NETLIST=build/narrow/flow/final.v
+	$(MAKE) LAYOUT=narrow test-scan SCAN_NETLIST=build/narrow/flow/final.v SCAN_REPORT=build/narrow/flow/scan_chains_cts.rpt
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS) $(NARROW_CONFIG); do \
 	    name=$$(basename $$config .toml); \
-	    echo "== signoff: $$config"; \
-	    signoff run $$config $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_$$name.log; \
+	    flags="$(SIGNOFF_FLAGS)"; \
+	    if [ $$config = $(NARROW_CONFIG) ]; then flags="$(NARROW_SIGNOFF_FLAGS)"; fi; \
+	    echo "== signoff: $$config $$flags"; \
+	    signoff run $$config $$flags 2>&1 | tee build/signoff_$$name.log; \
 	    if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; fi; \
 	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS) $(NARROW_CONFIG); do \
 	    name=$$(basename $$config .toml); \
 	    echo "signoff: $$name: $$(grep -h '^SIGNOFF' build/signoff_$$name.log | tail -n 1)"; \
 	done; \

@@ -36,7 +36,8 @@ define handoff_step
 endef
 
 # GDS, netlist, abstract, parasitics, constraints of each mode, timing models and pin order, then read them back
-handoff: metal-eco
+HANDOFF_DEPS = metal-eco
+handoff: $(HANDOFF_DEPS)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_RUN)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_RUN)
 	@echo "== handoff: views of $(HANDOFF_SRC) into $(HANDOFF_DIR)"

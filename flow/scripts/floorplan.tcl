@@ -78,13 +78,26 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# the channel of each lane column west to east: FP_LANE_CHANNELS where a layout sizes them one by
+# one, else FP_LANE_CHANNEL for all four
+if {[info exists ::env(FP_LANE_CHANNELS)] && [llength $::env(FP_LANE_CHANNELS)]} {
+    set channels $::env(FP_LANE_CHANNELS)
+    if {[llength $channels] != 4} {
+        error "floorplan: FP_LANE_CHANNELS gives [llength $channels] widths, not one for each of the four lane columns"
+    }
+    set lanes_span [expr {8 * $dict_width + [tcl::mathop::+ {*}$channels]}]
+} else {
+    set channels [lrepeat 4 $::env(FP_LANE_CHANNEL)]
+    set lane_pitch [expr {2 * $dict_width + $::env(FP_LANE_CHANNEL)}]
+    set lanes_span [expr {4 * $lane_pitch}]
+}
+
 # share the free width between the west column, the gap before the return buffer and the east column
-set lane_pitch [expr {2 * $dict_width + $::env(FP_LANE_CHANNEL)}]
 set rbuf_span [expr {2 * $rbuf_width + $::env(FP_RBUF_CHANNEL)}]
-set free [expr {$width - 4 * $lane_pitch - $rbuf_span}]
+set free [expr {$width - $lanes_span - $rbuf_span}]
 if {$free < 0} {
     error [format "floorplan: four lanes and the return buffer need %.2f um, the core is %.2f um wide" \
-        [expr {4 * $lane_pitch + $rbuf_span}] $width]
+        [expr {$lanes_span + $rbuf_span}] $width]
 }
 set west [expr {$margin + $free * $::env(FP_WEST_SHARE)}]
 set rbuf_x [expr {$margin + $width - $rbuf_span - $free * $::env(FP_EAST_SHARE)}]
@@ -115,7 +128,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     } else {
         set x0 [snap_x [expr {$x1 + $dict_width + $::env(FP_MACRO_GAP)}]]
     }
-    set x1 [snap_x [expr {$x0 + $dict_width + $::env(FP_LANE_CHANNEL)}]]
+    set x1 [snap_x [expr {$x0 + $dict_width + [lindex $channels [expr {$lane % 4}]]}]]
     place_macro -macro_name $dict($lane,0) -location [list $x0 $y] -orientation MY -exact
     place_macro -macro_name $dict($lane,1) -location [list $x1 $y] -orientation R0 -exact
     set channel($lane) [list [expr {$x0 + $dict_width}] $y $x1 [expr {$y + $dict_height}]]

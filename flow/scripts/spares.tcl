@@ -4,7 +4,9 @@
 # stitched. Clusters of spare cells are put where the placed logic is:
 #   0. one cluster at the centre of the apb_clk registers (the APB corner), whose flops take apb_clk;
 #   1. reach: clusters picked greedily, each where it covers the most functional cells not yet within
-#      SPARE_REACH um of a cluster, until every functional cell is within reach; a cluster whose disc
+#      SPARE_REACH um of a cluster (SPARE_COVER um where a layout sets it smaller, to leave room for
+#      the cells that repair and legalisation add and move), until every functional cell is within
+#      reach; a cluster whose disc
 #      held at least SPARE_FULL_CELLS such cells gets the full mix, the others (stragglers at the edges
 #      of the logic) the small mix;
 #   2. density: SPARE_DENSE_CLUSTERS more, full, picked the same way with SPARE_DENSE_REACH, which puts
@@ -127,6 +129,46 @@ proc spares::fit {block x y masters} {
             }
         }
     }
+    # a cluster splits over two rows, its first half where it fits best and the second half beside
+    # it, where no row piece near the point holds it whole, and, in a layout that sets SPARE_SPLIT_AT,
+    # where the nearest piece that holds it whole lies farther than that from the point (a band or a
+    # channel narrower than a full cluster): then the split wins if its farther half lies nearer
+    set split_at 1e18
+    if {[info exists ::env(SPARE_SPLIT_AT)] && $::env(SPARE_SPLIT_AT) ne ""} {
+        set split_at [expr {$::env(SPARE_SPLIT_AT) * [$block getDbUnitsPerMicron]}]
+    }
+    if {($best eq "" || $best_cost > $split_at) && [llength $masters] >= 2} {
+        variable taken
+        set half [expr {([llength $masters] + 1) / 2}]
+        set saved [array get taken]
+        set split ""
+        if {![catch {fit $block $x $y [lrange $masters 0 [expr {$half - 1}]]} first]} {
+            foreach place $first {
+                lassign $place master px py
+                if {[info exists taken($py)]} {
+                    lappend taken($py) [list $px [expr {$px + [$master getWidth]}]]
+                }
+            }
+            if {![catch {fit $block $x $y [lrange $masters $half end]} second]} {
+                set split [concat $first $second]
+            }
+        }
+        array unset taken
+        array set taken $saved
+        if {$split ne ""} {
+            set split_cost 0
+            foreach part [list $first $second] {
+                lassign [lindex $part 0] master0 px0 py0
+                lassign [lindex $part end] master1 px1
+                set cx [expr {($px0 + $px1 + [$master1 getWidth]) / 2.0}]
+                set cy [expr {$py0 + [$master0 getHeight] / 2.0}]
+                set split_cost [expr {max($split_cost, abs($cx - $x) + 2 * abs($cy - $y))}]
+            }
+            if {$best eq "" || $split_cost < $best_cost} {
+                return $split
+            }
+        }
+    }
     if {$best eq ""} {
         error "spares: no free row space for a cluster of [llength $masters] cells near ($x, $y)"
     }
@@ -231,6 +273,26 @@ proc spares::insert {block} {
         incr count($key)
     }
 
+    # with SPARE_COVER_PORTS set, each signal port counts as a cell where its pin is: the buffers that
+    # the placement stage puts on the ports come after the spares, next to the pins
+    if {[info exists ::env(SPARE_COVER_PORTS)] && $::env(SPARE_COVER_PORTS)} {
+        set ports 0
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set box [$bterm getBBox]
+            set key "[expr {([$box xMin] + [$box xMax]) / 2 / $unit}],[expr {([$box yMin] + [$box yMax]) / 2 / $unit}]"
+            if {![info exists count($key)]} {
+                set count($key) 0
+                set covered($key) 0
+            }
+            incr count($key)
+            incr ports
+        }
+        puts $report "ports counted as cells at their pins: $ports"
+    }
+
     # candidates: bucket centres that lie on a row
     set candidates {}
     foreach row [$block getRows] {
@@ -282,10 +344,14 @@ proc spares::insert {block} {
         }
     }
     set picked [list [list $best apb full]]
-    mark $best $::env(SPARE_REACH)
+    set radius $::env(SPARE_REACH)
+    if {[info exists ::env(SPARE_COVER)] && $::env(SPARE_COVER) ne ""} {
+        set radius $::env(SPARE_COVER)
+    }
+    mark $best $radius
 
     # 1: reach, with the full mix where the disc held at least SPARE_FULL_CELLS cells not yet covered
-    foreach item [cover $::env(SPARE_REACH) 1000] {
+    foreach item [cover $radius 1000] {
         lassign $item candidate gain
         lappend picked [list $candidate reach [expr {$gain >= $::env(SPARE_FULL_CELLS) ? "full" : "small"}]]
     }
@@ -301,7 +367,7 @@ proc spares::insert {block} {
     foreach item [cover $::env(SPARE_DENSE_REACH) $::env(SPARE_DENSE_CLUSTERS)] {
         lappend picked [list [lindex $item 0] density full]
     }
-    puts $report "clusters: [llength $picked] ($reach_count for reach within $::env(SPARE_REACH) um, the APB corner's\
+    puts $report "clusters: [llength $picked] ($reach_count for reach within $radius um, the APB corner's\
         included; [expr {[llength $picked] - $reach_count}] for density within $::env(SPARE_DENSE_REACH) um)"
 
     # registers with their clocks, for each cluster's clock

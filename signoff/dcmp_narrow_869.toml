@@ -1,0 +1,102 @@
+# Timing of the derivative (signoff/dcmp_narrow.toml's layout) at 869 ps, for a figure: the derivative
+# is signed off at the 1.06 GHz grade alone, and its slack at the 1.15 GHz grade's period is reported,
+# not graded. make narrow-869 runs this configuration's slack check alone (--only slack), on the
+# 1.15 GHz grade's limits, constraints and design file; no whole run of it is made or asked for.
+include = "signoff/dcmp_fast.limits.toml"
+design = "design_eco_fast.json"
+
+# layout folder: a run on a kept copy of the layout takes -D layout=FOLDER
+[vars]
+layout = "build/narrow/flow"
+
+[files]
+synth = "build/narrow/syn/dcmp.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func_fast.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift_fast.sdc"]
+
+# drivers and loads of every port, and the budgets that the locked limits leave to the specification
+[[timing.port]]
+name = ["scan_in[14]", "scan_in[15]", "scan_out[14]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.348]
+output_ns = [0.0, 0.348]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# the run that the ECO's bench patch adds (eco/bench.patch), as in signoff/dcmp_eco.toml: a design
+# file's bench holds twelve runs at most, and the locked bench has twelve, so the added run is an extra
+# bench of the same top; it counts for coverage and mutants (not at a release), and make eco-bench
+# runs it with the twelve
+[[extra_bench]]
+top = "dcmp_tb"
+files = ["build/eco/src/tb/dcmp_tb.sv"]
+plusargs = ["+test=apbheld"]
+timescale = "1ns/1ps"
+
+# macro models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronised by two flops in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_hold.rst_n_q", "u_sync_apb_rst.second_stage"]
+reason = "each domain's synchronised reset into the other domain: the held core reset and the APB reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_slave.request", "u_apb.u_regs.acknowledge"]
+reason = "request and acknowledge toggles of the register crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_slave.hold_write", "u_apb.u_slave.hold_address", "u_apb.u_slave.hold_data", "u_apb.u_regs.read_data"]
+reason = "held request and read words, stable from before the toggle until the acknowledge returns"
+
+# activity for power
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
