@@ -157,8 +157,9 @@ final-picture: finish
 	    $(VIEWER) -no_splash -exit flow/scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/final-picture.log)
 
 # small picture of the routed layout for the README, clock nets drawn
+README_PICTURE = doc/figures/layout.png
 readme-picture: finish
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/figures/layout.png PICTURE_SMALL=1 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(README_PICTURE) PICTURE_SMALL=1 QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER) -no_splash -exit flow/scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/readme-picture.log
 
 # everything through the GDS and the routed picture
@@ -255,7 +256,9 @@ ci:
 # (its verdict is the figure, so a failing slack check doesn't stop make; a run without a report does)
 narrow-869:
 	-signoff run signoff/$(DESIGN)_narrow_869.toml --only slack --out build/narrow/so-869 2>&1 | tee build/narrow/so-869.log
-	python3 flow/scripts/signoff_figures.py build/narrow/so-869 | head -12
+	@grep -E '^(figures:|SIGNOFF)|^ +fail ' build/narrow/so-869.log \
+	    && grep -q '^figures: period_ns=0.869 setup_slack_ns=' build/narrow/so-869.log \
+	    || { echo "narrow-869: FAIL: the run gave no slack figures at 869 ps"; exit 1; }
 
 # whole sign-off: every stage of both layouts to GDS, the metal-only ECO on the base with its patched
 # RTL synthesised, release 1.3's files against their recorded checksums, the project's own checks,

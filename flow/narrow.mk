@@ -70,6 +70,7 @@ override EQUIV_DIR = $(NARROW_DIR)/verif/equiv
 override SCAN_DIR = $(NARROW_DIR)/verif/scan
 override XPROP_DIR = $(NARROW_DIR)/verif/xprop
 override SPARE_PICTURE_PNG = $(NARROW_DIR)/flow/spares.png
+override README_PICTURE = doc/figures/narrow_layout.png
 
 # hand-off views of the derivative, from its own routed layout, at its one grade
 override HANDOFF_DEPS = gds
