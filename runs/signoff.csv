@@ -71,3 +71,21 @@ dcmp_fast,setup_slack_ns,0.018324
 dcmp_fast,synth_cells,16598
 dcmp_fast,timed_endpoints,23604
 dcmp_fast,wire_length_um,323567
+dcmp_narrow,bench_latency_cycles,8
+dcmp_narrow,bench_lines_per_kcycle,500
+dcmp_narrow,bench_pt_latency_cycles,2
+dcmp_narrow,bench_workload_end_ns,36506
+dcmp_narrow,bench_workload_start_ns,34305
+dcmp_narrow,cell_area_um2,3697.71
+dcmp_narrow,core_area_um2,15106.5
+dcmp_narrow,die_area_um2,15645.6
+dcmp_narrow,excepted_endpoints,308
+dcmp_narrow,exceptions,8
+dcmp_narrow,hold_slack_ns,0.0076
+dcmp_narrow,max_delays_ns,0.943
+dcmp_narrow,period_ns,0.943
+dcmp_narrow,power_mw,128.524
+dcmp_narrow,setup_slack_ns,0.065321
+dcmp_narrow,synth_cells,16761
+dcmp_narrow,timed_endpoints,23600
+dcmp_narrow,wire_length_um,299623
