@@ -13,20 +13,20 @@ r11,GDS,+29.4 (sign-off),0,7.5 (sign-off),0 (global route),0,3683.6,153.5 x 109.
 r12,GDS,+45.6 (sign-off),0,2.5 (sign-off),0 (global route),0,3550.0,153.5 x 109.6,r10-clock-tree-and-route.rst,one clock buffer per SRAM beside its pins; layout checks pass
 r13,GDS,+32.3 (sign-off),0,6.2 (sign-off),0 (global route),0,3636.4,153.5 x 109.6,r10-clock-tree-and-route.rst,hold margin 10 ps and ECO stage on extracted wires
 r14,GDS,+56.8 (sign-off),0,8.8 (sign-off),0 (global route),0,3640.9,153.5 x 109.6,r14-power-grid-mesh.rst,M8 and M9 mesh at 10.8 um centred on the core; IR drop VSS 3.08% to 1.61% and VDD 2.86% to 1.60%
-r15,sign-off (whole),+56.8,0,8.8,0,0,3640.9,153.5 x 109.6,r15-signoff.rst,whole sign-off run on the layout of r14: SIGNOFF PASS, 28 checks passed
+r15,sign-off (whole),+56.8,0,8.8,0,0,3640.9,153.5 x 109.6,r15-signoff.rst,"whole sign-off run on the layout of r14: SIGNOFF PASS, 28 checks passed"
 r16,GDS,+31.3 (sign-off),0,12.5 (sign-off),0 (global route),0,3700.8,153.5 x 109.6,r16-review-cases.rst,core reset held 64 cycles and synchronised resets crossed (RV-2); outline fixed at RTL freeze
-r17,sign-off (whole),+31.3,0,12.5,0,0,3700.8,153.5 x 109.6,r17-signoff.rst,whole sign-off run on the layout of r16: SIGNOFF PASS, 28 checks passed
+r17,sign-off (whole),+31.3,0,12.5,0,0,3700.8,153.5 x 109.6,r17-signoff.rst,"whole sign-off run on the layout of r16: SIGNOFF PASS, 28 checks passed"
 r18,GDS,+38.3 (sign-off),0,5.6 (sign-off),0 (global route),0,-,153.5 x 109.6,r19-counter-paths.rst,event counters carry their upper 24 bits from a register; counters +31.3 to +106.5 ps; header leads
 r19,GDS,+42.2 (sign-off),0,14.7 (sign-off),0 (global route),0,-,153.5 x 109.6,r19-counter-paths.rst,hold margin 10 to 16 ps: sign-off hold at FF +5.6 to +14.7 ps
-r20,sign-off (whole),+42.2,0,14.7,0,0,3738.0,153.5 x 109.6,r20-signoff.rst,whole sign-off run on the layout of r19 under the revised limits: SIGNOFF PASS, 29 checks passed, die-area goal met
-r21,sign-off (release),+42.2,0,14.7,0,0,3738.0,153.5 x 109.6,r21-release.rst,release run of 1.0 on a fresh clone of commit 032851b with the release bars: SIGNOFF PASS, 30 checks passed; same layout and figures as r20
+r20,sign-off (whole),+42.2,0,14.7,0,0,3738.0,153.5 x 109.6,r20-signoff.rst,"whole sign-off run on the layout of r19 under the revised limits: SIGNOFF PASS, 29 checks passed, die-area goal met"
+r21,sign-off (release),+42.2,0,14.7,0,0,3738.0,153.5 x 109.6,r21-release.rst,"release run of 1.0 on a fresh clone of commit 032851b with the release bars: SIGNOFF PASS, 30 checks passed; same layout and figures as r20"
 r22,clock tree,+24.9 (flow),0,-1.0 (flow; bounded port budgets),-,-,-,153.5 x 109.6,r22-hold-and-buffers.rst,on r19's placement: port budgets read on each stage's wires and bounded per corner with the SRAMs out of the pick; hold margin 16 to 7 ps; 2619 hold buffers at the clock tree against 3192
 r23,GDS,+41.4 (sign-off),0,8.8 (sign-off),0 (global route),0,-,153.5 x 109.6,r22-hold-and-buffers.rst,r22 with each SRAM clock buffer two tree levels above its register's leaf: 3107 hold buffers against 4827; SRAM classes 1020 to 337
 r24,GDS,+35.8 (sign-off),0,12.9 (sign-off),0 (global route),0,3699.7,153.5 x 109.6,r27-signoff.rst,on r19's netlist and flow: the grid feeds rail ends with short M5 straps; IR drop 1.80 / 1.95% to 1.60 / 1.62%
 r25,GDS,+25.8 (flow),0,-1.8 (flow; bounded port budgets),0 (global route),0,-,153.5 x 109.6,r22-hold-and-buffers.rst,r23 with the pass-through's stage-1 clock gates on five clock buffers of their own: 3890 hold buffers; dropped
 r26,GDS,+11.1 (flow),0,7.3 (flow),0 (global route),0,3551.8,153.5 x 109.6,r27-signoff.rst,release 1.1 from synthesis: per-lane shifters (SP-7); rail ends fed; the flow of r23; 3219 hold buffers
-r27,sign-off (whole),+28.1,0,6.4,0,0,3551.8,153.5 x 109.6,r27-signoff.rst,whole sign-off run on the layout of r26 with --record: SIGNOFF PASS, 29 checks passed, tb/ locked
-r28,sign-off (release),+28.1,0,6.4,0,0,3551.8,153.5 x 109.6,r28-release.rst,release run of 1.1 on a fresh clone of commit 6ce98df beside the locked files with the release bars: SIGNOFF PASS, 30 checks passed; same layout and figures as r27
+r27,sign-off (whole),+28.1,0,6.4,0,0,3551.8,153.5 x 109.6,r27-signoff.rst,"whole sign-off run on the layout of r26 with --record: SIGNOFF PASS, 29 checks passed, tb/ locked"
+r28,sign-off (release),+28.1,0,6.4,0,0,3551.8,153.5 x 109.6,r28-release.rst,"release run of 1.1 on a fresh clone of commit 6ce98df beside the locked files with the release bars: SIGNOFF PASS, 30 checks passed; same layout and figures as r27"
 r29,sign-off (timing),-45.9 at 869 ps,-1349.3,6.4,-,-,3551.8,153.5 x 109.6,r29-baseline-869.rst,sign-off timing of the 1.1 layout (r26) at 869 ps and 943 ps (+28.1 there); flow through placement at 869 ps on the 1.1 RTL: 55 failing checks in five causes
 r30,GDS,+6.8 (sign-off at 869 ps),0,7.9,0 (global route),0,3635.7,153.5 x 109.6,r32-signoff.rst,counters in four bytes; header prefix sum started on beat 0; hold repair off mc_last to mc_ready; flow at 869 ps
 r31,GDS,+14.2 (sign-off at 869 ps),0,10.2,0 (global route),0,3698.4,153.5 x 109.6,r32-signoff.rst,r30 and mc_last to mc_ready's cells placed between its pins
@@ -46,3 +46,8 @@ r44,GDS,+18.3 (sign-off at 869 ps),0,7.3,0 (global route),0,-,153.5 x 109.6,r45-
 r45,sign-off (whole four configurations),+18.3 at 869 ps / +92.3 at 943 ps,0,7.3,0 (global route),0,3746.0,153.5 x 109.6,r45-base.rst,r44's layout rebuilt (equal byte for byte); make signoff --record on commit 3f44704: SIGNOFF PASS dcmp and dcmp_fast (29 checks each) and dcmp_eco and dcmp_eco_fast (30 each); 3731 hold buffers; 594 spare cells
 r46,metal ECO,+18.3 at 869 ps / +92.3 at 943 ps,0,7.3,-,0,3746.0,153.5 x 109.6,r46-metal-eco.rst,make metal-eco on r45: review row SP-8 from spare_0 (one flop and four gates); 14 pins reconnected; 10 nets rerouted on M2 to M4 with every other net held; M1 to M4 and V1 to V3 changed; signed off under dcmp_eco and dcmp_eco_fast in r45's run
 r47,sign-off (release four configurations),+18.3 at 869 ps / +92.3 at 943 ps,0,7.3,0,0,3746.0,153.5 x 109.6,r47-release.rst,release run of 1.3 on a fresh clone of commit 9dee6b8 beside the locked files with the release bars: SIGNOFF PASS dcmp and dcmp_fast (30 checks each) and dcmp_eco and dcmp_eco_fast (31 each); same layouts and figures as r45 and r46
+r48,GDS (derivative),+68.2 at 943 ps (sign-off),0,7.8,0 (global route),0,3722.8,137.8 x 109.6,r48-narrow.rst,derivative in the narrow slot: lane channels 8.5/10/7/6 um from release 1.3's region measurement; gap 0.87 um; bands 5.7 um; spares counting ports and split in narrow bands; lane 1 mouth 89% (1.3: 88%)
+r49,GDS (derivative),+50.4 at 943 ps (sign-off),0,9.7,0 (global route),0,3689.6,137.8 x 109.6,r48-narrow.rst,r48 with every lane channel 7.875 um; lanes 2 and 6 mouths busier (61/60%); not taken
+r50,GDS (derivative),+41.3 at 943 ps (sign-off),0,6.5,0 (global route),0,3708.4,137.8 x 109.6,r48-narrow.rst,r48 with lane channels 8.5/10.5/7/5.5 um; 88 cells beyond the spares' 15 um; not taken
+r51,GDS (derivative),+65.3 at 943 ps (sign-off),0,7.6,0 (global route),0,3697.7,137.8 x 109.6,r48-narrow.rst,r48 with lane channels 8/10.5/7/6 um: every mouth at or under 1.3's busiest (lane 1 81%); lane command +91.8 ps after the tree; taken
+r52,sign-off (whole five configurations),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +65.3 at 943 ps (derivative),0,7.3 (1.3); 7.6 (derivative),0 (global route),0,3746.0 / 3697.7,153.5 x 109.6 / 137.8 x 109.6,r48-narrow.rst,make signoff NARROW_SIGNOFF_FLAGS=--record on commit 8053bbe: SIGNOFF PASS dcmp and dcmp_fast (30 each) and dcmp_eco and dcmp_eco_fast (31 each) against r45's record; dcmp_narrow (29) recorded; release 1.3's nine files equal to their checksums
