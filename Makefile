@@ -32,7 +32,7 @@ include flow/census.mk
 include eco/eco.mk
 include eco/layout.mk
 
-.PHONY: synth-unit run-stage hold-compare ci signoff narrow-869 model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
+.PHONY: synth-unit run-stage hold-compare regions ci signoff narrow-869 model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
     so-layout test-libset clean
 
 STAMPS = $(FLOW_DIR)/stamps
@@ -196,6 +196,15 @@ hold-compare:
 	@grep -P '^slack\tmin\t\S+\t0\t\S+\tu_pt\S+\tpt_in' $(HC_SIGNOFF)/timing/func/FF/sta.tsv | sort -t$$'\t' -k5 -g \
 	    | awk -F'\t' 'NR == 1 {printf "sign-off  %.2f ps, %s from %s\n", $$5 * 1000, $$6, $$7}' 
 
+# cells and routing demand region by region (flow/scripts/regions.tcl): the bands, lane channels and
+# their mouths, the gap and the return buffer's channel of a saved stage, global route by default
+REGIONS_STAGE = groute
+regions:
+	REGIONS_ODB=$(FLOW_DIR)/$(REGIONS_STAGE).odb REGIONS_OUT=$(FLOW_DIR)/regions_$(REGIONS_STAGE).tsv \
+	    REGIONS_GUIDES=$(FLOW_DIR)/regions_$(REGIONS_STAGE).guide $(PNR_RUN) flow/scripts/regions.tcl \
+	    > $(FLOW_DIR)/regions_$(REGIONS_STAGE).log 2>&1 || { tail -n 20 $(FLOW_DIR)/regions_$(REGIONS_STAGE).log; exit 1; }
+	@column -t -s $$'\t' $(FLOW_DIR)/regions_$(REGIONS_STAGE).tsv
+
 # layout checks of sign-off on the final DEF, in a folder of their own
 LAYOUT_CHECKS = slack,clocks,electrical,placement,routing,macros,grid
 SO_LAYOUT_OUT = build/so-layout
@@ -226,7 +235,7 @@ test-libset:
 	@echo "test-libset: 1 passed, 0 failed"
 
 clean:
-	rm -rf $(KIT_DIR) build/kit-test build/kit-test.err $(SYN_DIR) $(FLOW_DIR) build/handoff build/handoff-run
+	rm -rf $(KIT_DIR) build/kit-test build/kit-test.err $(SYN_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(HANDOFF_RUN)
 
 # reference model and the committed vectors
 model-check:

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Checksums of a release's build files, recorded once and compared with a rebuild.
 
-A generalised flow must rebuild the release's files as they were (design review of release 1.4,
-row R14-3; architecture, section "Release 1.4: a derivative in a narrower outline"). This script
+A generalised flow must rebuild the release's files as they were ("Design review", row R14-3;
+"dcmp releases", section "Release 1.4"). This script
 records their checksums from a build folder and compares another build folder with them.
 
     python3 checks/release_sums.py record --commit COMMIT BUILD SUMS [FILE...]

@@ -1,5 +1,5 @@
-# Release 1.3's files held byte for byte (architecture, section "Release 1.4: a derivative in a
-# narrower outline"): the base's synthesis, placed and final netlists, final DEF and GDS, the patched
+# Release 1.3's files held byte for byte ("Design review", row R14-3; "dcmp releases", section
+# "Release 1.4"): the base's synthesis, placed and final netlists, final DEF and GDS, the patched
 # RTL's synthesis and the metal ECO's DEF, GDS and netlist, compared with the checksums recorded from
 # the build of release 1.3 (commit 9dee6b8). A GDS is compared with the dates of its BGNLIB and BGNSTR
 # records zeroed (the time it was written); every other file byte for byte (checks/release_sums.py).

@@ -181,8 +181,10 @@ foreach region $regions {
             }
         }
     }
-    set mean [expr {$cells ? $sum / $cells : -1}]
-    puts $out [format "%s\t%.2f\t%.2f\t%.2f\t%.2f\t%d\t%.1f\t%.1f\t%d\t%.1f\t%.1f\t%d" $name $x0 $y0 $x1 $y1 $count($name) \
+    # a region narrower than a whole gcell (the derivative's gap) has no demand figure: '-'
+    set mean [expr {$cells ? [format %.1f [expr {$sum / $cells}]] : "-"}]
+    set worst [expr {$cells ? [format %.1f $worst] : "-"}]
+    puts $out [format "%s\t%.2f\t%.2f\t%.2f\t%.2f\t%d\t%.1f\t%.1f\t%d\t%s\t%s\t%d" $name $x0 $y0 $x1 $y1 $count($name) \
         $area($name) [expr {$size > 0 ? 100.0 * $area($name) / $size : 0}] $spare($name) $mean $worst $over]
 }
 close $out
