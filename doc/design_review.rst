@@ -8,7 +8,9 @@ the specification, its model and the interface sheet were written, and PD-1 to P
 was laid out. R12-1 to R12-5 are the findings of the review of the plan for release 1.2, the
 1.15 GHz grade, each fixed in the plan and the locked limits before the work began. R13-1 to R13-4
 are the findings of the review of the plan for release 1.3 (spare cells in the base layout, and a
-metal-only ECO on it for row SP-8), each fixed in the plan before the work began. Each row gives
+metal-only ECO on it for row SP-8), each fixed in the plan before the work began. R14-1 to R14-5
+are the findings of the review of the plan for release 1.4 (the derivative in the chip's narrower
+slot), each fixed in the plan and the locked limits before the work began. Each row gives
 the failing case, its severity, the fix, and the test or run that shows the fix with its result.
 Bench runs are named by their plusargs (``test=NAME``); every one of them passed in the function
 sign-off run of the commit that this table belongs to, except test=apbheld, which the ECO's bench
@@ -176,4 +178,37 @@ R13-4  high  the router's output lacks the routed hold repair and    closed: [fr
              signoff/dcmp.toml judges, with its own target and       metal-eco is its own target with
              settings                                                METAL_ECO_* settings; the routed repair
                                                                      stage keeps the name eco
+R14-1  high  a die-area goal does not keep the block in its slot:    closed: the derivative's limits hold
+             a core of 2,553 sites (die 140.022 um) or a die of      die_width_um at most 140.0 and
+             139 x 112.6 um passes it; width at most 140.0 um and    die_height_um 111.78 (goals pass in r52);
+             height 111.78 um, a core of 2,552 sites                 the floorplan check's die size and slot
+                                                                     items fail on a 2,553-site derivative
+                                                                     (make test-checks-narrow, floorplan-die)
+R14-2  med.  the floorplan check held every layout to 54%, 1.4:1     closed: checks/floorplan.tcl takes the
+             and one channel width; each outline's own targets       targets of OUTLINE (base 54%, 1.4:1; the
+             (the derivative's 60% and 1.257:1 fixed with its        derivative 60%, 1.257:1, die in its slot)
+             outline) and each lane column's channel                 and each column's width; passes on both
+                                                                     layouts, fails on a narrowed channel and
+                                                                     a moved pin (floorplan-channel,
+                                                                     floorplan-pin)
+R14-3  high  generalising the scripts could lay release 1.3 out      closed: make check-base-sums compares 9
+             again; the base's files rebuild byte for byte,          files with checks/release-1.3.sums (GDS
+             compared by checksum, the derivative reads its own      with their dates zeroed) in make signoff:
+             settings in its own folder, CI places it too            PASS in r52 and on the release run's fresh
+                                                                     clone; make test-base-sums fails on a
+                                                                     changed byte, a moved shape and a missing
+                                                                     file; make ci places the derivative with
+                                                                     its early run
+R14-4  high  the fallback had no passing run, and hold was judged    closed, not needed: the derivative closed
+             before the clock tree; the release run takes --release  (r51, sign-off at SS +65.3 ps, hold at FF
+             on 1.3's four configurations with the derivative open,  +7.6 ps, both on the routed layout); make
+             and an attempt counts once routed and signed off        signoff gives the derivative its own flags
+                                                                     (NARROW_SIGNOFF_FLAGS) for that case
+R14-5  med.  the plan sized the channels by a path with room to      closed: regions.tcl measured 1.3 by region
+             spare; width first from the gap and the bands, each     (r45); width from the gap (2.75 um) and
+             channel from its measured cells and mouth demand,       bands (4.48 um), channels by their mouths;
+             each trial judged at global route and after the tree    four routed trials r48 to r51 judged on
+                                                                     mouths, lane command and read paths after
+                                                                     the tree, and sign-off ("dcmp plan",
+                                                                     section "Narrow outline")
 =====  ====  ======================================================  =========================================

@@ -13,9 +13,11 @@ Instances
 ---------
 
 The chip has two instances of the same block, one per x8 host port. Both use the same hand-off
-views, and everything in this sheet applies to each of them. Every figure is for one instance, so
-the chip carries twice the power and supply current. Each instance has its own clock, reset, APB and
-scan pins, and no signal runs between the two.
+views, those of one product: release 1.3's or the derivative's in the narrow outline (section
+Derivative in the narrow outline), never one of each. Everything in this sheet applies to each
+instance. Every figure is for one instance, so the chip carries twice the power and supply
+current. Each instance has its own clock, reset, APB and scan pins, and no signal runs between the
+two.
 
 The register block decodes only the low 256 bytes of its 12-bit address (bits 11:8 must be 0), and
 the ID register reads the same value in both instances. Software tells them apart by the address
@@ -32,6 +34,8 @@ Measured figures
 
 The block is sold in two grades of one layout: 1.15 GHz (core_clk 869 ps) and 1.06 GHz (943 ps),
 which differ only in the period ("dcmp: read-path dictionary word decompressor", section Grades).
+The figures here are those of release 1.3's product; the derivative's are in section Derivative in
+the narrow outline.
 Release 1.3's layout is the metal ECO r46 on the base layout r45. The whole sign-off run r45
 (commit 3f44704) judged the base under ``signoff/dcmp_fast.toml`` and ``signoff/dcmp.toml`` and the
 ECO'd layout under ``signoff/dcmp_eco_fast.toml`` and ``signoff/dcmp_eco.toml``, SIGNOFF PASS in
@@ -96,7 +100,9 @@ The full table, one line per signal pin with its name, edge, layer and the x and
 shape's centre in um, is the hand-off view ``views/dcmp_pins.csv``. It is written by
 ``flow/scripts/handoff_pins.tcl`` from the routed DEF. The ranges below come from it (layout of
 r32, the same as r26's, r19's and r16's), in um from the die's lower-left corner with the block unmirrored. The die is 155.628 x
-111.780 um, with 1,809 signal pins: 273 west, 384 east, 576 north and 576 south.
+111.780 um, with 1,809 signal pins: 273 west, 384 east, 576 north and 576 south. The derivative
+keeps this order and the west and east pins' y, but not the pass-through pins' x (section
+Derivative in the narrow outline).
 
 The west and east pins are on M4, spread evenly between points 3 um from the die's corners, and are
 listed from south to north. The west pins are 0.384 um apart (0.432 um in places), and the east pins
@@ -138,12 +144,159 @@ straight from the link controller through both register stages to the memory con
 crossing at either edge. The first stage sits in a band under the north pins and the second in a
 band over the south pins.
 
+Derivative in the narrow outline
+--------------------------------
+
+Release 1.4 adds a derivative for the chip's next revision, which gives each instance a slot 140.0
+um wide and 111.780 um high. The derivative is release 1.3's product, with the change of review row
+SP-8 in its RTL (``eco/rtl.patch``), laid out anew in that slot ("dcmp: read-path dictionary word
+decompressor", section "Derivative in the narrow outline"; "dcmp plan: floorplan and clocking",
+section "Narrow outline"). Release 1.3's product ships beside it unchanged, and the other sections
+of this sheet give its figures. This section gives what differs for the derivative.
+
+A chip takes one of the two layouts. Both have the top cell ``dcmp``, the same ports, function and
+protocols ("dcmp interface"), and timing models with the same pins, so the chip's netlist is the
+same for either. Because the cell name is the same, one chip cannot hold both: its two instances are
+of one layout and use that layout's views. What this sheet says of ports, budgets, drivers and
+loads, the neighbours, clocks, resets, scan, spare cells and the abstract holds for both, except
+where this section gives the derivative's own figure.
+
+=========================  =====================================  =====================================
+Figure                     First outline                          Derivative
+=========================  =====================================  =====================================
+die                        155.628 x 111.780 um                   139.968 x 111.780 um
+core                       153.468 x 109.620 um, 1.08 um inside   137.808 x 109.620 um (2,552 sites by
+                           the die                                406 rows), 1.08 um inside the die
+starting utilisation       54%                                    60.2%
+aspect                     1.4:1                                  1.257:1
+utilisation when placed    61.2% (r45)                            67.9% (r51)
+grades                     1.15 GHz (869 ps) and 1.06 GHz         1.06 GHz (943 ps) only
+                           (943 ps)
+layout                     base r45 with the metal ECO r46        r51
+sign-off configurations    ``dcmp``, ``dcmp_fast``, ``dcmp_eco``  ``dcmp_narrow``
+                           and ``dcmp_eco_fast``
+hand-off views             ``make handoff``, ``build/handoff/``   ``make LAYOUT=narrow handoff``,
+                                                                  ``build/narrow/handoff/``
+committed LEF, pin order   ``views/dcmp.lef``,                    ``views/narrow/dcmp.lef``,
+                           ``views/dcmp_pins.csv``                ``views/narrow/dcmp_pins.csv``
+=========================  =====================================  =====================================
+
+Utilisation is the area of the cells and macros over the core's. North and south stay the long
+edges. ``make LAYOUT=narrow handoff`` writes the same views as section Hand-off views describes
+(``dcmp.gds``, ``dcmp.v``, ``dcmp.lef``, ``dcmp_SS.lib``, ``dcmp_TT.lib``, ``dcmp_FF.lib``,
+``dcmp.spef``, ``dcmp_func.sdc``, ``dcmp_shift.sdc`` and ``dcmp_pins.csv``) from the derivative's
+layout, and reads them back against it. The abstract has the derivative's size. The same target
+prints the derivative's model rows (those of section Measured figures) into
+``build/narrow/handoff/dcmp_model_figures.txt``.
+
+Pins
+~~~~
+
+Every edge holds the same pins in the same order as the first outline's (section Pin order). The
+west and east pins keep their layer (M4) and their y, so the table of section Pin order holds for
+them, with the east pins on the derivative's east edge. The pass-through pins stay on M5 in the same
+order, but spread over the shorter north and south edges between the block's M5 straps: from
+``be[0]`` at x = 3.132 to ``data[504]`` at x = 136.860, 0.19 to 0.24 um apart, with gaps of 0.8 to
+0.9 um at the straps. Each ``pt_out_`` pin has exactly the x of its ``pt_in_`` pin, so the bus still
+runs straight through the block, but every pass-through x differs from the first outline's. The
+exact positions are the derivative's own pin-order view, ``views/narrow/dcmp_pins.csv``: place the
+link controller's write-data outputs and the memory controller's write-data inputs by it. The
+project's floorplan check holds each edge's order, the west and east pins' y, and each pass-through
+pair's x.
+
+Grade
+~~~~~
+
+The derivative is laid out and signed off at 943 ps and is sold in the 1.06 GHz grade only. Timed
+at 869 ps (``make narrow-869``, the slack check alone), its worst setup slack at SS is -8.7 ps, from
+``mc_data[16]`` into ``u_in.line_sum4_q[75]``, with 7 of 10,906 endpoints missing, and its hold
+slack +7.6 ps. That is a figure, not a grade: do not clock the derivative at 869 ps.
+
+Figures of r52
+~~~~~~~~~~~~~~
+
+The whole sign-off run r52 judged the derivative's layout r51 under ``signoff/dcmp_narrow.toml``
+(limits ``signoff/dcmp_narrow.limits.toml``). Every figure is for one instance at 943 ps, in the
+functional mode, measured as in section Measured figures: power and IR drop at TT on the workload
+run, three values for SS, TT and FF in that order, times in ps. The rows marked as estimates are
+estimates for the reasons of section Estimates.
+
+============================================  ===============================  ===  ==========
+Figure                                        1.06 GHz (943 ps)                Run  Estimate
+============================================  ===============================  ===  ==========
+power of one instance, TT                     128.5 mW                         r52  yes
+power of the 20 SRAM macros in it, TT         109.7 mW                         r52  yes
+supply current of one instance, TT            184 mA at 0.70 V                 r52  yes
+static IR drop in the block, VDD, TT          1.68% (11.8 mV)                  r52  yes
+static IR drop in the block, VSS, TT          1.72% (12.0 mV)                  r52  yes
+share of 3% left to the chip, VDD             1.32% (9.2 mV)                   r52  yes
+share of 3% left to the chip, VSS             1.28% (8.9 mV)                   r52  yes
+core_clk mean arrival at the registers        241.6 / 178.2 / 144.3            r52  no
+apb_clk mean arrival at the registers         58.4 / 42.6 / 34.2               r52  no
+core_clk port registers, spread from mean     15.2 / 10.0 / 9.4                r52  no
+clock-pin slew, TT                            37.7 (limit 60)                  r52  no
+worst setup slack into a register             +65.3 / +208.8 / +285.3          r52  SRAM paths
+worst hold slack, functional mode             +36.1 / +18.6 / +7.6             r52  SRAM paths
+setup slack, ``mc_last`` to ``mc_ready``      +74.3 / +99.3 / +113.7           r52  no
+hold slack, ``mc_last`` to ``mc_ready``       +51.4 / +34.1 / +24.2            r52  no
+setup slack at 869 ps, SS (a figure)          -8.7, 7 of 10,906 endpoints      r52  SRAM paths
+scan chains                                   16: 14 on core_clk, 2 on         r52  no
+                                              apb_clk, at most 346 flops
+cells synthesised                             16,761                           r52  no
+cells placed (fill, taps, macros aside)       24,488, 556 of them spare        r52  no
+cell area                                     3,697.7 um2                      r52  no
+utilisation when placed                       67.9%                            r52  no
+hold buffers                                  3,470                            r52  no
+buffers and inverters                         11,651, and 146 spare            r52  no
+spare clusters                                45: 28 full, 17 small            r52  no
+farthest functional cell from a cluster       14.45 um                         r52  no
+============================================  ===============================  ===  ==========
+
+The shares left to the chip are rounded down. The worst setup path at SS is an input path,
+``mc_data[16]`` into the partial sums (``u_in.line_sum4_q[75]``), which does not touch a macro. The
+worst hold slack at FF, +7.6 ps, is the block's own: the layout keeps at least 6 ps of hold for the
+chip, as the first outline does. The static IR drop peaks at the return buffer's macro
+``u_rbuf.g_ram[3]`` (x 129.0, y 67.9 um).
+
+core_clk reaches the derivative's registers later than the first outline's (241.6 against 221.6 ps
+at SS), and the port budgets count from that arrival (section Clocks): balance the chip's tree to
+the figures of the layout that the chip takes.
+
+Power grid
+~~~~~~~~~~
+
+The mesh is the first outline's (section Power): a pair of 1.6 um straps every 10.8 um, 1.6 um
+apart and centred on the core. The narrower core holds 13 M9 straps of each net, not 14, at new x,
+and the M8 straps keep their y but are shorter. In die coordinates, from ``views/narrow/dcmp.lef``:
+
+======  ====  ==========  =====  =====  ======================================  =================
+Layer   Net   Direction   Width  Pitch  Centres (um), k from 0                  Extent (um)
+======  ====  ==========  =====  =====  ======================================  =================
+M9 pin  VSS   vertical    1.6    10.8   x = 3.584 + 10.8 k, to k = 12           y 1.071 to 110.709
+M9 pin  VDD   vertical    1.6    10.8   x = 6.784 + 10.8 k, to k = 12           y 1.071 to 110.709
+M8      VSS   horizontal  1.6    10.8   y = 5.690 + 10.8 k, to k = 9            x 2.784 to 133.984
+M8      VDD   horizontal  1.6    10.8   y = 8.890 + 10.8 k, to k = 9            x 4.512 to 137.184
+======  ====  ==========  =====  =====  ======================================  =================
+
+The rules of section Power for the chip's straps over the block hold with these positions.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The derivative's spare clusters follow the rule and the mix of section Spare cells: 45 clusters, 28
+full and 17 small, 556 cells, with every functional cell within 15 um of one (the farthest at 14.45
+um). Where a band or channel is too narrow for a full cluster in one row, the cluster takes two
+rows. The change of review row SP-8 is in the derivative's RTL, so every spare cell is free. The
+clusters' places are the derivative's own: ``python3 flow/scripts/spare_table.py
+build/narrow/flow/spares.rpt`` after ``make LAYOUT=narrow flow`` prints their table.
+
 Port budgets, drivers and loads
 -------------------------------
 
 Every input, the clocks included, is modelled as driven by a BUFx4_ASAP7_75t_R, and every output
 drives 4 fF. A budget is the part of the period outside the block, counted from the mean clock
-arrival at the block's registers (section Measured figures), with a minimum of 0. An input must
+arrival at the block's registers (section Measured figures, and for the derivative section
+Derivative in the narrow outline), with a minimum of 0. An input must
 therefore arrive at its pin by its budget after that arrival, and an output leaves its pin by the
 period less its budget. The block counts the 28 ps setup uncertainty and 5% OCV inside its own
 part. The minimum of 0 means that the block's hold checks take an input to change no earlier than
@@ -237,7 +390,8 @@ Neither is divided, gated or sent out at the boundary. Every path between the tw
 the block and is bounded there, so the chip needs no constraint between them for this block.
 
 Every port budget counts from the mean arrival of its clock at the block's registers, given by
-corner in section Measured figures. Balance the chip's clock tree so that the neighbours' registers
+corner in section Measured figures (the derivative's, which differ, in section Derivative in the
+narrow outline). Balance the chip's clock tree so that the neighbours' registers
 are clocked at that mean arrival, because any difference comes out of the neighbour's budget. The
 block's port registers are clocked within the spread given in the same table, against sign-off's
 limit of 5% of the period (43.5 ps at 869 ps, 47.1 ps at 943 ps). The Liberty models carry the insertion as their clock arcs.
@@ -290,9 +444,9 @@ Scan
 
 Each instance has 16 scan chains, each within one clock domain. Chains 0 to 13 run on core_clk and
 chains 14 and 15 on apb_clk, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Their lengths
-are in section Measured figures. Stitch chains 0 to 13 into the chip's core_clk test chains and 14
-and 15 into its apb_clk chains, or put a lockup latch where a chip chain passes from one clock to
-the other.
+are in section Measured figures (the derivative's in section Derivative in the narrow outline).
+Stitch chains 0 to 13 into the chip's core_clk test chains and 14 and 15 into its apb_clk chains,
+or put a lockup latch where a chip chain passes from one clock to the other.
 
 SDFH has only QN, so every stage inverts, and every chain has an odd length, so each chain delivers
 its input inverted. Drive ``scan_en`` to 1 for shift, with both clocks at 10 ns. It also opens every
@@ -307,7 +461,8 @@ The block carries 55 clusters of spare cells for later metal-only changes, place
 functional cell is within 15 um of one: 22 full clusters (2 INVx2, 2 BUFx2, NAND2, NOR2, AND2, OR2,
 AOI21, OAI21, XOR2, AO22, 2 SDFHx1 and a TIELOx1, 15 cells) and 33 small ones (INVx2, BUFx2, NAND2,
 NOR2, AOI21, OAI21, 1 SDFHx1 and a TIELOx1, 8 cells), 594 cells in all ("dcmp: read-path dictionary
-word decompressor", section "Spare cells", gives the plan and its derivation).
+word decompressor", section "Spare cells", gives the plan and its derivation). This section gives
+release 1.3's clusters; the derivative has its own (section Derivative in the narrow outline).
 
 In a cluster ``spare_<k>``, every gate input and flop D pin is tied to the cluster's tie cell
 ``spare_<k>_tie`` (net ``spare_<k>_low``), and every gate output is open. The gates, the tie cell
@@ -433,6 +588,9 @@ and south edges), or feeds each M9 shape from the Pad layer through V9. The bloc
 with every M9 shape fed over its whole length: a shape left unfed raises it above the measured
 figure.
 
+The grid, drop and share above are release 1.3's. The derivative's mesh has 13 M9 straps of each
+net at other x, and its drop and share are its own (section Derivative in the narrow outline).
+
 Estimates
 ---------
 
@@ -457,7 +615,9 @@ Hand-off views
 back. ``make handoff`` writes them into ``build/handoff/``. From release 1.3 they come from the
 layout with the metal-only change of review row SP-8 (``make metal-eco``, run r46, on the base
 layout r45), on which ``make handoff`` depends. The LEF abstract and the pin order are
-also committed as ``views/dcmp.lef`` and ``views/dcmp_pins.csv``.
+also committed as ``views/dcmp.lef`` and ``views/dcmp_pins.csv``. ``make LAYOUT=narrow handoff``
+writes the derivative's views into ``build/narrow/handoff/``, and its abstract and pin order are
+committed in ``views/narrow/`` (section Derivative in the narrow outline).
 
 The abstract has the size of the die, the signal pins on M4 (west and east) and M5 (north and
 south), VDD and VSS as the block's M8 and M9 straps, and an obstruction over the whole block on

@@ -52,6 +52,11 @@ scan_out            out   16     chain's   scan chain outputs, as ``scan_in``
 In the RTL ``scan_in`` is unread and ``scan_out`` is tied to 0, because the chains are stitched
 after placement.
 
+The edge and order of every pin are in "dcmp integration notes", section "Pin order". The derivative
+in the narrow outline has the same ports and protocols and the same pin order on each edge, with its
+own outline and its own x for the pass-through pins ("dcmp integration notes", section "Derivative
+in the narrow outline").
+
 Memory-controller input
 -----------------------
 

@@ -285,3 +285,130 @@ header's offsets to the lanes' command registers (+63.6 ps). The worst hold path
 the pass-through bus into stage 1 (+14.7 ps). Paths through the SRAMs are estimates, because the kit
 gives the macros a typical view only.
 
+
+Narrow outline
+--------------
+
+The derivative of "dcmp: read-path dictionary word decompressor", section "Derivative in the narrow
+outline", lays release 1.3's product out in the chip's slot of 140.0 x 111.780 um: the core keeps its
+height and loses 15.66 um of width (153.468 to 137.808 um). The vertical stack, the macro rows, the
+pass-through bands, the power grid, the clock trees and the scan chains are planned as above; only
+the widths between and beside the macros change. ``flow/narrow.mk`` holds the derivative's settings,
+and ``make LAYOUT=narrow`` builds it through the same scripts in ``build/narrow``.
+
+======================  ==================  ====================================
+Figure                  Value               Source
+======================  ==================  ====================================
+cell area               2,537.6 um2         synthesis of the patched RTL at 943 ps
+macro area              6,554.2 um2         as above
+core                    137.808 x 109.620   2,552 sites by 406 rows, 1.257:1
+die                     139.968 x 111.780   1.08 um margin, inside the slot
+starting utilization    60.2%               fixed with the outline
+======================  ==================  ====================================
+
+The width of release 1.3, region by region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros take 83.6 um of the width (ten columns of 8.36 um); the rest, 69.9 um in release 1.3, is
+bands and channels. ``flow/scripts/regions.tcl`` measured release 1.3's global-routed layout (r45)
+region by region: functional cells by their centre, their area over the region's, and the routing
+demand as the global route's guides over the tracks of each 0.57 um gcell on M2 to M7, as the mean of
+the region's gcells and its worst gcell. A lane column holds lane n in the north row and lane n + 4
+in the south row; a mouth is the channel's width, 5 um each side of the row's edge that faces the
+centre band.
+
+===================  ========  ==============  ========  =====================  ==========  =========
+Region               1.3       Cells (r45)     Cell      Demand, mean / worst   Derivative  Change
+                     width                     density   gcell                  width
+===================  ========  ==============  ========  =====================  ==========  =========
+west band            7.99 um   2,408           38%       26% / 94%              5.72 um     -2.27 um
+lane column 0        10.00     853 / 948       32 / 32%  mouths 66 / 73%,       8.00        -2.00
+                                                         135 / 128%
+lane column 1        10.00     1,022 / 1,238   33 / 40%  mouths 88 / 80%,       10.54       +0.54
+                                                         141 / 134%
+lane column 2        10.00     597 / 779       21 / 30%  mouths 53 / 57%,       7.03        -2.97
+                                                         113 / 123%
+lane column 3        10.00     384 / 307       13 / 7%   mouths 41 / 33%,       6.00        -4.00
+                                                         93 / 77%
+gap to the return    3.62      562             20%       25% / 87%              0.87        -2.75
+buffer
+return-buffer        10.00     1,797           41%       38% / 104%             10.00       0
+channel
+east band            7.89      2,126           39%       29% / 83%              5.68        -2.21
+centre band          (height)  6,124           47%       61% / 146%             (height)
+===================  ========  ==============  ========  =====================  ==========  =========
+
+Widths are from pin edge to pin edge; the three back-to-back gaps between lanes (0.118 um each) stay.
+The width came first from the gap and the edge bands, as far as the measurement allows:
+
+- the gap: both its sides are macro backs without pins, and it held 80 um2 of cells at 20% and a
+  quarter of its tracks. It keeps 0.87 um, a routing gap without rows (the rows' halo is 0.5 um on
+  each side), and its cells move to the bands beside it. 2.75 um.
+- the edge bands: their cells fill 38 and 39% of them; at 5.7 um they fill about 53%, and their
+  demand, at a quarter of their tracks, stays under the mouths'. 4.48 um.
+- the lane channels give the other 8.43 um, each sized from its column's mouths: with the same wires
+  through a narrower mouth, the demand grows as the width falls, and a column keeps its mouths' mean
+  at or under release 1.3's busiest (lane 1's, 88%). Lanes 3 and 7 (41 and 33%) can go to 4.6 um
+  and lanes 2 and 6 (57%) to 6.5 um; lanes 0 and 4 (73%) need 8.3 um, lanes 1 and 5 10 um.
+  A full spare cluster (about 7 um) takes two rows in the narrow columns.
+- the return buffer's channel keeps 10 um: it held 41% in cells, the densest channel of 1.3.
+
+Trials
+~~~~~~
+
+Each trial went to a routed layout from the same synthesis (runs r48 to r51, record
+``runs/r48-narrow.rst``), judged at global route on the mouths and after the clock trees on the
+paths that narrow channels threaten (at SS with OCV, 943 ps, the flow's estimate), then by sign-off's
+timing of the routed layout. Mouth figures are those of the region measurement above.
+
+=====  ================  ========  =============  =========  =======  ========  =========  ========  ========
+Run    Lane channels     Tightest  Busiest mouth  Mouth      Centre   Lane      Read into  Setup SS  Hold FF
+       (um, columns      gcells    (lane 1):      gcells     band     command   merge      sign-off  sign-off
+       0 to 3)           (router)  mean / worst   over 100%  mean     (cts)     (cts)
+=====  ================  ========  =============  =========  =======  ========  =========  ========  ========
+r45    10, 10, 10, 10    121%      88 / 141%      193        61%      -         -          +92.3     +7.3
+r48    8.5, 10, 7, 6     118%      89 / 142%      152        62%      +46.9     +391.1     +68.2     +7.8
+r49    7.875 each        119%      88 / 138%      123        64%      +44.0     +375.3     +50.4     +9.7
+r50    8.5, 10.5, 7,     118%      86 / 133%      107        63%      +44.9     +386.5     +41.3     +6.5
+       5.5
+r51    8, 10.5, 7, 6     118%      81 / 142%      97         62%      +91.8     +410.7     +65.3     +7.6
+=====  ================  ========  =============  =========  =======  ========  =========  ========  ========
+
+Slacks in ps; r45 is release 1.3's base at 943 ps (its flow closes at 869 ps, so its clock-tree
+figures at 943 ps are not comparable). r48 took the widths of the measurement; its lane 1 mouth stayed
+at 1.3's level (89 against 88%). r49 shared the same 31.5 um equally: lane 1's mouth eased, lanes 2
+and 6 grew busier (61 and 60% against 53 and 57%), and setup fell to +50.4 ps. r50 gave lane 1
+0.5 um of lane 3's: its mouth eased to 86%, lane 2's rose to 71%, and the 5.5 um columns left 88 cells
+beyond the spares' 15 um (farthest 18.05 um), which breaks the rule. r51 took lane 1's 0.5 um from
+lane 0's column instead, whose mouths had room (66 and 73%): every mouth mean is at or under 1.3's
+busiest (lane 1 81%), the mouths' gcells over 100% halve against 1.3, the lane command registers
+keep +91.8 ps after the tree, and the farthest cell is 14.45 um from a spare cluster. r51 is the
+derivative's layout.
+
+=====================  ============================  ============================================
+Macros (r51)           Lower-left corners (um)       Orientation
+=====================  ============================  ============================================
+lanes 0-3, bank 0      x 6.804, 31.644, 59.022,      MY, y 64.800
+                       82.890
+lanes 0-3, bank 1      x 23.166, 50.544, 74.412,     R0, y 64.800
+                       97.254
+lanes 4-7              as lanes 0-3                  y 4.320
+return buffer 0, 1     x 106.488, y 25.920, 54.000   MY
+return buffer 2, 3     x 124.848, y 25.920, 54.000   R0
+=====================  ============================  ============================================
+
+Pins: the floorplan script places each edge's pins as for the first outline. West and east pins
+spread over the same height, so each keeps its y; the pass-through pins take the free M5 tracks of
+the shorter north and south edges, each pair at one x. The project's floorplan check holds each edge's
+order and the west and east pins' y to the base's pin-order view, and the derivative's own pin order
+is ``views/narrow/dcmp_pins.csv``.
+
+Spare cells: at the first global placement the cover also counts each port as a cell at its pin,
+since the port buffers come after the spares: without them 122 cells, most of them port buffers at
+the middle of the west and east edges, ended beyond 15 um (r48's floorplan, placement only). A
+cluster whose nearest whole row piece lies more than 2 um from its place takes two rows. r51 has 45
+clusters and 556 cells; the farthest functional cell is 14.45 um from one.
+
+.. figure:: figures/narrow_spares.png
+
+   The derivative's layout r51 with its 45 spare clusters (``make LAYOUT=narrow spare-picture``).

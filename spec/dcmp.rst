@@ -168,6 +168,54 @@ grade's power runs its workload at its own period, and its IR drop takes its SRA
 ``flow/constraints/dcmp.sdc`` takes the grade's period as its one variable; ``func_fast.sdc`` and
 ``shift_fast.sdc`` set 869 ps, ``func.sdc`` and ``shift.sdc`` 943 ps. The layout is timed at 869 ps.
 
+Derivative in the narrow outline
+--------------------------------
+
+The chip's next revision gives each instance a slot 140.0 um wide and 111.780 um high. The
+derivative is the product of release 1.3 (the change of section Resets in, as in the ECO'd layout)
+laid out anew in that slot, at the 1.06 GHz grade alone. A chip takes one of the two layouts; both
+have the top cell ``dcmp``, the same ports, function and pin order on each edge. Release 1.3's
+product (the base and its metal ECO, both grades) stays as it shipped.
+
+=====================  ===========================================================================
+Target                 Derivative (the first outline's value where it differs)
+=====================  ===========================================================================
+source                 the RTL and bench of release 1.3's product: rtl/ and tb/ with eco/rtl.patch
+                       and eco/bench.patch applied to copies, synthesised at 943 ps; no other RTL
+                       change
+grade                  1.06 GHz (core_clk 943 ps) alone; the slack at 869 ps is a figure, not a
+                       grade (both grades)
+outline                die 139.968 x 111.780 um: the slot's width at most, its height exactly.
+                       Core 2,552 sites (137.808 um) by 406 rows (109.620 um), 1.08 um inside the
+                       die (die 155.628 x 111.780 um, core 153.468 um)
+starting utilisation   60% within a point: (2,537.6 um2 of synthesised cells + 6,554.2 um2 of
+                       macros) / 15,106.5 um2 of core = 60.2% (54%)
+aspect                 1.257:1 within 2%, north and south the long edges (1.4:1)
+macro arrangement      as the first outline's, with each lane column's channel sized on its own and
+                       a gap of about 1 um without rows between the last lane and the return
+                       buffer ("dcmp plan: floorplan and clocking", section "Narrow outline")
+pins                   each edge holds the first outline's pins in its order; west and east pins
+                       keep their y; north and south pins spread over the shorter edges between the
+                       M5 straps, each ``pt_out_`` pin at the x of its ``pt_in_`` pin. The pin order is the
+                       derivative's own view
+spare cells            the rule of section Spare cells: every functional cell within 15 um of a
+                       cluster, the APB corner's first, spare flops clocked and in their domain's
+                       chains. Clusters where a band or channel is narrower than a full cluster
+                       take two rows
+everything else        as section Targets: ports and their budgets, LANES = 8, 16 fakeram7_256x32
+                       and 4 fakeregfile_64x64, latency and throughput, modes, clocks, uncertainty,
+                       OCV, corners, static IR drop, layers, SLVT, scan and clock gating, the 34,000
+                       planned cells, the hold margin's rule (the flow-to-sign-off spread plus the
+                       6 ps that the block keeps for the chip)
+=====================  ===========================================================================
+
+The slot fixes the outline, and the outline fixes the starting utilisation and aspect: they are
+derived above and fixed with it, for the derivative only. The first outline keeps 54% and 1.4:1.
+``signoff/dcmp_narrow.limits.toml`` holds the derivative's limits (the same as the first outline's
+at 943 ps, with die width at most 140.0 um and die height 111.78 um), and
+``signoff/dcmp_narrow.toml`` signs it off. The derivative builds with ``make LAYOUT=narrow`` from
+its own settings (``flow/narrow.mk``) through the same scripts as the base, in a folder of its own.
+
 Interface
 ---------
 
