@@ -287,8 +287,8 @@ The derivative's spare clusters follow the rule and the mix of section Spare cel
 full and 17 small, 556 cells, with every functional cell within 15 um of one (the farthest at 14.45
 um). Where a band or channel is too narrow for a full cluster in one row, the cluster takes two
 rows. The change of review row SP-8 is in the derivative's RTL, so every spare cell is free. The
-clusters' places are the derivative's own: ``python3 flow/scripts/spare_table.py
-build/narrow/flow/spares.rpt`` after ``make LAYOUT=narrow flow`` prints their table.
+clusters' places are the derivative's own: ``make LAYOUT=narrow spare-table`` prints their table
+once ``make LAYOUT=narrow flow`` has placed the derivative.
 
 Port budgets, drivers and loads
 -------------------------------

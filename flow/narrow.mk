@@ -31,9 +31,10 @@ export FP_CORE_HEIGHT = 109.620
 
 # width of the four lane columns' channels west to east, and of the return buffer's channel, sized
 # from release 1.3's layout region by region and chosen among four routed trials (runs/r48-narrow.rst):
-# the channels give 9 um of the 15.66 um; lane 1's column, whose mouth was the busiest of 1.3 (88% of
-# its gcells' tracks on the mean at global route, on 10 um), widens to 10.5 um and keeps its mouth at
-# 81%; the columns of lanes 2 and 3, whose channels held 13 to 31% of their area in cells, narrow most
+# the channels give 8.43 um of the 15.66 um; lane 1's column, whose mouth was the busiest of 1.3 (88%
+# of its gcells' tracks on the mean at global route, on 10 um), widens to 10.5 um and keeps its mouth
+# at 81%; the columns of lanes 2 and 3 (and 6 and 7), whose channels held 7 to 30% of their area in
+# cells, narrow most
 export FP_LANE_CHANNELS = 8 10.5 7 6
 export FP_RBUF_CHANNEL = 10
 # the rest of the width: west and east bands alike, and about 1 um of routing gap, without rows,
@@ -53,8 +54,8 @@ export SPARE_COVER_PORTS = 1
 export SPARE_SPLIT_AT = 2
 
 # units of the pipeline for the timing reports: the base's, and the lane command registers, into which
-# the extractor's paths run through the channel mouths that the narrow outline threatens (the read
-# path into the merge register, hl_word_q, is the base's dictionary_read)
+# the header's and the extractor's paths run through the channel mouths that the narrow outline
+# threatens (the read path into the merge register, hl_word_q, is the base's dictionary_read)
 export UNIT_GROUPS = input u_in.* header u_hdr.* extractor u_extract.* lane g_lane* \
     lane_command g_lane*.u_lane.command* return_buffer u_rbuf.* apb u_apb.* pass_through u_pt.*
 

@@ -12,6 +12,8 @@ import sys
 HEADER = re.compile(r"^cluster\s+kind\s+mix\s+x_um\s+y_um\s+clock\s+cells$")
 ROW = re.compile(r"^spare_(\d+)\s+(apb|reach|density)\s+(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\S+)\s+(\d+)$")
 FUNCTIONAL = re.compile(r"^functional cells: (\d+); candidate places: (\d+) on a [0-9.]+ um grid$")
+# a layout whose cover counts the ports (SPARE_COVER_PORTS) says so in one line
+PORTS = re.compile(r"^ports counted as cells at their pins: (\d+)$")
 CLUSTERS = re.compile(r"^clusters: (\d+) \((\d+) for reach within [0-9.]+ um, the APB corner's included; "
                       r"(\d+) for density within [0-9.]+ um\)$")
 SUMMARY = re.compile(r"^spare cells: (\d+) in (\d+) clusters, against (\d+) functional cells \(([0-9.]+)% of them\)$")
@@ -37,7 +39,7 @@ def main():
     rows, header, clusters, summary, reach = [], False, None, None, None
     for number, line in enumerate(lines, 1):
         line = line.strip()
-        if not line or FUNCTIONAL.match(line):
+        if not line or FUNCTIONAL.match(line) or PORTS.match(line):
             continue
         if HEADER.match(line):
             header = True
