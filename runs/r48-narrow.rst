@@ -155,3 +155,14 @@ and 97.6% of branches, mutants 30 of 30 and 19 of 20 (the counter's survivor), w
 its extra bench; DRC on 36 of the die's 168 windows; goals die_width_um 139.97 (at most 140) and
 die_height_um 111.78. ``make test-checks`` (with ``test-checks-narrow``) showed the floorplan check
 failing on the derivative's three bad floorplans.
+
+Hold margin's spread on the derivative
+--------------------------------------
+
+The hold margin (7 ps) is the flow-to-sign-off spread, 1 ps as measured on release 1.1's layout,
+plus 6 ps kept for the chip. ``make LAYOUT=narrow hold-compare HC_SIGNOFF=build/signoff/dcmp_narrow``
+on r51 after r52 (the worst hold path from the pass-through inputs at FF): the flow 10.92 ps, the flow
+with sign-off's reference register 14.29 ps, sign-off's parasitics 12.61 ps. The wires differ by
+1.68 ps on that path, more than the 1 ps part of the margin (release 1.2's r32: 1.2 ps). Sign-off's
+hold at FF is +7.6 ps over the whole derivative, so the 6 ps kept for the chip holds; the margin was
+not raised, and the spread is listed among the limits of release 1.4.
