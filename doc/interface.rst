@@ -15,7 +15,8 @@ Ports
 ==================  ====  =====  ========  ==========================================================
 Port                Dir   Width  Clock     Function
 ==================  ====  =====  ========  ==========================================================
-core_clk            in    1                core clock, 869 ps or 943 ps by grade
+core_clk            in    1                core clock, 869 ps or 943 ps by grade (the derivative: 943
+                                           ps only)
 core_rst_n          in    1      async     core reset, active low
 mc_valid            in    1      core_clk  a beat is offered
 mc_data             in    256    core_clk  beat 0 carries line bits 255:0, beat 1 bits 511:256
