@@ -270,7 +270,9 @@ narrow-869:
 	    || { echo "narrow-869: FAIL: the run gave no slack figures at 869 ps"; exit 1; }
 
 # whole sign-off: every stage of both layouts to GDS, the metal-only ECO on the base with its patched
-# RTL synthesised, release 1.3's files against their recorded checksums, the project's own checks,
+# RTL synthesised, release 1.3's files against their recorded checksums, the derivative's layout and
+# views (before the project's own checks, whose bad inputs include the derivative's floorplans), the
+# project's own checks,
 # then the sign-off command on each configuration in turn, whole: the base layout's two grades, the
 # ECO's two, then the derivative's one; it fails if any run fails
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures, --release for a release;
@@ -280,6 +282,7 @@ NARROW_CONFIG = signoff/$(DESIGN)_narrow.toml
 NARROW_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
 signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
 	$(MAKE) check-base-sums
+	$(MAKE) LAYOUT=narrow layout handoff
 	$(MAKE) model-check test-libset bench-contract checks check-grades test-checks test-xprop test-counter equiv
 	$(MAKE) eco-bench-base test-metal-eco-compare test-metal-eco-gds test-census-spares test-base-sums
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
@@ -288,7 +291,6 @@ signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
 	    SCAN_DIR=build/verif/scan-eco
 	$(MAKE) test-xprop XPROP_NETLIST=$(PATCH_SYN_DIR)/$(DESIGN).v XPROP_DIR=build/verif/xprop-eco \
 	    RTL_FILES="$(PATCH_RTL_FILES)"
-	$(MAKE) LAYOUT=narrow layout handoff
 	$(MAKE) LAYOUT=narrow checks equiv test-xprop
 	$(MAKE) LAYOUT=narrow equiv EQUIV_NETLIST=build/narrow/flow/final.v
 	$(MAKE) LAYOUT=narrow test-scan SCAN_NETLIST=build/narrow/flow/final.v SCAN_REPORT=build/narrow/flow/scan_chains_cts.rpt
