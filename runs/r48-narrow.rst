@@ -106,6 +106,9 @@ hold buffers                               3,470                   3,731
 spare clusters, cells                      45, 556                 55, 594
 farthest functional cell from a cluster    14.45 um                14.46 um
 global route, tightest gcells              118%                    121%
+scan chains (flushed, final netlist)       14 on core_clk (334 to  14 on core_clk, 2 on
+                                           346 flops), 2 on        apb_clk, at most 346
+                                           apb_clk (43, 42)        flops
 =========================================  ======================  ======================
 
 Hold buffers by class (``make LAYOUT=narrow census``; r45 in brackets): into the dictionary SRAMs
