@@ -7,6 +7,86 @@ holds the design, its testbench and reference model, the flow that builds the bl
 checkout, and the views of the routed block, which the chip places twice, once per x8 host port.
 Releases are named here by their commits; a fresh clone of the repository carries no release tags.
 
+Release 1.4
+-----------
+
+==============  =================================================================================
+Products        release 1.3's product, unchanged (base r45 with the metal ECO r46, 1.15 GHz and
+                1.06 GHz, first outline 155.628 x 111.780 um), and the derivative: the same
+                product laid out anew in the chip's slot, 139.968 x 111.780 um, 1.06 GHz (layout
+                r51, ``make LAYOUT=narrow``). A chip takes one of the two
+Configurations  ``signoff/dcmp.toml``, ``dcmp_fast.toml``, ``dcmp_eco.toml``, ``dcmp_eco_fast.toml``
+                (release 1.3's) and ``signoff/dcmp_narrow.toml`` (limits
+                ``signoff/dcmp_narrow.limits.toml``, locked)
+Release commit  7770ca8
+Release run     r54: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of that commit
+                beside the locked files, with ``build/`` an empty link, the five configurations in
+                it, 72.4 minutes; record ``runs/r54-release.rst``. The run before it, r53 on
+                a37f6eb, stopped at the project's checks (the derivative was built after them)
+Verdicts        ``SIGNOFF PASS dcmp: 30 passed; not applicable: frozen, antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_fast: 30 passed; not applicable: frozen, antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_eco: 31 passed; not applicable: antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_eco_fast: 31 passed; not applicable: antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_narrow: 30 passed; not applicable: frozen, antenna, levels, faults``
+Run before it   r52: ``make signoff NARROW_SIGNOFF_FLAGS=--record`` on commit 8053bbe, the four
+                configurations of 1.3 against their records and the derivative's recorded
+                (record ``runs/r48-narrow.rst``)
+==============  =================================================================================
+
+Release 1.4 adds a derivative for the chip's next revision, which gives each instance a slot 140.0 um
+wide and 111.780 um high, and keeps release 1.3's product as it shipped. The RTL and the locked
+testbench are unchanged; one lock file was added, the derivative's limits.
+
+- The derivative (specification, section "Derivative in the narrow outline"; "dcmp plan:
+  floorplan and clocking", section "Narrow outline"): release 1.3's patched RTL, synthesised at
+  943 ps, in a core of 137.808 x 109.620 um, starting at 60.2% (the first outline: 54%), 1.257:1.
+  Release 1.3's layout was measured region by region; the width came from the gap before the return
+  buffer (2.75 um) and the edge bands (4.48 um), then from the lane channels by their mouths' routing
+  demand (8 / 10.5 / 7 / 6 um, west to east). Four floorplans went to routed layouts; r51 has every
+  channel mouth at or under release 1.3's busiest and the lane command registers at +91.8 ps after
+  the tree. Same pins in the same order on every edge, west and east pins at the same y; its own
+  LEF and pin order in ``views/narrow/``.
+- The same scripts serve both layouts. ``flow/narrow.mk`` holds the derivative's settings and puts
+  its stages in ``build/narrow``; ``floorplan.tcl`` takes a channel width for each lane column, and
+  ``spares.tcl`` counts the ports at their pins and splits a cluster over two rows where a narrow
+  band can't hold it whole, both only where a layout sets them.
+- Release 1.3 byte for byte (review row R14-3): the base's synthesis, placed and final netlists,
+  final DEF and GDS, the patched synthesis and the metal ECO's DEF, GDS and netlist are compared in
+  ``make signoff`` with checksums recorded from release 1.3's build (``checks/release-1.3.sums``;
+  a GDS with the dates of its records zeroed). All nine were equal in r52 and on the fresh clones of
+  r53 and r54.
+- The floorplan check reads each outline's own targets and channel widths (R14-2) and holds the die
+  to the slot (R14-1); the release-compliance report reads the views that ship (the hand-off netlist
+  and GDS, the DEF they came from, the product's bench), for each product; ``make ci`` places the
+  derivative with its early sign-off run.
+
+==========================================  ==================  ==================  ==================
+Figure (records of r45 and r48)             1.3 at 943 ps       1.3 at 869 ps       derivative, 943 ps
+==========================================  ==================  ==================  ==================
+die                                         155.628 x 111.780   the same            139.968 x 111.780
+cells synthesised                           16,598              the same            16,761
+cells placed (fill and taps aside)          24,919, 594 spare   the same            24,488, 556 spare
+buffers and inverters, spares aside         12,007              the same            11,651
+hold buffers (``make census``)              3,731               the same            3,470
+cell area                                   3,746.0 um2         the same            3,697.7 um2
+utilisation (cells and macros)              61.2%               the same            67.9%
+power, TT workload                          129.4 mW            140.3 mW            128.5 mW
+static IR drop, VDD / VSS                   1.60% / 1.62%       1.73% / 1.75%       1.68% / 1.72%
+worst setup slack, SS                       +92.3 ps            +18.3 ps            +65.3 ps
+worst hold slack, FF                        +7.3 ps             +7.3 ps             +7.6 ps
+wire length                                 323,638 um          the same            299,623 um
+spare clusters, farthest cell               55, 14.46 um        the same            45, 14.45 um
+==========================================  ==================  ==================  ==================
+
+The derivative's synthesis is the patched RTL's at 943 ps (16,761 cells; release 1.3's patched
+synthesis at 869 ps, for its equivalence, has 17,041). At 869 ps the derivative reads -8.7 ps
+(``make narrow-869``), a figure and not a grade.
+
+To rebuild 1.3, clone the repository, ``git checkout 9dee6b8``, make ``build/`` a link to an empty
+folder, and run ``make signoff SIGNOFF_FLAGS=--release``; release 1.4's own ``make signoff`` rebuilds
+1.3's files and compares them with their checksums, which is how r52, r53 and r54 rebuilt them. The
+checkout of 9dee6b8 itself was not run again.
+
 Release 1.3
 -----------
 
@@ -254,6 +334,8 @@ grade                                                       sign-off (each grade
 flow settings and scripts  ``flow/``, ``tools/``            ``make flow`` (through placement),
                                                             ``make layout`` (through the routed GDS in
                                                             ``build/flow/``)
+the derivative's settings  ``flow/narrow.mk``               ``make LAYOUT=narrow layout`` (the same
+                                                            stages and scripts, in ``build/narrow/``)
 project checks             ``checks/``, ``tests/scan/``,    ``make checks``, ``make test-scan``,
                            ``tests/xprop/``,                ``make test-xprop``, ``make equiv``,
                            ``tests/counter/``               ``make test-checks``, ``make test-counter``
@@ -267,7 +349,10 @@ Hand-off views
 
 ``make handoff`` runs ``make layout`` and ``make metal-eco`` and then writes the views of the
 ECO'd block into ``build/handoff/``, from ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
-in ``build/metal-eco/`` (before release 1.3: ``build/flow/``). To take them from a kept copy of a layout, give ``HANDOFF_SRC=FOLDER``. The target
+in ``build/metal-eco/`` (before release 1.3: ``build/flow/``). ``make LAYOUT=narrow handoff`` writes
+the derivative's views, at its one grade (``dcmp_func.sdc`` and ``dcmp_shift.sdc``), into
+``build/narrow/handoff/`` from ``build/narrow/flow/``, and its LEF and pin order are committed in
+``views/narrow/``. To take them from a kept copy of a layout, give ``HANDOFF_SRC=FOLDER``. The target
 runs on 4 threads and takes about 5 minutes after the layout, most of it in the read-back. The LEF
 abstract and the pin order are also committed in ``views/`` (``make views`` copies them), and
 sign-off's rebuilt check holds them equal to the views just built.
@@ -315,6 +400,30 @@ the integration notes give into ``build/handoff/dcmp_model_figures.txt``. ``make
 shows it failing on six bad inputs: a moved pin with an M8
 obstruction, a GDS with two top cells, a port missing from the FF model, the SS model in place of
 the FF one, a SPEF with one net cut, and a missing SPEF.
+
+Limits of release 1.4
+---------------------
+
+The limits of release 1.3 below hold for its product, which is unchanged. For the derivative:
+
+- As for 1.3: SRAM figures are estimates on typical-only views; DRC ran on the sign-off command's
+  sample of 36 of the derivative's 168 windows, and LVS traces metal to pins without device
+  extraction; no ATPG patterns; the ECO's added bench run
+  (test=apbheld) is an extra bench that a release does not count; the counter mutant survives the
+  locked bench; the Liberty models carry no OCV.
+- The derivative is sold at 1.06 GHz alone. At 869 ps its worst setup slack is -8.7 ps (7 of 10,906
+  endpoints, all ``mc_data`` into the partial sums): the layout was made and closed at 943 ps.
+- Hold at FF +7.6 ps, of which 6 ps are kept for the chip, as in the first outline. On the worst
+  pass-through hold path the flow's wires read 1.68 ps more slack than sign-off's (``make LAYOUT=narrow
+  hold-compare``), over the 1 ps part of the 7 ps margin; the margin was not raised.
+- Spare cells: 556 (45 clusters), about 2.3% of the placed cells, not the planned 2%. The cover
+  counts the ports at their pins and splits clusters over two rows in narrow bands; the reach
+  (farthest cell 14.45 um) is reported by the placement stage, not checked.
+- GDS files of release 1.3 are held equal with the dates of their BGNLIB and BGNSTR records zeroed:
+  a GDS carries the time it was written, so no rebuild equals release 1.3's byte for byte there.
+- The region measurement (``make regions``) counts guide demand on whole 0.57 um gcells: the
+  derivative's 0.87 um gap has no whole gcell and no demand figure, and the measurement is the
+  project's own, not the router's easy-capacity figure, whose tightest gcells it reports beside.
 
 Limits of release 1.3
 ---------------------

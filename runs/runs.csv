@@ -51,3 +51,5 @@ r49,GDS (derivative),+50.4 at 943 ps (sign-off),0,9.7,0 (global route),0,3689.6,
 r50,GDS (derivative),+41.3 at 943 ps (sign-off),0,6.5,0 (global route),0,3708.4,137.8 x 109.6,r48-narrow.rst,r48 with lane channels 8.5/10.5/7/5.5 um; 88 cells beyond the spares' 15 um; not taken
 r51,GDS (derivative),+65.3 at 943 ps (sign-off),0,7.6,0 (global route),0,3697.7,137.8 x 109.6,r48-narrow.rst,r48 with lane channels 8/10.5/7/6 um: every mouth at or under 1.3's busiest (lane 1 81%); lane command +91.8 ps after the tree; taken
 r52,sign-off (whole five configurations),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +65.3 at 943 ps (derivative),0,7.3 (1.3); 7.6 (derivative),0 (global route),0,3746.0 / 3697.7,153.5 x 109.6 / 137.8 x 109.6,r48-narrow.rst,make signoff NARROW_SIGNOFF_FLAGS=--record on commit 8053bbe: SIGNOFF PASS dcmp and dcmp_fast (30 each) and dcmp_eco and dcmp_eco_fast (31 each) against r45's record; dcmp_narrow (29) recorded; release 1.3's nine files equal to their checksums
+r53,sign-off (release five configurations),-,-,-,-,-,-,-,r54-release.rst,release run on a fresh clone of commit a37f6eb: FAILED after 19 minutes at make test-checks (the derivative's bad floorplans read its placed DEF before make signoff built it); release 1.3's nine files equal to their checksums before it stopped
+r54,sign-off (release five configurations),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +65.3 at 943 ps (derivative),0,7.3 (1.3); 7.6 (derivative),0,0,3746.0 / 3697.7,153.5 x 109.6 / 137.8 x 109.6,r54-release.rst,release run of 1.4 on a fresh clone of commit 7770ca8 beside the locked files: SIGNOFF PASS dcmp and dcmp_fast (30 each); dcmp_eco and dcmp_eco_fast (31 each); dcmp_narrow (30); release 1.3's files equal to their checksums; the derivative equal to r51 byte for byte
