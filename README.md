@@ -13,8 +13,8 @@ Release 1.4 (commit 7770ca8) ships two products of the same function, and a chip
 - release 1.3's product, unchanged: the base layout with 55 spare-cell clusters and, on it, the
   metal-only change of review row SP-8 (an APB access still presented when the APB domain leaves
   reset is not served again), in the first outline (155.628 x 111.780 um), sold at 1.15 GHz (core_clk
-  869 ps) and 1.06 GHz (943 ps). Its files rebuild byte for byte, held to checksums recorded from
-  release 1.3's build.
+  869 ps) and 1.06 GHz (943 ps). Its files rebuild equal to release 1.3's build (GDS with their
+  dates zeroed), held to checksums recorded from it.
 - the derivative: that product laid out anew in the chip's next slot, 139.968 x 111.780 um (the slot
   is 140.0 um wide), at 1.06 GHz. `make LAYOUT=narrow` builds it through the same scripts with its own
   settings (`flow/narrow.mk`) in `build/narrow/`.
@@ -23,8 +23,7 @@ The release run r54, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of 
 beside the locked files, gave SIGNOFF PASS for `dcmp`, `dcmp_fast`, `dcmp_eco`, `dcmp_eco_fast` and
 `dcmp_narrow`, with release 1.3's files equal to their checksums (record `runs/r54-release.rst`; the
 run before it, r53, stopped at the project's checks, which read the derivative before `make signoff`
-had built it).
-"dcmp releases" says what each release holds and how to rebuild the last.
+had built it). "dcmp releases" says what each release holds and how to rebuild the last.
 
 | release 1.3's product (base r45, ECO r46) | the derivative (r51) |
 |---|---|
@@ -41,8 +40,8 @@ sections Targets, Grades, Derivative in the narrow outline and Spare cells). Fig
 product are from its release run r47, equal to the whole sign-off run r45 (records
 `runs/r45-base.rst`, `runs/r46-metal-eco.rst`, `runs/r47-release.rst`); the derivative's from the
 whole sign-off run r52 of its layout r51 (record `runs/r48-narrow.rst`), which the release run r54
-repeated on the same layouts. Slack, power and IR drop that touch the SRAMs rest on the kit's typical-only SRAM views
-and are estimates.
+repeated on the same layouts. Slack, power and IR drop that touch the SRAMs rest on the kit's
+typical-only SRAM views and are estimates.
 
 | target | limit | 1.3 at 1.15 GHz (869 ps) | 1.3 at 1.06 GHz (943 ps) | derivative, 1.06 GHz (943 ps) | measured by |
 |---|---|---|---|---|---|
