@@ -3,24 +3,28 @@ dcmp documents
 
 dcmp is the read-path dictionary word decompressor of the CXL memory-expansion controller, built on
 ASAP7 with the new SRAM release at an 869 ps core clock (1.15 GHz), and sold from the same layout
-as a 1.06 GHz grade (943 ps) too. It expands compressed 64-byte lines from the
+as a 1.06 GHz grade (943 ps) too; since release 1.4 a derivative of the same product is laid out in
+the chip's narrower slot at 943 ps. It expands compressed 64-byte lines from the
 memory controller, returns them in tag order to the link controller, and carries the write-data
 bus between the two. Read its documents in this order:
 
 1. "dcmp: read-path dictionary word decompressor", the specification in the ``spec`` folder. It
    gives the function, the line format, the decode, the pipeline, the dictionary, the return
-   buffer, the resets, the memories, the spare cells, the reference model and the review table.
+   buffer, the resets, the memories, the spare cells, the derivative in the narrow outline, the
+   reference model and the review table.
 2. "dcmp interface" gives every port, the handshakes, the APB access, the register map, the
    behaviour in reset and the outcome wherever requests meet.
 3. "dcmp plan: floorplan and clocking" derives the outline and plans the macro rows, pins, power
-   grid, clocks, clock gates and scan chains, with the placed timing by stage and the cell count.
+   grid, clocks, clock gates and scan chains, with the placed timing by stage and the cell count,
+   and the narrow outline of the derivative, sized region by region.
 4. "dcmp integration notes" tell the chip how to place, connect, time, power and test the two
    instances, what each neighbour must meet, where the spare cells for later metal-only changes
    are, and how to use the hand-off views.
 5. "Design review" holds the review table, with the test or run that shows each fix. The
    specification includes it.
-6. "dcmp releases" gives each release's commit and release run, what 1.1 changed from 1.0 with the
-   figures before and after, how to rebuild 1.0, the make targets and the hand-off views.
+6. "dcmp releases" gives each release's commit and release run, what each changed from the one
+   before with the figures before and after, how to rebuild the last, the make targets, the hand-off
+   views and the limits of each release.
 
 The records of the runs named in these documents are in the ``runs`` folder.
 
