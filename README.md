@@ -84,8 +84,9 @@ scratch folder if you want the results outside the checkout.
 
 The test command of this repository is `make ci`. Through `.ci/run` with an empty HOME it passed on
 a clean clone of the release commit 7770ca8 in 26.4 minutes, beside the release run r54 (72.4
-minutes), and on a clean clone of 8053bbe, the first commit whose `make ci` placed the derivative,
-in 23.1 minutes.
+minutes); on a clean clone of 8053bbe, the first commit whose `make ci` placed the derivative, in
+23.1 minutes; and on a clean clone of 45d0cc9, whose later commits change documents alone, in 29.9
+minutes.
 
 ## Closed and open
 
