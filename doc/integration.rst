@@ -229,7 +229,7 @@ power of the 20 SRAM macros in it, TT         109.7 mW                         r
 supply current of one instance, TT            184 mA at 0.70 V                 r52  yes
 static IR drop in the block, VDD, TT          1.68% (11.8 mV)                  r52  yes
 static IR drop in the block, VSS, TT          1.72% (12.0 mV)                  r52  yes
-share of 3% left to the chip, VDD             1.32% (9.2 mV)                   r52  yes
+share of 3% left to the chip, VDD             1.31% (9.2 mV)                   r52  yes
 share of 3% left to the chip, VSS             1.28% (8.9 mV)                   r52  yes
 core_clk mean arrival at the registers        241.6 / 178.2 / 144.3            r52  no
 apb_clk mean arrival at the registers         58.4 / 42.6 / 34.2               r52  no

@@ -343,14 +343,17 @@ The width came first from the gap and the edge bands, as far as the measurement 
 
 - the gap: both its sides are macro backs without pins, and it held 80 um2 of cells at 20% and a
   quarter of its tracks. It keeps 0.87 um, a routing gap without rows (the rows' halo is 0.5 um on
-  each side), and its cells move to the bands beside it. 2.75 um.
-- the edge bands: their cells fill 38 and 39% of them; at 5.7 um they fill about 53%, and their
-  demand, at a quarter of their tracks, stays under the mouths'. 4.48 um.
+  each side): only where it crosses the bands above, between and below the macro rows does it hold
+  cells (r51: 127 cells, 13.6 um2, against 562 and 80 um2). 2.75 um.
+- the edge bands: their cells fill 38 and 39% of them; at 5.7 um the same cells would fill about
+  53%, and their demand, at a quarter of their tracks, stays under the mouths'. 4.48 um. (r51
+  placed fewer cells in them: 1,661 and 1,675 against 2,408 and 2,126, at 37 and 41%; demand 25 and
+  28%.)
 - the lane channels give the other 8.43 um, each sized from its column's mouths: with the same wires
   through a narrower mouth, the demand grows as the width falls, and a column keeps its mouths' mean
   at or under release 1.3's busiest (lane 1's, 88%). Lanes 3 and 7 (41 and 33%) can go to 4.6 um
   and lanes 2 and 6 (57%) to 6.5 um; lanes 0 and 4 (73%) need 8.3 um, lanes 1 and 5 10 um.
-  A full spare cluster (about 7 um) takes two rows in the narrow columns.
+  A full spare cluster (about 7 um) may take two rows in the narrow columns.
 - the return buffer's channel keeps 10 um: it held 41% in cells, the densest channel of 1.3.
 
 Trials
@@ -378,8 +381,9 @@ Slacks in ps; r45 is release 1.3's base at 943 ps (its flow closes at 869 ps, so
 figures at 943 ps are not comparable). r48 took the widths of the measurement; its lane 1 mouth stayed
 at 1.3's level (89 against 88%). r49 shared the same 31.5 um equally: lane 1's mouth eased, lanes 2
 and 6 grew busier (61 and 60% against 53 and 57%), and setup fell to +50.4 ps. r50 gave lane 1
-0.5 um of lane 3's: its mouth eased to 86%, lane 2's rose to 71%, and the 5.5 um columns left 88 cells
-beyond the spares' 15 um (farthest 18.05 um), which breaks the rule. r51 took lane 1's 0.5 um from
+0.5 um of lane 3's: its mouth eased to 86%, lane 2's rose to 71%, and 88 cells in lane 2's channel
+(x 65 to 75 um, y 70 to 90 um) were left beyond the spares' 15 um (farthest 18.05 um), which breaks
+the rule. r51 took lane 1's 0.5 um from
 lane 0's column instead, whose mouths had room (66 and 73%): every mouth mean is at or under 1.3's
 busiest (lane 1 81%), the mouths' gcells over 100% halve against 1.3, the lane command registers
 keep +91.8 ps after the tree, and the farthest cell is 14.45 um from a spare cluster. r51 is the
@@ -406,7 +410,8 @@ is ``views/narrow/dcmp_pins.csv``.
 Spare cells: at the first global placement the cover also counts each port as a cell at its pin,
 since the port buffers come after the spares: without them 122 cells, most of them port buffers at
 the middle of the west and east edges, ended beyond 15 um (r48's floorplan, placement only). A
-cluster whose nearest whole row piece lies more than 2 um from its place takes two rows. r51 has 45
+cluster whose nearest whole row piece lies more than 2 um from its place takes two rows where that
+puts it nearer. r51 has 45
 clusters and 556 cells; the farthest functional cell is 14.45 um from one.
 
 .. figure:: figures/narrow_spares.png

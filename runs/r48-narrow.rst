@@ -64,7 +64,9 @@ r49    every lane channel 7.875 um (the same 31.5 um   tightest 119%; lane 1's m
                                                        Sign-off setup +50.4 ps, hold +9.7 ps
 r50    8.5, 10.5, 7, 5.5 um: lane 1's column takes     tightest 118%; lane 1's mouth 86%, lane 2's 71%;
        0.5 um of lane 3's                              88 cells beyond the spares' 15 um (farthest
-                                                       18.05 um): breaks the rule. Lane command +44.9
+                                                       18.05 um), all in lane 2's channel at x 65 to
+                                                       75 um, y 70 to 90 um: breaks the rule. Lane
+                                                       command +44.9
                                                        ps, read +386.5 ps. Sign-off setup +41.3 ps,
                                                        hold +6.5 ps
 r51    8, 10.5, 7, 6 um: lane 1's column takes 0.5 um  tightest 118%; every mouth's mean at or under
@@ -114,8 +116,9 @@ scan chains (flushed, final netlist)       14 on core_clk (334 to  14 on core_cl
 Hold buffers by class (``make LAYOUT=narrow census``; r45 in brackets): into the dictionary SRAMs
 204 (160), into the return buffer 536 (488), from ``mc_`` 984 (1,087), from ``pt_in_`` 1,504
 (1,515), from ``scan_in`` 15 (8), scan stitching 137 (288), register to register into the header 56
-(183), into the lanes 26, into the extractor 6, routed repair 0 (0). The header's and the scan
-stitching's pads fall with the 74 ps more of period that the derivative is laid out at.
+(183), into the lanes 26, into the extractor 6, routed repair 0 (0). Why the header's and the scan
+stitching's pads fell was not analysed; the derivative is synthesised and laid out at 943 ps, the
+base at 869 ps, so their netlists, placements and repairs differ throughout.
 
 The setup slack at 869 ps is ``make narrow-869``: the slack check alone of
 ``signoff/dcmp_narrow_869.toml``, on the 1.15 GHz grade's limits, constraints and design file. The
@@ -140,7 +143,7 @@ every project check and its bad inputs, both products' hand-off views read back 
 equivalence of the derivative's placed and final netlists with the patched RTL, the scan flush of its
 final netlist, then the five configurations whole, the derivative's with ``--record``, which wrote its
 18 figures into ``runs/signoff.csv``; the four of release 1.3 compared theirs with r45's rows within
-2%. It took 55 minutes.
+2%. It took 53 minutes.
 
 ::
 

@@ -200,8 +200,8 @@ pins                   each edge holds the first outline's pins in its order; we
                        derivative's own view
 spare cells            the rule of section Spare cells: every functional cell within 15 um of a
                        cluster, the APB corner's first, spare flops clocked and in their domain's
-                       chains. Clusters where a band or channel is narrower than a full cluster
-                       take two rows
+                       chains. A cluster whose nearest whole row piece lies more than 2 um from
+                       its place takes two rows where that puts it nearer
 everything else        as section Targets: ports and their budgets, LANES = 8, 16 fakeram7_256x32
                        and 4 fakeregfile_64x64, latency and throughput, modes, clocks, uncertainty,
                        OCV, corners, static IR drop, layers, SLVT, scan and clock gating, the 34,000
