@@ -31,8 +31,10 @@ include checks/sums.mk
 include flow/census.mk
 include eco/eco.mk
 include eco/layout.mk
+include tools/ci.mk
+include flow/spread.mk
 
-.PHONY: synth-unit run-stage hold-compare regions ci signoff narrow-869 model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
+.PHONY: synth-unit run-stage hold-compare regions signoff model-check readme-picture flow layout lib synth floorplan fp pdn scan place picture cts route finish gds final-picture eco early \
     so-layout test-libset clean
 
 STAMPS = $(FLOW_DIR)/stamps
@@ -48,11 +50,12 @@ VIEWER = openroad
 # settings of one stage, as text for its key
 settings = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
 
-# run a stage only when the hash of its inputs differs from the one in its stamp
+# run a stage only when the hash of its inputs differs from the one in its stamp; the thread counts
+# are among the inputs, since the tools' results depend on them
 # $(1) stage, $(2) input files, $(3) settings text, $(4) output, $(5) command
 define stage
 	@mkdir -p $(STAMPS) $(FLOW_DIR)
-	@key=$$({ cat $(2); printf '%s\n' '$(3)'; } | sha256sum | cut -c1-64); \
+	@key=$$({ cat $(2); printf '%s\n' '$(3)' 'threads $(SYNTH_THREADS) $(PNR_THREADS)'; } | sha256sum | cut -c1-64); \
 	if [ -f $(4) ] && [ "$$(cat $(STAMPS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
 	    echo "== $(1): inputs unchanged, keeping $(4)"; \
 	else \
@@ -120,14 +123,15 @@ place: scan
 # clock trees, then setup and hold repair at SS and FF
 cts: place
 	$(call stage,cts,$(STAMPS)/place.key flow/scripts/cts.tcl flow/scripts/reports.tcl flow/scripts/port_reference.tcl \
-	    flow/scripts/port_paths.tcl flow/scripts/port_branches.tcl flow/scripts/scan_order.tcl $(CTS_HOOK),\
+	    flow/scripts/port_paths.tcl flow/scripts/port_branches.tcl flow/scripts/scan_order.tcl \
+	    flow/scripts/hold_repair.tcl $(CTS_HOOK),\
 	    $(call settings,CTS_% HOLD_% PORT_%),$(FLOW_DIR)/cts.odb,\
 	    $(PNR_RUN) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log)
 
 # global route with repair on its wires, then detailed route
 route: cts
 	$(call stage,route,$(STAMPS)/cts.key flow/scripts/route.tcl flow/scripts/reports.tcl flow/scripts/port_branches.tcl \
-	    $(EXTRACT_HOOK),$(call settings,ROUTE_% HOLD_% PORT_BRANCH_%),$(FLOW_DIR)/route.odb,\
+	    flow/scripts/hold_repair.tcl $(EXTRACT_HOOK),$(call settings,ROUTE_% HOLD_% PORT_BRANCH_%),$(FLOW_DIR)/route.odb,\
 	    $(PNR_RUN) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log)
 
 # ECO on the routed database: repair on extracted wires, route and extract the changes again
@@ -242,44 +246,18 @@ model-check:
 	python3 model/dcmp_model.py selftest
 	python3 model/dcmp_model.py check tests/cases
 
-# test command of the repository: function, both layouts through placement, and the checks on them
-# The derivative (LAYOUT=narrow) builds its own synthesis and placement under build/narrow, with the
-# early sign-off run of its configuration, so that a change that breaks it alone is seen.
-CI_FUNCTION = lock,design,bench,coverage,mutants
-ci:
-	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j 4
-	signoff run signoff/$(DESIGN)_fast.toml --only lock,design --out build/signoff/ci-fast -j 4
-	$(MAKE) eco-src
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design --out build/signoff/ci-eco -j 4
-	signoff run signoff/$(DESIGN)_eco_fast.toml --only lock,design --out build/signoff/ci-eco-fast -j 4
-	signoff run $(NARROW_CONFIG) --only lock,design --out build/signoff/ci-narrow -j 4
-	$(MAKE) eco-bench eco-bench-base
-	$(MAKE) model-check test-libset bench-contract test-base-sums
-	$(MAKE) flow
-	$(MAKE) LAYOUT=narrow flow
-	$(MAKE) LAYOUT=narrow early check-floorplan
-	$(MAKE) early check-floorplan check-grades test-xprop test-scan equiv test-checks test-counter
-
-# the derivative's setup and hold at the 1.15 GHz grade's 869 ps, a figure and not a grade: the slack
-# check alone of signoff/dcmp_narrow_869.toml on the derivative's routed layout
-# (its verdict is the figure, so a failing slack check doesn't stop make; a run without a report does)
-narrow-869:
-	-signoff run signoff/$(DESIGN)_narrow_869.toml --only slack --out build/narrow/so-869 2>&1 | tee build/narrow/so-869.log
-	@grep -E '^(figures:|SIGNOFF)|^ +fail ' build/narrow/so-869.log \
-	    && grep -q '^figures: period_ns=0.869 setup_slack_ns=' build/narrow/so-869.log \
-	    || { echo "narrow-869: FAIL: the run gave no slack figures at 869 ps"; exit 1; }
-
 # whole sign-off: every stage of both layouts to GDS, the metal-only ECO on the base with its patched
 # RTL synthesised, release 1.3's files against their recorded checksums, the derivative's layout and
 # views (before the project's own checks, whose bad inputs include the derivative's floorplans), the
-# project's own checks,
-# then the sign-off command on each configuration in turn, whole: the base layout's two grades, the
-# ECO's two, then the derivative's one; it fails if any run fails
+# project's own checks, then the sign-off command on each configuration in turn, whole: the base
+# layout's two grades, the ECO's two, then the derivative's two (one layout); it fails if any run fails
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures, --release for a release;
-# NARROW_SIGNOFF_FLAGS gives the derivative's run its own (the same unless set).
+# NARROW_FAST_SIGNOFF_FLAGS gives the derivative's 1.15 GHz run its own (the same unless set), for a
+# layout that is sold at 1.06 GHz alone.
 SIGNOFF_FLAGS =
 NARROW_CONFIG = signoff/$(DESIGN)_narrow.toml
-NARROW_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
+NARROW_FAST_CONFIG = signoff/$(DESIGN)_narrow_fast.toml
+NARROW_FAST_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
 signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
 	$(MAKE) check-base-sums
 	$(MAKE) LAYOUT=narrow layout handoff
@@ -295,15 +273,15 @@ signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
 	$(MAKE) LAYOUT=narrow equiv EQUIV_NETLIST=build/narrow/flow/final.v
 	$(MAKE) LAYOUT=narrow test-scan SCAN_NETLIST=build/narrow/flow/final.v SCAN_REPORT=build/narrow/flow/scan_chains_cts.rpt
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS) $(NARROW_CONFIG); do \
+	for config in $(SIGNOFF_CONFIGS) $(NARROW_CONFIG) $(NARROW_FAST_CONFIG); do \
 	    name=$$(basename $$config .toml); \
 	    flags="$(SIGNOFF_FLAGS)"; \
-	    if [ $$config = $(NARROW_CONFIG) ]; then flags="$(NARROW_SIGNOFF_FLAGS)"; fi; \
+	    if [ $$config = $(NARROW_FAST_CONFIG) ]; then flags="$(NARROW_FAST_SIGNOFF_FLAGS)"; fi; \
 	    echo "== signoff: $$config $$flags"; \
 	    signoff run $$config $$flags 2>&1 | tee build/signoff_$$name.log; \
 	    if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; fi; \
 	done; \
-	for config in $(SIGNOFF_CONFIGS) $(NARROW_CONFIG); do \
+	for config in $(SIGNOFF_CONFIGS) $(NARROW_CONFIG) $(NARROW_FAST_CONFIG); do \
 	    name=$$(basename $$config .toml); \
 	    echo "signoff: $$name: $$(grep -h '^SIGNOFF' build/signoff_$$name.log | tail -n 1)"; \
 	done; \

@@ -263,10 +263,12 @@ test-failing-groups:
 
 # the two grades' configurations differ only in the period (checks/grades.py), for each pair of
 # configurations: the 1.06 GHz grade's configuration and design file, then the 1.15 GHz grade's; the
-# base layout's pair and the metal-only ECO's. A pair is added by one line:
-# GRADE_PAIRS += SLOW.toml,SLOW.json,FAST.toml,FAST.json
+# base layout's pair, the metal-only ECO's and the derivative's (with its own limits files). A pair is
+# added by one line: GRADE_PAIRS += SLOW.toml,SLOW.json,FAST.toml,FAST.json[,SLOW.limits,FAST.limits]
 GRADE_PAIRS = signoff/dcmp.toml,design.json,signoff/dcmp_fast.toml,design_fast.json
 GRADE_PAIRS += signoff/dcmp_eco.toml,design_eco.json,signoff/dcmp_eco_fast.toml,design_eco_fast.json
+GRADE_PAIRS += signoff/dcmp_narrow.toml,design_eco.json,signoff/dcmp_narrow_fast.toml,design_eco_fast.json,$\
+    signoff/dcmp_narrow.limits.toml,signoff/dcmp_narrow_fast.limits.toml
 GRADES_CHECK = $(CHECK_PYTHON) checks/grades.py $(foreach pair,$(GRADE_PAIRS),--pair $(pair))
 .PHONY: check-grades test-check-grades
 check-grades:
@@ -274,7 +276,8 @@ check-grades:
 
 # copies of the grades' files, each with one bad file of the 1.15 GHz grade, must each fail that
 # file's item alone: the design file runs one bench run more, the configuration loads the outputs
-# with 5 fF, the functional entry file takes another setup uncertainty
+# with 5 fF, the functional entry file takes another setup uncertainty, the derivative's 1.15 GHz
+# configuration includes the first outline's limits
 # $(1) case, $(2) file to spoil, $(3) its sed script
 GRADES_CASE = $(TEST_DIR)/grades
 GRADES_FILES = $(sort $(subst $(comma), ,$(GRADE_PAIRS)) flow/constraints/func.sdc flow/constraints/shift.sdc \
@@ -299,4 +302,8 @@ test-check-grades:
 	$(call expect_failure,grades-sdc,$(GRADES_CHECK) --root $(GRADES_CASE)-sdc,\
 	    ^FAIL +sdc rest +flow/constraints/func.sdc and flow/constraints/func_fast.sdc differ in more than the period: \
 	    only in func_fast.sdc: .set_clock_uncertainty -setup 20 \[all_clocks\].,^CHECK grades FAIL: 1 of [0-9]+ items)
-	@echo "test-check-grades: the design file, configuration and constraint entry file items each failed on their bad input"
+	$(call grades_case,limits,signoff/dcmp_narrow_fast.toml,$(CHECK_CASES)/grades_limits.sed)
+	$(call expect_failure,grades-limits,$(GRADES_CHECK) --root $(GRADES_CASE)-limits,\
+	    ^FAIL +config rest +signoff/dcmp_narrow.toml and signoff/dcmp_narrow_fast.toml differ: \
+	    .include = "LIMITS". / .include = "signoff/dcmp_fast.limits.toml".,^CHECK grades FAIL: 1 of [0-9]+ items)
+	@echo "test-check-grades: the design file, configuration, constraint entry file and limits file items each failed on their bad input"

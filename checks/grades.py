@@ -14,9 +14,10 @@ Compares a configuration of the 1.06 GHz grade with one of the 1.15 GHz grade, i
     python3 checks/grades.py [--root ROOT] [--pair SLOW.toml,SLOW.json,FAST.toml,FAST.json]...
 
 A pair names the 1.06 GHz grade's configuration and design file, then the 1.15 GHz grade's, as
-paths under ROOT (the repository by default); without --pair it compares signoff/dcmp.toml and
-design.json with signoff/dcmp_fast.toml and design_fast.json. The limits files, the constraint entry
-files and the periods are the grade's, the same for every pair.
+paths under ROOT (the repository by default), and may add the two grades' locked limits files
+(SLOW.limits.toml,FAST.limits.toml; the first outline's by default); without --pair it compares
+signoff/dcmp.toml and design.json with signoff/dcmp_fast.toml and design_fast.json. The constraint
+entry files and the periods are the grade's, the same for every pair.
 
 Prints one PASS or FAIL line per item and a CHECK line; exits 1 on any failure. A missing or
 unreadable file or a pair that can't be read is a failure.
@@ -83,9 +84,9 @@ def design_items(root, pair):
            else f"{files} differ in {', '.join(differ)}")
 
 
-def config_lines(text, grade, design):
+def config_lines(text, grade, design, limits):
     """The configuration's lines with the items that follow the grade replaced by a mark."""
-    names = GRADES[grade]
+    names = dict(GRADES[grade], limits=limits)
     budget = round(0.4 * names["period_ps"]) / 1000.0
     lines, budgets = [], 0
     for line in text.splitlines():
@@ -107,7 +108,7 @@ def config_items(root, pair):
         text = read(root, names["config"])
         if text is None:
             return
-        found[grade] = config_lines(text, grade, names["design"])
+        found[grade] = config_lines(text, grade, names["design"], names["limits"])
     for grade, (lines, budgets) in found.items():
         result(budgets == 2, "config scan", f"{pair[grade]['config']}: {budgets} core_clk scan budgets at 40% of "
                                             f"{GRADES[grade]['period_ps']} ps, to the ps (2 expected)")
@@ -146,25 +147,31 @@ def sdc_items(root):
 
 
 def read_pair(text):
-    """{grade: {"config", "design"}} of one --pair argument, or None if it can't be read."""
+    """{grade: {"config", "design", "limits"}} of one --pair argument, or None if it can't be read."""
     names = text.split(",")
-    if len(names) != 4 or not all(names) or not names[0].endswith(".toml") or not names[2].endswith(".toml") \
-            or not names[1].endswith(".json") or not names[3].endswith(".json"):
+    if len(names) == 4:
+        names += [GRADES["slow"]["limits"], GRADES["fast"]["limits"]]
+    if len(names) != 6 or not all(names) or not names[0].endswith(".toml") or not names[2].endswith(".toml") \
+            or not names[1].endswith(".json") or not names[3].endswith(".json") \
+            or not all(name.endswith(".limits.toml") for name in names[4:]):
         return None
-    return {"slow": {"config": names[0], "design": names[1]}, "fast": {"config": names[2], "design": names[3]}}
+    return {"slow": {"config": names[0], "design": names[1], "limits": names[4]},
+            "fast": {"config": names[2], "design": names[3], "limits": names[5]}}
 
 
 def main():
     parser = argparse.ArgumentParser(description="The two grades' configurations differ only in the period.")
     parser.add_argument("--root", default=".", help="folder that holds the files (the repository)")
     parser.add_argument("--pair", action="append", default=[],
-                        help="SLOW.toml,SLOW.json,FAST.toml,FAST.json: configurations and design files of the grades")
+                        help="SLOW.toml,SLOW.json,FAST.toml,FAST.json[,SLOW.limits.toml,FAST.limits.toml]: "
+                             "configurations, design files and limits of the grades")
     args = parser.parse_args()
     root = Path(args.root)
     for text in args.pair or [DEFAULT_PAIR]:
         pair = read_pair(text)
         if pair is None:
-            result(False, "pair", f"can't read the pair {text!r}: SLOW.toml,SLOW.json,FAST.toml,FAST.json expected")
+            result(False, "pair", f"can't read the pair {text!r}: SLOW.toml,SLOW.json,FAST.toml,FAST.json"
+                                  f"[,SLOW.limits.toml,FAST.limits.toml] expected")
             continue
         print(f"grades: {pair['slow']['config']} ({GRADES['slow']['period_ps']} ps) against "
               f"{pair['fast']['config']} ({GRADES['fast']['period_ps']} ps)")

@@ -1,5 +1,6 @@
 # Settings of the derivative: the product of release 1.3 (the patched RTL of eco/) laid out anew in the
-# chip's narrower slot, 140.0 um wide and 111.780 um high, at the 1.06 GHz grade
+# chip's narrower slot, 140.0 um wide and 111.780 um high, closed at the 1.15 GHz grade's 869 ps and sold
+# in both grades from one layout, as the base
 #
 # make LAYOUT=narrow TARGET reads this file after flow/flow.mk; the base layout never reads it. Every
 # setting here takes the place of the base's (those that later makefiles set carry the override mark),
@@ -15,11 +16,20 @@ export FLOW_DIR = $(NARROW_DIR)/flow
 export NETLIST = $(SYN_DIR)/dcmp.v
 
 # the patched RTL (make eco-src copies rtl/ and applies eco/rtl.patch), synthesised and laid out at the
-# 1.06 GHz grade's 943 ps: the 1.15 GHz grade is not asked of the derivative
+# 1.15 GHz grade's 869 ps with the base's constraints (SDC_FUNC, SDC_SHIFT of flow/flow.mk)
 RTL_FILES = $(PATCH_RTL_FILES)
 override SYNTH_DEPS = eco-src
-export SDC_FUNC = flow/constraints/func.sdc
-export SDC_SHIFT = flow/constraints/shift.sdc
+
+# threads of every synthesis and layout stage of the derivative: results depend on the count, so it is
+# fixed here, for make ci and make signoff alike; the base keeps its 8 (tools/tools.mk), since its files
+# must equal release 1.3's. 7 lets the two layouts' synthesis and placement run side by side on 15 cores.
+PNR_THREADS = 7
+SYNTH_THREADS = 7
+
+# hold repair of the clock-tree and global-route stages on the kit's hold cells first, then on the
+# layout's list for the ends that the hold cells left (flow/scripts/hold_repair.tcl); setup repair and
+# buffering keep the list
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # outline: the slot. Core 2,552 sites (137.808 um) by 406 rows (109.620 um), 1.08 um inside a die of
 # 139.968 x 111.780 um. Its starting utilisation and aspect follow from the slot (specification,
@@ -73,12 +83,10 @@ override XPROP_DIR = $(NARROW_DIR)/verif/xprop
 override SPARE_PICTURE_PNG = $(NARROW_DIR)/flow/spares.png
 override README_PICTURE = doc/figures/narrow_layout.png
 
-# hand-off views of the derivative, from its own routed layout, at its one grade
+# hand-off views of the derivative, from its own routed layout, for both grades (the base's four
+# constraint views)
 override HANDOFF_DEPS = gds
 override export HANDOFF_SRC = $(FLOW_DIR)
 override export HANDOFF_DIR = $(NARROW_DIR)/handoff
 override export HANDOFF_RUN = $(NARROW_DIR)/handoff-run
-override export HANDOFF_MODES = func shift
-override HANDOFF_SDC_VIEWS = func:flow/constraints/func.sdc shift:flow/constraints/shift.sdc
-override HANDOFF_SOURCES = SDC_FUNC=flow/constraints/func.sdc SDC_SHIFT=flow/constraints/shift.sdc
 override VIEWS_DIR = views/narrow

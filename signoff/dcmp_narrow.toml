@@ -109,3 +109,10 @@ built = "build/narrow/handoff/dcmp.lef"
 [[rebuilt]]
 committed = "views/narrow/dcmp_pins.csv"
 built = "build/narrow/handoff/dcmp_pins.csv"
+
+# the hold that the block keeps for the chip (specification, section Targets: the hold margin's rule):
+# the chip's flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so a layout
+# whose worst hold slack is under 6 ps fails here, in either grade
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

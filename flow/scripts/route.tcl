@@ -20,7 +20,8 @@ source flow/scripts/port_branches.tcl
 port_branches::split
 port_branches::clear_trunks
 set kept [port_branches::hold_trunks]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ROUTE_HOLD_ARGS)
+source flow/scripts/hold_repair.tcl
+hold_repair::run groute {*}$::env(ROUTE_HOLD_ARGS)
 port_branches::release $kept
 detailed_placement
 check_placement -verbose

@@ -1,8 +1,8 @@
-# Timing of the derivative (signoff/dcmp_narrow.toml's layout) at 869 ps, for a figure: the derivative
-# is signed off at the 1.06 GHz grade alone, and its slack at the 1.15 GHz grade's period is reported,
-# not graded. make narrow-869 runs this configuration's slack check alone (--only slack), on the
-# 1.15 GHz grade's limits, constraints and design file; no whole run of it is made or asked for.
-include = "signoff/dcmp_fast.limits.toml"
+# Sign-off configuration of the derivative at the 1.15 GHz grade (core_clk 869 ps): the layout that
+# signoff/dcmp_narrow.toml judges at 943 ps (make LAYOUT=narrow, settings flow/narrow.mk), with the
+# 1.15 GHz entry files of the constraints, the port budgets at 869 ps and a design file whose core_clk
+# runs the bench, and so the power workload, at 869 ps; bench, equivalence and crossings as there
+include = "signoff/dcmp_narrow_fast.limits.toml"
 design = "design_eco_fast.json"
 
 # layout folder: a run on a kept copy of the layout takes -D layout=FOLDER
@@ -100,3 +100,20 @@ reason = "held request and read words, stable from before the toggle until the a
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# hand-off views of the derivative kept in views/narrow, each equal to the one that make LAYOUT=narrow
+# handoff has just built
+[[rebuilt]]
+committed = "views/narrow/dcmp.lef"
+built = "build/narrow/handoff/dcmp.lef"
+
+[[rebuilt]]
+committed = "views/narrow/dcmp_pins.csv"
+built = "build/narrow/handoff/dcmp_pins.csv"
+
+# the hold that the block keeps for the chip (specification, section Targets: the hold margin's rule):
+# the chip's flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so a layout
+# whose worst hold slack is under 6 ps fails here, in either grade
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

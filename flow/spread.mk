@@ -1,0 +1,1 @@
+# Flow-to-sign-off hold spread by end class
