@@ -29,6 +29,7 @@ from pathlib import Path
 
 GROUPS = [
     # (group, test on (endpoint, startpoint)), first match wins
+    ("scan stitching (SI pins)", lambda e, s: e.endswith("/SI")),
     ("event counters' upper increment",
      lambda e, s: re.match(r"u_apb\.u_regs\.u_\w+\.(high|low|byte\d|full)", e) is not None),
     ("mc_last to mc_ready", lambda e, s: e == "mc_ready"),
@@ -37,9 +38,12 @@ GROUPS = [
                                 "u_hdr.pass_poison_q"))),
     ("header offsets (prefix sum)",
      lambda e, s: e.startswith(("u_hdr.lane_offset_q", "u_hdr.held_offset_q"))),
+    ("lane command registers",
+     lambda e, s: re.match(r"g_lane\[\d+\]\.u_lane\.command", e) is not None),
     ("extractor into the lane registers",
      lambda e, s: e.startswith("g_lane[") and s.startswith(("u_hdr.", "u_extract.", "u_in."))),
     ("return buffer", lambda e, s: e.startswith(("u_rbuf.", "lc_"))),
+    ("mc_ inputs into the partial sums", lambda e, s: e.startswith("u_in.line_sum") and s.startswith("mc_")),
     ("input stage", lambda e, s: e.startswith("u_in.")),
     ("pass-through", lambda e, s: e.startswith(("u_pt.", "pt_out_"))),
     ("APB", lambda e, s: e.startswith(("u_apb.", "apb_"))),
