@@ -117,7 +117,7 @@ scan: pdn
 # global placement, scan chains, repair and detailed placement
 place: scan
 	$(call stage,place,$(STAMPS)/scan.key flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/reports.tcl,\
-	    $(call settings,PLACE_% SCAN_% UNIT_% READ_% SPARE_% PORT_UNBUFFERED),$(FLOW_DIR)/placed.def,\
+	    $(call settings,PLACE_% SCAN_% UNIT_% READ_% SPARE_%),$(FLOW_DIR)/placed.def,\
 	    $(PNR_RUN) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log)
 
 # clock trees, then setup and hold repair at SS and FF

@@ -36,10 +36,6 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 # next ps: 1.03 ps on the SRAM pins of the first layout at 869 ps (r57), so 2 ps
 export HOLD_MARGIN = 8
 
-# mc_last to mc_ready, one gate between two west pins, keeps 81 ps at 869 ps, of which its input and
-# output port buffers took 45 ps (r57): those two ports keep no port buffer
-export PORT_UNBUFFERED = mc_last mc_ready
-
 # outline: the slot. Core 2,552 sites (137.808 um) by 406 rows (109.620 um), 1.08 um inside a die of
 # 139.968 x 111.780 um. Its starting utilisation and aspect follow from the slot (specification,
 # section "Derivative in the narrow outline"): (cells + macros) / core about 60%, 1.257:1.

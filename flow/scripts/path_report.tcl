@@ -23,9 +23,15 @@
 #                first corner of PR_CORNERS;
 #                hold: the five worst hold paths from pt_in_* (one an endpoint) at the last corner,
 #                and the worst hold of that corner overall
+#                ends: the hold path of each row of PR_ENDS_FILE at the last corner (make hold-spread)
 #   PR_REFERENCE a register clock pin that the pass-through inputs' budgets count from instead of the
 #                constraints' own, such as the one that sign-off took (its sta.tsv lists the
 #                set_input_delay it read)
+#   PR_ENDS_FILE rows of class, mode, end, start, sign-off's slack and the hold budgets of the path's
+#                ports, tab-separated (flow/scripts/hold_spread.py ends); PR_ENDS_MODE keeps one
+#                mode's rows
+#   PR_BUDGETS   own (the constraints' port budgets) or signoff (each port's hold budget counts from
+#                the register that sign-off took, as the rows give it)
 #   PR_OUT       the report
 #     PR_ODB=build/flow/final.odb PR_CORNERS=SS PR_SPEF=build/signoff/dcmp_fast/parasitics/SS.spef \
 #         PR_SDC=flow/constraints/func_fast.sdc PR_SCAN_EN=mode PR_PATHS=setup PR_ENDS="mc_ready" \
@@ -49,11 +55,24 @@ if {![info exists ::env(PR_SPEF)]} {
 if {$::env(PR_SCAN_EN) ni {free mode}} {
     fail "PR_SCAN_EN is free or mode, not $::env(PR_SCAN_EN)"
 }
-if {$::env(PR_PATHS) ni {setup hold}} {
-    fail "PR_PATHS is setup or hold, not $::env(PR_PATHS)"
+if {$::env(PR_PATHS) ni {setup hold ends}} {
+    fail "PR_PATHS is setup, hold or ends, not $::env(PR_PATHS)"
 }
 if {$::env(PR_PATHS) eq "setup" && (![info exists ::env(PR_ENDS)] || $::env(PR_ENDS) eq "")} {
     fail "PR_ENDS is not set: setup paths need their endpoints"
+}
+if {$::env(PR_PATHS) eq "ends"} {
+    foreach name {PR_ENDS_FILE PR_BUDGETS} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            fail "$name is not set: the ends mode needs it"
+        }
+    }
+    if {$::env(PR_BUDGETS) ni {own signoff}} {
+        fail "PR_BUDGETS is own or signoff, not $::env(PR_BUDGETS)"
+    }
+    if {![file isfile $::env(PR_ENDS_FILE)]} {
+        fail "$::env(PR_ENDS_FILE) is missing"
+    }
 }
 # the session reads the constraints from SDC_FUNC (flow/scripts/setup.tcl)
 if {[info exists ::env(PR_SDC)] && $::env(PR_SDC) ne ""} {
@@ -148,6 +167,107 @@ if {$::env(PR_PATHS) eq "setup"} {
         close $out
         cell_places $paths
         report_checks -to $target -path_delay max -scenes $scene -format full_clock_expanded \
+            -fields $fields -digits 2 >> $::env(PR_OUT)
+    }
+} elseif {$::env(PR_PATHS) eq "ends"} {
+    set scene [scene_of [lindex $stage_corners end]]
+
+    # read the rows of the session's mode
+    set file [open $::env(PR_ENDS_FILE)]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    set rows {}
+    foreach line $lines {
+        set columns [split $line \t]
+        if {[llength $columns] != 6 || [catch {llength [lindex $columns 5]}]} {
+            fail "$::env(PR_ENDS_FILE): can't read the row: $line"
+        }
+        if {[info exists ::env(PR_ENDS_MODE)] && $::env(PR_ENDS_MODE) ne "" && [lindex $columns 1] ne $::env(PR_ENDS_MODE)} {
+            continue
+        }
+        lappend rows $columns
+    }
+    if {![llength $rows]} {
+        fail "$::env(PR_ENDS_FILE) has no row to time"
+    }
+
+    # one pin or port by its full name, or a failure
+    proc find_object {name} {
+        set found [get_pins -quiet $name]
+        set kind pin
+        if {![llength $found]} {
+            set found [get_ports -quiet $name]
+            set kind port
+        }
+        if {[llength $found] != 1 || [get_full_name $found] ne $name} {
+            fail "the flow's timer finds no pin or port $name"
+        }
+        return [list $kind $found]
+    }
+
+    # count each port's hold budget from sign-off's register
+    # A path from port to port keeps the constraints' budgets in the flow's session: its check is on a
+    # virtual clock there, which the replaced core_clk delay would take away.
+    set out [open $::env(PR_OUT) a]
+    puts $out "port budgets: $::env(PR_BUDGETS)"
+    foreach row $rows {
+        lassign $row class mode end start signoff budgets
+        if {$::env(PR_BUDGETS) ne "signoff" || ![llength $budgets]} {
+            continue
+        }
+        if {[llength $budgets] > 1 && [info exists port_reference_corners]} {
+            puts $out "$class: $start to $end runs from port to port; the constraints' budgets kept"
+            continue
+        }
+        foreach item $budgets {
+            lassign $item port direction clock reference delay
+            lassign [find_object $port] kind port_object
+            set clock_object [get_clocks -quiet $clock]
+            if {$kind ne "port" || [llength $clock_object] != 1} {
+                fail "no port $port or clock $clock for the budget of $class"
+            }
+            set reference_args {}
+            if {$reference ne "-"} {
+                lassign [find_object $reference] kind reference_pin
+                set reference_args [list -reference_pin $reference_pin]
+            }
+            if {$direction eq "input"} {
+                set_input_delay -clock $clock_object {*}$reference_args -min $delay $port_object
+            } else {
+                set_output_delay -clock $clock_object {*}$reference_args -min $delay $port_object
+            }
+            puts $out "$class: $direction $port -min $delay on $clock from $reference"
+        }
+    }
+    close $out
+
+    # time each row's path, from its start to its end, and the worst path into the end
+    foreach row $rows {
+        lassign $row class mode end start signoff budgets
+        lassign [find_object $end] end_kind end_object
+        lassign [find_object $start] start_kind start_object
+        if {$start_kind eq "pin" && [get_property $start_object direction] eq "output"} {
+            set from [list -through $start_object]
+        } else {
+            set from [list -from $start_object]
+        }
+        set paths [find_timing_paths {*}$from -to $end_object -path_delay min -scenes $scene -group_path_count 1]
+        if {![llength $paths]} {
+            fail "the flow's timer finds no hold path from $start to $end at $scene"
+        }
+        set slack [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]]
+        if {abs($slack) > 1e-6} {
+            fail "the hold path from $start to $end is unconstrained at $scene"
+        }
+        set worst [lindex [lsort -real -index 0 [lmap path [find_timing_paths -to $end_object -path_delay min -scenes $scene \
+            -group_path_count 1] {list [$path slack] [get_full_name [get_property $path startpoint]]}]] 0]
+        set out [open $::env(PR_OUT) a]
+        puts $out [join [list end_slack $class $end $start [format %.3f [expr {$slack * 1e12}]]] \t]
+        puts $out [join [list end_worst $class $end [lindex $worst 1] [format %.3f [expr {[lindex $worst 0] * 1e12}]]] \t]
+        puts $out "\n=== hold of $class at $scene: $end from $start (sign-off $signoff ps)"
+        close $out
+        cell_places $paths
+        report_checks {*}$from -to $end_object -path_delay min -scenes $scene -format full_clock_expanded \
             -fields $fields -digits 2 >> $::env(PR_OUT)
     }
 } else {

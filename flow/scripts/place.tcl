@@ -163,35 +163,6 @@ close $report
 
 # buffer the ports, then place for timing
 buffer_ports -inputs -outputs
-# the ports of PORT_UNBUFFERED (a layout setting; none in the base) keep no port buffer: each is found
-# on its port's net, named input* or output*, and taken out
-if {[info exists ::env(PORT_UNBUFFERED)] && [llength $::env(PORT_UNBUFFERED)]} {
-    set port_buffers {}
-    foreach name $::env(PORT_UNBUFFERED) {
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-            error "place: PORT_UNBUFFERED names $name, which is no connected port"
-        }
-        set found {}
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]] && [regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-                lappend found [$inst getName]
-            }
-        }
-        if {[llength $found] != 1} {
-            error "place: port $name has [llength $found] port buffers ($found), not 1"
-        }
-        lappend port_buffers [lindex $found 0]
-    }
-    remove_buffers [get_cells $port_buffers]
-    foreach name $port_buffers {
-        if {[$block findInst $name] ne "NULL"} {
-            error "place: port buffer $name is still in the design"
-        }
-    }
-    puts "place: port buffers taken out of $::env(PORT_UNBUFFERED): $port_buffers"
-}
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # repair slew, load and fanout, then legalise
