@@ -83,7 +83,12 @@ core_clk               869 ps (1.15 GHz) and 943 ps (1.06 GHz): one layout, clos
 apb_clk                10 ns (100 MHz), asynchronous to core_clk
 modes                  ``func``, and ``shift`` (scan shift at 100 MHz: both clocks at 10 ns)
 setup                  no negative slack in either mode at SS (0.63 V, 100 C)
-hold                   no negative slack in either mode at SS and at FF (0.77 V, 0 C)
+hold                   no negative slack in either mode at SS and at FF (0.77 V, 0 C); at least 6 ps
+                       at FF kept for the chip, whose flat timing reads a block's hold 4 to 6 ps
+                       worse than the block alone (a goal of every sign-off configuration). The
+                       layout's hold margin is those 6 ps plus the flow-to-sign-off spread: the
+                       largest over sign-off's worst hold path of each end class, rounded up to the
+                       next ps
 power and IR drop      at TT (0.70 V, 25 C)
 OCV                    5% early and late on cells and nets, 10% on the SRAM macros, whose Liberty
                        is a typical view only
@@ -173,7 +178,8 @@ Derivative in the narrow outline
 
 The chip's next revision gives each instance a slot 140.0 um wide and 111.780 um high. The
 derivative is the product of release 1.3 (the change of section Resets in, as in the ECO'd layout)
-laid out anew in that slot, at the 1.06 GHz grade alone. A chip takes one of the two layouts; both
+laid out anew in that slot, closed at 869 ps and sold in both grades from one layout (section
+Grades), as the first outline. A chip takes one of the two layouts; both
 have the top cell ``dcmp``, the same ports, function and pin order on each edge. Release 1.3's
 product (the base and its metal ECO, both grades) stays as it shipped.
 
@@ -181,15 +187,15 @@ product (the base and its metal ECO, both grades) stays as it shipped.
 Target                 Derivative (the first outline's value where it differs)
 =====================  ===========================================================================
 source                 the RTL and bench of release 1.3's product: rtl/ and tb/ with eco/rtl.patch
-                       and eco/bench.patch applied to copies, synthesised at 943 ps; no other RTL
+                       and eco/bench.patch applied to copies, synthesised at 869 ps; no other RTL
                        change
-grade                  1.06 GHz (core_clk 943 ps) alone; the slack at 869 ps is a figure, not a
-                       grade (both grades)
+grades                 1.15 GHz (core_clk 869 ps) and 1.06 GHz (943 ps) from one layout, as
+                       section Grades
 outline                die 139.968 x 111.780 um: the slot's width at most, its height exactly.
                        Core 2,552 sites (137.808 um) by 406 rows (109.620 um), 1.08 um inside the
                        die (die 155.628 x 111.780 um, core 153.468 um)
-starting utilisation   60% within a point: (2,537.6 um2 of synthesised cells + 6,554.2 um2 of
-                       macros) / 15,106.5 um2 of core = 60.2% (54%)
+starting utilisation   60% within a point: (2,550.1 um2 of synthesised cells + 6,554.2 um2 of
+                       macros) / 15,106.5 um2 of core = 60.3% (54%)
 aspect                 1.257:1 within 2%, north and south the long edges (1.4:1)
 macro arrangement      as the first outline's, with each lane column's channel sized on its own and
                        a gap of about 1 um without rows between the last lane and the return
@@ -205,16 +211,19 @@ spare cells            the rule of section Spare cells: every functional cell wi
 everything else        as section Targets: ports and their budgets, LANES = 8, 16 fakeram7_256x32
                        and 4 fakeregfile_64x64, latency and throughput, modes, clocks, uncertainty,
                        OCV, corners, static IR drop, layers, SLVT, scan and clock gating, the 34,000
-                       planned cells, the hold margin's rule (the flow-to-sign-off spread plus the
-                       6 ps that the block keeps for the chip)
+                       planned cells, the 6 ps of hold kept for the chip and the hold margin's rule
+                       (the derivative measures its own spread: its margin is 8 ps)
 =====================  ===========================================================================
 
 The slot fixes the outline, and the outline fixes the starting utilisation and aspect: they are
 derived above and fixed with it, for the derivative only. The first outline keeps 54% and 1.4:1.
-``signoff/dcmp_narrow.limits.toml`` holds the derivative's limits (the same as the first outline's
-at 943 ps, with die width at most 140.0 um and die height 111.78 um), and
-``signoff/dcmp_narrow.toml`` signs it off. The derivative builds with ``make LAYOUT=narrow`` from
-its own settings (``flow/narrow.mk``) through the same scripts as the base, in a folder of its own.
+``signoff/dcmp_narrow.limits.toml`` and ``signoff/dcmp_narrow_fast.limits.toml`` hold the
+derivative's limits in its two grades (the first outline's at 943 and 869 ps, with die width at most
+140.0 um and die height 111.78 um), and ``signoff/dcmp_narrow.toml`` and
+``signoff/dcmp_narrow_fast.toml`` sign the one layout off in them. The derivative builds with ``make
+LAYOUT=narrow`` from its own settings (``flow/narrow.mk``: among them 7 threads a stage, where the
+first outline keeps 8, and hold repair on the kit's hold cells before the base's list) through the
+same scripts as the base, in a folder of its own.
 
 Interface
 ---------
