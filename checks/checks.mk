@@ -83,8 +83,11 @@ endef
 TEST_DIR = $(CHECK_DIR)/test
 comma := ,
 
+# The floorplan and utilisation cases read the placed DEF of the layout (FLOW_DIR), and the clocks and
+# release cases its library set (KIT_DIR): the placement stage is a prerequisite, which keeps its DEF
+# and everything before it when the stages' keys are unchanged (the stage macro of the Makefile).
 test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-range test-failing-groups test-check-grades \
-    test-checks-narrow
+    test-checks-narrow place
 	@mkdir -p $(TEST_DIR)
 	@test -f $(FLOW_DIR)/placed.def || { echo "test-checks: FAIL: $(FLOW_DIR)/placed.def is missing"; exit 1; }
 	sed -f $(CHECK_CASES)/floorplan_bank_turned.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan.def
@@ -113,11 +116,13 @@ test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-r
 # LAYOUT=narrow: its outline's targets, its lane column widths): a core of 2,553 sites, whose die is
 # 140.022 um wide; lane 2's bank 1 moved 3 sites west, into lane column 2's channel; and a west pin
 # 0.192 um off the base's y
+# The cases read the derivative's placed DEF: its placement stage is a prerequisite, as for test-checks.
 .PHONY: test-checks-narrow
-test-checks-narrow:
 ifneq ($(OUTLINE),narrow)
+test-checks-narrow:
 	@$(MAKE) --no-print-directory LAYOUT=narrow test-checks-narrow
 else
+test-checks-narrow: place
 	@mkdir -p $(TEST_DIR)
 	@test -f $(FLOW_DIR)/placed.def || { echo "test-checks: FAIL: $(FLOW_DIR)/placed.def is missing"; exit 1; }
 	sed -f $(CHECK_CASES)/floorplan_narrow_die.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan-die.def
@@ -141,8 +146,9 @@ handoff_test = HANDOFF_DIR=$(TEST_DIR)/$(1)/views HANDOFF_SRC=$(TEST_DIR)/$(1)/l
     $(HANDOFF_CHECK)
 handoff_copy = rm -rf $(TEST_DIR)/$(1) && cp -r $(TEST_DIR)/handoff-good $(TEST_DIR)/$(1)
 
+# The check reads the views with the library set of the layout flow (KIT_DIR): its stage is a prerequisite.
 .PHONY: test-checks-handoff
-test-checks-handoff:
+test-checks-handoff: lib
 	@rm -rf $(TEST_DIR)/handoff-good
 	@mkdir -p $(TEST_DIR)/handoff-good/views $(TEST_DIR)/handoff-good/layout
 	cp $(HANDOFF_CASE)/dcmp.def $(TEST_DIR)/handoff-good/layout/final.def

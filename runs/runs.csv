@@ -53,3 +53,9 @@ r51,GDS (derivative),+65.3 at 943 ps (sign-off),0,7.6,0 (global route),0,3697.7,
 r52,sign-off (whole five configurations),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +65.3 at 943 ps (derivative),0,7.3 (1.3); 7.6 (derivative),0 (global route),0,3746.0 / 3697.7,153.5 x 109.6 / 137.8 x 109.6,r48-narrow.rst,make signoff NARROW_SIGNOFF_FLAGS=--record on commit 8053bbe: SIGNOFF PASS dcmp and dcmp_fast (30 each) and dcmp_eco and dcmp_eco_fast (31 each) against r45's record; dcmp_narrow (29) recorded; release 1.3's nine files equal to their checksums
 r53,sign-off (release five configurations),-,-,-,-,-,-,-,r54-release.rst,release run on a fresh clone of commit a37f6eb: FAILED after 19 minutes at make test-checks (the derivative's bad floorplans read its placed DEF before make signoff built it); release 1.3's nine files equal to their checksums before it stopped
 r54,sign-off (release five configurations),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +65.3 at 943 ps (derivative),0,7.3 (1.3); 7.6 (derivative),0,0,3746.0 / 3697.7,153.5 x 109.6 / 137.8 x 109.6,r54-release.rst,release run of 1.4 on a fresh clone of commit 7770ca8 beside the locked files: SIGNOFF PASS dcmp and dcmp_fast (30 each); dcmp_eco and dcmp_eco_fast (31 each); dcmp_narrow (30); release 1.3's files equal to their checksums; the derivative equal to r51 byte for byte
+r55,sign-off timing (derivative at 869 ps),-8.7 at 869 ps (sign-off),-26.6,7.6,-,-,3697.7,137.8 x 109.6,r55-narrow-869.rst,"r51's routed layout timed at 869 ps (signoff/dcmp_narrow_fast.toml --only timing): 7 endpoints miss, all mc_data into the partial sums; mc_last to mc_ready +0.3 ps; the baseline of release 1.5"
+r56,GDS (derivative),+17.8 at 869 ps (sign-off timing),0,8.46,0 (global route),0,3710.2,137.8 x 109.6,r55-narrow-869.rst,control: the patched RTL synthesised at 869 ps on r51's floorplan with the list alone for hold repair and a 7 ps margin; 3230 hold buffers (274.9 um2)
+r57,GDS (derivative),+17.7 at 869 ps / +91.7 at 943 ps (sign-off timing),0,8.46,0 (global route),0,3630.7,137.8 x 109.6,r55-narrow-869.rst,r56 with hold repair on the kit's hold cells (HB1xp67 to HB4xp67) then the list; 2967 hold buffers (207.0 um2); hold spread 1.03 ps on an SRAM pin: margin 8 ps
+r58,GDS (derivative),+35.9 at 869 ps (sign-off timing),0,8.73,0 (global route),0,-,137.8 x 109.6,r55-narrow-869.rst,r57 with an 8 ps margin and mc_last and mc_ready without port buffers: sign-off electrical FAIL (mc_last meets logic with no buffer); dropped
+r59,GDS (derivative),+17.8 at 869 ps (sign-off timing),0,8.17,0 (global route),0,3649.9,137.8 x 109.6,r55-narrow-869.rst,r57 with an 8 ps hold margin; hold spread 1.21 ps (margin holds); lane 1's mouth 84.7% (1.3: 88%); taken
+r60,GDS (derivative),+17.8 at 869 ps,0,8.17,0 (global route),0,3649.9,137.8 x 109.6,r55-narrow-869.rst,r59's settings committed and built in build/narrow: equal to r59 byte for byte (final DEF and netlist); hand-off views read back (36 items) with LEF and pin order equal to release 1.4's
