@@ -250,7 +250,8 @@ model-check:
 # RTL synthesised, release 1.3's files against their recorded checksums, the derivative's layout and
 # views (before the project's own checks, whose bad inputs include the derivative's floorplans), the
 # project's own checks, then the sign-off command on each configuration in turn, whole: the base
-# layout's two grades, the ECO's two, then the derivative's two (one layout); it fails if any run fails
+# layout's two grades, the ECO's two, then the derivative's two (one layout), and the derivative's
+# hold margin against its spread on those runs' parasitics; it fails if any run or check fails
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures, --release for a release;
 # NARROW_FAST_SIGNOFF_FLAGS gives the derivative's 1.15 GHz run its own (the same unless set), for a
 # layout that is sold at 1.06 GHz alone.
@@ -281,9 +282,14 @@ signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
 	    signoff run $$config $$flags 2>&1 | tee build/signoff_$$name.log; \
 	    if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; fi; \
 	done; \
+	echo "== signoff: the derivative's hold margin against its spread on the 1.06 GHz run's parasitics"; \
+	$(MAKE) --no-print-directory LAYOUT=narrow check-hold-margin test-hold-spread test-check-hold-margin 2>&1 \
+	    | tee build/hold_margin.log; \
+	if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; fi; \
 	for config in $(SIGNOFF_CONFIGS) $(NARROW_CONFIG) $(NARROW_FAST_CONFIG); do \
 	    name=$$(basename $$config .toml); \
 	    echo "signoff: $$name: $$(grep -h '^SIGNOFF' build/signoff_$$name.log | tail -n 1)"; \
 	done; \
+	echo "signoff: $$(grep -h '^CHECK hold-margin' build/hold_margin.log || echo 'CHECK hold-margin: no verdict')"; \
 	exit $$status
 

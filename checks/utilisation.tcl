@@ -1,7 +1,8 @@
 # Utilisation and SLVT share check
 
-# targets of "dcmp: read-path dictionary word decompressor" (Targets)
-set start_utilisation 54.0
+# targets of "dcmp: read-path dictionary word decompressor" (Targets; the derivative's starting
+# utilisation in section "Derivative in the narrow outline"): the outline's start is its floorplan
+# setting FP_UTILIZATION (54% in the first outline, 60% in the derivative)
 set slvt_limit 35.0
 
 proc stop {text} {
@@ -9,6 +10,10 @@ proc stop {text} {
     puts "CHECK utilisation FAIL: $text"
     exit 1
 }
+if {![info exists ::env(FP_UTILIZATION)]} {
+    stop "FP_UTILIZATION is not set: the outline's starting utilisation is unknown"
+}
+set start_utilisation [expr {$::env(FP_UTILIZATION) * 100.0}]
 proc read_list {path} {
     set file [open $path]
     set items [split [string trim [read $file]] \n]

@@ -33,7 +33,8 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 
 # hold margin of every repair: 6 ps that the block keeps for the chip and the flow-to-sign-off spread,
 # the largest over sign-off's worst hold path of each end class (make hold-spread), rounded up to the
-# next ps: 1.03 ps on the SRAM pins of the first layout at 869 ps (r57), so 2 ps
+# next ps: 1.03 ps on the SRAM pins of the first layout at 869 ps (r57), so 2 ps; the layout laid out
+# with 8 ps (r59) measured 1.21 ps, and make signoff holds the margin to it (make check-hold-margin)
 export HOLD_MARGIN = 8
 
 # outline: the slot. Core 2,552 sites (137.808 um) by 406 rows (109.620 um), 1.08 um inside a die of
@@ -74,8 +75,9 @@ export SPARE_SPLIT_AT = 2
 export UNIT_GROUPS = input u_in.* header u_hdr.* extractor u_extract.* lane g_lane* \
     lane_command g_lane*.u_lane.command* return_buffer u_rbuf.* apb u_apb.* pass_through u_pt.*
 
-# sign-off configuration that the early run and the layout checks read
-override SIGNOFF_CONFIG = signoff/dcmp_narrow.toml
+# sign-off configuration that the early run and the layout checks read: the grade that the layout
+# closes at, as the base's
+override SIGNOFF_CONFIG = signoff/dcmp_narrow_fast.toml
 override SO_LAYOUT_OUT = $(NARROW_DIR)/so-layout
 
 # project checks and the release-compliance report of the derivative

@@ -184,3 +184,55 @@ r60: the taken trial in build/narrow
 and netlist) in ``build/narrow``. The hand-off views (``make LAYOUT=narrow handoff``, both grades'
 constraints) read back 36 items; the LEF and pin order are equal to release 1.4's
 (``views/narrow``).
+
+r61: whole sign-off of the six configurations
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the working folder on commit 543650b with the
+``Makefile`` change that adds the hold-margin check to ``make signoff`` (committed after the run,
+unchanged): the base, its metal ECO and the derivative r60 to GDS, both products' hand-off views
+(36 items read back each), release 1.3's nine files against their checksums (``CHECK base-sums
+PASS``; the base's stages from the clock tree on ran again, since their scripts had changed, and
+rebuilt the same files), the project's checks, then the six configurations whole, then ``make
+check-hold-margin`` on the 1.06 GHz run's parasitics. 82 minutes (08:09 to 09:30, beside other
+runs).
+
+::
+
+    signoff: dcmp: SIGNOFF PASS dcmp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: dcmp_fast: SIGNOFF PASS dcmp_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: dcmp_eco: SIGNOFF PASS dcmp_eco: 30 passed; not applicable: antenna, levels, faults, record
+    signoff: dcmp_eco_fast: SIGNOFF PASS dcmp_eco_fast: 30 passed; not applicable: antenna, levels, faults, record
+    signoff: dcmp_narrow: SIGNOFF PASS dcmp_narrow: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: dcmp_narrow_fast: SIGNOFF PASS dcmp_narrow_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: CHECK hold-margin PASS: HOLD_MARGIN 8 ps = 6 ps kept + 2 ps, the spread's flow part 2 ps
+
+The four configurations of release 1.3's product recorded the same figures as before (their rows of
+``runs/signoff.csv`` unchanged); the derivative's two were recorded anew. The new goal
+hold_slack_ns at least 0.006 passed in all six (+7.3 ps on the first outline, +8.2 ps on the
+derivative).
+
+The derivative (r59 = r60), from ``python3 flow/scripts/signoff_figures.py`` on each run:
+
+============================================  ======================  ======================  ===================
+Figure                                        1.15 GHz (869 ps)       1.06 GHz (943 ps)       r51 (943 ps, r52)
+============================================  ======================  ======================  ===================
+setup slack at SS                             +17.8 (mc_ready)        +91.8                   +65.3
+setup slack at SS into a register             +24.8 (mc_data[30] to   +98.8                   +65.3
+                                              line_sum4_q[111])
+hold slack at FF                              +8.2 (SRAM we_in)       +8.2                    +7.6
+power, TT workload                            139.0 mW                128.2 mW                128.5 mW
+static IR drop at TT, VDD / VSS               1.82 / 1.86%            1.68 / 1.72%            1.68 / 1.72%
+core_clk mean arrival, SS / TT / FF           224.4 / 163.5 / 131.4   the same                241.6 / 178.2 / 144.3
+cells synthesised                             17,041                  the same                16,761
+cells placed (563 spare)                      24,579                  the same                24,488 (556)
+cell area                                     3,649.9 um2             the same                3,697.7 um2
+wire length                                   316,755 um              the same                299,623 um
+spare clusters                                45 (29 full, 16 small), farthest cell 14.70 um  45, 14.45 um
+scan                                          16 chains, at most 346 flops                    the same
+============================================  ======================  ======================  ===================
+
+The setup at 943 ps into a register is the 869 ps path's +24.8 ps plus 74 ps. Against release 1.3's
+product at 869 ps (r45): setup +18.3 ps (mc_ready), hold +7.3 ps, power 140.3 mW, IR drop 1.73 /
+1.75%. The IR drop peaks at the return buffer's macro ``u_rbuf.g_ram[3]`` (x 129.0, y 67.9 um) in
+both grades.

@@ -76,16 +76,34 @@ dcmp_narrow,bench_lines_per_kcycle,500
 dcmp_narrow,bench_pt_latency_cycles,2
 dcmp_narrow,bench_workload_end_ns,36506
 dcmp_narrow,bench_workload_start_ns,34305
-dcmp_narrow,cell_area_um2,3697.71
+dcmp_narrow,cell_area_um2,3649.9
 dcmp_narrow,core_area_um2,15106.5
 dcmp_narrow,die_area_um2,15645.6
 dcmp_narrow,excepted_endpoints,308
 dcmp_narrow,exceptions,8
-dcmp_narrow,hold_slack_ns,0.0076
+dcmp_narrow,hold_slack_ns,0.008167
 dcmp_narrow,max_delays_ns,0.943
 dcmp_narrow,period_ns,0.943
-dcmp_narrow,power_mw,128.524
-dcmp_narrow,setup_slack_ns,0.065321
-dcmp_narrow,synth_cells,16761
-dcmp_narrow,timed_endpoints,23600
-dcmp_narrow,wire_length_um,299623
+dcmp_narrow,power_mw,128.243
+dcmp_narrow,setup_slack_ns,0.091773
+dcmp_narrow,synth_cells,17041
+dcmp_narrow,timed_endpoints,23602
+dcmp_narrow,wire_length_um,316755
+dcmp_narrow_fast,bench_latency_cycles,8
+dcmp_narrow_fast,bench_lines_per_kcycle,500
+dcmp_narrow_fast,bench_pt_latency_cycles,2
+dcmp_narrow_fast,bench_workload_end_ns,33161
+dcmp_narrow_fast,bench_workload_start_ns,31133
+dcmp_narrow_fast,cell_area_um2,3649.9
+dcmp_narrow_fast,core_area_um2,15106.5
+dcmp_narrow_fast,die_area_um2,15645.6
+dcmp_narrow_fast,excepted_endpoints,308
+dcmp_narrow_fast,exceptions,8
+dcmp_narrow_fast,hold_slack_ns,0.008167
+dcmp_narrow_fast,max_delays_ns,0.869
+dcmp_narrow_fast,period_ns,0.869
+dcmp_narrow_fast,power_mw,139.048
+dcmp_narrow_fast,setup_slack_ns,0.017773
+dcmp_narrow_fast,synth_cells,17041
+dcmp_narrow_fast,timed_endpoints,23602
+dcmp_narrow_fast,wire_length_um,316755

@@ -1,6 +1,7 @@
 # Sign-off configuration of the derivative: the product of release 1.3 (the patched RTL and bench of
 # eco/, with the change of review row SP-8) laid out anew in the chip's narrower slot (make
-# LAYOUT=narrow, settings flow/narrow.mk), at the 1.06 GHz grade alone (core_clk 943 ps)
+# LAYOUT=narrow, settings flow/narrow.mk), at the 1.06 GHz grade (core_clk 943 ps); the same layout's
+# 1.15 GHz grade is signoff/dcmp_narrow_fast.toml
 include = "signoff/dcmp_narrow.limits.toml"
 design = "design_eco.json"
 
