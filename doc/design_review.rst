@@ -10,7 +10,10 @@ was laid out. R12-1 to R12-5 are the findings of the review of the plan for rele
 are the findings of the review of the plan for release 1.3 (spare cells in the base layout, and a
 metal-only ECO on it for row SP-8), each fixed in the plan before the work began. R14-1 to R14-5
 are the findings of the review of the plan for release 1.4 (the derivative in the chip's narrower
-slot), each fixed in the plan and the locked limits before the work began. Each row gives
+slot), each fixed in the plan and the locked limits before the work began. R15-1 to R15-4 are the
+findings of the review of the plan for release 1.5 (the derivative laid out again at 869 ps and sold
+in both grades, its hold repair on the kit's hold cells, CI brought back toward 20 minutes), each
+fixed in the plan before the work began. Each row gives
 the failing case, its severity, the fix, and the test or run that shows the fix with its result.
 Bench runs are named by their plusargs (``test=NAME``); every one of them passed in the function
 sign-off run of the commit that this table belongs to, except test=apbheld, which the ECO's bench
@@ -178,12 +181,13 @@ R13-4  high  the router's output lacks the routed hold repair and    closed: [fr
              signoff/dcmp.toml judges, with its own target and       metal-eco is its own target with
              settings                                                METAL_ECO_* settings; the routed repair
                                                                      stage keeps the name eco
-R14-1  high  a die-area goal does not keep the block in its slot:    closed: the derivative's limits hold
-             a core of 2,553 sites (die 140.022 um) or a die of      die_width_um at most 140.0 and
-             139 x 112.6 um passes it; width at most 140.0 um and    die_height_um 111.78 (goals pass in r52);
-             height 111.78 um, a core of 2,552 sites                 the floorplan check's die size and slot
-                                                                     items fail on a 2,553-site derivative
-                                                                     (make test-checks-narrow, floorplan-die)
+R14-1  high  a die-area goal does not keep the block in its slot: a  closed: the derivative's limits hold
+             core of 2,553 sites (die 140.022 um) or a die of 139 x  die_width_um at most 140.0 and
+             112.6 um passes it; width at most 140.0 um and height   die_height_um 111.78 (goals pass in r52,
+             111.78 um, a core of 2,552 sites                        and in r61 in both grades); the floorplan
+                                                                     check's die size and slot items fail on a
+                                                                     2,553-site derivative (make
+                                                                     test-checks-narrow, floorplan-die)
 R14-2  med.  the floorplan check held every layout to 54%, 1.4:1     closed: checks/floorplan.tcl takes the
              and one channel width; each outline's own targets       targets of OUTLINE (base 54%, 1.4:1; the
              (the derivative's 60% and 1.257:1 fixed with its        derivative 60%, 1.257:1, die in its slot)
@@ -194,21 +198,62 @@ R14-2  med.  the floorplan check held every layout to 54%, 1.4:1     closed: che
 R14-3  high  generalising the scripts could lay release 1.3 out      closed: make check-base-sums compares 9
              again; the base's files rebuild byte for byte,          files with checks/release-1.3.sums (GDS
              compared by checksum, the derivative reads its own      with their dates zeroed) in make signoff:
-             settings in its own folder, CI places it too            PASS in r52 and on the release run's fresh
-                                                                     clone; make test-base-sums fails on a
-                                                                     changed byte, a moved shape and a missing
-                                                                     file; make ci places the derivative with
-                                                                     its early run
+             settings in its own folder, CI places it too            PASS in r52, on the release run's fresh
+                                                                     clone and in r61; make test-base-sums
+                                                                     fails on a changed byte, a moved shape
+                                                                     and a missing file; make ci places the
+                                                                     derivative with its early run
 R14-4  high  the fallback had no passing run, and hold was judged    closed, not needed: the derivative closed
              before the clock tree; the release run takes --release  (r51, sign-off at SS +65.3 ps, hold at FF
              on 1.3's four configurations with the derivative open,  +7.6 ps, both on the routed layout); make
-             and an attempt counts once routed and signed off        signoff gives the derivative its own flags
-                                                                     (NARROW_SIGNOFF_FLAGS) for that case
-R14-5  med.  the plan sized the channels by a path with room to      closed: regions.tcl measured 1.3 by region
-             spare; width first from the gap and the bands, each     (r45); width from the gap (2.75 um) and
-             channel from its measured cells and mouth demand,       bands (4.48 um), channels by their mouths;
-             each trial judged at global route and after the tree    four routed trials r48 to r51 judged on
-                                                                     mouths, lane command and read paths after
-                                                                     the tree, and sign-off ("dcmp plan",
-                                                                     section "Narrow outline")
+             and an attempt counts once routed and signed off        signoff gave the derivative its own flags
+                                                                     for that case. Release 1.5 closed it at
+                                                                     869 ps too (r59, +17.8 ps at SS, +8.2 ps
+                                                                     at FF in r61); NARROW_FAST_SIGNOFF_FLAGS
+                                                                     gives its 1.15 GHz run its own flags, for
+                                                                     a layout sold at 1.06 GHz alone
+R14-5  med.  the plan sized the channels by a path with room to      closed: regions.tcl measured 1.3 by
+             spare; width first from the gap and the bands, each     region (r45); width from the gap (2.75
+             channel from its measured cells and mouth demand, each  um) and bands (4.48 um), channels by
+             trial judged at global route and after the tree         their mouths; four routed trials r48 to
+                                                                     r51 judged on mouths, lane command and
+                                                                     read paths after the tree, and sign-off
+                                                                     ("dcmp plan", section "Narrow outline").
+                                                                     Release 1.5 keeps r51's floorplan: lane
+                                                                     1's mouth 84.7% on r59
+R15-1  high  hold does not depend on the period, so a layout with    closed: the goal stands in the six
+             less than the 6 ps of hold kept for the chip (r39 of    configurations; r61 passes it at +8.2 ps
+             the first outline read +4.6 ps) passed the slack check  in dcmp_narrow and dcmp_narrow_fast and
+             of both grades, which asks only for 0, and the          at +7.3 ps in the four of release 1.3;
+             fallback could ship it; every configuration takes a     make check-hold-margin holds the layout's
+             goal of hold_slack_ns at least 0.006, and a layout      margin to the 6 ps plus the spread (PASS
+             that keeps less ships in neither grade                  on r59 at 8 ps in r61; FAIL at 7 ps on
+                                                                     r57, and on r59 in make
+                                                                     test-check-hold-margin)
+R15-2  high  with the hold cells admitted, a repair pass takes one   closed: flow/scripts/hold_repair.tcl runs
+             cell for every pad and pads an end only where setup at  two passes in the tree and global-route
+             SS has room for its delay (HB4xp67 about 95 ps at SS,   stages; on r59 the tree's first pass
+             BUFx2 about 30 ps), so the mc_data trunks and fill      added 1,163 cells net in all four HB
+             registers, the tightest setup, would reach sign-off     sizes and the list's none, at global
+             unpadded; each hold repair with the hold cells is       route 1,104 and 592 (the ends that the
+             followed by one with the list, and each pass prints     first left); sign-off on r59 in r61: hold
+             what it added                                           +8.2 ps, setup +24.8 ps on ``mc_`` into
+                                                                     the partial sums
+                                                                     (runs/r55-narrow-869.rst)
+R15-3  high  a thread count of 7 for the side-by-side CI, set where  closed: tools/tools.mk keeps 8,
+             the base reads it, rebuilds release 1.3's files         flow/narrow.mk sets 7 for make ci and
+             differently, and one set on CI's command line alone     make signoff alike; every stage key holds
+             makes CI judge a layout that make signoff never         the thread counts; in make signoff
+             builds; the base keeps 8 threads, and only the          release 1.3's nine files equal
+             derivative's count changes, in its own settings         checks/release-1.3.sums (CHECK base-sums
+                                                                     PASS in r61, whose base stages from the
+                                                                     clock tree on ran again)
+R15-4  high  release 1.4's hold spread (1.68 ps) came from the       closed: make hold-spread and make
+             worst pass-through hold path (sign-off +12.6 ps), not   check-hold-margin, in make signoff: r51's
+             from the SRAM address pin that set hold (+7.6 ps); the  SRAM pin read 2.36 ps (its 7 ps margin 2
+             spread is taken on sign-off's worst hold path of each   ps short), r57 1.03 ps, r59 1.21 ps, so 8
+             end class (SRAM pins, ``pt_in_``, ``mc_``, scan,        ps (CHECK hold-margin PASS in r61); make
+             register to register), the largest rounded up to the    test-hold-spread fails on four bad
+             next ps                                                 inputs; the table of
+                                                                     runs/r55-narrow-869.rst
 =====  ====  ======================================================  =========================================

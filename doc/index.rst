@@ -3,10 +3,10 @@ dcmp documents
 
 dcmp is the read-path dictionary word decompressor of the CXL memory-expansion controller, built on
 ASAP7 with the new SRAM release at an 869 ps core clock (1.15 GHz), and sold from the same layout
-as a 1.06 GHz grade (943 ps) too; since release 1.4 a derivative of the same product is laid out in
-the chip's narrower slot at 943 ps. It expands compressed 64-byte lines from the
-memory controller, returns them in tag order to the link controller, and carries the write-data
-bus between the two. Read its documents in this order:
+as a 1.06 GHz grade (943 ps) too. A derivative of the same product is laid out in the chip's
+narrower slot, since release 1.5 at 869 ps and sold in the same two grades. It expands compressed
+64-byte lines from the memory controller, returns them in tag order to the link controller, and
+carries the write-data bus between the two. Read its documents in this order:
 
 1. "dcmp: read-path dictionary word decompressor", the specification in the ``spec`` folder. It
    gives the function, the line format, the decode, the pipeline, the dictionary, the return
@@ -16,7 +16,9 @@ bus between the two. Read its documents in this order:
    behaviour in reset and the outcome wherever requests meet.
 3. "dcmp plan: floorplan and clocking" derives the outline and plans the macro rows, pins, power
    grid, clocks, clock gates and scan chains, with the placed timing by stage and the cell count,
-   and the narrow outline of the derivative, sized region by region.
+   the narrow outline of the derivative, sized region by region, and the derivative in both grades
+   (release 1.5: synthesis at 869 ps, hold repair on the kit's hold cells, the hold margin by end
+   class).
 4. "dcmp integration notes" tell the chip how to place, connect, time, power and test the two
    instances, what each neighbour must meet, where the spare cells for later metal-only changes
    are, and how to use the hand-off views.
@@ -26,5 +28,8 @@ bus between the two. Read its documents in this order:
    before with the figures before and after, how to rebuild the last, the make targets, the hand-off
    views and the limits of each release.
 
-The records of the runs named in these documents are in the ``runs`` folder.
+The records of the runs named in these documents are in the ``runs`` folder, with their table in
+``runs/runs.csv``. Release 1.5's derivative is recorded in ``runs/r55-narrow-869.rst`` (r51 at 869
+ps, the trials r56 to r59 and the rebuild r60), release 1.4's in ``runs/r48-narrow.rst`` and
+``runs/r54-release.rst``.
 

@@ -151,8 +151,10 @@ Release 1.4 adds a derivative for the chip's next revision, which gives each ins
 um wide and 111.780 um high. The derivative is release 1.3's product, with the change of review row
 SP-8 in its RTL (``eco/rtl.patch``), laid out anew in that slot ("dcmp: read-path dictionary word
 decompressor", section "Derivative in the narrow outline"; "dcmp plan: floorplan and clocking",
-section "Narrow outline"). Release 1.3's product ships beside it unchanged, and the other sections
-of this sheet give its figures. This section gives what differs for the derivative.
+section "Narrow outline"). Since release 1.5 the derivative is laid out at 869 ps and sold, like the
+first outline, in two grades from one layout ("dcmp plan: floorplan and clocking", section "Release
+1.5: the derivative in both grades"). Release 1.3's product ships beside it unchanged, and the other
+sections of this sheet give its figures. This section gives what differs for the derivative.
 
 A chip takes one of the two layouts. Both have the top cell ``dcmp``, the same ports, function and
 protocols ("dcmp interface"), and timing models with the same pins, so the chip's netlist is the
@@ -167,14 +169,14 @@ Figure                     First outline                          Derivative
 die                        155.628 x 111.780 um                   139.968 x 111.780 um
 core                       153.468 x 109.620 um, 1.08 um inside   137.808 x 109.620 um (2,552 sites by
                            the die                                406 rows), 1.08 um inside the die
-starting utilisation       54%                                    60.2%
+starting utilisation       54%                                    60.3%
 aspect                     1.4:1                                  1.257:1
-utilisation when placed    61.2% (r45)                            67.9% (r51)
-grades                     1.15 GHz (869 ps) and 1.06 GHz         1.06 GHz (943 ps) only
-                           (943 ps)
-layout                     base r45 with the metal ECO r46        r51
-sign-off configurations    ``dcmp``, ``dcmp_fast``, ``dcmp_eco``  ``dcmp_narrow``
-                           and ``dcmp_eco_fast``
+utilisation when placed    61.2% (r45)                            67.5% (r59)
+grades                     1.15 GHz (869 ps) and 1.06 GHz         1.15 GHz (869 ps) and 1.06 GHz
+                           (943 ps)                               (943 ps)
+layout                     base r45 with the metal ECO r46        r59
+sign-off configurations    ``dcmp``, ``dcmp_fast``, ``dcmp_eco``  ``dcmp_narrow`` (1.06 GHz) and
+                           and ``dcmp_eco_fast``                  ``dcmp_narrow_fast`` (1.15 GHz)
 hand-off views             ``make handoff``, ``build/handoff/``   ``make LAYOUT=narrow handoff``,
                                                                   ``build/narrow/handoff/``
 committed LEF, pin order   ``views/dcmp.lef``,                    ``views/narrow/dcmp.lef``,
@@ -184,8 +186,10 @@ committed LEF, pin order   ``views/dcmp.lef``,                    ``views/narrow
 Utilisation is the area of the cells and macros over the core's. North and south stay the long
 edges. ``make LAYOUT=narrow handoff`` writes the same views as section Hand-off views describes
 (``dcmp.gds``, ``dcmp.v``, ``dcmp.lef``, ``dcmp_SS.lib``, ``dcmp_TT.lib``, ``dcmp_FF.lib``,
-``dcmp.spef``, ``dcmp_func.sdc``, ``dcmp_shift.sdc`` and ``dcmp_pins.csv``) from the derivative's
-layout, and reads them back against it. The abstract has the derivative's size. The same target
+``dcmp.spef``, the four constraint views ``dcmp_func.sdc``, ``dcmp_shift.sdc``, ``dcmp_func_fast.sdc``
+and ``dcmp_shift_fast.sdc``, and ``dcmp_pins.csv``) from the derivative's layout, one set for both
+grades, and reads them back against it (36 items in r61). The abstract has the derivative's size,
+and the abstract and pin order are those of release 1.4 byte for byte. The same target
 prints the derivative's model rows (those of section Measured figures) into
 ``build/narrow/handoff/dcmp_model_figures.txt``.
 
@@ -207,60 +211,76 @@ pair's x.
 Grade
 ~~~~~
 
-The derivative is laid out and signed off at 943 ps and is sold in the 1.06 GHz grade only. Timed
-at 869 ps (``make narrow-869``, the slack check alone), its worst setup slack at SS is -8.7 ps, from
-``mc_data[16]`` into ``u_in.line_sum4_q[75]``, with 7 of 10,906 endpoints missing, and its hold
-slack +7.6 ps. That is a figure, not a grade: do not clock the derivative at 869 ps.
+The derivative is closed at 869 ps and sold in two grades from the one layout r59, as the first
+outline is: 1.15 GHz (core_clk 869 ps), signed off under ``signoff/dcmp_narrow_fast.toml`` (limits
+``signoff/dcmp_narrow_fast.limits.toml``), and 1.06 GHz (943 ps) under ``signoff/dcmp_narrow.toml``
+(limits ``signoff/dcmp_narrow.limits.toml``). The two grades share the databases and the views but
+for the constraints: take ``dcmp_func_fast.sdc`` and ``dcmp_shift_fast.sdc`` for the 1.15 GHz grade
+and ``dcmp_func.sdc`` and ``dcmp_shift.sdc`` for the 1.06 GHz grade. As in the first outline, the
+grades differ in the period, in the scan ports' functional budgets (348 and 377 ps) and in the SRAM
+power that the IR drop counts (1.96 and 2.61 mW per macro at 1.15 GHz).
 
-Figures of r52
+Release 1.4's derivative (layout r51) was sold in the 1.06 GHz grade alone. Timed at 869 ps, it
+misses by 8.7 ps (``mc_data`` into the partial sums, run r55), so do not clock a chip built on
+release 1.4's views at 869 ps. "dcmp releases" says how to rebuild it.
+
+Figures of r61
 ~~~~~~~~~~~~~~
 
-The whole sign-off run r52 judged the derivative's layout r51 under ``signoff/dcmp_narrow.toml``
-(limits ``signoff/dcmp_narrow.limits.toml``). Every figure is for one instance at 943 ps, in the
+The whole sign-off run r61 judged the derivative's layout r59 (built again as r60 in
+``build/narrow``, equal byte for byte) under ``signoff/dcmp_narrow_fast.toml`` and
+``signoff/dcmp_narrow.toml``, SIGNOFF PASS in each. Every figure is for one instance, in the
 functional mode, measured as in section Measured figures: power and IR drop at TT on the workload
-run, three values for SS, TT and FF in that order, times in ps. The rows marked as estimates are
-estimates for the reasons of section Estimates.
+run at each grade's period, three values for SS, TT and FF in that order, times in ps. The cell,
+buffer and spare rows count the layout that r61 judged (``make census`` on r59, the placement log).
+The rows marked as estimates are estimates for the reasons of section Estimates.
 
-============================================  ===============================  ===  ==========
-Figure                                        1.06 GHz (943 ps)                Run  Estimate
-============================================  ===============================  ===  ==========
-power of one instance, TT                     128.5 mW                         r52  yes
-power of the 20 SRAM macros in it, TT         109.7 mW                         r52  yes
-supply current of one instance, TT            184 mA at 0.70 V                 r52  yes
-static IR drop in the block, VDD, TT          1.68% (11.8 mV)                  r52  yes
-static IR drop in the block, VSS, TT          1.72% (12.0 mV)                  r52  yes
-share of 3% left to the chip, VDD             1.31% (9.2 mV)                   r52  yes
-share of 3% left to the chip, VSS             1.28% (8.9 mV)                   r52  yes
-core_clk mean arrival at the registers        241.6 / 178.2 / 144.3            r52  no
-apb_clk mean arrival at the registers         58.4 / 42.6 / 34.2               r52  no
-core_clk port registers, spread from mean     15.2 / 10.0 / 9.4                r52  no
-clock-pin slew, TT                            37.7 (limit 60)                  r52  no
-worst setup slack into a register             +65.3 / +208.8 / +285.3          r52  SRAM paths
-worst hold slack, functional mode             +36.1 / +18.6 / +7.6             r52  SRAM paths
-setup slack, ``mc_last`` to ``mc_ready``      +74.3 / +99.3 / +113.7           r52  no
-hold slack, ``mc_last`` to ``mc_ready``       +51.4 / +34.1 / +24.2            r52  no
-setup slack at 869 ps, SS (a figure)          -8.7, 7 of 10,906 endpoints      r52  SRAM paths
-scan chains                                   16: 14 on core_clk, 2 on         r52  no
-                                              apb_clk, at most 346 flops
-cells synthesised                             16,761                           r52  no
-cells placed (fill, taps, macros aside)       24,488, 556 of them spare        r52  no
-cell area                                     3,697.7 um2                      r52  no
-utilisation when placed                       67.9%                            r52  no
-hold buffers                                  3,470                            r52  no
-buffers and inverters                         11,651, and 146 spare            r52  no
-spare clusters                                45: 28 full, 17 small            r52  no
-farthest functional cell from a cluster       14.45 um                         r52  no
-============================================  ===============================  ===  ==========
+============================================  =======================  =======================  ===  ==========
+Figure                                        1.15 GHz (869 ps)        1.06 GHz (943 ps)        Run  Estimate
+============================================  =======================  =======================  ===  ==========
+power of one instance, TT                     139.0 mW                 128.2 mW                 r61  yes
+power of the 20 SRAM macros in it, TT         118.9 mW                 109.7 mW                 r61  yes
+supply current of one instance, TT            199 mA at 0.70 V         183 mA at 0.70 V         r61  yes
+static IR drop in the block, VDD, TT          1.82% (12.8 mV)          1.68% (11.8 mV)          r61  yes
+static IR drop in the block, VSS, TT          1.86% (13.0 mV)          1.72% (12.0 mV)          r61  yes
+share of 3% left to the chip, VDD             1.17% (8.2 mV)           1.31% (9.2 mV)           r61  yes
+share of 3% left to the chip, VSS             1.14% (7.9 mV)           1.28% (8.9 mV)           r61  yes
+core_clk mean arrival at the registers        224.4 / 163.5 / 131.4    the same                 r61  no
+apb_clk mean arrival at the registers         58.9 / 43.1 / 34.6       the same                 r61  no
+core_clk port registers, spread from mean     24.5 / 18.1 / 14.8       the same                 r61  no
+clock-pin slew, TT                            37.1 (limit 60)          the same                 r61  no
+worst setup slack into a register             +24.8 / +156.0 / +226.8  +98.8 / +230.0 /         r61  SRAM paths
+                                                                       +300.8
+worst hold slack, functional mode             +28.7 / +14.0 / +8.2     the same                 r61  SRAM paths
+setup slack, ``mc_last`` to ``mc_ready``      +17.8 / +37.2 / +48.0    +91.8 / +111.2 / +122.0  r61  no
+hold slack, ``mc_last`` to ``mc_ready``       +40.8 / +26.7 / +19.0    the same                 r61  no
+scan chains                                   16: 14 on core_clk, 2    the same                 r61  no
+                                              on apb_clk, at most 346
+                                              flops
+cells synthesised                             17,041                   the same                 r61  no
+cells placed (fill, taps, macros aside)       24,579, 563 of them      the same                 r61  no
+                                              spare
+cell area                                     3,649.9 um2              the same                 r61  no
+utilisation when placed                       67.5%                    the same                 r61  no
+hold buffers                                  3,026                    the same                 r61  no
+buffers and inverters                         11,493, and 148 spare    the same                 r61  no
+spare clusters                                45: 29 full, 16 small    the same                 r61  no
+farthest functional cell from a cluster       14.70 um                 the same                 r61  no
+============================================  =======================  =======================  ===  ==========
 
-The shares left to the chip are rounded down. The worst setup path at SS is an input path,
-``mc_data[16]`` into the partial sums (``u_in.line_sum4_q[75]``), which does not touch a macro. The
-worst hold slack at FF, +7.6 ps, is the block's own: the layout keeps at least 6 ps of hold for the
-chip, as the first outline does. The static IR drop peaks at the return buffer's macro
-``u_rbuf.g_ram[3]`` (x 129.0, y 67.9 um).
+The shares left to the chip are rounded down. The worst setup path at SS in the 1.15 GHz grade is
+``mc_last`` to ``mc_ready`` (+17.8 ps), one gate between the west pins' input and output buffers, as
+in the first outline (+18.3 ps); the worst into a register is an input path, ``mc_data[30]`` into the
+partial sums (``u_in.line_sum4_q[111]``, +24.8 ps). Neither touches a macro. The worst hold slack at
+FF, +8.2 ps, is on an SRAM pin (``g_lane[1].u_lane.u_bank1.u_ram/we_in``), so it is an estimate. It
+is the block's own: the layout keeps at least 6 ps of hold for the chip, and both configurations
+hold ``hold_slack_ns`` to at least 0.006 ns. Utilisation is that of the cells and macros (68.5% with
+the tap cells, ``make check-utilisation``). The static IR drop peaks at the return buffer's macro
+``u_rbuf.g_ram[3]`` (x 129.0, y 67.9 um) in both grades.
 
-core_clk reaches the derivative's registers later than the first outline's (241.6 against 221.6 ps
-at SS), and the port budgets count from that arrival (section Clocks): balance the chip's tree to
-the figures of the layout that the chip takes.
+core_clk reaches the derivative's registers at 224.4 ps at SS, against 221.6 ps in the first
+outline and 241.6 ps in release 1.4's derivative, and the port budgets count from that arrival
+(section Clocks): balance the chip's tree to the figures of the layout that the chip takes.
 
 Power grid
 ~~~~~~~~~~
@@ -283,10 +303,10 @@ The rules of section Power for the chip's straps over the block hold with these 
 Spare clusters
 ~~~~~~~~~~~~~~
 
-The derivative's spare clusters follow the rule and the mix of section Spare cells: 45 clusters, 28
-full and 17 small, 556 cells, with every functional cell within 15 um of one (the farthest at 14.45
-um). Where a band or channel is too narrow for a full cluster in one row, the cluster takes two
-rows. The change of review row SP-8 is in the derivative's RTL, so every spare cell is free. The
+The derivative's spare clusters follow the rule and the mix of section Spare cells: 45 clusters, 29
+full and 16 small, 563 cells, with every functional cell within 15 um of one (the farthest at 14.70
+um, layout r59). Where a band or channel is too narrow for a full cluster in one row, the cluster
+takes two rows. The change of review row SP-8 is in the derivative's RTL, so every spare cell is free. The
 clusters' places are the derivative's own: ``make LAYOUT=narrow spare-table`` prints their table
 once ``make LAYOUT=narrow flow`` has placed the derivative.
 

@@ -15,8 +15,7 @@ Ports
 ==================  ====  =====  ========  ==========================================================
 Port                Dir   Width  Clock     Function
 ==================  ====  =====  ========  ==========================================================
-core_clk            in    1                core clock, 869 ps or 943 ps by grade (the derivative: 943
-                                           ps only)
+core_clk            in    1                core clock, 869 ps or 943 ps by grade, in either layout
 core_rst_n          in    1      async     core reset, active low
 mc_valid            in    1      core_clk  a beat is offered
 mc_data             in    256    core_clk  beat 0 carries line bits 255:0, beat 1 bits 511:256
@@ -55,8 +54,8 @@ after placement.
 
 The edge and order of every pin are in "dcmp integration notes", section "Pin order". The derivative
 in the narrow outline has the same ports and protocols and the same pin order on each edge, with its
-own outline and its own x for the pass-through pins ("dcmp integration notes", section "Derivative
-in the narrow outline").
+own outline and its own x for the pass-through pins, and is sold in the same two grades from one
+layout ("dcmp integration notes", section "Derivative in the narrow outline").
 
 Memory-controller input
 -----------------------

@@ -306,6 +306,9 @@ die                     139.968 x 111.780   1.08 um margin, inside the slot
 starting utilization    60.2%               fixed with the outline
 ======================  ==================  ====================================
 
+These are release 1.4's figures, from the synthesis at 943 ps. Release 1.5 synthesises the same RTL
+at 869 ps: 2,550.1 um2 of cells, and so a start of 60.3%, within the point that the outline fixes.
+
 The width of release 1.3, region by region
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -386,8 +389,10 @@ and 6 grew busier (61 and 60% against 53 and 57%), and setup fell to +50.4 ps. r
 the rule. r51 took lane 1's 0.5 um from
 lane 0's column instead, whose mouths had room (66 and 73%): every mouth mean is at or under 1.3's
 busiest (lane 1 81%), the mouths' gcells over 100% halve against 1.3, the lane command registers
-keep +91.8 ps after the tree, and the farthest cell is 14.45 um from a spare cluster. r51 is the
-derivative's layout.
+keep +91.8 ps after the tree, and the farthest cell is 14.45 um from a spare cluster. r51 was the
+derivative's layout of release 1.4, closed at 943 ps and sold at 1.06 GHz. Release 1.5 keeps its
+floorplan and lays the derivative out again at 869 ps for both grades (section "Release 1.5: the
+derivative in both grades").
 
 =====================  ============================  ============================================
 Macros (r51)           Lower-left corners (um)       Orientation
@@ -411,9 +416,202 @@ Spare cells: at the first global placement the cover also counts each port as a 
 since the port buffers come after the spares: without them 122 cells, most of them port buffers at
 the middle of the west and east edges, ended beyond 15 um (r48's floorplan, placement only). A
 cluster whose nearest whole row piece lies more than 2 um from its place takes two rows where that
-puts it nearer. r51 has 45
-clusters and 556 cells; the farthest functional cell is 14.45 um from one.
+puts it nearer. r51 has 45 clusters and 556 cells; the farthest functional cell is 14.45 um from
+one. Release 1.5's layout r59 has 45 clusters (29 full, 16 small) and 563 cells, with the farthest
+functional cell 14.70 um from one (placement log of r60, its rebuild).
 
 .. figure:: figures/narrow_spares.png
 
-   The derivative's layout r51 with its 45 spare clusters (``make LAYOUT=narrow spare-picture``).
+   The derivative's layout r59 with its 45 spare clusters (``make LAYOUT=narrow spare-picture``).
+
+Release 1.5: the derivative in both grades
+------------------------------------------
+
+Release 1.4 laid the derivative out at 943 ps and sold it at 1.06 GHz alone. Timed at 869 ps, its
+layout r51 misses setup by 8.7 ps, so a chip built on the narrow slot could not run its port at
+1.15 GHz. Release 1.5 lays the derivative out again at 869 ps and sells the one layout in both
+grades, as the first outline has been sold since release 1.2: 1.06 GHz under
+``signoff/dcmp_narrow.toml`` and 1.15 GHz under ``signoff/dcmp_narrow_fast.toml``, whose locked limits
+are those of the first outline's 1.15 GHz grade with the slot's die goals. The targets are in "dcmp:
+read-path dictionary word decompressor", section "Derivative in the narrow outline", and the runs
+r55 to r61 are recorded in ``runs/r55-narrow-869.rst``.
+
+The derivative closes by synthesis, placement and flow settings alone. These stay as in release 1.4:
+the patched RTL (``eco/rtl.patch``, no other change), the ports, the pin order and pin places, the
+slot and die (139.968 x 111.780 um), the power grid, the macros and their places (section Narrow
+outline), the lane channels (8, 10.5, 7 and 6 um), the return buffer's channel (10 um), the bands
+(5.7 um), the spare rule, the modes, corners, uncertainty, OCV and port budgets. Release 1.3's
+product stays byte for byte: the base keeps its 8 threads and its dont-use list, and ``make
+signoff`` compares its nine files with ``checks/release-1.3.sums``. The settings that change are the
+derivative's own, in ``flow/narrow.mk``:
+
+===========================  ==============================  ======================================
+Setting                      Release 1.4 (r51)               Release 1.5 (r59)
+===========================  ==============================  ======================================
+synthesis period             943 ps: 16,761 cells,           869 ps: 17,041 cells, 2,550.1 um2
+                             2,537.6 um2
+starting utilisation         60.2%                           60.3%
+threads of every stage       8 (``tools/tools.mk``)          7 (``PNR_THREADS``, ``SYNTH_THREADS``)
+hold repair                  the layout's list (pads of      the kit's hold cells HB1xp67 to
+                             BUFx2)                          HB4xp67 first, then the list
+                                                             (``HOLD_CELLS``)
+hold margin                  7 ps                            8 ps (``HOLD_MARGIN``)
+===========================  ==============================  ======================================
+
+r51 at 869 ps
+~~~~~~~~~~~~~
+
+Sign-off's timing of r51 at 869 ps (run r55, ``signoff/dcmp_narrow_fast.toml --only timing``),
+grouped by cause with ``flow/scripts/failing_groups.py``, gave the starting point. Every check
+under +20 ps is in the table, in ps at SS for setup and at FF for hold.
+
+=================================  ======  ==========================================================
+Path class                         Worst   Note
+=================================  ======  ==========================================================
+``mc_`` inputs into the partial    -8.7    7 of 10,906 endpoints fail, 26.6 ps in all, 19 checks
+sums                                       under +20 ps; ``mc_data[16]`` to ``u_in.line_sum4_q[75]``
+``mc_last`` to ``mc_ready``        +0.3    one AOI21 between the west pins' input and output buffers
+extractor into the lane            +18.7   ``u_hdr.lane_offset_q[31]`` to
+registers                                  ``g_lane[3].u_lane.bank0_enable_q``
+hold, SRAM pins                    +7.6    ``g_lane[1].u_lane.u_bank0.u_ram/addr_in[4]``
+hold, scan stitching               +9.1    458 checks under +20 ps
+hold, APB and pass-through         +11.0,  ``apb_pwdata[6]``, ``u_pt.g_byte[50].stage1_byte[3]``
+                                   +12.7
+=================================  ======  ==========================================================
+
+The plan's estimate held for the ``mc_data`` paths and for ``mc_ready``. The lane command registers
+kept +28.5 ps, the return buffer +39.0 ps and the event counters' upper increment +149.4 ps.
+
+Synthesis at 869 ps closed the ``mc_data`` paths into the partial sums without an RTL change: the
+control r56, which changed only the period and the threads, read +40.8 ps on them at sign-off, as
+the first outline closed them with the same RTL. The worst path of every layout at 869 ps is then
+``mc_last`` to ``mc_ready``, as in the first outline (+18.3 ps in release 1.3).
+
+Hold repair on the kit's hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout's dont-use list bars every "xp" cell of the kit, and with the weak gates it bars the
+hold cells HB1xp67 to HB4xp67. Hold repair therefore padded with BUFx2, about 14 ps at FF for 0.073
+um2, where HB4xp67 gives about 35 ps for 0.102 um2. r51 carried 3,470 hold buffers in 24,488 placed
+cells. The derivative now admits the hold cells (RVT) to hold repair alone, and setup repair and
+buffering keep the list.
+
+A hold repair pass pads an end only where setup at SS has room for the delay of the cell that it
+adds, and a hold cell is slow at SS (HB4xp67 about 95 ps, BUFx2 about 30 ps). The tightest ends,
+the ``mc_data`` trunks and fill registers, would then reach sign-off unpadded (review row R15-2).
+``flow/scripts/hold_repair.tcl`` therefore runs each hold repair of the clock-tree and global-route
+stages twice, first with the hold cells free, then with the list for the ends that the first pass
+left, and prints what each pass added by master (``hold_repair:`` lines of ``cts.log`` and
+``route.log``). The routed repair on extracted wires keeps the list. Without ``HOLD_CELLS`` (the
+base) the stage makes its one repair as before. On r59:
+
+=========================  ===================================================  ============
+Pass                       Cells added, net, by master                          Worst hold
+=========================  ===================================================  ============
+tree, hold cells           HB1 291, HB2 541, HB3 341, HB4 121, less 131         +8.16 ps
+                           buffers resized into hold cells: 1,163
+tree, the list             none                                                 +8.16 ps
+global route, hold cells   HB1 1,389, HB2 250, less the buffers resized into    +8.16 ps
+                           hold cells: 1,104
+global route, the list     BUFx2 469, BUFx4 125 and others: 592                 +8.16 ps
+=========================  ===================================================  ============
+
+The repair takes all four hold cells and picks the size for each end. Against the control r56, the
+same netlist and settings with the list alone, and against r51 (``make census``, sign-off timing at
+869 ps):
+
+==========================================  =========  =========  =========
+Figure                                      r51        r56        r59
+==========================================  =========  =========  =========
+hold buffers                                3,470      3,230      3,026
+hold buffers' area                          301.2 um2  274.9 um2  210.7 um2
+from ``pt_in_``                             1,504      1,225      956
+from ``mc_``                                984        845        754
+into SRAM pins                              740        875        797
+scan stitching                              137        147        308
+register to register                        88         61         147
+cell area                                   3,697.7    3,710.2    3,649.9 um2
+setup at SS, ``mc_`` into the partial sums  -8.7       +40.8      +24.8 ps
+setup at SS, pass-through stage 1           +120.2     +126.7     +78.1 ps
+setup at SS, worst (``mc_ready``)           +0.3       +17.8      +17.8 ps
+hold at FF, worst                           +7.6       +8.46      +8.17 ps
+==========================================  =========  =========  =========
+
+The hold cells cost setup on the paths that they pad, since an HB cell is slower at SS than the
+BUFx2 that it replaces, but every padded class keeps more than the 20 ps that each setup repair aims
+at, and the worst setup path, which holds no pad, did not move. They brought more small pads on the
+global routes, in scan stitching and on register paths into the header, which have not been
+analysed ("dcmp releases", section "Limits of release 1.5").
+
+Hold margin
+~~~~~~~~~~~
+
+The hold margin of every repair is the 6 ps that the block keeps for the chip plus the flow part:
+the flow-to-sign-off spread, taken on sign-off's worst hold path of each end class (SRAM pins,
+``pt_in_``, ``mc_``, scan stitching in the shift mode, register to register), the largest rounded
+up to the next ps (review row R15-4). ``make hold-spread`` times each class's path in the flow's
+own session, as its repairs see it, and compares it with sign-off's slack. ``make
+check-hold-margin`` fails where ``HOLD_MARGIN`` is under the 6 ps plus that flow part. Spreads in ps
+(the flow's slack less sign-off's), with sign-off's slack in brackets:
+
+==================  ======================  ======================  ======================
+Class               r51 (margin 7 ps)       r57 (margin 7 ps)       r59 (margin 8 ps)
+==================  ======================  ======================  ======================
+SRAM pins           +2.36 (+7.60)           +1.03 (+8.86)           +1.21 (+8.17)
+``pt_in_``          -1.76 (+12.68)          -1.88 (+18.48)          -2.28 (+17.81)
+``mc_``             -3.05 (+16.76)          +0.44 (+18.15)          +0.03 (+19.00)
+scan                -0.34 (+9.06)           +0.17 (+8.46)           +0.30 (+9.67)
+register to reg.    +1.43 (+14.18)          -0.11 (+14.79)          +0.54 (+13.40)
+flow part           3 ps                    2 ps                    2 ps
+==================  ======================  ======================  ======================
+
+On r51 the end that set sign-off's hold, an SRAM address pin, read 2.36 ps more in the flow, so its
+7 ps margin was 2 ps short of the rule. On r57, built with 7 ps, the check fails; r59, built with 8
+ps, passes. The 6 ps kept for the chip is also a goal of every sign-off configuration
+(``hold_slack_ns`` at least 0.006), so that a layout which keeps less fails sign-off in both grades
+(review row R15-1).
+
+Trials
+~~~~~~
+
+Each layout went from the synthesis at 869 ps on r51's floorplan to a routed database judged by
+sign-off's timing at 869 ps, in its own folder.
+
+=====  ==========================================  ===============================================
+Run    Settings                                    Result at 869 ps
+=====  ==========================================  ===============================================
+r56    control: the list for hold repair, margin   lane 1's mouth 83.8% at global route (1.3:
+       7 ps                                        88%); setup +17.8 ps, hold +8.46 ps; 3,230 hold
+                                                   buffers
+r57    hold cells, then the list; margin 7 ps      lane 1's mouth 85.1%; setup +17.7 ps, hold +8.46
+                                                   ps; 2,967 hold buffers; spread 1.03 ps, so the
+                                                   margin must be 8 ps
+r58    r57 with margin 8 ps and ``mc_last`` and    setup +35.9 ps, hold +8.73 ps, but sign-off's
+       ``mc_ready`` without port buffers           electrical check wants a buffer at every port;
+                                                   dropped
+r59    r57 with margin 8 ps                        lane 1's mouth 84.7%; after the tree lane
+                                                   command +73.4 ps, return buffer +92.5 ps;
+                                                   setup +17.8 ps, hold +8.17 ps; spread 1.21 ps,
+                                                   margin holds. Taken
+=====  ==========================================  ===============================================
+
+r59 is taken: it meets 869 ps, keeps more than 6 ps of hold with a margin that the rule holds, and
+carries fewer hold buffers than the control. The worst path, ``mc_last`` to ``mc_ready``, keeps
++17.8 ps: its two port buffers stay, and nothing else at its cause is left without an RTL change.
+r60 rebuilt r59 from the committed settings in ``build/narrow``, equal byte for byte (final DEF and
+netlist), and its hand-off views, with the SDC of both grades, read back 36 items.
+
+Threads and CI
+~~~~~~~~~~~~~~
+
+Results depend on the thread count, and every stage key now holds it. The base keeps 8 threads
+(``tools/tools.mk``) in every run, since its files must equal release 1.3's. The derivative's 7 are
+set in ``flow/narrow.mk``, so that ``make ci`` and ``make signoff`` build the same layout (review
+row R15-3), and the two layouts' synthesis and placement run side by side on 15 cores. ``make ci``
+(``tools/ci.mk``) runs its checks as six jobs of one ``make -j``: the two layouts through placement
+with their early sign-off runs and floorplan checks beside the ECO's two benches, then the function
+sign-off, the model, library-set, contract and checksum checks, and the checks of the placed
+layouts. It took 10.7 minutes on a clean clone of commit 41c7b5d with the recipe committed in
+543650b, against 31.4 minutes for the same checks one after another, and 23.1 to 29.9 minutes in release 1.4 (README, section "Build and
+test"), where CI aims at 20. The four Verilator bench builds, about 5 minutes each on one core, take
+most of that time, not the layouts.

@@ -7,6 +7,113 @@ holds the design, its testbench and reference model, the flow that builds the bl
 checkout, and the views of the routed block, which the chip places twice, once per x8 host port.
 Releases are named here by their commits; a fresh clone of the repository carries no release tags.
 
+Release 1.5
+-----------
+
+==============  =================================================================================
+Products        release 1.3's product, unchanged (base r45 with the metal ECO r46, 1.15 GHz and
+                1.06 GHz, first outline 155.628 x 111.780 um), and the derivative in the chip's
+                slot, 139.968 x 111.780 um, now 1.15 GHz and 1.06 GHz from one layout (r59,
+                ``make LAYOUT=narrow``), in place of release 1.4's derivative (r51, 1.06 GHz).
+                A chip takes one of the two
+Configurations  release 1.3's four, ``signoff/dcmp_narrow.toml`` (1.06 GHz) and
+                ``signoff/dcmp_narrow_fast.toml`` (1.15 GHz; limits
+                ``signoff/dcmp_narrow_fast.limits.toml``, locked), which replaces the timing-only
+                configuration at 869 ps
+Release run     ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of the release commit
+                beside the locked files, with ``build/`` an empty link, the six configurations in
+                it; its commit, verdicts and time are added here once it has run
+Run before it   r61: ``make signoff SIGNOFF_FLAGS=--record``, ``SIGNOFF PASS`` for dcmp, dcmp_fast,
+                dcmp_narrow and dcmp_narrow_fast (29 each) and dcmp_eco and dcmp_eco_fast (30
+                each), release 1.3's nine files equal to their checksums, ``CHECK hold-margin
+                PASS`` (record ``runs/r55-narrow-869.rst``)
+==============  =================================================================================
+
+Release 1.5 sells the derivative in both grades. Release 1.4's derivative was laid out and closed at
+943 ps, and at 869 ps it misses setup by 8.7 ps (r55: 7 of 10,906 endpoints, all ``mc_data`` into
+the partial sums), so a chip built on the narrow slot could not run its port at 1.15 GHz. The
+derivative is now laid out again at 869 ps and signed off, like the first outline, at 869 and 943 ps
+from one layout. The RTL, the locked testbench and release 1.3's product are unchanged; one lock
+file was added, the derivative's 1.15 GHz limits.
+
+- The derivative at 869 ps ("dcmp plan: floorplan and clocking", section "Release 1.5: the
+  derivative in both grades"): the patched RTL synthesised at 869 ps (17,041 cells), on r51's
+  floorplan, pins and grid. The synthesis alone closed the ``mc_data`` paths into the partial sums
+  (+40.8 ps at 869 ps on the control r56, against -8.7 ps). The worst path is ``mc_last`` to
+  ``mc_ready`` through the block (+17.8 ps), as in the first outline (+18.3 ps). The LEF abstract
+  and the pin order equal release 1.4's byte for byte: no interface change at the pins. One set of
+  views serves both grades, with an SDC view of each mode per grade.
+- Hold repair on the kit's hold cells (review row R15-2). The layout's dont-use list bars HB1xp67 to
+  HB4xp67 with every other "xp" cell, so hold repair padded with BUFx2. The derivative's settings
+  free the hold cells for hold repair alone, and each hold repair of the clock-tree and
+  global-route stages runs twice (``flow/scripts/hold_repair.tcl``): with the hold cells, then with
+  the list for the ends that the hold cells left, since a hold cell fits only where setup has room
+  for its delay. r59 carries 3,026 hold buffers (210.7 um2), against 3,230 (274.9 um2) with the list
+  alone on the same netlist (r56) and 3,470 (301.2 um2) on r51. The base keeps its list.
+- The hold margin from the spread by end class (R15-4). ``make hold-spread`` compares the flow's
+  hold slack with sign-off's on sign-off's worst hold path of each end class, and ``make
+  check-hold-margin``, run by ``make signoff``, holds the layout's margin to the 6 ps kept for the
+  chip plus the largest spread rounded up. r51's margin (7 ps) was 2 ps short of the rule on the
+  SRAM pin that set its hold (2.36 ps); the derivative is laid out with 8 ps, and r59 measures 1.21
+  ps.
+- A hold goal in every configuration (R15-1): ``hold_slack_ns`` at least 0.006 in all six, so that a
+  layout which keeps less than the 6 ps for the chip fails sign-off in both grades. Release 1.3's
+  configurations pass it at +7.3 ps, the derivative's at +8.2 ps.
+- Threads (R15-3): every stage key holds the thread counts. The base keeps its 8 threads
+  (``tools/tools.mk``) and its files equal release 1.3's checksums in r61, whose base stages from the
+  clock tree on ran again with the new hold-repair script. The derivative's 7 threads are set in
+  ``flow/narrow.mk``, so that ``make ci`` and ``make signoff`` build the same layout.
+- CI: ``make ci`` (``tools/ci.mk``) runs its checks as six jobs of one ``make -j``, the two layouts
+  through placement side by side, then the function sign-off and the project's checks beside each
+  other, no check dropped. It took 10.7 minutes on a clean clone of commit 41c7b5d with the recipe
+  committed in 543650b, against 31.4 minutes with the same checks one after another (release 1.4: 23.1 to 29.9 minutes), where CI
+  aims at 20.
+- One trial was dropped: r58 took the port buffers off ``mc_last`` and ``mc_ready`` and gained 18 ps
+  on that path, but sign-off's electrical check wants a buffer at every port.
+
+=========================================  ================  ================  ================  ================  ================
+Figure (runs r45, r52, r55 and r61)        1.3, 869 ps       derivative 1.4,   derivative 1.4,   derivative 1.5,   derivative 1.5,
+                                           (r45)             943 ps (r52)      869 ps (r55)      943 ps (r61)      869 ps (r61)
+=========================================  ================  ================  ================  ================  ================
+die                                        155.628 x         139.968 x         the same          the same          the same
+                                           111.780           111.780
+cells synthesised                          16,598            16,761            the same          17,041            the same
+cells placed (fill and taps aside)         24,919, 594       24,488, 556       the same          24,579, 563       the same
+                                           spare             spare                               spare
+buffers and inverters, spares aside        12,007            11,651            the same          11,493            the same
+hold buffers (``make census``)             3,731             3,470             the same          3,026             the same
+hold buffers' area                         -                 301.2 um2         the same          210.7 um2         the same
+cell area                                  3,746.0 um2       3,697.7 um2       the same          3,649.9 um2       the same
+utilisation (cells and macros)             61.2%             67.9%             the same          67.5%             the same
+power, TT workload                         140.3 mW          128.5 mW          -                 128.2 mW          139.0 mW
+static IR drop, VDD / VSS                  1.73% / 1.75%     1.68% / 1.72%     -                 1.68% / 1.72%     1.82% / 1.86%
+worst setup slack, SS                      +18.3 ps          +65.3 ps          -8.7 ps           +91.8 ps          +17.8 ps
+worst setup slack into a register, SS      +27.1 ps          +65.3 ps          -8.7 ps           +98.8 ps          +24.8 ps
+mc_last to mc_ready, setup at SS           +18.3 ps          +74.3 ps          +0.3 ps           +91.8 ps          +17.8 ps
+worst hold slack, FF                       +7.3 ps           +7.6 ps           +7.6 ps           +8.2 ps           +8.2 ps
+hold margin of the flow                    7 ps              7 ps              the same          8 ps              the same
+wire length                                323,638 um        299,623 um        the same          316,755 um        the same
+spare clusters, farthest cell              55, 14.46 um      45, 14.45 um      the same          45, 14.70 um      the same
+=========================================  ================  ================  ================  ================  ================
+
+r55 timed r51's routed layout at 869 ps (sign-off's timing only), so it has no power or IR drop
+figure. The hold cells cost setup on the paths that they pad (the pass-through's stage-1 registers
++126.7 ps on r56 against +78.1 ps on r59, the ``mc_data`` ends into the partial sums +40.8 against
++24.8 ps), since an HB cell is slower at SS than the BUFx2 that it replaces; every padded class keeps
+more than 20 ps, and the worst path, which holds no pad, did not move. At 943 ps the derivative's
+power fell by 0.3 mW and its IR drop reads as release 1.4's; at 869 ps the drop peaks at 1.86% of the
+3% on VSS, at the return buffer's macro ``u_rbuf.g_ram[3]``.
+
+To rebuild release 1.4's derivative, clone the repository, ``git checkout 7770ca8``, make ``build/``
+a link to an empty folder, and run ``make LAYOUT=narrow layout handoff``. At that commit the
+derivative's settings are release 1.4's (synthesis at 943 ps, 8 threads from ``tools/tools.mk``, the
+list for hold repair, a 7 ps margin), so its stages build r51 in ``build/narrow``, as the release run
+r54 rebuilt it byte for byte from a fresh clone of the same commit; ``signoff run
+signoff/dcmp_narrow.toml`` then judges it at 1.06 GHz. Beside today's locked files, which now hold
+``signoff/dcmp_narrow_fast.limits.toml`` as well, that run's lock check is expected to fail on the
+file that 7770ca8 lacks. This is reasoned from the stage keys and was not run. Release 1.3's product
+is rebuilt and compared with its checksums by release 1.5's own ``make signoff``, as in r61.
+
 Release 1.4
 -----------
 
@@ -350,9 +457,9 @@ Hand-off views
 ``make handoff`` runs ``make layout`` and ``make metal-eco`` and then writes the views of the
 ECO'd block into ``build/handoff/``, from ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
 in ``build/metal-eco/`` (before release 1.3: ``build/flow/``). ``make LAYOUT=narrow handoff`` writes
-the derivative's views, at its one grade (``dcmp_func.sdc`` and ``dcmp_shift.sdc``), into
-``build/narrow/handoff/`` from ``build/narrow/flow/``, and its LEF and pin order are committed in
-``views/narrow/``. To take them from a kept copy of a layout, give ``HANDOFF_SRC=FOLDER``. The target
+the derivative's views into ``build/narrow/handoff/`` from ``build/narrow/flow/``, for both grades
+since release 1.5 (the four SDC views of the table below; release 1.4's had ``dcmp_func.sdc`` and
+``dcmp_shift.sdc`` alone), and its LEF and pin order are committed in ``views/narrow/``. To take them from a kept copy of a layout, give ``HANDOFF_SRC=FOLDER``. The target
 runs on 4 threads and takes about 5 minutes after the layout, most of it in the read-back. The LEF
 abstract and the pin order are also committed in ``views/`` (``make views`` copies them), and
 sign-off's rebuilt check holds them equal to the views just built.
@@ -394,12 +501,52 @@ against the netlist's ports; and at each corner, in a session with that corner a
 setup, hold and clock-to-output arcs against STA of the routed block at its ports, within 3 ps on
 the optimistic side and 17.4 ps (2% of 869 ps; 19 ps, 2% of 943 ps, until release 1.2) on the
 pessimistic side; the SPEF's annotation counts the open outputs of spare gates apart. On layout r19
-it passed 34 items, on layout r26 again 34, on layout r32 36 with the SDC views of both grades, and
-on the ECO'd layout r46 36. ``flow/scripts/handoff_figures.py`` then prints the models' figures that
+it passed 34 items, on layout r26 again 34, on layout r32 36 with the SDC views of both grades, on
+the ECO'd layout r46 36, and on the derivative's layout r59 36 with both grades' SDC views (r60 and
+r61; release 1.4's derivative r51 passed 34). ``flow/scripts/handoff_figures.py`` then prints the models' figures that
 the integration notes give into ``build/handoff/dcmp_model_figures.txt``. ``make test-checks``
 shows it failing on six bad inputs: a moved pin with an M8
 obstruction, a GDS with two top cells, a port missing from the FF model, the SS model in place of
 the FF one, a SPEF with one net cut, and a missing SPEF.
+
+Limits of release 1.5
+---------------------
+
+The limits of release 1.3 below hold for its product, which is unchanged. For the derivative:
+
+- As for 1.3 and 1.4: SRAM figures are estimates on typical-only views; DRC ran on the sign-off
+  command's sample of 36 of the derivative's 168 windows, and LVS traces metal to pins without
+  device extraction; no ATPG patterns; the ECO's added bench run (test=apbheld) is an extra bench
+  that a release does not count; the counter mutant survives the locked bench; the Liberty models
+  carry no OCV.
+- Margins at 869 ps: +17.8 ps on ``mc_last`` to ``mc_ready`` and +24.8 ps into a register (the
+  ``mc_data`` ends into the partial sums, which the hold cells' pads cost 16 ps against the control
+  r56). Trial r58 took the port buffers off ``mc_last`` and ``mc_ready`` and read +35.9 ps, but
+  sign-off's electrical check wants a buffer at every port, so it was dropped and the path keeps
+  its two buffers; nothing else at its cause is left without an RTL change.
+- The hold cells brought more small pads than the list alone, which have not been analysed: in scan
+  stitching 308 hold buffers on r59 against 147 on the control r56, and on register paths into the
+  header (114 on r57 against 48 on r56, 123 on r59); on the global routes r57 padded 1,731 ends
+  against r56's 881.
+- The hold margin's rule looks at one path a class, sign-off's worst. On r51, among the 300 worst
+  ends of each class, the spread reached +5.86 ps on a return buffer write-data pin (sign-off +15.37
+  ps), +3.54 ps on a register path and +2.63 ps in scan stitching; an end repaired down to the
+  margin with such a spread would keep less than 6 ps. The ``hold_slack_ns`` goal of every
+  configuration catches such a layout at sign-off, not in the flow.
+- The port-to-port path ``mc_last`` to ``mc_ready`` has no comparable figure in the column of
+  ``make hold-spread`` that times the flow on sign-off's wires (+0.03 ps on r59): the flow's timer
+  keeps the constraints' budgets there, on a virtual clock. Its spread compares the flow's own
+  session with sign-off (+19.02 against +19.00 ps).
+- The derivative's thread count is fixed at 7 in ``flow/narrow.mk``, and results depend on it: its
+  layout rebuilds equal only with 7 threads, and the base's only with 8.
+- Spare cells: 563 (45 clusters), about 2.3% of the placed cells, not the planned 2%; the reach
+  (farthest cell 14.70 um) is reported by the placement stage, not checked.
+- GDS files of release 1.3 are held equal with the dates of their BGNLIB and BGNSTR records zeroed,
+  and the region measurement (``make regions``) has no demand figure for the 0.87 um gap, as in 1.4.
+- ``make ci`` was timed once on its own recipe before the release (10.7 minutes, a clean clone of
+  41c7b5d with the recipe of 543650b). The ECO's bench builds run under nice
+  beside the layouts, so on a machine loaded by other work they wait, and the time grows.
+- Rebuilding release 1.4's derivative from its release commit was reasoned, not run.
 
 Limits of release 1.4
 ---------------------
