@@ -597,7 +597,8 @@ r59    r57 with margin 8 ps                        lane 1's mouth 84.7%; after t
 
 r59 is taken: it meets 869 ps, keeps more than 6 ps of hold with a margin that the rule holds, and
 carries fewer hold buffers than the control. The worst path, ``mc_last`` to ``mc_ready``, keeps
-+17.8 ps: its two port buffers stay, and nothing else at its cause is left without an RTL change.
++17.8 ps: the path is its two port buffers, which stay, and one AOI21; no other change at its cause
+was tried.
 r60 rebuilt r59 from the committed settings in ``build/narrow``, equal byte for byte (final DEF and
 netlist), and its hand-off views, with the SDC of both grades, read back 36 items.
 
@@ -612,6 +613,6 @@ row R15-3), and the two layouts' synthesis and placement run side by side on 15 
 with their early sign-off runs and floorplan checks beside the ECO's two benches, then the function
 sign-off, the model, library-set, contract and checksum checks, and the checks of the placed
 layouts. It took 10.7 minutes on a clean clone of commit 41c7b5d with the recipe committed in
-543650b, against 31.4 minutes for the same checks one after another, and 23.1 to 29.9 minutes in release 1.4 (README, section "Build and
-test"), where CI aims at 20. The four Verilator bench builds, about 5 minutes each on one core, take
+543650b, against 31.4 minutes for the same checks one after another, and 23.1 to 29.9 minutes in
+release 1.4, where CI aims at 20. The four Verilator bench builds, about 5 minutes each on one core, take
 most of that time, not the layouts.

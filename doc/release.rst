@@ -520,10 +520,10 @@ The limits of release 1.3 below hold for its product, which is unchanged. For th
   that a release does not count; the counter mutant survives the locked bench; the Liberty models
   carry no OCV.
 - Margins at 869 ps: +17.8 ps on ``mc_last`` to ``mc_ready`` and +24.8 ps into a register (the
-  ``mc_data`` ends into the partial sums, which the hold cells' pads cost 16 ps against the control
-  r56). Trial r58 took the port buffers off ``mc_last`` and ``mc_ready`` and read +35.9 ps, but
+  ``mc_data`` ends into the partial sums, 16 ps under the control r56, which had the list alone and
+  a 7 ps margin; r57, with the hold cells and r56's margin, read 9.7 ps under it). Trial r58 took the port buffers off ``mc_last`` and ``mc_ready`` and read +35.9 ps, but
   sign-off's electrical check wants a buffer at every port, so it was dropped and the path keeps
-  its two buffers; nothing else at its cause is left without an RTL change.
+  its two buffers and one AOI21; no other change at its cause was tried.
 - The hold cells brought more small pads than the list alone, which have not been analysed: in scan
   stitching 308 hold buffers on r59 against 147 on the control r56, and on register paths into the
   header (114 on r57 against 48 on r56, 123 on r59); on the global routes r57 padded 1,731 ends

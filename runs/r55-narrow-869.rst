@@ -77,7 +77,7 @@ way with the same RTL). The worst path of every trial is mc_last to mc_ready thr
 AOI21 between the west pins' input and output buffers (21.2 and 24.1 ps of the 63.4 ps it takes on
 r57), as on the first outline (+18.3 ps in release 1.3). r58 tried it without those two buffers and
 gained 18 ps, but sign-off asks for a buffer at every port (``electrical``), so the buffers stay and
-the path keeps +17.8 ps; nothing else at the cause is left without an RTL change.
+the path keeps +17.8 ps: its two port buffers and one AOI21. No other change at its cause was tried.
 
 Hold repair on the kit's hold cells (R15-2)
 -------------------------------------------
