@@ -30,6 +30,6 @@ carries the write-data bus between the two. Read its documents in this order:
 
 The records of the runs named in these documents are in the ``runs`` folder, with their table in
 ``runs/runs.csv``. Release 1.5's derivative is recorded in ``runs/r55-narrow-869.rst`` (r51 at 869
-ps, the trials r56 to r59 and the rebuild r60), release 1.4's in ``runs/r48-narrow.rst`` and
-``runs/r54-release.rst``.
+ps, the trials r56 to r59, the rebuild r60 and the whole sign-off r61) and its release run in
+``runs/r62-release.rst``; release 1.4's in ``runs/r48-narrow.rst`` and ``runs/r54-release.rst``.
 

@@ -20,9 +20,19 @@ Configurations  release 1.3's four, ``signoff/dcmp_narrow.toml`` (1.06 GHz) and
                 ``signoff/dcmp_narrow_fast.toml`` (1.15 GHz; limits
                 ``signoff/dcmp_narrow_fast.limits.toml``, locked), which replaces the timing-only
                 configuration at 869 ps
-Release run     ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of the release commit
+Release commit  3231331
+Release run     r62: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of that commit
                 beside the locked files, with ``build/`` an empty link, the six configurations in
-                it; its commit, verdicts and time are added here once it has run
+                it, 94.6 minutes; record ``runs/r62-release.rst``. ``make ci`` passed through
+                ``.ci/run`` on a clean clone of the same commit in 7.9 minutes beside it
+Verdicts        ``SIGNOFF PASS dcmp: 30 passed; not applicable: frozen, antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_fast: 30 passed; not applicable: frozen, antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_eco: 31 passed; not applicable: antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_eco_fast: 31 passed; not applicable: antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_narrow: 30 passed; not applicable: frozen, antenna, levels, faults``
+                ``SIGNOFF PASS dcmp_narrow_fast: 30 passed; not applicable: frozen, antenna, levels,
+                faults``; ``CHECK hold-margin PASS``, 8 ps; release 1.3's files equal to their
+                checksums; the derivative equal to r59 byte for byte
 Run before it   r61: ``make signoff SIGNOFF_FLAGS=--record``, ``SIGNOFF PASS`` for dcmp, dcmp_fast,
                 dcmp_narrow and dcmp_narrow_fast (29 each) and dcmp_eco and dcmp_eco_fast (30
                 each), release 1.3's nine files equal to their checksums, ``CHECK hold-margin

@@ -59,3 +59,5 @@ r57,GDS (derivative),+17.7 at 869 ps / +91.7 at 943 ps (sign-off timing),0,8.46,
 r58,GDS (derivative),+35.9 at 869 ps (sign-off timing),0,8.73,0 (global route),0,-,137.8 x 109.6,r55-narrow-869.rst,r57 with an 8 ps margin and mc_last and mc_ready without port buffers: sign-off electrical FAIL (mc_last meets logic with no buffer); dropped
 r59,GDS (derivative),+17.8 at 869 ps (sign-off timing),0,8.17,0 (global route),0,3649.9,137.8 x 109.6,r55-narrow-869.rst,r57 with an 8 ps hold margin; hold spread 1.21 ps (margin holds); lane 1's mouth 84.7% (1.3: 88%); taken
 r60,GDS (derivative),+17.8 at 869 ps,0,8.17,0 (global route),0,3649.9,137.8 x 109.6,r55-narrow-869.rst,r59's settings committed and built in build/narrow: equal to r59 byte for byte (final DEF and netlist); hand-off views read back (36 items) with LEF and pin order equal to release 1.4's
+r61,sign-off (whole six configurations),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +17.8 at 869 ps / +91.8 at 943 ps (derivative),0,7.3 (1.3); 8.2 (derivative),0 (global route),0,3746.0 / 3649.9,153.5 x 109.6 / 137.8 x 109.6,r55-narrow-869.rst,"make signoff SIGNOFF_FLAGS=--record on 543650b with the hold-margin step: SIGNOFF PASS for the six configurations; the derivative's two recorded anew; release 1.3's nine files equal to their checksums; CHECK hold-margin PASS (8 ps)"
+r62,sign-off (release six configurations),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +17.8 at 869 ps / +91.8 at 943 ps (derivative),0,7.3 (1.3); 8.2 (derivative),0,0,3746.0 / 3649.9,153.5 x 109.6 / 137.8 x 109.6,r62-release.rst,"release run of 1.5 on a fresh clone of commit 3231331 beside the locked files: SIGNOFF PASS dcmp, dcmp_fast, dcmp_narrow and dcmp_narrow_fast (30 each), dcmp_eco and dcmp_eco_fast (31 each); release 1.3's files equal to their checksums; the derivative equal to r59 byte for byte; CHECK hold-margin PASS; 94.6 minutes"

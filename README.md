@@ -8,7 +8,7 @@ APB on its own clock, and a 576-bit pass-through bus crosses the block in two re
 chip has two instances, one per x8 host port. The block is built on ASAP7 with the new SRAM release
 (16 fakeram7_256x32, 4 fakeregfile_64x64).
 
-Release 1.5 ships two products of the same function, and a chip takes one of them:
+Release 1.5 (commit 3231331) ships two products of one function; a chip takes one of them:
 
 - release 1.3's product, unchanged: the base layout with 55 spare-cell clusters and, on it, the
   metal-only change of review row SP-8 (an APB access still presented when the APB domain leaves
@@ -21,10 +21,11 @@ Release 1.5 ships two products of the same function, and a chip takes one of the
   (`flow/narrow.mk`: 7 threads, hold repair on the kit's hold cells first, an 8 ps hold margin) in
   `build/narrow/`.
 
-The whole sign-off run r61 (`make signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for `dcmp`,
-`dcmp_fast`, `dcmp_eco`, `dcmp_eco_fast`, `dcmp_narrow` and `dcmp_narrow_fast`, with release 1.3's
-files equal to their checksums and the derivative's hold margin held to its measured spread (record
-`runs/r55-narrow-869.rst`). "dcmp releases" says what each release holds and how to rebuild the last.
+The release run r62, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of the release commit
+beside the locked files, gave SIGNOFF PASS for `dcmp`, `dcmp_fast`, `dcmp_eco`, `dcmp_eco_fast`,
+`dcmp_narrow` and `dcmp_narrow_fast`, with release 1.3's files equal to their checksums and the
+derivative's hold margin held to its spread (record `runs/r62-release.rst`). "dcmp releases" says
+what each release holds and how to rebuild the last.
 
 | release 1.3's product (base r45, ECO r46) | the derivative (r59) |
 |---|---|
@@ -38,9 +39,10 @@ The spare clusters are drawn in [doc/figures/spares.png](doc/figures/spares.png)
 
 The targets are those of the specification ("dcmp: read-path dictionary word decompressor",
 sections Targets, Grades, Derivative in the narrow outline and Spare cells). Figures of release 1.3's
-product are from its release run r47, equal to the whole sign-off run r45 and repeated by r61
+product are from its release run r47, equal to the whole sign-off run r45 and repeated by r62
 (records `runs/r45-base.rst`, `runs/r46-metal-eco.rst`, `runs/r47-release.rst`); the derivative's
-from the whole sign-off run r61 of its layout r59 (record `runs/r55-narrow-869.rst`). Slack, power
+from the whole sign-off run r61 of its layout r59 (record `runs/r55-narrow-869.rst`), which the
+release run r62 repeated on the same layouts. Slack, power
 and IR drop that touch the SRAMs rest on the kit's typical-only SRAM views and are estimates.
 
 | target | limit | release 1.3's product, 869 / 943 ps | derivative, 869 / 943 ps | measured by |
@@ -81,11 +83,12 @@ scratch folder if you want the results outside the checkout.
 
 The test command of this repository is `make ci`: six side jobs, both layouts' synthesis and
 placement side by side beside the Verilator bench builds, which took most of the old recipe's time.
-It took 10.7 minutes on a clean clone of 41c7b5d with the recipe of 543650b (31.4 with release 1.4's).
+Through `.ci/run` with an empty HOME it passed on a clean clone of the release commit 3231331 in 7.9
+minutes, beside the release run r62 (94.6 minutes); release 1.4's recipe took 31.4.
 
 ## Closed and open
 
-Closed in release 1.5: the six configurations in the whole sign-off run r61, with the locked limits
+Closed in release 1.5: the six configurations with the release bars (r62), with the locked limits
 and testbench compared; the derivative closed at 869 ps on release 1.4's floorplan and sold in both
 grades from one layout (r59), its hold repair on the kit's hold cells (263 fewer hold buffers, a
 quarter less of their area), its hold margin set from the spread of each end class and held to it;
