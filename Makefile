@@ -51,7 +51,7 @@ VIEWER = openroad
 settings = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
 
 # run a stage only when the hash of its inputs differs from the one in its stamp; the thread counts
-# are among the inputs, since the tools' results depend on them
+# are among the inputs, since the tools' results may depend on them
 # $(1) stage, $(2) input files, $(3) settings text, $(4) output, $(5) command
 define stage
 	@mkdir -p $(STAMPS) $(FLOW_DIR)

@@ -605,7 +605,7 @@ netlist), and its hand-off views, with the SDC of both grades, read back 36 item
 Threads and CI
 ~~~~~~~~~~~~~~
 
-Results depend on the thread count, and every stage key now holds it. The base keeps 8 threads
+Results may depend on the thread count, and every stage key now holds it. The base keeps 8 threads
 (``tools/tools.mk``) in every run, since its files must equal release 1.3's. The derivative's 7 are
 set in ``flow/narrow.mk``, so that ``make ci`` and ``make signoff`` build the same layout (review
 row R15-3), and the two layouts' synthesis and placement run side by side on 15 cores. ``make ci``

@@ -531,9 +531,10 @@ The limits of release 1.3 below hold for its product, which is unchanged. For th
   carry no OCV.
 - Margins at 869 ps: +17.8 ps on ``mc_last`` to ``mc_ready`` and +24.8 ps into a register (the
   ``mc_data`` ends into the partial sums, 16 ps under the control r56, which had the list alone and
-  a 7 ps margin; r57, with the hold cells and r56's margin, read 9.7 ps under it). Trial r58 took the port buffers off ``mc_last`` and ``mc_ready`` and read +35.9 ps, but
-  sign-off's electrical check wants a buffer at every port, so it was dropped and the path keeps
-  its two buffers and one AOI21; no other change at its cause was tried.
+  a 7 ps margin; r57, with the hold cells and r56's margin, read 9.7 ps under it). Trial r58 took
+  the port buffers off ``mc_last`` and ``mc_ready`` and read +35.9 ps, but sign-off's electrical
+  check wants a buffer at every port, so it was dropped and the path keeps its two buffers and one
+  AOI21; no other change at its cause was tried.
 - The hold cells brought more small pads than the list alone, which have not been analysed: in scan
   stitching 308 hold buffers on r59 against 147 on the control r56, and on register paths into the
   header (114 on r57 against 48 on r56, 123 on r59); on the global routes r57 padded 1,731 ends
@@ -547,15 +548,18 @@ The limits of release 1.3 below hold for its product, which is unchanged. For th
   ``make hold-spread`` that times the flow on sign-off's wires (+0.03 ps on r59): the flow's timer
   keeps the constraints' budgets there, on a virtual clock. Its spread compares the flow's own
   session with sign-off (+19.02 against +19.00 ps).
-- The derivative's thread count is fixed at 7 in ``flow/narrow.mk``, and results depend on it: its
-  layout rebuilds equal only with 7 threads, and the base's only with 8.
+- The derivative's thread count is fixed at 7 in ``flow/narrow.mk``, and the base's at 8: each
+  layout was built and compared at its own count only. The synthesis gave the same netlist at 7 and
+  8 threads (the derivative's and the ECO's patched synthesis of the same RTL at 869 ps); the layout
+  stages were not compared across counts.
 - Spare cells: 563 (45 clusters), about 2.3% of the placed cells, not the planned 2%; the reach
   (farthest cell 14.70 um) is reported by the placement stage, not checked.
 - GDS files of release 1.3 are held equal with the dates of their BGNLIB and BGNSTR records zeroed,
   and the region measurement (``make regions``) has no demand figure for the 0.87 um gap, as in 1.4.
-- ``make ci`` was timed once on its own recipe before the release (10.7 minutes, a clean clone of
-  41c7b5d with the recipe of 543650b). The ECO's bench builds run under nice
-  beside the layouts, so on a machine loaded by other work they wait, and the time grows.
+- ``make ci`` was timed twice: 10.7 minutes on a clean clone of 41c7b5d with the recipe of 543650b,
+  and 7.9 minutes through ``.ci/run`` on the release commit beside the release run. The ECO's bench
+  builds run under nice beside the layouts, so on a machine loaded by other work they wait, and the
+  time grows.
 - Rebuilding release 1.4's derivative from its release commit was reasoned, not run.
 
 Limits of release 1.4

@@ -20,7 +20,7 @@ export NETLIST = $(SYN_DIR)/dcmp.v
 RTL_FILES = $(PATCH_RTL_FILES)
 override SYNTH_DEPS = eco-src
 
-# threads of every synthesis and layout stage of the derivative: results depend on the count, so it is
+# threads of every synthesis and layout stage of the derivative: results may depend on the count, so it is
 # fixed here, for make ci and make signoff alike; the base keeps its 8 (tools/tools.mk), since its files
 # must equal release 1.3's. 7 lets the two layouts' synthesis and placement run side by side on 15 cores.
 PNR_THREADS = 7
