@@ -10,8 +10,8 @@ proc stop {text} {
     puts "CHECK utilisation FAIL: $text"
     exit 1
 }
-if {![info exists ::env(FP_UTILIZATION)]} {
-    stop "FP_UTILIZATION is not set: the outline's starting utilisation is unknown"
+if {![info exists ::env(FP_UTILIZATION)] || ![string is double -strict $::env(FP_UTILIZATION)]} {
+    stop "FP_UTILIZATION is not set to a number: the outline's starting utilisation is unknown"
 }
 set start_utilisation [expr {$::env(FP_UTILIZATION) * 100.0}]
 proc read_list {path} {
