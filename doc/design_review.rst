@@ -235,9 +235,12 @@ R15-2  high  with the hold cells admitted, a repair pass takes one   closed: flo
              SS has room for its delay (HB4xp67 about 95 ps at SS,   stages; on r59 the tree's first pass
              BUFx2 about 30 ps), so the mc_data trunks and fill      added 1,163 cells net in all four HB
              registers, the tightest setup, would reach sign-off     sizes and the list's none, at global
-             unpadded; each hold repair with the hold cells is       route 1,104 and 592 (the ends that the
-             followed by one with the list, and each pass prints     first left); sign-off on r59 in r61: hold
-             what it added                                           +8.2 ps, setup +24.8 ps on ``mc_`` into
+             unpadded; each hold repair with the hold cells is       route 1,104 and 592; the list's pass
+             followed by one with the list, and each pass prints     found no missing end, and its 592 are
+             what it added                                           in-hand pads (RSZ-9495; open, its
+                                                                     -hold_missed_only is not in 1.5);
+                                                                     sign-off on r59 in r61: hold
+                                                                     +8.2 ps, setup +24.8 ps on ``mc_`` into
                                                                      the partial sums
                                                                      (runs/r55-narrow-869.rst)
 R15-3  high  a thread count of 7 for the side-by-side CI, set where  closed: tools/tools.mk keeps 8,

@@ -516,7 +516,11 @@ global route, hold cells   HB1 1,389, HB2 250, less the buffers resized into    
 global route, the list     BUFx2 469, BUFx4 125 and others: 592                 +8.16 ps
 =========================  ===================================================  ============
 
-The repair takes all four hold cells and picks the size for each end. Against the control r56, the
+The repair takes all four hold cells and picks the size for each end. The list's pass never found an
+end that missed the margin (``RSZ-0033``): on the global routes its 592 buffers are in-hand padding of
+824 ends that met the margin narrowly (``RSZ-9495``), not ends that the hold cells left. That pass
+wants ``-hold_missed_only``, as the routed repair has; the finding came after the release run, and
+release 1.5 ships without it ("dcmp releases", section "Limits of release 1.5"). Against the control r56, the
 same netlist and settings with the list alone, and against r51 (``make census``, sign-off timing at
 869 ps):
 

@@ -535,10 +535,14 @@ The limits of release 1.3 below hold for its product, which is unchanged. For th
   the port buffers off ``mc_last`` and ``mc_ready`` and read +35.9 ps, but sign-off's electrical
   check wants a buffer at every port, so it was dropped and the path keeps its two buffers and one
   AOI21; no other change at its cause was tried.
-- The hold cells brought more small pads than the list alone, which have not been analysed: in scan
-  stitching 308 hold buffers on r59 against 147 on the control r56, and on register paths into the
-  header (114 on r57 against 48 on r56, 123 on r59); on the global routes r57 padded 1,731 ends
-  against r56's 881.
+- The second hold pass (the list, after the hold cells) never found an end that missed the margin;
+  on the global routes it padded ends that met it narrowly, in hand (``RSZ-9495``: 592 buffers for
+  824 ends on r59, 614 on r57). The pass wants ``-hold_missed_only``, as the routed repair has; the
+  finding came after the release run, and the option would change the layout, so release 1.5 ships
+  with those pads (their setup and hold are in its sign-off). On the global routes r57 carries 1,731
+  hold buffers against r56's 881, 614 of them from that pass; in scan stitching (308 on r59 against
+  147 on r56) and on register paths into the header (123 against 48) the pads were not analysed by
+  class.
 - The hold margin's rule looks at one path a class, sign-off's worst. On r51, among the 300 worst
   ends of each class, the spread reached +5.86 ps on a return buffer write-data pin (sign-off +15.37
   ps), +3.54 ps on a register path and +2.63 ps in scan stitching; an end repaired down to the

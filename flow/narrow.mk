@@ -28,7 +28,9 @@ SYNTH_THREADS = 7
 
 # hold repair of the clock-tree and global-route stages on the kit's hold cells first, then on the
 # layout's list for the ends that the hold cells left (flow/scripts/hold_repair.tcl); setup repair and
-# buffering keep the list
+# buffering keep the list. On r57 and r59 the list's pass found no end left and, on the global routes,
+# padded ends that met the margin narrowly, in hand (592 buffers on r59): that pass wants
+# -hold_missed_only, which release 1.5 does not have
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # hold margin of every repair: 6 ps that the block keeps for the chip and the flow-to-sign-off spread,

@@ -32,8 +32,8 @@ endpoints, all mc_data into the partial sums; hold +7.6 ps at FF::
                      lane command, input stage
 
 The plan's estimate held for the mc_data paths (-8.7 ps) and mc_ready (+0.3 ps). The lane command
-registers kept +28.5 ps at SS (the estimate, about +18 ps, took 74 ps off r51's +91.8 ps after the
-tree; sign-off read less there), the return buffer +39.0 ps and the event counters' upper increment
+registers kept +28.5 ps at SS (the estimate, about +18 ps, took 74 ps off the flow's +91.8 ps for
+r51 after the tree; sign-off reads more there), the return buffer +39.0 ps and the event counters' upper increment
 +149.4 ps, none under 20 ps.
 
 The grouping needed three groups of its own (``flow/scripts/failing_groups.py``): scan stitching
@@ -53,7 +53,8 @@ r56    control: 869 ps, the base's list for hold       global route: no overflow
                                                        Sign-off at 869 ps: setup +17.8 ps (mc_ready),
                                                        hold +8.46 ps. 3,230 hold buffers (274.9 um2)
 r57    the kit's hold cells for hold repair, then the  global route: no overflow; lane 1's mouth 85.1%.
-       list (HOLD_CELLS = HB1xp67 to HB4xp67, RVT);    After the tree: as r56. Sign-off at 869 ps:
+       list (HOLD_CELLS = HB1xp67 to HB4xp67, RVT);    After the tree: mc_ready +17.1, input +36.4,
+       hold margin 7 ps                                lane command +73.4 ps. Sign-off at 869 ps:
        hold margin 7 ps                                setup +17.7 ps (mc_ready), hold +8.46 ps; at
                                                        943 ps +91.7 ps. 2,967 hold buffers (207.0 um2).
                                                        Hold spread 1.03 ps (SRAM pins): margin 8 ps
@@ -97,9 +98,17 @@ global route, hold cells   HB1 +1,389, HB2 +250; BUFx2 -496, BUFx3 -8, BUFx4 -29
 global route, the list     BUFx2 +469, BUFx4 +125 and others: 592                      8.16 ps
 =========================  ==========================================================  ===========
 
-The repair takes all four hold cells, not one: it picks the size for each end. After the tree the
-list's pass found nothing left; on the global routes it padded 592 ends that the hold cells had
-left. The routed repair on extracted wires keeps the list (it padded none).
+The repair takes all four hold cells, not one: it picks the size for each end. The negative counts
+are resized cells: each pass's net count equals the buffers that its log inserted (RSZ-0032), next
+to its resized instances (RSZ-0132). The list's pass never found an end that missed the margin, on
+r57 or r59, after the tree or on the global routes (``RSZ-0033 No hold violations found``): after
+the tree it added nothing, but on the global routes it padded ends that met the margin narrowly, in
+hand (``RSZ-9495``: 824 such ends and 592 buffers on r59, 914 and 614 on r57). Those buffers are
+not the ends that the hold cells left, which the plan meant the pass for; they are the in-hand
+padding that release 1.3 found in the routed repair (``runs/r45-base.rst``), where
+``-hold_missed_only`` stopped it. The right fix is that option on the second pass; it was found
+after the release run and is not in release 1.5, since it changes the layout. The routed repair on
+extracted wires keeps the list (it padded none).
 
 Against r56 (the same netlist and settings with the list alone) and r51 (943 ps), from ``make
 census`` and sign-off's timing at 869 ps:
@@ -133,9 +142,10 @@ cost setup on the paths they pad, as the plan said: the mc_data ends into the pa
 ps (+40.8 to +31.1 ps) and the pass-through's stage-1 registers 53.9 ps (+126.7 to +72.8 ps), since
 an HB cell is slower at SS than the BUFx2 that it replaces; the layout's worst setup did not move
 (+17.7 against +17.8 ps, mc_ready, which holds no hold pad), and every padded class keeps more than
-the 20 ps that each setup repair aims at. The change is kept on that ground. The hold cells also
-brought more small pads on the global routes (1,731 against 881), in scan stitching (290 against
-147) and on register paths into the header (114 against 48), which has not been analysed.
+the 20 ps that each setup repair aims at. The change is kept on that ground. The global routes of
+r57 hold more pads than r56's (1,731 against 881), 614 of them from the list's in-hand pass above;
+in scan stitching (290 against 147) and on register paths into the header (114 against 48) the
+pads were not analysed by class, so how much of each comes from that pass is not known.
 
 Hold margin (R15-1, R15-4)
 --------------------------

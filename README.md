@@ -90,10 +90,10 @@ minutes, beside the release run r62 (94.6 minutes); release 1.4's recipe took 31
 
 Closed in release 1.5: the six configurations with the release bars (r62), with the locked limits
 and testbench compared; the derivative closed at 869 ps on release 1.4's floorplan and sold in both
-grades from one layout (r59), its hold repair on the kit's hold cells (263 fewer hold buffers, a
-quarter less of their area), its hold margin set from the spread of each end class and held to it;
+grades from one layout (r59), its hold repair on the kit's hold cells (263 fewer hold buffers and a
+quarter less of their area at one margin, r57 against r56), its margin set from the spread;
 6 ps of hold kept for the chip as a goal of every configuration; release 1.3's product unchanged;
-CI at about 11 minutes; the review rows R15-1 to R15-4 ("Design review"). No locked limit misstates
+CI at about 8 minutes; the review rows R15-1 to R15-4 ("Design review"). No locked limit misstates
 the specification, and no item is pending.
 
 "dcmp releases", sections "Limits of release 1.5" and those before it, list what is open: SRAM
@@ -101,6 +101,6 @@ figures are estimates on typical-only views; DRC samples windows and ASAP7 has n
 deck; no ATPG patterns; the ECO's added bench run is an extra bench, which a release does not count;
 a mutant in the counters survives the locked bench; the spare cells are over the 2% planned; the
 derivative's worst path, mc_last to mc_ready (+17.8 ps at 869 ps), keeps the two port buffers that
-sign-off asks for; the hold cells cost setup on the paths they pad (far from the worst) and brought
-more small pads on the global routes, not analysed; the spread rule reads one path a class; and
-release 1.3's GDS files equal their checksums only with their record dates zeroed.
+sign-off asks for; the hold cells cost setup on the paths they pad (far from the worst); the second
+hold pass pads in hand (592 buffers), where it should pad only missed ends; the spread rule reads
+one path a class; and release 1.3's GDS files equal their checksums only with record dates zeroed.
