@@ -37,7 +37,7 @@ r51 after the tree; sign-off reads more there), the return buffer +39.0 ps and t
 +149.4 ps, none under 20 ps.
 
 The grouping needed three groups of its own (``flow/scripts/failing_groups.py``): scan stitching
-(SI pins, first), the mc_ inputs into the partial sums and the lane command registers; the spare
+(SI pins, first), the ``mc_`` inputs into the partial sums and the lane command registers; the spare
 flops' SI pins of release 1.3 were in no group, which stopped the script (as it must).
 
 Trials at 869 ps
@@ -118,8 +118,8 @@ Figure                                      r51        r56        r57        r59
 ==========================================  =========  =========  =========  =========
 hold buffers                                3,470      3,230      2,967      3,026
 hold buffers' area                          301.2 um2  274.9 um2  207.0 um2  210.7 um2
-  from pt_in_                               1,504      1,225      960        956
-  from mc_                                  984        845        756        754
+  from ``pt_in_``                           1,504      1,225      960        956
+  from ``mc_``                              984        845        756        754
   into SRAM pins                            740        875        770        797
   scan stitching                            137        147        290        308
   register to register                      88         61         154        147
@@ -127,7 +127,7 @@ buffers and inverters (spares apart)        11,651     11,689     11,380     11,
 placed cells                                24,488     24,783     24,472     24,579
 cell area                                   3,697.7    3,710.2    3,630.7    3,649.9 um2
 wire length                                 299,623    318,629    316,988    316,754 um
-setup at SS, mc_ into the partial sums      -8.7       +40.8      +31.1      +24.8 ps
+setup at SS, ``mc_`` into the partial sums  -8.7       +40.8      +31.1      +24.8 ps
 setup at SS, pass-through stage 1           +120.2     +126.7     +72.8      +78.1 ps
 setup at SS, worst (mc_ready)               +0.3       +17.8      +17.7      +17.8 ps
 hold at FF, worst                           +7.6       +8.46      +8.46      +8.17 ps
@@ -150,9 +150,9 @@ pads were not analysed by class, so how much of each comes from that pass is not
 Hold margin (R15-1, R15-4)
 --------------------------
 
-``make hold-spread`` times sign-off's worst hold path at FF of each end class (SRAM pins, pt_in_,
-mc_, scan stitching in the shift mode, register to register, and lc_ and apb_ beside them) in the
-flow's own session (SS and FF loaded, its own extraction and port references, as its repairs see
+``make hold-spread`` times sign-off's worst hold path at FF of each end class (SRAM pins,
+``pt_in_``, ``mc_``, scan stitching in the shift mode, register to register, and ``lc_`` and
+``apb_`` beside them) in the flow's own session (SS and FF loaded, its own extraction and port references, as its repairs see
 them) and compares it with sign-off's slack; the flow's timer on sign-off's parasitics is printed
 beside, to tell wires from timers. ``make check-hold-margin`` fails where the layout's HOLD_MARGIN
 is under the 6 ps kept plus the largest spread rounded up to the next ps.
@@ -161,8 +161,8 @@ is under the 6 ps kept plus the largest spread rounded up to the next ps.
 Class               r51 (margin 7 ps)       r57 (margin 7 ps)       r59 (margin 8 ps)
 ==================  ======================  ======================  ======================
 SRAM pins           +2.36 (addr_in, +7.60)  +1.03 (we_in, +8.86)    +1.21 (we_in, +8.17)
-pt_in_              -1.76 (+12.68)          -1.88 (+18.48)          -2.28 (+17.81)
-mc_                 -3.05 (+16.76)          +0.44 (+18.15)          +0.03 (mc_ready, +19.00)
+``pt_in_``          -1.76 (+12.68)          -1.88 (+18.48)          -2.28 (+17.81)
+``mc_``             -3.05 (+16.76)          +0.44 (+18.15)          +0.03 (mc_ready, +19.00)
 scan                -0.34 (+9.06)           +0.17 (+8.46)           +0.30 (+9.67)
 register to reg.    +1.43 (+14.18)          -0.11 (+14.79)          +0.54 (+13.40)
 margin flow part    3 ps                    2 ps                    2 ps
@@ -238,8 +238,9 @@ cells synthesised                             17,041                  the same  
 cells placed (563 spare)                      24,579                  the same                24,488 (556)
 cell area                                     3,649.9 um2             the same                3,697.7 um2
 wire length                                   316,755 um              the same                299,623 um
-spare clusters                                45 (29 full, 16 small), farthest cell 14.70 um  45, 14.45 um
-scan                                          16 chains, at most 346 flops                    the same
+spare clusters, farthest cell                 45 (29 full, 16         the same                45, 14.45 um
+                                              small), 14.70 um
+scan chains                                   16, at most 346 flops   the same                the same
 ============================================  ======================  ======================  ===================
 
 The setup at 943 ps into a register is the 869 ps path's +24.8 ps plus 74 ps. Against release 1.3's
