@@ -30,6 +30,7 @@ include checks/checks.mk
 include checks/sums.mk
 include flow/census.mk
 include eco/eco.mk
+include parity/parity.mk
 include eco/layout.mk
 include tools/ci.mk
 include flow/spread.mk
