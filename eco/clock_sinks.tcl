@@ -3,7 +3,7 @@
 # For the metal ECO's record: the arrivals at the sinks before and after the change, each layout on
 # its own sign-off parasitics. Writes one line per sink: clock, pin, arrival in ps (midway between
 # early and late, as the port budgets read it). A missing input stops it with an error.
-#     CS_ODB=... CS_SPEF=... CS_CORNER=FF CS_OUT=... laypnr -exit eco/clock_sinks.tcl
+#     CS_ODB=... CS_SPEF=... CS_CORNER=FF CS_OUT=... in the layout tool (PNR_RUN, tools/tools.mk)
 
 foreach name {CS_ODB CS_SPEF CS_CORNER CS_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {

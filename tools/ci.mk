@@ -1,31 +1,16 @@
-# Test command of the repository (make ci), which .ci/run calls
+# Test command of the repository (make ci, which .ci/run calls) and the check of its tools
 
-# test command of the repository: function, both layouts through placement, and the checks on them
-# The derivative (LAYOUT=narrow) builds its own synthesis and placement under build/narrow, with the
-# early sign-off run of its configuration, so that a change that breaks it alone is seen.
-#
-# The checks run as six side jobs of one make -j. Each job logs to build/ci-logs/JOB.log and prints
-# one line when it ends, with the tail of its log if it failed; once a job fails, no other job starts,
-# those running are waited for, and make ci fails.
-# - first the two layouts side by side, each through placement, its early sign-off run and its
-#   floorplan check: the base's stages at its 8 threads (tools/tools.mk), the derivative's at its 7
-#   (flow/narrow.mk), 15 in all; beside them the ECO's two benches, whose builds run under nice
-#   (eco/eco.mk) and so take only the cores that the layouts leave (the stages through placement keep
-#   their threads busy in parts only: about 1.5 cores each on average); on a machine loaded by other
-#   work they get little until the load falls
-# - once both layouts are placed, side by side: the function sign-off (-j 4) with the lock and design
-#   checks of the other configurations; the model, the library set, the bench's contract check and the
-#   checksum comparison; and the checks of the placed layouts, two at a time
-# Four Verilator benches are built (the ECO's two, the contract's, test-range's), each about 5 minutes
-# on one core: this is where the time of make ci goes; the layouts through placement take a minute.
-# Each job's make runs one target at a time (-j 1), except where a -j is given.
+# tools that make ci and the flow call: the settings that name one (tools/tools.mk first), and the rest
+TOOLS_SETTINGS = SYNTH PNR SIM EQUIV STREAM CHECK_OPENROAD VIEWER CHECK_PYTHON
+TOOLS_OTHERS = signoff verilator tclsh python3 patch
+
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_CONFIG_CHECKS = lock,design
 CI_LOGS = build/ci-logs
 CI_TAIL = 40
 CI_SUBMAKE = $(MAKE) --no-print-directory
 
-.PHONY: ci ci-layout-base ci-layout-narrow ci-function ci-eco-bench ci-bench-checks ci-checks
+.PHONY: tools-check ci ci-layout-base ci-layout-narrow ci-function ci-eco-bench ci-bench-checks ci-checks
 
 # run one side job: $(1) job, $(2) its commands (joined by &&, so that the first failure ends it)
 define ci_job
@@ -44,7 +29,22 @@ define ci_job
 	exit 1
 endef
 
-ci:
+# a missing tool, or a setting that names none, fails
+tools-check:
+	@missing=""; \
+	for tool in $(foreach name,$(TOOLS_SETTINGS),$(name)=$(firstword $($(name)))) $(TOOLS_OTHERS); do \
+	    command=$${tool#*=}; \
+	    if [ -z "$$command" ]; then echo "tools-check: FAIL: $${tool%=} names no tool"; missing="$$missing $${tool%=}"; \
+	    elif path=$$(command -v "$$command"); then echo "tools-check: $$tool $$path"; \
+	    else echo "tools-check: FAIL: $$tool is not on PATH"; missing="$$missing $$command"; fi; \
+	done; \
+	if [ -n "$$missing" ]; then echo "tools-check: FAIL: missing$$missing"; exit 1; fi; \
+	echo "tools-check: PASS: $(words $(TOOLS_SETTINGS) $(TOOLS_OTHERS)) tools"
+
+# six side jobs of one make -j, logs in CI_LOGS; after a failure no job starts
+# threads: the base's 8 and the derivative's 7 fill 15 cores; the ECO's benches run under nice
+# (eco/eco.mk) and wait while the machine is loaded
+ci: tools-check
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@date +%s > $(CI_LOGS)/start

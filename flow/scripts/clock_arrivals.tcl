@@ -6,7 +6,7 @@
 # registers behind each clock gate that drives more than CA_GATE_MIN of them: count, mean, least
 # and most, in ps. Compares the trees of two layouts where hold repair differs. It reads each
 # arrival as the flow's port budgets do, by corner_arrivals of flow/scripts/port_reference.tcl.
-#     CA_ODB=build/flow/cts.odb CA_CORNER=FF CA_OUT=... laypnr -exit flow/scripts/clock_arrivals.tcl
+#     CA_ODB=build/flow/cts.odb CA_CORNER=FF CA_OUT=... in the layout tool (PNR_RUN, tools/tools.mk)
 # A missing input or a kind without sinks stops it with an error.
 
 foreach name {CA_ODB CA_CORNER CA_OUT} {

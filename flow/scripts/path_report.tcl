@@ -35,7 +35,7 @@
 #   PR_OUT       the report
 #     PR_ODB=build/flow/final.odb PR_CORNERS=SS PR_SPEF=build/signoff/dcmp_fast/parasitics/SS.spef \
 #         PR_SDC=flow/constraints/func_fast.sdc PR_SCAN_EN=mode PR_PATHS=setup PR_ENDS="mc_ready" \
-#         PR_OUT=build/paths/setup.rpt laypnr -exit flow/scripts/path_report.tcl
+#         PR_OUT=build/paths/setup.rpt in the layout tool (PNR_RUN, tools/tools.mk)
 # A missing or unknown setting, a missing input, an endpoint that matches nothing or a report
 # without a path stops it with an error.
 
