@@ -13,11 +13,18 @@ are the findings of the review of the plan for release 1.4 (the derivative in th
 slot), each fixed in the plan and the locked limits before the work began. R15-1 to R15-4 are the
 findings of the review of the plan for release 1.5 (the derivative laid out again at 869 ps and sold
 in both grades, its hold repair on the kit's hold cells, CI brought back toward 20 minutes), each
-fixed in the plan before the work began. Each row gives
+fixed in the plan before the work began. R16-1 to R16-5 are the findings of the review of the plan
+for release 1.6 (a derivative of release 1.3's product with two parity bits on every dictionary word,
+on fakeram7_256x34, laid out anew in the first outline and sold in both grades), each fixed in the
+plan before the work began. Each row gives
 the failing case, its severity, the fix, and the test or run that shows the fix with its result.
 Bench runs are named by their plusargs (``test=NAME``); every one of them passed in the function
 sign-off run of the commit that this table belongs to, except test=apbheld, which the ECO's bench
-patch adds: ``make eco-bench`` runs it with the locked runs on the patched RTL.
+patch adds: ``make eco-bench`` runs it with the locked runs on the patched RTL. The derivative with a
+parity-protected dictionary keeps the twelve runs' names. Its parity cases run inside them, after
+their locked checks, on its own RTL (``make parity-bench``, and the function sign-off of
+``signoff/dcmp_parity.toml`` and ``signoff/dcmp_parity_fast.toml``), and rows R16-1 to R16-5 name
+those runs.
 
 =====  ====  ======================================================  =========================================
 ID     Sev.  Failing case; fix                                       Shown by; state
@@ -259,4 +266,49 @@ R15-4  high  release 1.4's hold spread (1.68 ps) came from the       closed: mak
              register to register), the largest rounded up to the    test-hold-spread fails on four bad
              next ps                                                 inputs; the table of
                                                                      runs/r55-narrow-869.rst
+R16-1  high  injection bits in CONTROL fail the locked test=apb,     fixed: the locked checks of test=apb pass
+             which writes 0xFFFFFFFC and 0xFFFFFFFF and expects 0    on the derivative's RTL at 943 and 869 ps
+             and 1, and a driver of release 1.3 that writes ones     (make parity-bench); test=apb then reads
+             into reserved bits would poison every reloaded word; a  PARITY_LINES, DICT_ERROR and
+             discovery bit in ID, CONTROL or STATUS fails the run's  PARITY_CONTROL at reset, their reserved
+             reset values, and 0x00C, 0x024, 0x088 and 0x08C are     bits, and 0x00C, 0x024, 0x030, 0x03C,
+             probed as unmapped; release 1.3's registers keep their  0x060, 0x07C, 0x088, 0x08C and 0x0FC as
+             fields, and the new ones go at 0x028, 0x02C and 0x090,  unmapped; function sign-off of
+             with parity present as PARITY_CONTROL bit 8             dcmp_parity and dcmp_parity_fast
+R16-2  high  the locked bench has twelve runs, the most that         fixed: design_parity.json and
+             sign-off takes, so a thirteenth fails the design        design_parity_fast.json list the twelve
+             check, and an extra bench counts for coverage and       runs, and parity/bench.patch leaves every
+             mutants but not at a release; the derivative's bench    locked check as it is; test=loadpause
+             keeps the twelve runs and adds its parity cases inside  loads a bad word during traffic
+             test=apb, test=edge, test=loadpause and test=reset,     (lc_poison either way where the order is
+             after their locked checks                               free), test=reset holds a flip through
+                                                                     each reset and reads the word back
+                                                                     through a line; design and bench checks
+                                                                     of dcmp_parity and dcmp_parity_fast
+R16-3  high  pass B's check is registered at E5 and half A's read    fixed: test=oneafter passes on the
+             for release issues at E6, so a stage to carry pass B's  derivative's RTL at 943 and 869 ps,
+             poison makes 9 cycles and fails test=oneafter, which    latency 8 and 8 (make parity-bench);
+             asserts 8 as minimum and maximum; the read of half A    test=edge fails a word of pass B in each
+             that issues in the cycle of half B's write takes half   lane and expects lc_poison and zero data
+             B's error into its poison flag, and a poisoned line's   on beat 0; function sign-off of
+             data is zeroed between the return buffer's macros and   dcmp_parity and dcmp_parity_fast
+             the output and skid registers
+R16-4  med.  decode poison reached the counter at E1 and parity      fixed: test=edge sends such a pair and
+             poison at E5, so a line with a bad pass-B word          reads POISONED and PARITY_LINES back; the
+             accepted at edge 100 and a line on a disabled region    model's selftest --parity; function
+             accepted at edge 104 reach the one-event counter at     sign-off of dcmp_parity and
+             edge 105 together, and POISONED reads one short;        dcmp_parity_fast
+             POISONED counts each line once at E5 for any cause,
+             whether or not the return buffer takes it, and
+             PARITY_LINES counts at the same stage
+R16-5  high  software reloads word A and clears dict_parity, and a   fixed: test=edge injects on each half and
+             read of bad word B that fails in the cycle of the       lane, reads DICT_ERROR, repairs by
+             clear leaves the bit set and DICT_ERROR on A, so        reload, fails one word in all eight
+             software repairs A again while B goes on poisoning; a   lanes, and clears dict_parity as a new
+             line of sixteen matches of one bad word fails in all    failure arrives; the model's selftest
+             eight lanes in one cycle, and "the first failing read"  --parity; function sign-off of
+             names none of them; DICT_ERROR loads when dict_parity   dcmp_parity and dcmp_parity_fast
+             is 0 or is cleared in that cycle, and takes the lowest
+             lane's of one cycle's failures, both in the
+             interface's table of requests that meet
 =====  ====  ======================================================  =========================================

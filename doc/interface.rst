@@ -55,7 +55,10 @@ after placement.
 The edge and order of every pin are in "dcmp integration notes", section "Pin order". The derivative
 in the narrow outline has the same ports and protocols and the same pin order on each edge, with its
 own outline and its own x for the pass-through pins, and is sold in the same two grades from one
-layout ("dcmp integration notes", section "Derivative in the narrow outline").
+layout ("dcmp integration notes", section "Derivative in the narrow outline"). The derivative with a
+parity-protected dictionary has the same ports, protocols, pin places and pin order as release 1.3's
+product, adds three registers, and is sold in the same two grades from one layout (section
+"Derivative with a parity-protected dictionary").
 
 Memory-controller input
 -----------------------
@@ -269,6 +272,120 @@ core. So:
 The master therefore need not take the same reset as ``apb_rst_n``. Release 1.2 served the held
 access again, so that a write could be applied twice, and asked the master to share the reset.
 
+Derivative with a parity-protected dictionary
+---------------------------------------------
+
+The derivative with a parity-protected dictionary ("dcmp: read-path dictionary word decompressor",
+section "Derivative with a parity-protected dictionary") is a drop-in for release 1.3's product. Its
+ports, widths, protocols, pin places and pin order are release 1.3's, and everything above holds
+for it except where this section says otherwise. ``lc_poison`` marks a line poisoned by a decode
+error or by a failing dictionary read.
+
+Registers
+~~~~~~~~~
+
+Every register of release 1.3's product keeps its address, fields, reset value and access (review
+row R16-1). STATUS bit 3, reserved in release 1.3, becomes dict_parity. It resets to 0 and is
+cleared by writing 1, so a driver of release 1.3 that writes ones into reserved bits only clears it.
+The derivative adds three registers at addresses that release 1.3 leaves unmapped. The table gives
+them with STATUS:
+
+=============  ==============  ======  ============  ==============================================
+Address        Name            Access  Reset         Fields
+=============  ==============  ======  ============  ==============================================
+0x008          STATUS          RW1C    0             bits 2:0 as above, bit 3 dict_parity (a
+                                                     dictionary read failed its parity check)
+0x028          PARITY_LINES    RO      0             lines poisoned by a failing dictionary read
+0x02C          DICT_ERROR      RO      0             the recorded failing read: bits 8:0 {dregion,
+                                                     idx} in DICT_ADDR's format (bit 5, idx[5], is
+                                                     the bank), bits 11:9 the lane
+0x090          PARITY_CONTROL  RW      0x00000100    bits 1:0 parity_flip (RW, reset 0), bit 8
+                                                     parity present (RO, reads 1)
+=============  ==============  ======  ============  ==============================================
+
+Reserved bits read 0 and ignore writes, and writes to the read-only registers and to bit 8 of
+PARITY_CONTROL complete normally and change nothing. The addresses 0x00C, 0x024, 0x030, 0x03C,
+0x060, 0x07C, 0x088, 0x08C and 0x0FC stay unmapped and end with ``pslverr``, as in release 1.3.
+
+While parity_flip bit h is 1, every dictionary load stores parity bit 32 + h inverted, so every word
+loaded then fails its check in the low half (h = 0) or the high half (h = 1). A load takes
+parity_flip as it stands at the load's start, which is after every PARITY_CONTROL write that came
+before its DICT_DATA write on the bus. PARITY_CONTROL is reset by the core reset and kept through an
+APB reset, as CONTROL is.
+
+Check and outcome
+~~~~~~~~~~~~~~~~~
+
+Every dictionary read that a full or a partial match makes is checked on both halves of the stored
+word, including the low 8 bits that a partial match replaces. Zero and literal words, raw lines and
+lines poisoned by a decode error read nothing and are never checked. A line with a failing read:
+
+- leaves in tag order with ``lc_poison`` on both beats and all-zero data, as a line with a decode
+  error does;
+- sets STATUS.dict_parity, and may load DICT_ERROR (below);
+- counts once in PARITY_LINES and once in POISONED;
+- does not set STATUS.decode_error, which only a decode error sets.
+
+POISONED counts every poisoned line once, for a decode error or a failing read, when the line's
+half B is in the half-line register (edge E5), whether or not the return buffer takes the line
+(review row R16-4). A dropped line therefore counts in DROPPED and, if poisoned, in POISONED.
+PARITY_LINES counts the lines with a failing read at the same stage, taken or dropped. The read
+that fails also sets dict_parity and may load DICT_ERROR when the line is dropped.
+
+DICT_ERROR loads at a failing read when dict_parity is 0, or when a STATUS write clears dict_parity
+in the same cycle, and otherwise keeps its value (review row R16-5). The reads of one pass happen in
+one cycle, and of several that fail together the lowest lane's is recorded. While dict_parity is 1,
+DICT_ERROR therefore names the first failing read since dict_parity was last 0, or the one that met
+the clear. After a clear it keeps its value until the next failing read, so read it only while
+dict_parity is 1. A failing read that reaches STATUS before the cycle of the clear, while
+dict_parity is already 1, is cleared with it and not recorded. The next read of that word sets
+dict_parity again, and PARITY_LINES has counted the line.
+
+Counters and STATUS
+~~~~~~~~~~~~~~~~~~~
+
+The derivative takes a line's poison at E5 and registers it twice on its way to the counters, so
+POISONED and PARITY_LINES step at E8, three edges after E5. In release 1.3 a line with a decode
+error counted in POISONED at E3. dict_parity and DICT_ERROR take a failing read of pass A at E7 and
+one of pass B at E8. The other counters and STATUS bits follow their events as above, and
+decode_error is still set at E3. E8 is the earliest edge at which the link controller can take the
+line's beat 0, so an APB read that the core applies after the edge that took beat 0 of a poisoned
+line sees its counts and STATUS. counters_clear clears PARITY_LINES with the other counters, and it
+leaves STATUS, DICT_ERROR and PARITY_CONTROL as they are.
+
+Resets
+~~~~~~
+
+A core reset sets STATUS, the counters (PARITY_LINES included), DICT_ERROR and PARITY_CONTROL to
+their reset values. It leaves the dictionary macros as they are, parity bits included, so a word
+loaded with a flipped parity bit still fails after the reset, and a word left unloaded since
+power-up or a scan test can fail at any time. An APB reset leaves all of these registers as they
+are.
+
+Repairing a word
+~~~~~~~~~~~~~~~~
+
+When STATUS.dict_parity is 1:
+
+1. Read DICT_ERROR.
+2. If parity_flip is not 0, write 0 to PARITY_CONTROL, or the reload stores bad parity again.
+3. Write DICT_ADDR with bits 8:0 of DICT_ERROR.
+4. Write DICT_DATA with the correct word. The load writes all eight lanes' copies, so the lane that
+   DICT_ERROR names needs nothing more.
+5. Write 0x8 to STATUS to clear dict_parity.
+6. Read STATUS again. If dict_parity is set, another word has failed, and DICT_ERROR names it.
+
+Clear dict_parity only after the DICT_DATA write has ended. Lines that read the old word before the
+load can still fail, but each of them has set dict_parity before that access ends, so a later
+clear is not undone by the old word.
+
+Pins and views
+~~~~~~~~~~~~~~
+
+The derivative's pins and ports are release 1.3's, and its pin order equals release 1.3's view. Its
+LEF abstract differs from release 1.3's only in obstructions. Obstructions: as listed in release
+notes 1.6.
+
 Where requests meet
 -------------------
 
@@ -286,7 +403,7 @@ the two halves of one tag                written on consecutive cycles. The chec
 window breach and duplicate together     counted once in DROPPED, and only tag_window is set
 ``lc_ready`` low and new lines           decode and buffer writes go on, and release waits
 counters_clear and a counted event       the clear wins, and a count due in the cycle of the clear is
-                                         lost
+                                         lost. In the derivative this holds for PARITY_LINES too
 STATUS write of 1 and a new error        the new error wins and the bit stays set
 DICT_ADDR step at the end of a load      done before the DICT_DATA access ends, so the next access
                                          sees the stepped address
@@ -297,4 +414,22 @@ core reset and an APB access             as in APB access and Resets. An access 
 APB reset and a dictionary load          the load completes, and the next access waits for it
 APB reset and an access held through it  served only if the slave saw its setup phase, otherwise
                                          it ends with ``pslverr`` and no effect (section Resets)
+dict_parity clear and a failing read     In the derivative, the bit stays set and DICT_ERROR takes
+                                         the new failing read (review row R16-5)
+failing reads in several lanes           In the derivative, the reads of one pass fail in one cycle,
+                                         and DICT_ERROR takes the lowest lane's (review row R16-5).
+                                         Pass A's reads fail a cycle before pass B's
+failing read while dict_parity is set    In the derivative, DICT_ERROR keeps the read that it holds,
+                                         and the line is poisoned and counted
+decode poison and parity poison          In the derivative, each line counts once in POISONED at its
+                                         own E5, and line ends are at least two cycles apart, so no
+                                         count is lost (review row R16-4). No line has both causes
+failing pass B and half A's release      In the derivative, a read of half A issued in the cycle of
+                                         half B's write takes half B's failure, so beat 0 leaves
+                                         poisoned
+PARITY_CONTROL write and a load          In the derivative, they apply in bus order, and a load
+                                         takes parity_flip as written before its DICT_DATA write
+load of a word and a line that reads it  In the derivative, a line reads the old or the new word as
+                                         for any load, so where the order is free a line may or may
+                                         not be poisoned when one of the two words fails
 =======================================  ===========================================================

@@ -620,3 +620,99 @@ layouts. It took 10.7 minutes on a clean clone of commit 41c7b5d with the recipe
 543650b, against 31.4 minutes for the same checks one after another, and 23.1 to 29.9 minutes in
 release 1.4, where CI aims at 20. The four Verilator bench builds, about 5 minutes each on one core, take
 most of that time, not the layouts.
+
+Release 1.6: a derivative with a parity-protected dictionary
+------------------------------------------------------------
+
+A dictionary word with a flipped bit silently corrupts every word of every line that matches it,
+until software reloads the word. The chip's next revision asks for the dictionary to be protected,
+in the first outline's slot, as a drop-in for release 1.3's product. The kit holds
+fakeram7_256x34, with the pins, pitch, timing and hold tables of fakeram7_256x32, 34 data bits and
+no write mask, so each dictionary word gains two parity bits. Release 1.6 adds a third product:
+release 1.3's product with the parity, laid out anew in the first outline, closed at 869 ps and
+sold in both grades from one layout, 1.06 GHz under ``signoff/dcmp_parity.toml`` and 1.15 GHz under
+``signoff/dcmp_parity_fast.toml``. The targets, the stored word, the check and its outcome are in
+"dcmp: read-path dictionary word decompressor", section "Derivative with a parity-protected
+dictionary", and the registers in "dcmp interface", section of the same name.
+
+What stays
+~~~~~~~~~~
+
+Release 1.3's product and release 1.5's derivative stay byte for byte. ``make signoff`` compares
+release 1.3's nine files with ``checks/release-1.3.sums``, and release 1.5's derivative (final DEF
+and netlist, GDS with its dates zeroed, and its views) with checksums recorded from a fresh build of
+release 1.5's commit. The base keeps its 8 threads, and release 1.5's derivative keeps its 7 and
+``flow/narrow.mk``. rtl/, tb/ and eco/ stay as they are, and no parameter or define is added to
+rtl/. Where a shared script names fakeram7_256x32 (floorplan, power grid, release checks, simulation
+model lists), the new derivative takes its master from its own settings, and the old name stays the
+default, so that both older layouts rebuild equal.
+
+The new derivative keeps the first outline (die 155.628 x 111.780 um), the ports, every pin at
+release 1.3's place and in its order, the M8 and M9 grid and power pins, the macro arrangement,
+LANES = 8, the return buffer's four fakeregfile_64x64, the modes, corners, uncertainty, OCV, port
+budgets, the hold margin's rule and the spare rule. Its function is release 1.3's with the parity
+added, at the same latency of 8 cycles (test=oneafter), throughput and pass-through.
+
+Source
+~~~~~~
+
+The derivative's RTL is a patch, ``parity/rtl.patch``, on the ECO'd sources. ``make parity-src``
+copies rtl/ and tb/ with ``eco/rtl.patch`` and ``eco/bench.patch`` applied, then applies
+``parity/rtl.patch`` and ``parity/bench.patch`` into ``build/parity/src``. It fails on any offset,
+fuzz or rejected hunk. The change touches nine modules by a few lines each: the dictionary wrapper
+and its 34-bit macro, parity generation in the input stage's write-data register, the check in
+each lane, the failing read and the poison event in the extractor, forwarding and zeroing in the
+return buffer, the registers and the address decode, and the wiring in the top and the APB block.
+A patch on the ECO's patch shows exactly what differs from release 1.3's product, and it fails at
+once if the ECO's sources move, where whole copies of the modules would drift from them unseen.
+The project's model of fakeram7_256x34 is a file of its own in ``parity/``, since tb/ is locked.
+
+The derivative's bench is the ECO's bench with ``parity/bench.patch``. It keeps the twelve runs,
+the most that sign-off takes, so that its parity cases count at a release, and it runs them inside
+runs that it already has, after their locked checks, which stay as they are (review row R16-2).
+``make parity-bench`` runs the twelve at 943 and 869 ps. The reference model takes the parity as an
+option, and the first outline's vectors stay as they are.
+
+Layout
+~~~~~~
+
+The derivative builds with ``make LAYOUT=parity`` from its own settings (``flow/parity.mk``) through
+the same scripts as the other two layouts, in ``build/parity``, at a thread count fixed in those
+settings. It is synthesised and laid out at 869 ps as release 1.5's derivative is: hold repair on
+the kit's hold cells first, then the list's pass only on the ends that missed the
+margin (``-hold_missed_only``, left open in release 1.5), the hold margin from its own spread over the
+worst 20 hold ends of each class, and spare clusters by the same rule.
+
+Each fakeram7_256x34 is 0.57 um wider than a fakeram7_256x32, so each row of eight dictionary
+macros needs 4.56 um more in the same outline. The lane columns, the gap before the return buffer
+and the edge bands give it, each sized from release 1.3's measurements by region (``make
+regions``) and judged as the narrow outline was: mouth congestion at global route no worse than
+release 1.3's busiest, then the lane command and read paths after the clock tree. Three paths are
+watched in every trial. The read path into the merge register now carries the parity check, and
+the return buffer's read into the output and skid registers carries the zeroing of a poisoned beat.
+``mc_last`` to ``mc_ready`` sets the worst setup of every layout at 869 ps.
+
+The IR analysis takes 1.92 mW per fakeram7_256x34 at 1.06 GHz and 2.08 mW at 1.15 GHz, scaled from
+1.8 mW by width and frequency. These are estimates, since the kit's Liberty gives both dictionary
+macros the same energy and leakage. Each trial is recorded against r45, release 1.3 at 869 ps:
+setup in both grades with the worst paths, hold at FF, power and IR drop per rail, placed cells,
+utilisation, cell area, wire, buffers and hold buffers by class, congestion, spares, scan chains
+and the layout picture. A trial counts toward the fallback once it is routed and judged by sign-off.
+
+Sign-off and CI
+~~~~~~~~~~~~~~~
+
+``signoff/dcmp_parity.toml`` and ``signoff/dcmp_parity_fast.toml`` judge one layout and one set of
+views on the locked ``signoff/dcmp_parity.limits.toml`` and ``signoff/dcmp_parity_fast.limits.toml``:
+release 1.3's limits with the 256x34 macro power, a cell ceiling of 35,000, the hold goal of 6 ps
+and die width and height equal to the first outline's. ``make signoff`` runs the eight
+configurations, each whole, and fails if any fails, and ``make check-hold-margin`` holds both
+derivatives' margins to their spread. The release-compliance report on the views that ship finds
+no fakeram_256x64, and no fakeram7_256x32 in the derivative. If 869 ps, or hold with the 6 ps kept,
+is missed after three different, well-founded routed attempts, the 1.15 GHz grade stays open in
+pending rows with its best figure and cause, and the derivative ships at 1.06 GHz. A derivative
+whose bench fails does not ship.
+
+CI places the third layout too (synthesis, placement, early sign-off run and floorplan checks) and
+runs the derivative's function sign-off with the lock and design checks, and it aims to stay near
+20 minutes.

@@ -225,6 +225,171 @@ LAYOUT=narrow`` from its own settings (``flow/narrow.mk``: among them 7 threads 
 first outline keeps 8, and hold repair on the kit's hold cells before the base's list) through the
 same scripts as the base, in a folder of its own.
 
+Derivative with a parity-protected dictionary
+---------------------------------------------
+
+A dictionary word with a flipped bit corrupts every word of every line that matches it, until
+software reloads the word. The block's third product guards against this. It is release 1.3's
+product (the change of section Resets in) with two parity bits on every dictionary word, on 16
+fakeram7_256x34 in place of the 16 fakeram7_256x32. A read that finds a word with bad parity
+poisons the line that used it. The derivative is laid out anew in the first outline as a drop-in
+for release 1.3's product, closed at 869 ps and sold in both grades from one layout (section
+Grades). A chip takes one of the three layouts. All three have the top cell ``dcmp`` and the same
+ports, and this derivative also keeps release 1.3's pin places and pin order. Release 1.3's product
+and release 1.5's derivative stay as they shipped.
+
+=====================  ===========================================================================
+Target                 Derivative (the first outline's value where it differs)
+=====================  ===========================================================================
+source                 the RTL and bench of release 1.3's product (rtl/ and tb/ with
+                       ``eco/rtl.patch`` and ``eco/bench.patch`` applied to copies), then
+                       ``parity/rtl.patch`` and ``parity/bench.patch`` on top (``make
+                       parity-src``), synthesised at 869 ps
+grades                 1.15 GHz (core_clk 869 ps) and 1.06 GHz (943 ps) from one layout, as
+                       section Grades
+outline                the first outline: die 155.628 x 111.780 um, north and south the long
+                       edges, every pin at release 1.3's place and in its order
+macros                 16 fakeram7_256x34 (8.93 x 42.0 um, two a lane) and 4 fakeregfile_64x64.
+                       No fakeram7_256x32 and no fakeram_256x64 in the derivative's netlist or GDS
+cells                  35,000 planned, about twice the 17,500 expected (34,000)
+static IR drop         at most 3% per rail at TT, with 1.92 mW per fakeram7_256x34 at 1.06 GHz and
+                       2.08 mW at 1.15 GHz (an estimate, below), and the register files' power of
+                       section Targets
+function               release 1.3's, with the stored word, check and outcome below. Latency 8
+                       cycles, one line every 2 cycles and the 2-cycle pass-through are unchanged
+everything else        as section Targets: ports and their budgets, LANES = 8, modes, clocks,
+                       uncertainty, OCV, corners, layers, SLVT, scan and clock gating, spare cells,
+                       the 6 ps of hold kept for the chip and the hold margin's rule (the
+                       derivative measures its own spread)
+=====================  ===========================================================================
+
+``signoff/dcmp_parity.limits.toml`` and ``signoff/dcmp_parity_fast.limits.toml`` hold the
+derivative's limits in its two grades: the first outline's at 943 and 869 ps, with the macro power
+above, the cell ceiling of 35,000, and die width and height equal to the first outline's.
+``signoff/dcmp_parity.toml`` and ``signoff/dcmp_parity_fast.toml`` sign the one layout off in them.
+
+Stored word
+~~~~~~~~~~~
+
+=====  ====================================================================================
+Bits   Content
+=====  ====================================================================================
+31:0   the dictionary word, as written to DICT_DATA
+32     parity of bits 15:0: bits 15:0 and bit 32 together hold an even number of ones
+33     parity of bits 31:16: bits 31:16 and bit 33 together hold an even number of ones
+=====  ====================================================================================
+
+Software never writes parity. A DICT_DATA write stores the word and both parity bits into bank
+idx[5], row {dregion, idx[4:0]}, of all eight lanes, in the same write as before. The write-data
+register of ``dcmp_in`` takes the 32 bits from DICT_DATA and the two parity bits computed from them
+when the load starts. The 34 bits are therefore held stable around the write exactly as the 32 were
+(section Dictionary). A DICT_DATA read still returns the 32 bits last written.
+
+Injection
+~~~~~~~~~
+
+PARITY_CONTROL.parity_flip ("dcmp interface", section "Derivative with a parity-protected
+dictionary") lets you test the check. While parity_flip bit h is 1, every load stores parity bit
+32 + h inverted, so every word loaded then fails in its low half (h = 0) or its high half (h = 1).
+A load takes the flip bits as they stand when it starts. Because one APB access is served at a time,
+a PARITY_CONTROL write applies to every DICT_DATA write that follows it on the bus. To repair an
+injected word, write parity_flip back to 0 and load the word again.
+
+Check
+~~~~~
+
+Each lane checks every dictionary read that a full or a partial match makes, beside its bank
+multiplexer and merge. The check takes the 34 bits as read from the bank that the match enabled,
+before the merge, and tests both halves: a half fails when it and its parity bit hold an odd number
+of ones. A partial match uses only bits 31:8 of the word, but both halves are still checked, so a
+bad bit among bits 7:0 poisons the line too. Zero and literal words read nothing and are never
+checked. A raw line reads nothing, and a line poisoned by a decode error has every type forced to
+zero, so it reads nothing either. A line therefore never carries both causes of poison.
+
+The lane registers its check as one error bit beside ``hl_word_q``, at the same edge and on the
+same clock gate, with the bank and idx[4:0] of the read. Parity finds any odd number of flipped bits
+in a half. Two flipped bits in the same half pass unseen.
+
+Outcome
+~~~~~~~
+
+A line with a failing read in either pass is poisoned as for a decode error. It is released in tag
+order with ``lc_poison`` on both beats and all-zero data. STATUS bit 3 (dict_parity, RW1C) is set,
+DICT_ERROR records the failing read, and PARITY_LINES counts the line. A parity-poisoned line does
+not set STATUS.decode_error. POISONED counts every poisoned line once, for either cause, when its
+half B is in the half-line register (E5), whether or not the return buffer takes the line. The
+registers and the rules by which DICT_ERROR loads are in "dcmp interface", section "Derivative with
+a parity-protected dictionary".
+
+The derivative's pipeline adds these steps to the table of section Pipeline. No stage is added.
+
+=====  ==================================================================================
+Edge   Added at this edge in the derivative
+=====  ==================================================================================
+E4     pass A's check, with its lane's error bit, bank and idx beside ``hl_word_q``
+E5     pass B's check, likewise. Half A is written to the return buffer with its slot's
+       poison flag set by a decode error or by any failing read of pass A. A failing read
+       of pass A is registered for DICT_ERROR
+E6     half B is written, and any failing read of pass B sets the slot's poison flag. Half
+       A's read for release, when its tag is next, takes pass B's failure by forwarding.
+       The line's poison events and a failing read of pass B are registered
+E7     the output register: a poisoned beat's data is forced to zero on its way from the
+       return buffer's read data into the output and skid registers. dict_parity and
+       DICT_ERROR take a failing read of pass A
+E8     beat 0 accepted: 8 cycles. POISONED and PARITY_LINES step, and dict_parity and
+       DICT_ERROR take a failing read of pass B
+=====  ==================================================================================
+
+Pass B's check is registered at E5, in the cycle in which half A's read for release issues
+(E6, which waits for half B's write). A stage to carry pass B's failure to beat 0 would make the
+latency 9 cycles, and the locked bench run test=oneafter asserts 8 as both minimum and maximum
+(review row R16-3). The return buffer therefore forwards it. The read of half A that issues in the
+cycle of half B's write takes half B's error into the read's poison flag, and a read of half A that
+issues later finds it in the slot's flag. The flag also zeroes the beat's data before the output
+and skid registers, so a poisoned line leaves with all-zero data however late its pass B failed.
+The latency stays 8 cycles, and the throughput and the pass-through are unchanged.
+
+The check fits in the read cycle. The macro-to-merge paths kept +347.4 ps at 869 ps in release
+1.2's sign-off (r32), and the check adds a bank select and a 17-input XOR per half before the
+lane's register. The zeroing adds one AND gate on the return buffer's read data into the output and
+skid registers, in a stage that kept +115.1 ps at 869 ps in the same run.
+
+Unloaded words
+~~~~~~~~~~~~~~
+
+The dictionary content, parity bits included, is undefined after power-up and after scan shift.
+Scan shift writes the macros, because their enable, write, address and data pins are driven by
+scanned flops. A line that uses a word that has not been loaded since then can be poisoned, and
+in a four-state simulation its ``lc_poison`` is unknown. Load every word that a line can use after
+power-up and after every scan test, before lines arrive. A core reset leaves the macros as they
+are, parity included, so a word loaded with a flipped parity bit still fails after a core reset.
+
+Macro power
+~~~~~~~~~~~
+
+The static IR drop takes 1.8 mW per fakeram7_256x32 at full activity at 1.06 GHz (section Targets).
+Scaled by width to 34 bits this gives 1.9125 mW, 1.92 mW per fakeram7_256x34 rounded up to 0.01 mW,
+and scaled again to 869 ps it gives 2.075 mW, 2.08 mW at 1.15 GHz. These are estimates. The kit's
+Liberty gives both macros the same internal energy and leakage, so it cannot tell their power
+apart. With the four register files (2.4 and 2.61 mW) the 20 macros draw 40.32 mW at 1.06 GHz and
+43.72 mW at 1.15 GHz.
+
+Layout
+~~~~~~
+
+The derivative keeps the first outline, its power grid, its pins at release 1.3's places and in
+release 1.3's order (``views/dcmp_pins.csv``), and its macro arrangement. Each fakeram7_256x34 is
+0.57 um wider than a fakeram7_256x32, so each row of eight dictionary macros needs 4.56 um more.
+The lane columns, the gap before the return buffer and the edge bands give it, each sized from
+release 1.3's measurements and judged as the narrow outline was ("dcmp plan: floorplan and
+clocking", section "Release 1.6: a derivative with a parity-protected dictionary"). Its LEF
+abstract differs from release 1.3's only where its obstructions differ ("dcmp interface", section
+"Derivative with a parity-protected dictionary"). The derivative builds with ``make LAYOUT=parity``
+from its own settings through the same scripts as the base, in a folder of its own.
+
+The reference model carries the parity as an option (``python3 model/dcmp_model.py selftest
+--parity``). The first outline's vectors are unchanged.
+
 Interface
 ---------
 
@@ -480,7 +645,10 @@ The project's own simulation models replace the kit's, which OR a write into the
   the design drives every mask bit high. A read gives the row after the edge. After an edge
   without ``ren_in`` the model holds ``rdata_out``, and the return buffer loads its output
   register only in the cycle after a read.
-- Both start unknown, and an unknown enable or address with the macro enabled makes the whole
+- fakeram7_256x34 (8.93 x 42.0 um), the derivative's dictionary macro: the pins of
+  fakeram7_256x32 with ``wd_in[33:0]`` and ``rd_out[33:0]``, modelled in the same way. Its model is
+  ``parity/fakeram7_256x34.v``, kept beside the derivative's patches because tb/ is locked.
+- All start unknown, and an unknown enable or address with the macro enabled makes the whole
   array unknown.
 
 The release withdraws fakeram_256x64, and the block uses none. The library set and the
