@@ -4,13 +4,16 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := flow
 
-# the layout to build: base (flow/flow.mk), or narrow, the derivative in the chip's narrower slot,
-# whose settings (flow/narrow.mk) override the base's and put every stage under build/narrow
+# the layout to build: base (flow/flow.mk); narrow, the derivative in the chip's narrower slot
+# (flow/narrow.mk, every stage under build/narrow); or parity, the derivative with a parity-protected
+# dictionary in the first outline (flow/parity.mk, every stage under build/parity)
 LAYOUT ?= base
 ifeq ($(LAYOUT),narrow)
 LAYOUT_SETTINGS = flow/narrow.mk
+else ifeq ($(LAYOUT),parity)
+LAYOUT_SETTINGS = flow/parity.mk
 else ifneq ($(LAYOUT),base)
-$(error LAYOUT is base or narrow, not $(LAYOUT))
+$(error LAYOUT is base, narrow or parity, not $(LAYOUT))
 endif
 
 include tools/tools.mk
@@ -74,7 +77,7 @@ lib:
 	@find $(KIT)/lef $(KIT)/lib $(KIT)/gds $(KIT)/verilog $(LIBSET_MODELS) -type f | sort | xargs sha256sum > $(STAMPS)/kit.sums
 	$(call stage,lib,flow/scripts/libset.tcl $(STAMPS)/kit.sums,$(call settings,LIBSET_%),$(KIT_DIR)/lib_SS.list,\
 	    tclsh flow/scripts/libset.tcl -kit $(KIT) -out $(KIT_DIR) -vt "$(LIBSET_VT)" -corners "$(LIBSET_CORNERS)" \
-	    -macros "$(LIBSET_MACROS)" -withdrawn "$(LIBSET_WITHDRAWN)" -models $(LIBSET_MODELS))
+	    -macros "$(LIBSET_MACROS)" -withdrawn "$(LIBSET_WITHDRAWN)" -models "$(LIBSET_MODELS)")
 
 # synthesis at the slow corner
 SYNTH_DEPS =
@@ -230,7 +233,7 @@ early: place
 test-libset:
 	@echo "test-libset: library set with a stale view of the withdrawn memory, expecting a failure"
 	@if tclsh flow/scripts/libset.tcl -kit $(KIT) -out build/kit-test -corners SS -macros "$(LIBSET_MACROS)" \
-	    -withdrawn "$(LIBSET_WITHDRAWN)" -models $(LIBSET_MODELS) -extra tests/cases/libset/stale_memories.lef \
+	    -withdrawn "$(LIBSET_WITHDRAWN)" -models "$(LIBSET_MODELS)" -extra tests/cases/libset/stale_memories.lef \
 	    2> build/kit-test.err; then \
 	    echo "test-libset: FAIL: the library set passed with a withdrawn view in it"; exit 1; \
 	fi
@@ -247,24 +250,28 @@ model-check:
 	python3 model/dcmp_model.py selftest
 	python3 model/dcmp_model.py check tests/cases
 
-# whole sign-off: every stage of both layouts to GDS, the metal-only ECO on the base with its patched
-# RTL synthesised, release 1.3's files against their recorded checksums, the derivative's layout and
-# views (before the project's own checks, whose bad inputs include the derivative's floorplans), the
-# project's own checks, then the sign-off command on each configuration in turn, whole: the base
-# layout's two grades, the ECO's two, then the derivative's two (one layout), and the derivative's
-# hold margin against its spread on those runs' parasitics; it fails if any run or check fails
-# SIGNOFF_FLAGS takes --record after a change that moves the main figures, --release for a release;
-# NARROW_FAST_SIGNOFF_FLAGS gives the derivative's 1.15 GHz run its own (the same unless set), for a
-# layout that is sold at 1.06 GHz alone.
+# whole sign-off: every stage of the three layouts to GDS, the metal-only ECO on the base, the
+# derivatives' layouts and views, release 1.3's and release 1.5's files against their checksums, the
+# project's own checks, then the sign-off command on each of the eight configurations in turn, whole,
+# and each derivative's hold margin against its spread; it fails if any run or check fails
+# SIGNOFF_FLAGS: --record after a change that moves the main figures, --release for a release;
+# NARROW_FAST_SIGNOFF_FLAGS and PARITY_FAST_SIGNOFF_FLAGS: a 1.15 GHz run's own, for a layout sold at
+# 1.06 GHz alone
 SIGNOFF_FLAGS =
 NARROW_CONFIG = signoff/$(DESIGN)_narrow.toml
 NARROW_FAST_CONFIG = signoff/$(DESIGN)_narrow_fast.toml
 NARROW_FAST_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
-signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
+PARITY_CONFIG = signoff/$(DESIGN)_parity.toml
+PARITY_FAST_CONFIG = signoff/$(DESIGN)_parity_fast.toml
+PARITY_FAST_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
+ALL_SIGNOFF_CONFIGS = $(SIGNOFF_CONFIGS) $(NARROW_CONFIG) $(NARROW_FAST_CONFIG) $(PARITY_CONFIG) $(PARITY_FAST_CONFIG)
+signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench parity-bench
 	$(MAKE) check-base-sums
 	$(MAKE) LAYOUT=narrow layout handoff
+	$(MAKE) check-narrow-sums
+	$(MAKE) LAYOUT=parity layout handoff
 	$(MAKE) model-check test-libset bench-contract checks check-grades test-checks test-xprop test-counter equiv
-	$(MAKE) eco-bench-base test-metal-eco-compare test-metal-eco-gds test-census-spares test-base-sums
+	$(MAKE) eco-bench-base test-metal-eco-compare test-metal-eco-gds test-census-spares test-base-sums test-narrow-sums
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) test-scan SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_cts.rpt
 	$(MAKE) test-scan SCAN_NETLIST=$(METAL_ECO_OUT)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_cts.rpt \
@@ -274,23 +281,32 @@ signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench
 	$(MAKE) LAYOUT=narrow checks equiv test-xprop
 	$(MAKE) LAYOUT=narrow equiv EQUIV_NETLIST=build/narrow/flow/final.v
 	$(MAKE) LAYOUT=narrow test-scan SCAN_NETLIST=build/narrow/flow/final.v SCAN_REPORT=build/narrow/flow/scan_chains_cts.rpt
+	$(MAKE) LAYOUT=parity checks equiv test-xprop
+	$(MAKE) LAYOUT=parity equiv EQUIV_NETLIST=build/parity/flow/final.v
+	$(MAKE) LAYOUT=parity test-scan SCAN_NETLIST=build/parity/flow/final.v SCAN_REPORT=build/parity/flow/scan_chains_cts.rpt
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS) $(NARROW_CONFIG) $(NARROW_FAST_CONFIG); do \
+	for config in $(ALL_SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
 	    flags="$(SIGNOFF_FLAGS)"; \
 	    if [ $$config = $(NARROW_FAST_CONFIG) ]; then flags="$(NARROW_FAST_SIGNOFF_FLAGS)"; fi; \
+	    if [ $$config = $(PARITY_FAST_CONFIG) ]; then flags="$(PARITY_FAST_SIGNOFF_FLAGS)"; fi; \
 	    echo "== signoff: $$config $$flags"; \
 	    signoff run $$config $$flags 2>&1 | tee build/signoff_$$name.log; \
 	    if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; fi; \
 	done; \
-	echo "== signoff: the derivative's hold margin against its spread on the 1.06 GHz run's parasitics"; \
-	$(MAKE) --no-print-directory LAYOUT=narrow check-hold-margin test-hold-spread test-check-hold-margin 2>&1 \
-	    | tee build/hold_margin.log; \
+	for layout in narrow parity; do \
+	    echo "== signoff: the $$layout derivative's hold margin against its spread on its 1.06 GHz run's parasitics"; \
+	    $(MAKE) --no-print-directory LAYOUT=$$layout check-hold-margin 2>&1 | tee build/hold_margin_$$layout.log; \
+	    if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory LAYOUT=narrow test-hold-spread test-check-hold-margin 2>&1 | tee build/hold_margin_tests.log; \
 	if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; fi; \
-	for config in $(SIGNOFF_CONFIGS) $(NARROW_CONFIG) $(NARROW_FAST_CONFIG); do \
+	for config in $(ALL_SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
 	    echo "signoff: $$name: $$(grep -h '^SIGNOFF' build/signoff_$$name.log | tail -n 1)"; \
 	done; \
-	echo "signoff: $$(grep -h '^CHECK hold-margin' build/hold_margin.log || echo 'CHECK hold-margin: no verdict')"; \
+	for layout in narrow parity; do \
+	    echo "signoff: $$layout: $$(grep -h '^CHECK hold-margin' build/hold_margin_$$layout.log || echo 'CHECK hold-margin: no verdict')"; \
+	done; \
 	exit $$status
 

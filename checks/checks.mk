@@ -103,6 +103,10 @@ test-checks: test-checks-handoff test-checks-figures test-signoff-figures test-r
 	    RELEASE_REPORT=$(TEST_DIR)/compliance.rpt $(CHECK_PYTHON) checks/release.py,\
 	    ^FAIL +withdrawn shape +$(CHECK_CASES)/release_withdrawn.v: 1 instances,\
 	    ^FAIL +withdrawn shape +$(TEST_DIR)/release.gds: 1 cells,^CHECK release FAIL: .*withdrawn shape)
+	$(call expect_failure,release-replaced,DICT_MACRO=fakeram7_256x34 RELEASE_NETLISTS=$(CHECK_CASES)/release_withdrawn.v \
+	    RELEASE_GDS=$(TEST_DIR)/release.gds RELEASE_REPORT=$(TEST_DIR)/compliance-replaced.rpt $(CHECK_PYTHON) checks/release.py,\
+	    ^FAIL +replaced shape +$(CHECK_CASES)/release_withdrawn.v: 2 instances of fakeram7_256x32,\
+	    ^FAIL +replaced shape +$(TEST_DIR)/release.gds: 1 cells of [0-9]+ named like fakeram7_256x32,^CHECK release FAIL: .*replaced shape)
 	$(call expect_failure,release-missing,RELEASE_GDS=$(TEST_DIR)/missing.gds RELEASE_REPORT=$(TEST_DIR)/missing.rpt \
 	    $(CHECK_PYTHON) checks/release.py,^FAIL +inputs +GDS $(TEST_DIR)/missing.gds is missing,^CHECK release FAIL: .*inputs)
 	$(CHECK_PYTHON) $(CHECK_CASES)/release_bench_logs.py $(TEST_DIR)/bench

@@ -17,8 +17,20 @@ set outlines {
         fp_utilization 0.60 fp_aspect 1.257 die_width 139.968 die_height 111.780 slot {140.0 111.780}
         limits signoff/dcmp_narrow.limits.toml
     }
+    parity {
+        utilisation 57.4 utilisation_tolerance 1.0 aspect 1.4 aspect_tolerance 0.02
+        fp_utilization 0.574 fp_aspect 1.4 die_width 155.628 die_height 111.780 slot {155.628 111.780}
+        limits signoff/dcmp_parity.limits.toml
+    }
 }
-set macro_counts {fakeram7_256x32 16 fakeregfile_64x64 4 fakeram_256x64 0}
+
+# the dictionary's master (DICT_MACRO of the layout's settings; fakeram7_256x32 where unset), and none
+# of the master that it replaces
+set dict_name [expr {[info exists ::env(DICT_MACRO)] && $::env(DICT_MACRO) ne "" ? $::env(DICT_MACRO) : "fakeram7_256x32"}]
+set macro_counts [list $dict_name 16 fakeregfile_64x64 4 fakeram_256x64 0]
+if {$dict_name ne "fakeram7_256x32"} {
+    lappend macro_counts fakeram7_256x32 0
+}
 set chain_counts {core_clk 14 apb_clk 2}
 set chain_limit 500
 set side_rules {
@@ -239,8 +251,8 @@ if {[info exists ::env(FP_LANE_CHANNELS)] && [llength $::env(FP_LANE_CHANNELS)]}
     }
 }
 set banks {}
-if {[dict exists $macros fakeram7_256x32]} {
-    foreach inst [dict get $macros fakeram7_256x32] {
+if {[dict exists $macros $dict_name]} {
+    foreach inst [dict get $macros $dict_name] {
         set name [plain [$inst getName]]
         if {[regexp $lane_re $name -> lane] && [regexp $bank_re $name -> bank]} {
             dict set banks $lane $bank $inst

@@ -10,7 +10,11 @@ from collections import Counter
 # its throughput target
 # (specification "dcmp: read-path dictionary word decompressor", section "Targets")
 WITHDRAWN = "fakeram_256x64"
-MACROS = {"fakeram7_256x32": 16, "fakeregfile_64x64": 4}
+# The dictionary's master is fakeram7_256x32 unless the layout's settings name another (DICT_MACRO);
+# a product on another master must hold none of fakeram7_256x32 either.
+DICT_MACRO = os.environ.get("DICT_MACRO") or "fakeram7_256x32"
+MACROS = {DICT_MACRO: 16, "fakeregfile_64x64": 4}
+REPLACED = [] if DICT_MACRO == "fakeram7_256x32" else ["fakeram7_256x32"]
 LATENCY_BOUND = 9
 PASS_THROUGH = 2
 THROUGHPUT_TARGET = 495
@@ -174,6 +178,9 @@ for stage, path in netlist_columns(NETLISTS):
     found = counts[WITHDRAWN] + (WITHDRAWN in modules)
     result(found == 0, "withdrawn shape", "%s: %d instances, %s" % (
         path, counts[WITHDRAWN], "a module definition" if WITHDRAWN in modules else "no definition"))
+    for name in REPLACED:
+        result(counts[name] + (name in modules) == 0, "replaced shape", "%s: %d instances of %s, %s" % (
+            path, counts[name], name, "a module definition" if name in modules else "no definition"))
     unknown = sorted(name for name in counts if name.startswith("fake") and name not in macros)
     result(not unknown, "macro views", "%s: %d memory masters without a LEF view%s" % (
         path, len(unknown), ": " + " ".join(unknown) if unknown else ""))
@@ -199,6 +206,10 @@ else:
         hits = sorted(name for name in names if WITHDRAWN in name.lower())
         result(not hits, "withdrawn shape", "%s: %d cells of %d named like %s%s" % (
             GDS, len(hits), len(names), WITHDRAWN, ": " + " ".join(hits) if hits else ""))
+        for replaced in REPLACED:
+            hits = sorted(name for name in names if replaced in name.lower())
+            result(not hits, "replaced shape", "%s: %d cells of %d named like %s%s" % (
+                GDS, len(hits), len(names), replaced, ": " + " ".join(hits) if hits else ""))
         shapes = {name: references[name] for name in MACROS}
         result(shapes == MACROS, "macro count", "%s: %s references, the specification's %s" % (
             GDS, ", ".join("%d %s" % (references[name], name) for name in MACROS),
@@ -222,7 +233,7 @@ else:
 say("")
 say("Macro shapes (size from the LEF views; instances in each netlist, references in the GDS)")
 say("%-20s %-16s %8s" % ("shape", "size um", "planned") + "".join(" %12s" % stage for stage, _ in columns))
-for name in sorted(set(macros) | set(MACROS)) + [WITHDRAWN]:
+for name in sorted(set(macros) | set(MACROS) | set(REPLACED)) + [WITHDRAWN]:
     size = "%.3f x %.3f" % macros[name][:2] if name in macros else ("withdrawn" if name == WITHDRAWN else "no view")
     say("%-20s %-16s %8d" % (name, size, MACROS.get(name, 0)) + "".join(" %12d" % counts[name] for _, counts in columns))
 say("")
@@ -301,7 +312,7 @@ if failures:
     say("CHECK release FAIL: %d items failed (%s)" % (len(failures), ", ".join(sorted(set(failures)))))
 else:
     say("CHECK release PASS: no %s in %d netlists and the GDS; %d memory instances; figures of %d bench runs" % (
-        WITHDRAWN, len(NETLISTS), len(instances), len(runs)))
+        " or ".join([WITHDRAWN] + REPLACED), len(NETLISTS), len(instances), len(runs)))
 os.makedirs(os.path.dirname(REPORT) or ".", exist_ok=True)
 with open(REPORT, "w") as report:
     report.write("\n".join(lines) + "\n")

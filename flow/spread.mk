@@ -8,8 +8,10 @@
 # sign-off's parasitics, with sign-off's reference registers, tells the wires from the timers.
 # make hold-spread [HS_LAYOUT=folder with final.odb] [HS_SIGNOFF=sign-off run folder]
 HS_LAYOUT = $(FLOW_DIR)
-HS_SIGNOFF = build/signoff/$(DESIGN)$(if $(filter narrow,$(LAYOUT)),_narrow)
+HS_SIGNOFF = build/signoff/$(DESIGN)$(if $(filter narrow parity,$(LAYOUT)),_$(LAYOUT))
 HS_DIR = $(FLOW_DIR)/hold-spread
+# sign-off's worst hold ends of each class that are timed; a layout's settings may take more than one
+HS_ENDS = 1
 
 # one timing session on the ends of sign-off's classes (flow/scripts/path_report.tcl, mode ends)
 # $(1) report, $(2) corners, $(3) SPEF, $(4) constraints, $(5) scan_en, $(6) port budgets, $(7) mode of the ends
@@ -25,7 +27,7 @@ endef
 hold-spread:
 	@mkdir -p $(HS_DIR)
 	@rm -f $(HS_DIR)/ends.tsv $(HS_DIR)/*.rpt $(HS_DIR)/spread.tsv
-	@python3 flow/scripts/hold_spread.py ends $(HS_SIGNOFF) $(HS_DIR)
+	@python3 flow/scripts/hold_spread.py ends $(HS_SIGNOFF) $(HS_DIR) $(HS_ENDS)
 	@for file in $(HS_LAYOUT)/final.odb $(HS_SIGNOFF)/parasitics/FF.spef; do \
 	    test -f $$file || { echo "hold-spread: FAIL: $$file is missing"; exit 1; }; done
 	$(call hold_spread_view,flow,SS FF,,$(SDC_FUNC),free,own,)
@@ -63,6 +65,9 @@ test-check-hold-margin: hold-spread
 # each bad input must stop it, for its reason: sign-off's tables without the scan class, a row that
 # can't be read, a missing SPEF, and an end that the flow's timer can't find (this one times the
 # layout in HS_LAYOUT); the good tables must pass the reading of the classes
+# With two ends a class, the tables with the budgets of the second ends' ports (copies of the first
+# ends' rows) must give two ends of each of the five classes; the tables as they are must stop at the
+# first port without a budget, and a count of 0 must stop it.
 HS_CASES = tests/cases/hold_spread
 HS_TEST_DIR = $(HS_DIR)/test
 test-hold-spread:
@@ -73,6 +78,34 @@ test-hold-spread:
 	@grep -q "classes beyond the five: lc_, apb_" $(HS_TEST_DIR)/good.log \
 	    || { cat $(HS_TEST_DIR)/good.log; echo "test-hold-spread: FAIL: the good tables did not give seven classes"; exit 1; }
 	@echo "test-hold-spread: good passed with seven classes"
+	@for mode in func shift; do \
+	    mkdir -p $(HS_TEST_DIR)/two/timing/$$mode/FF; \
+	    awk -F'\t' '{print} $$1 == "sdc" && $$2 == "set_input_delay" && $$6 == "-min" && $$NF == "ports:pt_in_data[403]" \
+	        {sub(/pt_in_data\[403\]$$/, "pt_in_data[406]"); print} \
+	        $$1 == "sdc" && $$2 == "set_input_delay" && $$6 == "-min" && $$NF == "ports:mc_data[245]" \
+	        {sub(/mc_data\[245\]$$/, "mc_data[11]"); print} \
+	        $$1 == "sdc" && $$2 == "set_output_delay" && $$6 == "-min" && $$NF == "ports:mc_ready" \
+	        {sub(/mc_ready$$/, "pt_out_data[68]"); print}' \
+	        $(HS_CASES)/signoff/timing/$$mode/FF/sta.tsv > $(HS_TEST_DIR)/two/timing/$$mode/FF/sta.tsv; \
+	done
+	@python3 flow/scripts/hold_spread.py ends $(HS_TEST_DIR)/two $(HS_TEST_DIR)/two/out 2 > $(HS_TEST_DIR)/two.log 2>&1 \
+	    || { cat $(HS_TEST_DIR)/two.log; echo "test-hold-spread: FAIL: the good tables failed with two ends a class"; exit 1; }
+	@for name in "SRAM pins" pt_in_ mc_ scan "register to register"; do \
+	    count=$$(awk -F'\t' -v name="$$name" '$$1 == name' $(HS_TEST_DIR)/two/out/ends.tsv | wc -l); \
+	    test "$$count" = 2 || { cat $(HS_TEST_DIR)/two.log; echo "test-hold-spread: FAIL: $$count ends of $$name, not 2"; exit 1; }; \
+	done
+	@echo "test-hold-spread: two ends a class passed with two ends of each of the five classes"
+	@for case in 2:"0 hold budgets of the input pt_in_data[406], not one" 0:"the count of ends a class is '0'"; do \
+	    count=$${case%%:*}; message=$${case#*:}; \
+	    echo "test-hold-spread: $$count ends a class on the tables as they are, expecting a failure"; \
+	    if python3 flow/scripts/hold_spread.py ends $(HS_CASES)/signoff $(HS_TEST_DIR)/count-$$count $$count \
+	        > $(HS_TEST_DIR)/count-$$count.log 2>&1; then \
+	        cat $(HS_TEST_DIR)/count-$$count.log; echo "test-hold-spread: FAIL: $$count ends a class passed"; exit 1; fi; \
+	    grep '^hold-spread: FAIL' $(HS_TEST_DIR)/count-$$count.log; \
+	    grep -qF -- "$$message" $(HS_TEST_DIR)/count-$$count.log \
+	        || { cat $(HS_TEST_DIR)/count-$$count.log; echo "test-hold-spread: FAIL: $$count ends failed for another reason"; exit 1; }; \
+	    echo "test-hold-spread: $$count ends a class failed as expected"; \
+	done
 	@for name in no-scan unread no-spef unknown-end; do \
 	    mkdir -p $(HS_TEST_DIR)/$$name/timing/func/FF $(HS_TEST_DIR)/$$name/timing/shift/FF $(HS_TEST_DIR)/$$name/parasitics; \
 	    cp $(HS_CASES)/signoff/timing/func/FF/sta.tsv $(HS_TEST_DIR)/$$name/timing/func/FF/sta.tsv; \
@@ -96,4 +129,4 @@ test-hold-spread:
 	        || { cat $(HS_TEST_DIR)/$$name.log; echo "test-hold-spread: FAIL: $$name failed for another reason"; exit 1; }; \
 	    echo "test-hold-spread: $$name failed as expected"; \
 	done
-	@echo "test-hold-spread: 5 passed, 0 failed"
+	@echo "test-hold-spread: 8 passed, 0 failed"

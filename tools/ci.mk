@@ -10,7 +10,7 @@ CI_LOGS = build/ci-logs
 CI_TAIL = 40
 CI_SUBMAKE = $(MAKE) --no-print-directory
 
-.PHONY: tools-check ci ci-layout-base ci-layout-narrow ci-function ci-eco-bench ci-bench-checks ci-checks
+.PHONY: tools-check ci ci-layout-base ci-layout-narrow ci-layout-parity ci-function ci-eco-bench ci-bench-checks ci-checks
 
 # run one side job: $(1) job, $(2) its commands (joined by &&, so that the first failure ends it)
 define ci_job
@@ -41,25 +41,31 @@ tools-check:
 	if [ -n "$$missing" ]; then echo "tools-check: FAIL: missing$$missing"; exit 1; fi; \
 	echo "tools-check: PASS: $(words $(TOOLS_SETTINGS) $(TOOLS_OTHERS)) tools"
 
-# six side jobs of one make -j, logs in CI_LOGS; after a failure no job starts
-# threads: the base's 8 and the derivative's 7 fill 15 cores; the ECO's benches run under nice
-# (eco/eco.mk) and wait while the machine is loaded
+# seven side jobs of one make -j, logs in CI_LOGS; after a failure no job starts
+# threads: the base's 8 and the narrow derivative's 7 fill 15 cores, so the parity derivative's 7 start
+# once the base is placed; the ECO's benches run under nice (eco/eco.mk) and wait while the machine is
+# loaded
 ci: tools-check
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@date +%s > $(CI_LOGS)/start
-	$(MAKE) eco-src
-	$(CI_SUBMAKE) -j 6 ci-layout-base ci-layout-narrow ci-eco-bench ci-function ci-bench-checks ci-checks
+	$(MAKE) eco-src parity-src
+	$(CI_SUBMAKE) -j 7 ci-layout-base ci-layout-narrow ci-layout-parity ci-eco-bench ci-function ci-bench-checks \
+	    ci-checks
 	@echo "ci: every job passed in $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s"
 
-# the jobs that start once both layouts are placed
-ci-function ci-bench-checks ci-checks: | ci-layout-base ci-layout-narrow
+# the jobs that start once the layouts are placed
+ci-function ci-bench-checks ci-checks: | ci-layout-base ci-layout-narrow ci-layout-parity
+ci-layout-parity: | ci-layout-base
 
 ci-layout-base:
 	$(call ci_job,layout-base,$(CI_SUBMAKE) -j 1 flow early check-floorplan)
 
 ci-layout-narrow:
 	$(call ci_job,layout-narrow,$(CI_SUBMAKE) -j 1 LAYOUT=narrow flow early check-floorplan)
+
+ci-layout-parity:
+	$(call ci_job,layout-parity,$(CI_SUBMAKE) -j 1 LAYOUT=parity flow early check-floorplan)
 
 ci-function:
 	$(call ci_job,function,\
@@ -68,14 +74,17 @@ ci-function:
 	    && signoff run signoff/$(DESIGN)_eco.toml --only $(CI_CONFIG_CHECKS) --out build/signoff/ci-eco -j 4 \
 	    && signoff run signoff/$(DESIGN)_eco_fast.toml --only $(CI_CONFIG_CHECKS) --out build/signoff/ci-eco-fast -j 4 \
 	    && signoff run $(NARROW_CONFIG) --only $(CI_CONFIG_CHECKS) --out build/signoff/ci-narrow -j 4 \
-	    && signoff run $(NARROW_FAST_CONFIG) --only $(CI_CONFIG_CHECKS) --out build/signoff/ci-narrow-fast -j 4)
+	    && signoff run $(NARROW_FAST_CONFIG) --only $(CI_CONFIG_CHECKS) --out build/signoff/ci-narrow-fast -j 4 \
+	    && signoff run $(PARITY_CONFIG) --only $(CI_FUNCTION) --out build/signoff/ci-parity -j 4 \
+	    && signoff run $(PARITY_FAST_CONFIG) --only $(CI_CONFIG_CHECKS) --out build/signoff/ci-parity-fast -j 4)
 
 # the ECO's two benches built side by side
 ci-eco-bench:
 	$(call ci_job,eco-bench,$(CI_SUBMAKE) -j 2 -O eco-bench eco-bench-base)
 
 ci-bench-checks:
-	$(call ci_job,bench-checks,$(CI_SUBMAKE) -j 1 model-check test-libset bench-contract test-base-sums)
+	$(call ci_job,bench-checks,$(CI_SUBMAKE) -j 1 model-check test-libset bench-contract test-base-sums \
+	    test-narrow-sums)
 
 # two at a time, so that test-range's bench build runs beside the rest
 ci-checks:

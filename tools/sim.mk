@@ -5,7 +5,9 @@ SIM_DIR = build/verif
 SIM_CELL_DIR = $(SIM_DIR)/cells
 SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELL_MODELS = $(SIM_CELL_DIR)/asap7_R.v $(SIM_CELL_DIR)/asap7_L.v $(SIM_CELL_DIR)/asap7_SL.v
-SIM_MACRO_MODELS = tb/macros/fakeram7_256x32.v tb/macros/fakeregfile_64x64.v
+# the dictionary's model: the parity derivative's settings name its own
+SIM_DICT_MODEL = tb/macros/fakeram7_256x32.v
+SIM_MACRO_MODELS = $(SIM_DICT_MODEL) tb/macros/fakeregfile_64x64.v
 
 # four states from X, cells without delays or timing checks
 SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --seed 1

@@ -58,7 +58,7 @@ write_register_record $out/registers.tsv
 
 # count cells by kind
 set cells [get_cells *]
-set macros [get_cells -filter "ref_name =~ fakeram7_256x32 || ref_name =~ fakeregfile_64x64" *]
+set macros [get_cells -filter "ref_name =~ fakeram7_* || ref_name =~ fakeregfile_64x64" *]
 set flops [get_cells -filter "ref_name =~ DFF* || ref_name =~ SDF*" *]
 set gates [get_cells -filter "ref_name =~ ICG*" *]
 set buffers [get_cells -filter "ref_name =~ BUF* || ref_name =~ INV* || ref_name =~ HB*" *]

@@ -60,9 +60,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# Derate the SRAMs by 10%, since the kit gives them a typical view only.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64}]
+# Derate the SRAMs by 10%, since the kit gives them a typical view only. The memory set holds one
+# dictionary macro, fakeram7_256x32, or fakeram7_256x34 in the parity derivative.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_* */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_* */fakeregfile_64x64}]
 
 # port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -48,7 +48,7 @@ Class of a hold buffer's path
     logic, to the timing ends (register and clock-gate data pins, SRAM input pins, output ports),
     and backward in the same way to the starts (register and SRAM outputs, input ports). A buffer
     counts once, in the first class of this list that it reaches:
-      1. into SRAM input pins (fakeram7_256x32, fakeregfile_64x64);
+      1. into SRAM input pins (the dictionary's macro, fakeregfile_64x64);
       2. from input ports, by port name: mc_, lc_, apb_, pt_in_, scan_in, others;
       3. scan stitching: a scan flop's SI pin or a scan_out port (shift-mode paths);
       4. into other output ports;
@@ -82,7 +82,8 @@ from concurrent.futures import ThreadPoolExecutor
 STAGES = ["floorplan", "pdn", "scan", "place", "cts", "groute", "route", "eco", "final"]
 STAGE_LOGS = {"place": "place.log", "cts": "cts.log", "groute": "route.log", "eco": "eco.log"}
 SUMMARY = "eco_summary.txt"
-MACRO_NAMES = {"fakeram7_256x32": "dictionary", "fakeregfile_64x64": "return buffer"}
+# the dictionary's master: fakeram7_256x32 unless the layout's settings name another (DICT_MACRO)
+MACRO_NAMES = {os.environ.get("DICT_MACRO") or "fakeram7_256x32": "dictionary", "fakeregfile_64x64": "return buffer"}
 PORT_GROUPS = ["mc_", "lc_", "apb_", "pt_in_", "scan_in"]
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 SPARE_PREFIX = "spare_"

@@ -124,7 +124,8 @@ proc stats {list} {
 
 set out [open $::env(CA_OUT) w]
 puts $out "clock_arrivals: $::env(CA_ODB) at $::env(CA_CORNER), [expr {[info exists ::env(CA_SPEF)] && $::env(CA_SPEF) ne {} ? "SPEF $::env(CA_SPEF)" : {wires estimated from placement}}]; core_clk rising, ps"
-foreach kind {registers {SRAM fakeram7_256x32} {SRAM fakeregfile_64x64}} {
+set dict_name [expr {[info exists ::env(DICT_MACRO)] && $::env(DICT_MACRO) ne "" ? $::env(DICT_MACRO) : "fakeram7_256x32"}]
+foreach kind [list registers "SRAM $dict_name" {SRAM fakeregfile_64x64}] {
     if {![dict exists $kinds $kind]} {
         puts "clock_arrivals: ERROR: no clock pin of kind $kind"
         exit 1

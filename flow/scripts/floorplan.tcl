@@ -37,13 +37,18 @@ puts $report [format "core %.3f x %.3f um, %.1f um2, utilisation %.1f%%" $width 
     [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # find the macros by master and hierarchy
-set dict_master [[ord::get_db] findMaster fakeram7_256x32]
+# The dictionary's master is fakeram7_256x32 unless the layout's settings name another (DICT_MACRO).
+set dict_name [expr {[info exists ::env(DICT_MACRO)] && $::env(DICT_MACRO) ne "" ? $::env(DICT_MACRO) : "fakeram7_256x32"}]
+set dict_master [[ord::get_db] findMaster $dict_name]
+if {$dict_master eq "NULL"} {
+    error "floorplan: no master $dict_name in the library set"
+}
 set rbuf_master [[ord::get_db] findMaster fakeregfile_64x64]
 set dict_width [expr {double([$dict_master getWidth]) / $dbu}]
 set dict_height [expr {double([$dict_master getHeight]) / $dbu}]
 set rbuf_width [expr {double([$rbuf_master getWidth]) / $dbu}]
 set rbuf_height [expr {double([$rbuf_master getHeight]) / $dbu}]
-foreach cell [get_cells -filter "ref_name == fakeram7_256x32" *] {
+foreach cell [get_cells -filter "ref_name == $dict_name" *] {
     set name [get_full_name $cell]
     if {![regexp $::env(DICT_LANE_RE) $name -> lane] || ![regexp $::env(DICT_BANK_RE) $name -> bank]} {
         error "floorplan: no lane and bank in the name of dictionary macro $name"
@@ -58,7 +63,7 @@ foreach cell [get_cells -filter "ref_name == fakeregfile_64x64" *] {
     set rbuf($index) $name
 }
 if {[array size dict] != 16 || [array size rbuf] != 4} {
-    error "floorplan: found [array size dict] dictionary and [array size rbuf] return-buffer macros, not 16 and 4"
+    error "floorplan: found [array size dict] dictionary ($dict_name) and [array size rbuf] return-buffer macros, not 16 and 4"
 }
 
 # check the vertical stack: bands, two macro rows and the centre band (DR-10)

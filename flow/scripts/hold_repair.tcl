@@ -1,16 +1,12 @@
-# Hold repair of a layout stage, on the kit's hold cells first where the layout's settings admit them
-#
-# The layout's dont-use list (LAYOUT_DONT_USE) bars every "xp" cell, and with the weak gates the kit's
-# hold cells HB1xp67 to HB4xp67, so that hold repair pads with BUFx2 (about 14 ps at FF for 0.073 um2,
-# where HB4xp67 gives about 35 ps for 0.102 um2). HOLD_CELLS names cells that hold repair alone may
-# use; setup repair and buffering keep the list as it is.
-# A hold repair pass takes one buffer for the whole pass, the best delay at FF for its area, and pads
-# an end only where setup at SS has room for that buffer's delay (HB4xp67 about 95 ps at SS, BUFx2
-# about 30 ps). A pass with the hold cells is therefore followed by one with the layout's list, for
-# the ends that the first left (the mc_data trunks' branches and fill registers, next to the
-# derivative's tightest setup). Each pass prints the cells that it added, by master, and the worst
-# hold slack after it.
-# Without HOLD_CELLS (the base layout) the stage makes its one repair as before.
+# Hold repair of a layout stage, on the kit's hold cells first
+
+# HOLD_CELLS frees the kit's hold cells, barred with every "xp" cell by the dont-use list, for hold
+# repair alone. Hold repair pads no end whose setup at SS has no room for the pad, and a hold cell is
+# slower there than the list's buffers, so a pass on the list follows for ends that still miss the
+# margin. Without -hold_missed_only that pass also pads ends that meet the margin narrowly, to keep
+# slack in hand (RSZ-9495): on release 1.5's layouts no end had missed the margin, and it padded only
+# such ends, on the global routes. HOLD_SECOND_MISSED_ONLY=1 gives it the option.
+# Without HOLD_CELLS the stage makes its one repair.
 
 namespace eval hold_repair {}
 
@@ -62,6 +58,11 @@ proc hold_repair::run {stage args} {
     set_dont_use $::env(HOLD_CELLS)
     report $stage "pass 1 (hold cells $::env(HOLD_CELLS))" $before
     set before [masters]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$args
-    report $stage "pass 2 (the layout's list)" $before
+    if {[info exists ::env(HOLD_SECOND_MISSED_ONLY)] && $::env(HOLD_SECOND_MISSED_ONLY) eq "1"} {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only {*}$args
+        report $stage "pass 2 (the layout's list, ends that missed the margin)" $before
+    } else {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$args
+        report $stage "pass 2 (the layout's list)" $before
+    }
 }

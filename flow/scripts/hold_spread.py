@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Hold spread by end class
 
-    python3 flow/scripts/hold_spread.py ends SIGNOFF_DIR OUT_DIR
+    python3 flow/scripts/hold_spread.py ends SIGNOFF_DIR OUT_DIR [COUNT]
     python3 flow/scripts/hold_spread.py table OUT_DIR
+
+COUNT: sign-off's worst hold ends of each class to time, 1 where not given.
 """
 import math
 import re
 import sys
 from pathlib import Path
 
-MACROS = ("fakeram7_256x32", "fakeregfile_64x64")
+# memory masters of sign-off's cell rows: every fake* cell, the dictionary's whichever it is
+MACRO_PREFIX = "fake"
 
 # classes in the order of the table; the first five must each have an end
 CLASSES = ["SRAM pins", "pt_in_", "mc_", "scan", "register to register", "lc_", "apb_"]
@@ -54,7 +57,7 @@ def signoff_table(table):
         elif kind == "cell":
             if len(fields) < 4:
                 fail(f"{where}: can't read the cell row: {chr(9).join(fields)[:160]}")
-            if fields[1] in MACROS:
+            if fields[1].startswith(MACRO_PREFIX):
                 macros.update(fields[3:])
         elif kind == "sdc" and len(fields) > 1 and fields[1] in ("set_input_delay", "set_output_delay") \
                 and "-min" in fields:
@@ -74,7 +77,7 @@ def signoff_table(table):
     if not holds:
         fail(f"{table} has no hold (min) slack rows")
     if not macros:
-        fail(f"{table} lists no instance of {' or '.join(MACROS)}")
+        fail(f"{table} lists no instance of a {MACRO_PREFIX}* memory")
     return holds, macros, budgets
 
 
@@ -97,9 +100,9 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def ends(signoff_dir, out_dir):
-    """The worst sign-off hold end of each class at FF, with the budgets of its ports."""
-    worst = {}
+def ends(signoff_dir, out_dir, count):
+    """Sign-off's worst count hold ends of each class at FF, each with the budgets of its ports."""
+    found_ends = {}
     for mode in ("func", "shift"):
         table = signoff_dir / "timing" / mode / "FF" / "sta.tsv"
         holds, macros, budgets = signoff_table(table)
@@ -110,29 +113,44 @@ def ends(signoff_dir, out_dir):
                 fail(f"{table}: no class takes the end {end} (from {start})")
             if (name in SHIFT_CLASSES) != (mode == "shift"):
                 continue
-            if name not in worst or slack < worst[name][0]:
-                ports = [(end, "output")] if "/" not in end else []
-                ports += [(start, "input")] if "/" not in start else []
-                items = []
-                for port, direction in ports:
-                    found = budgets.get((port, direction), [])
-                    if len(found) != 1:
-                        fail(f"{table}: {len(found)} hold budgets of the {direction} {port}, not one")
-                    clock, reference, delay = found[0]
-                    items.append(" ".join([tcl_word(port), direction, tcl_word(clock), tcl_word(reference or "-"),
-                                           f"{delay:.3f}"]))
-                worst[name] = (slack, mode, end, start, " ".join("{" + item + "}" for item in items))
+            found_ends.setdefault(name, []).append((slack, mode, end, start, table, budgets))
     for name in REQUIRED:
-        if name not in worst:
+        if name not in found_ends:
             mode = "shift" if name in SHIFT_CLASSES else "func"
             fail(f"no hold end of class {name} in {signoff_dir}/timing/{mode}/FF/sta.tsv")
+
+    # keep the worst ends of each class, one row for each end and start
+    worst = {}
+    for name, rows in found_ends.items():
+        kept = []
+        seen = set()
+        for slack, mode, end, start, table, budgets in sorted(rows, key=lambda row: row[0]):
+            if (end, start) in seen:
+                continue
+            seen.add((end, start))
+            ports = [(end, "output")] if "/" not in end else []
+            ports += [(start, "input")] if "/" not in start else []
+            items = []
+            for port, direction in ports:
+                budget = budgets.get((port, direction), [])
+                if len(budget) != 1:
+                    fail(f"{table}: {len(budget)} hold budgets of the {direction} {port}, not one")
+                clock, reference, delay = budget[0]
+                items.append(" ".join([tcl_word(port), direction, tcl_word(clock), tcl_word(reference or "-"),
+                                       f"{delay:.3f}"]))
+            kept.append((slack, mode, end, start, " ".join("{" + item + "}" for item in items)))
+            if len(kept) == count:
+                break
+        worst[name] = kept
     out_dir.mkdir(parents=True, exist_ok=True)
     with open(out_dir / "ends.tsv", "w") as out:
         for name in CLASSES:
-            if name in worst:
-                slack, mode, end, start, items = worst[name]
+            for slack, mode, end, start, items in worst.get(name, []):
                 out.write(f"{name}\t{mode}\t{end}\t{start}\t{slack:.3f}\t{items}\n")
-                print(f"hold-spread: sign-off's worst {name:<20} {slack:+7.2f} ps  {end} from {start} ({mode})")
+            if name in worst:
+                slack, mode, end, start, _ = worst[name][0]
+                print(f"hold-spread: sign-off's worst {name:<20} {slack:+7.2f} ps  {end} from {start} ({mode}); "
+                      f"{len(worst[name])} of {count} ends kept")
     extra = [name for name in CLASSES[5:] if name in worst]
     print(f"hold-spread: classes beyond the five: {', '.join(extra) if extra else 'none'}")
 
@@ -188,7 +206,12 @@ def table(out_dir):
         for line in [header] + lines:
             out.write("\t".join(line) + "\n")
             print("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
-    print("hold slack at FF in ps; spread = flow - sign-off, on sign-off's worst hold path of each class")
+    print("hold slack at FF in ps; spread = flow - sign-off, on sign-off's worst hold paths of each class")
+    for name in CLASSES:
+        taken = [(spread, line) for (spread, of), line in zip(spreads, lines) if of == name]
+        if taken:
+            spread, line = max(taken)
+            print(f"hold-spread: {name}: {len(taken)} ends, largest spread {spread:+.2f} ps at {line[1]} from {line[2]}")
 
     # name the ends whose worst path in the flow starts elsewhere
     worst = {(key[0], key[1]): (key[2], value) for key, value in view_slacks(out_dir / "flow.rpt", "end_worst").items()}
@@ -204,8 +227,11 @@ def table(out_dir):
 
 
 def main():
-    if len(sys.argv) == 4 and sys.argv[1] == "ends":
-        ends(Path(sys.argv[2]), Path(sys.argv[3]))
+    if len(sys.argv) in (4, 5) and sys.argv[1] == "ends":
+        count = sys.argv[4] if len(sys.argv) == 5 else "1"
+        if not re.fullmatch(r"[1-9][0-9]*", count):
+            fail(f"the count of ends a class is {count!r}, not a whole number from 1")
+        ends(Path(sys.argv[2]), Path(sys.argv[3]), int(count))
     elif len(sys.argv) == 3 and sys.argv[1] == "table":
         table(Path(sys.argv[2]))
     else:

@@ -65,6 +65,19 @@ foreach corner $opt(-corners) {
     }
 }
 
+# find a macro's model: -models lists folders that hold MACRO.v, or model files themselves
+proc model_of {models macro} {
+    foreach entry $models {
+        if {[file isdirectory $entry] && [file isfile $entry/$macro.v]} {
+            return $entry/$macro.v
+        }
+        if {[file tail $entry] eq "$macro.v"} {
+            return [need $entry]
+        }
+    }
+    fail "no model of $macro in $models"
+}
+
 # add the memory set
 foreach macro $opt(-macros) {
     lappend lef [need $kit/lef/$macro.lef]
@@ -72,7 +85,7 @@ foreach macro $opt(-macros) {
         lappend macro_libs($corner) [need $kit/lib/NLDM/$macro.lib]
     }
     if {$opt(-models) ne ""} {
-        lappend verilog [need $opt(-models)/$macro.v]
+        lappend verilog [model_of $opt(-models) $macro]
     }
 }
 

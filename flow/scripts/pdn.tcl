@@ -54,7 +54,8 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grids: M5 straps over the macros' M4 supply pins
-foreach master {fakeram7_256x32 fakeregfile_64x64} {
+set dict_name [expr {[info exists ::env(DICT_MACRO)] && $::env(DICT_MACRO) ne "" ? $::env(DICT_MACRO) : "fakeram7_256x32"}]
+foreach master [list $dict_name fakeregfile_64x64] {
     define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
         -halo [list $::env(PDN_MACRO_HALO_X) $::env(PDN_MACRO_HALO_Y) $::env(PDN_MACRO_HALO_X) $::env(PDN_MACRO_HALO_Y)]
     add_pdn_stripe -grid $master -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \

@@ -24,20 +24,21 @@ set cy0 [expr {[$core yMin] / $dbu}]
 set cy1 [expr {[$core yMax] / $dbu}]
 
 # macros by row and column
+set dict_name [expr {[info exists ::env(DICT_MACRO)] && $::env(DICT_MACRO) ne "" ? $::env(DICT_MACRO) : "fakeram7_256x32"}]
 set dict {}
 set rbuf {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set box [$inst getBBox]
     set item [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
-    if {$master eq "fakeram7_256x32"} {
+    if {$master eq $dict_name} {
         lappend dict $item
     } elseif {$master eq "fakeregfile_64x64"} {
         lappend rbuf $item
     }
 }
 if {[llength $dict] != 16 || [llength $rbuf] != 4} {
-    error "regions: found [llength $dict] dictionary and [llength $rbuf] return-buffer macros, not 16 and 4"
+    error "regions: found [llength $dict] dictionary ($dict_name) and [llength $rbuf] return-buffer macros, not 16 and 4"
 }
 set dict [lsort -real -index 0 $dict]
 set north_y0 [tcl::mathfunc::max {*}[lmap m $dict {lindex $m 1}]]

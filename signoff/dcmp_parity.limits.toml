@@ -1,0 +1,111 @@
+# Limits of the block dcmp with a parity-protected dictionary (the derivative on fakeram7_256x34),
+# 1.06 GHz grade: release 1.3's product with two parity bits on every dictionary word, laid out
+# anew in the first outline. Port names, clocks, modes and port budgets are the specification's,
+# as for the block in its first outline (signoff/dcmp.limits.toml). The 256x34 macro's full-
+# activity power is the 256x32's 1.8 mW scaled by its width, 34/32, rounded up to 0.01 mW.
+
+kind = "block"
+kit = "asap7"
+cells = 35000                     # about twice the 17,500 cells expected: 17,041 synthesised with the SP-8 change and the parity
+
+[limits]
+ir_drop_pct = 3                   # static drop per rail
+
+[routing]
+top_layer = "M7"                  # signals on M1 to M7
+top_supply_layer = "M9"           # M8 and M9 carry power
+
+[power]
+macro_mw.fakeram7_256x34 = 1.92   # per dictionary macro, full activity: 1.8 mW for 32 bits scaled to 34
+macro_mw.fakeregfile_64x64 = 2.4  # per return-buffer macro, full activity
+
+# Clocks. SS, 0.63 V, 100 C for setup with OCV; hold also at FF. Uncertainty [hold, setup].
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["apb_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["core_clk", "apb_clk"]
+modes = ["shift"]
+period_ns = 10.0                  # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.028]
+
+# Port budgets in functional mode, from the mean clock arrival. Drivers, loads and
+# shift-mode budgets are the specification's.
+[[timing.port]]
+name = ["mc_*"]                   # west: memory-controller input; mc_ready takes the edge's figure
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["lc_*"]                   # east: link-controller output; lc_ready takes the edge's figure
+modes = ["func"]
+output_ns = [0.0, 0.425]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["pt_in_*"]                # north: pass-through in
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["pt_out_*"]               # south: pass-through out
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["apb_*"]                  # east: APB on apb_clk
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Goals on figures that the bench prints (FIGURE NAME N): bench_NAME is the workload run's,
+# bench_max_NAME and bench_min_NAME range over every run.
+[[goal]]
+figure = "bench_lines_per_kcycle"       # workload: two-beat lines back to back; 99% of 8/16 lines per cycle
+min = 495
+
+[[goal]]
+figure = "bench_max_latency_cycles"     # each run's worst line: last input beat to first output beat, tag next, no stall
+max = 9
+
+[[goal]]
+figure = "bench_min_pt_latency_cycles"  # pass-through bus: exactly 2 cycles in every run
+min = 2
+
+[[goal]]
+figure = "bench_max_pt_latency_cycles"
+max = 2
+
+# Outline: the first outline's slot, 155.628 um wide and 111.780 um high, north and south the
+# long edges, so that the derivative takes release 1.3's place in the chip.
+[[goal]]
+figure = "die_width_um"
+min = 155.628
+
+[[goal]]
+figure = "die_width_um"
+max = 155.628
+
+[[goal]]
+figure = "die_height_um"
+min = 111.78
+
+[[goal]]
+figure = "die_height_um"
+max = 111.78
+
+# Hold that the block keeps for the chip: the chip's flat timing reads hold inside the block a few
+# ps worse than the block alone.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
