@@ -248,6 +248,7 @@ clean:
 # reference model and the committed vectors
 model-check:
 	python3 model/dcmp_model.py selftest
+	python3 model/dcmp_model.py selftest --parity
 	python3 model/dcmp_model.py check tests/cases
 
 # whole sign-off: every stage of the three layouts to GDS, the metal-only ECO on the base, the

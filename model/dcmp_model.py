@@ -98,8 +98,19 @@ def bank_row(address):
 
 # decoder
 
-def decode(line, one_beat, raw, region, regions, dictionary):
-    """Return (words, poison, total) for one line as the block receives it."""
+def decode(line, one_beat, raw, region, regions, dictionary, failures=None):
+    """Return (words, poison, total) for one line as the block receives it.
+
+    With failures (a list), dictionary holds the derivative's 34-bit stored
+    words: each failing read is appended as (pass, lane, address), and a line
+    with one is poisoned. A line poisoned by a decode error reads nothing.
+    """
+    def read(word_number, address):
+        stored = dictionary[address]
+        if failures is not None and not poison and word_fails(stored):
+            failures.append((word_number // 8, word_number % 8, address))
+        return stored & MASK32
+
     if one_beat:
         line &= MASK_BEAT
     enable, dregion = regions[region]
@@ -113,22 +124,67 @@ def decode(line, one_beat, raw, region, regions, dictionary):
         limit = BEAT_BITS if one_beat else LINE_BITS
         poison = total > limit or not enable
         words = []
-        for kind, offset in zip(types, offsets):
+        for number, (kind, offset) in enumerate(zip(types, offsets)):
             # bits above 511 read as zero
             code = field(line, offset, SIZE[kind])
             if kind == ZERO:
                 word = 0
             elif kind == FULL:
-                word = dictionary[dict_address(dregion, code)]
+                word = read(number, dict_address(dregion, code))
             elif kind == PARTIAL:
-                base = dictionary[dict_address(dregion, code & 0x3F)]
+                base = read(number, dict_address(dregion, code & 0x3F))
                 word = (base & 0xFFFFFF00) | (code >> 6)
             else:
                 word = code
             words.append(word)
+    if failures:
+        poison = True
     if poison:
         words = [0] * WORDS
     return words, bool(poison), total
+
+
+# parity option: the derivative's dictionary with two parity bits a word
+
+def parity_bits(data):
+    """Even parity of data[15:0] (bit 0) and of data[31:16] (bit 1)."""
+    low = bin(data & 0xFFFF).count("1") & 1
+    high = bin((data >> 16) & 0xFFFF).count("1") & 1
+    return low | (high << 1)
+
+
+def store_word(data, flip=0):
+    """The 34 bits that a load stores while PARITY_CONTROL.parity_flip is flip."""
+    return (data & MASK32) | ((parity_bits(data) ^ flip) << 32)
+
+
+def word_fails(stored):
+    """A read fails when either half and its parity bit have odd parity."""
+    return parity_bits(stored & MASK32) != (stored >> 32) & 3
+
+
+class ParityRegisters:
+    """STATUS.dict_parity, DICT_ERROR, PARITY_LINES and POISONED of the derivative."""
+
+    def __init__(self):
+        self.dict_parity = 0
+        self.dict_error = 0
+        self.parity_lines = 0
+        self.poisoned = 0
+
+    def cycle(self, failures, clear=False):
+        """One core cycle: the failing reads of one half, as (lane, address), and a STATUS write of bit 3."""
+        if failures and (not self.dict_parity or clear):
+            lane, address = min(failures)
+            self.dict_error = (lane << 9) | address
+        self.dict_parity = int(bool(failures) or (self.dict_parity and not clear))
+
+    def line(self, decode_poison, failures, clears=(False, False)):
+        """A line's two halves, half A first, then its count at E5, whether the return buffer takes it or not."""
+        for half in (0, 1):
+            self.cycle([(lane, address) for read_half, lane, address in failures if read_half == half], clears[half])
+        self.poisoned += int(bool(decode_poison or failures))
+        self.parity_lines += int(bool(failures))
 
 
 # input stage: beats into lines
@@ -925,13 +981,135 @@ def selftest():
     return 0 if failed == 0 else 1
 
 
+def parity_selftest():
+    """Checks of the parity option."""
+    passed = 0
+    failed = 0
+
+    def report(name, ok, detail=""):
+        nonlocal passed, failed
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+        print("selftest parity: %-40s %s%s" % (name, "ok" if ok else "FAIL", ("  " + detail) if detail else ""))
+        sys.stdout.flush()
+
+    tables = dictionaries()
+    first = tables["dict"]
+    regions = identity_regions()
+    rng = random.Random(16)
+
+    # stored word: even parity per half; any one flipped bit or flip value fails
+    words = [0, MASK32, 0x00010000, 0x00000001] + [rng.getrandbits(32) for _ in range(200)]
+    ok = all(not word_fails(store_word(word)) for word in words)
+    ok = ok and store_word(0x00010003) == 0x200010003 and store_word(0x00030001) == 0x100030001
+    ok = ok and all(word_fails(store_word(word, flip)) for word in words for flip in (1, 2, 3))
+    ok = ok and all(word_fails(store_word(word) ^ (1 << bit)) for word in words[:20] for bit in range(34))
+    report("one flipped bit of 34 fails", ok)
+    double = store_word(0x1234) ^ 0x3
+    report("two flipped bits in one half pass (parity's limit)", not word_fails(double))
+
+    # good stored words decode every set as the plain dictionary does
+    _, built = build_sets()
+    stored = {name: [store_word(word) for word in table] for name, table in tables.items()}
+    ok = True
+    for name, builder, table in built:
+        for line in builder.lines:
+            failures = []
+            plain = decode(line.line, line.one_beat, line.raw, line.region, builder.regions, tables[table])
+            checked = decode(line.line, line.one_beat, line.raw, line.region, builder.regions, stored[table], failures)
+            ok = ok and plain == checked and not failures
+    report("good parity decodes every set unchanged", ok)
+
+    # a bad word in region 3: every read that uses it fails, in its pass and lane
+    address = dict_address(3, 41)
+    dictionary = list(stored["dict"])
+    dictionary[address] = store_word(first[address], 1)
+    results = {}
+    for kind, code in (("full", 41), ("partial", 41 | (0x5A << 6))):
+        for number in (0, 7, 8, 15):
+            types = [ZERO] * WORDS
+            codes = [0] * WORDS
+            types[number] = FULL if kind == "full" else PARTIAL
+            codes[number] = code
+            failures = []
+            result = decode(encode(types, codes)[0], True, False, 3, regions, dictionary, failures)
+            results[(kind, number)] = (result[0] == [0] * WORDS and result[1], failures)
+    ok = all(results[(kind, number)] == (True, [(number // 8, number % 8, address)])
+             for kind in ("full", "partial") for number in (0, 7, 8, 15))
+    report("full and partial reads of a bad word fail", ok)
+
+    # zero and literal words, raw lines and decode-poisoned lines read nothing
+    failures = []
+    literal = decode(encode([LITERAL] * 8 + [ZERO] * 8, [41] * WORDS)[0], False, False, 3, regions, dictionary, failures)
+    raw = decode(pack_words([41] * WORDS), False, True, 3, regions, dictionary, failures)
+    disabled = [(r != 3, r) for r in range(REGIONS)]
+    decoded = decode(encode([FULL] * WORDS, [41] * WORDS)[0], True, False, 3, disabled, dictionary, failures)
+    ok = not failures and not literal[1] and not raw[1] and decoded[1]
+    report("zero, literal, raw and decode-poisoned lines unchecked", ok)
+
+    # DICT_ERROR: the lowest lane of one cycle, half A before half B
+    other = dict_address(3, 2)
+    dictionary[other] = store_word(first[other], 2)
+    types = [FULL] * WORDS
+    codes = [5] * WORDS
+    for number, code in ((3, 41), (6, 2), (10, 2), (12, 41)):
+        codes[number] = code
+    failures = []
+    decode(encode(types, codes)[0], True, False, 3, regions, dictionary, failures)
+    registers = ParityRegisters()
+    registers.line(False, failures)
+    ok = registers.dict_error == (3 << 9) | address and registers.dict_parity == 1
+    codes[3] = 5
+    failures = []
+    decode(encode(types, codes)[0], True, False, 3, regions, dictionary, failures)
+    registers = ParityRegisters()
+    registers.line(False, failures)
+    ok = ok and registers.dict_error == (6 << 9) | other
+    codes[6] = 5
+    failures = []
+    decode(encode(types, codes)[0], True, False, 3, regions, dictionary, failures)
+    registers = ParityRegisters()
+    registers.line(False, failures)
+    ok = ok and registers.dict_error == (2 << 9) | other and registers.parity_lines == 1
+    report("DICT_ERROR: lowest lane, half A first", ok)
+
+    # a clear in the cycle of a new failure records it and leaves dict_parity set (R16-5)
+    failures = [(0, 1, address), (1, 4, other)]
+    outcomes = []
+    for clears in ((False, False), (True, False), (False, True)):
+        registers = ParityRegisters()
+        registers.cycle([(0, other)])
+        registers.line(False, failures, clears)
+        outcomes.append((registers.dict_error, registers.dict_parity))
+    ok = outcomes == [(other, 1), ((1 << 9) | address, 1), ((4 << 9) | other, 1)]
+    registers = ParityRegisters()
+    registers.cycle([(0, other)])
+    registers.cycle([], True)
+    registers.line(False, [(0, 1, address)])
+    ok = ok and (registers.dict_error, registers.dict_parity) == ((1 << 9) | address, 1)
+    report("a clear meeting a failure records it", ok, str(outcomes))
+
+    # POISONED counts each line once, for either cause (R16-4)
+    registers = ParityRegisters()
+    registers.line(True, [])
+    registers.line(False, failures)
+    registers.line(False, [])
+    report("POISONED and PARITY_LINES count lines", (registers.poisoned, registers.parity_lines) == (2, 1))
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="dcmp reference model")
     commands = parser.add_subparsers(dest="command", required=True)
     vectors = commands.add_parser("vectors", help="write every vector file into OUTDIR")
     vectors.add_argument("outdir")
     commands.add_parser("offsets", help="print the code start enumeration")
-    commands.add_parser("selftest", help="run the model's own checks")
+    tests = commands.add_parser("selftest", help="run the model's own checks")
+    tests.add_argument("--parity", action="store_true", help="check the derivative's parity option instead")
     check = commands.add_parser("check", help="compare a vector folder with a fresh generation")
     check.add_argument("directory")
     arguments = parser.parse_args()
@@ -948,6 +1126,8 @@ def main():
             print("check: " + error)
         print("check: %d errors in %s" % (len(errors), arguments.directory))
         return 1 if errors else 0
+    if arguments.parity:
+        return parity_selftest()
     return selftest()
 
 
