@@ -107,3 +107,39 @@ dcmp_narrow_fast,setup_slack_ns,0.017773
 dcmp_narrow_fast,synth_cells,17041
 dcmp_narrow_fast,timed_endpoints,23602
 dcmp_narrow_fast,wire_length_um,316755
+dcmp_parity,bench_latency_cycles,8
+dcmp_parity,bench_lines_per_kcycle,500
+dcmp_parity,bench_pt_latency_cycles,2
+dcmp_parity,bench_workload_end_ns,36506
+dcmp_parity,bench_workload_start_ns,34305
+dcmp_parity,cell_area_um2,3866.32
+dcmp_parity,core_area_um2,16823.2
+dcmp_parity,die_area_um2,17396.1
+dcmp_parity,excepted_endpoints,308
+dcmp_parity,exceptions,8
+dcmp_parity,hold_slack_ns,0.011866
+dcmp_parity,max_delays_ns,0.943
+dcmp_parity,period_ns,0.943
+dcmp_parity,power_mw,131.288
+dcmp_parity,setup_slack_ns,0.092384
+dcmp_parity,synth_cells,17976
+dcmp_parity,timed_endpoints,24444
+dcmp_parity,wire_length_um,331836
+dcmp_parity_fast,bench_latency_cycles,8
+dcmp_parity_fast,bench_lines_per_kcycle,500
+dcmp_parity_fast,bench_pt_latency_cycles,2
+dcmp_parity_fast,bench_workload_end_ns,33161
+dcmp_parity_fast,bench_workload_start_ns,31133
+dcmp_parity_fast,cell_area_um2,3866.32
+dcmp_parity_fast,core_area_um2,16823.2
+dcmp_parity_fast,die_area_um2,17396.1
+dcmp_parity_fast,excepted_endpoints,308
+dcmp_parity_fast,exceptions,8
+dcmp_parity_fast,hold_slack_ns,0.011866
+dcmp_parity_fast,max_delays_ns,0.869
+dcmp_parity_fast,period_ns,0.869
+dcmp_parity_fast,power_mw,142.19
+dcmp_parity_fast,setup_slack_ns,0.018384
+dcmp_parity_fast,synth_cells,17976
+dcmp_parity_fast,timed_endpoints,24444
+dcmp_parity_fast,wire_length_um,331836
