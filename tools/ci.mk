@@ -42,8 +42,8 @@ tools-check:
 	echo "tools-check: PASS: $(words $(TOOLS_SETTINGS) $(TOOLS_OTHERS)) tools"
 
 # seven side jobs of one make -j, logs in CI_LOGS; after a failure no job starts
-# threads: the base's 8 and the narrow derivative's 7 fill 15 cores, so the parity derivative's 7 start
-# once the base is placed; the ECO's benches run under nice (eco/eco.mk) and wait while the machine is
+# threads: the three layouts' 8, 7 and 7 over 15 cores (the stages through placement use about 1.5
+# cores each on average); the ECO's benches run under nice (eco/eco.mk) and wait while the machine is
 # loaded
 ci: tools-check
 	@rm -rf $(CI_LOGS)
@@ -54,9 +54,9 @@ ci: tools-check
 	    ci-checks
 	@echo "ci: every job passed in $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s"
 
-# the jobs that start once the layouts are placed
-ci-function ci-bench-checks ci-checks: | ci-layout-base ci-layout-narrow ci-layout-parity
-ci-layout-parity: | ci-layout-base
+# the jobs that start once the base and the narrow derivative are placed; the parity derivative's
+# placement runs beside them
+ci-function ci-bench-checks ci-checks: | ci-layout-base ci-layout-narrow
 
 ci-layout-base:
 	$(call ci_job,layout-base,$(CI_SUBMAKE) -j 1 flow early check-floorplan)
