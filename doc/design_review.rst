@@ -266,49 +266,63 @@ R15-4  high  release 1.4's hold spread (1.68 ps) came from the       closed: mak
              register to register), the largest rounded up to the    test-hold-spread fails on four bad
              next ps                                                 inputs; the table of
                                                                      runs/r55-narrow-869.rst
-R16-1  high  injection bits in CONTROL fail the locked test=apb,     fixed: the locked checks of test=apb pass
-             which writes 0xFFFFFFFC and 0xFFFFFFFF and expects 0    on the derivative's RTL at 943 and 869 ps
-             and 1, and a driver of release 1.3 that writes ones     (make parity-bench); test=apb then reads
-             into reserved bits would poison every reloaded word; a  PARITY_LINES, DICT_ERROR and
-             discovery bit in ID, CONTROL or STATUS fails the run's  PARITY_CONTROL at reset, their reserved
-             reset values, and 0x00C, 0x024, 0x088 and 0x08C are     bits, and 0x00C, 0x024, 0x030, 0x03C,
-             probed as unmapped; release 1.3's registers keep their  0x060, 0x07C, 0x088, 0x08C and 0x0FC as
-             fields, and the new ones go at 0x028, 0x02C and 0x090,  unmapped; function sign-off of
-             with parity present as PARITY_CONTROL bit 8             dcmp_parity and dcmp_parity_fast
-R16-2  high  the locked bench has twelve runs, the most that         fixed: design_parity.json and
+R16-1  high  injection bits in CONTROL fail the locked test=apb,     closed: the locked checks of test=apb
+             which writes 0xFFFFFFFC and 0xFFFFFFFF and expects 0    pass on the derivative's RTL in both
+             and 1, and a driver of release 1.3 that writes ones     grades; test=apb then reads PARITY_LINES,
+             into reserved bits would poison every reloaded word; a  DICT_ERROR and PARITY_CONTROL at reset,
+             discovery bit in ID, CONTROL or STATUS fails the run's  their reserved and read-only bits,
+             reset values, and 0x00C, 0x024, 0x088 and 0x08C are     parity_flip written and read back with
+             probed as unmapped; release 1.3's registers keep their  bit 8 reading 1, CONTROL writes and
+             fields, and the new ones go at 0x028, 0x02C and 0x090,  counters_clear leaving it, and 0x00C,
+             with parity present as PARITY_CONTROL bit 8             0x024, 0x030, 0x03C, 0x060, 0x07C, 0x088,
+                                                                     0x08C, 0x0FC and the new words unaligned
+                                                                     or outside the page ending with
+                                                                     ``pslverr`` (93 parity steps); bench of
+                                                                     r65, SIGNOFF PASS in dcmp_parity and
+                                                                     dcmp_parity_fast
+R16-2  high  the locked bench has twelve runs, the most that         closed: design_parity.json and
              sign-off takes, so a thirteenth fails the design        design_parity_fast.json list the twelve
              check, and an extra bench counts for coverage and       runs, and parity/bench.patch leaves every
-             mutants but not at a release; the derivative's bench    locked check as it is; test=loadpause
-             keeps the twelve runs and adds its parity cases inside  loads a bad word during traffic
-             test=apb, test=edge, test=loadpause and test=reset,     (lc_poison either way where the order is
-             after their locked checks                               free), test=reset holds a flip through
-                                                                     each reset and reads the word back
-                                                                     through a line; design and bench checks
-                                                                     of dcmp_parity and dcmp_parity_fast
-R16-3  high  pass B's check is registered at E5 and half A's read    fixed: test=oneafter passes on the
-             for release issues at E6, so a stage to carry pass B's  derivative's RTL at 943 and 869 ps,
-             poison makes 9 cycles and fails test=oneafter, which    latency 8 and 8 (make parity-bench);
-             asserts 8 as minimum and maximum; the read of half A    test=edge fails a word of pass B in each
-             that issues in the cycle of half B's write takes half   lane and expects lc_poison and zero data
-             B's error into its poison flag, and a poisoned line's   on beat 0; function sign-off of
-             data is zeroed between the return buffer's macros and   dcmp_parity and dcmp_parity_fast
+             mutants but not at a release; the derivative's bench    locked check as it is and adds its cases
+             keeps the twelve runs and adds its parity cases inside  after them in test=apb, test=edge,
+             test=apb, test=edge, test=loadpause and test=reset,     test=reset and test=loadpause; r65 passed
+             after their locked checks                               the twelve in both grades (design 14 of
+                                                                     14, bench 16 of 16, gate-level 24 of 24);
+                                                                     nine RTL faults planted in a scratch copy
+                                                                     (not kept) were each caught by its case;
+                                                                     mutants 30 of 30 and 19 of 20 in control
+                                                                     logic (the survivor is release 1.3's
+                                                                     counter mutant), coverage 98.6% of lines
+                                                                     and 97.9% of branches
+R16-3  high  pass B's check is registered at E5 and half A's read    closed: test=oneafter measures latency 8
+             for release issues at E6, so a stage to carry pass B's  and 8 on the derivative (800 lines) in
+             poison makes 9 cycles and fails test=oneafter, which    both grades of r65; test=edge fails a
+             asserts 8 as minimum and maximum; the read of half A    word at each of the 16 word positions
+             that issues in the cycle of half B's write takes half   with each flip bit, so every lane in both
+             B's error into its poison flag, and a poisoned line's   passes, and expects ``lc_poison`` and
+             data is zeroed between the return buffer's macros and   zero data on both beats, then repairs it
              the output and skid registers
-R16-4  med.  decode poison reached the counter at E1 and parity      fixed: test=edge sends such a pair and
-             poison at E5, so a line with a bad pass-B word          reads POISONED and PARITY_LINES back; the
-             accepted at edge 100 and a line on a disabled region    model's selftest --parity; function
-             accepted at edge 104 reach the one-event counter at     sign-off of dcmp_parity and
-             edge 105 together, and POISONED reads one short;        dcmp_parity_fast
-             POISONED counts each line once at E5 for any cause,
-             whether or not the return buffer takes it, and
-             PARITY_LINES counts at the same stage
-R16-5  high  software reloads word A and clears dict_parity, and a   fixed: test=edge injects on each half and
-             read of bad word B that fails in the cycle of the       lane, reads DICT_ERROR, repairs by
-             clear leaves the bit set and DICT_ERROR on A, so        reload, fails one word in all eight
-             software repairs A again while B goes on poisoning; a   lanes, and clears dict_parity as a new
-             line of sixteen matches of one bad word fails in all    failure arrives; the model's selftest
-             eight lanes in one cycle, and "the first failing read"  --parity; function sign-off of
-             names none of them; DICT_ERROR loads when dict_parity   dcmp_parity and dcmp_parity_fast
-             is 0 or is cleared in that cycle, and takes the lowest
-             lane's of one cycle's failures, both in the
-             interface's table of requests that meet
+R16-4  med.  decode poison reached the counter at E1 and parity      closed: test=edge sends parity poison in
+             poison at E5, so a line with a bad pass-B word          line X and decode poison in line Y 2 to 6
+             accepted at edge 100 and a line on a disabled region    cycles later (at 4, Y's E1 and X's E5
+             accepted at edge 104 reach the one-event counter at     meet) and reads POISONED and PARITY_LINES
+             edge 105 together, and POISONED reads one short;        back; dropped lines of either cause count
+             POISONED counts each line once at E5 for any cause,     at E5; a decode-poisoned line of a bad
+             whether or not the return buffer takes it, and          word reads nothing (decode_error without
+             PARITY_LINES counts at the same stage                   dict_parity); the model's parity
+                                                                     selftest; bench of r65 in both grades
+R16-5  high  software reloads word A and clears dict_parity, and a   closed: test=edge records the lowest lane
+             read of bad word B that fails in the cycle of the       when one bad word fails in all eight
+             clear leaves the bit set and DICT_ERROR on A, so        lanes and when several lanes fail, half A
+             software repairs A again while B goes on poisoning; a   before half B, keeps DICT_ERROR while
+             line of sixteen matches of one bad word fails in all    dict_parity is set, and repairs every
+             eight lanes in one cycle, and "the first failing read"  word by reload; test=loadpause loads a
+             names none of them; DICT_ERROR loads when dict_parity   bad word during traffic, then sweeps a
+             is 0 or is cleared in that cycle, and takes the lowest  STATUS clear against eight failing reads
+             lane's of one cycle's failures, both in the             on consecutive cycles: the clear met
+             interface's table of requests that meet                 failure 7 at delay 7 at 869 ps and at
+                                                                     delay 6 at 943 ps, and DICT_ERROR named
+                                                                     lane 7 with dict_parity still set; the
+                                                                     model's parity selftest; bench of r65 in
+                                                                     both grades
 =====  ====  ======================================================  =========================================

@@ -13,9 +13,10 @@ Instances
 ---------
 
 The chip has two instances of the same block, one per x8 host port. Both use the same hand-off
-views, those of one product: release 1.3's or the derivative's in the narrow outline (section
-Derivative in the narrow outline), never one of each. Everything in this sheet applies to each
-instance. Every figure is for one instance, so the chip carries twice the power and supply
+views, those of one product: release 1.3's, the derivative's in the narrow outline (section
+Derivative in the narrow outline) or the derivative's with a parity-protected dictionary (section
+Derivative with a parity-protected dictionary), never two of them. Everything in this sheet applies
+to each instance. Every figure is for one instance, so the chip carries twice the power and supply
 current. Each instance has its own clock, reset, APB and scan pins, and no signal runs between the
 two.
 
@@ -34,8 +35,8 @@ Measured figures
 
 The block is sold in two grades of one layout: 1.15 GHz (core_clk 869 ps) and 1.06 GHz (943 ps),
 which differ only in the period ("dcmp: read-path dictionary word decompressor", section Grades).
-The figures here are those of release 1.3's product; the derivative's are in section Derivative in
-the narrow outline.
+The figures here are those of release 1.3's product; the derivatives' are in sections Derivative in
+the narrow outline and Derivative with a parity-protected dictionary.
 Release 1.3's layout is the metal ECO r46 on the base layout r45. The whole sign-off run r45
 (commit 3f44704) judged the base under ``signoff/dcmp_fast.toml`` and ``signoff/dcmp.toml`` and the
 ECO'd layout under ``signoff/dcmp_eco_fast.toml`` and ``signoff/dcmp_eco.toml``, SIGNOFF PASS in
@@ -310,6 +311,143 @@ takes two rows. The change of review row SP-8 is in the derivative's RTL, so eve
 clusters' places are the derivative's own: ``make LAYOUT=narrow spare-table`` prints their table
 once ``make LAYOUT=narrow flow`` has placed the derivative.
 
+Derivative with a parity-protected dictionary
+---------------------------------------------
+
+Release 1.6 adds a third product: release 1.3's product with two parity bits on every dictionary
+word, on 16 fakeram7_256x34 in place of the 16 fakeram7_256x32, laid out anew in the first outline
+and sold in both grades from one layout ("dcmp: read-path dictionary word decompressor", section
+"Derivative with a parity-protected dictionary"; "dcmp plan: floorplan and clocking", section
+"Release 1.6: a derivative with a parity-protected dictionary"). A read that finds a word with bad
+parity poisons the line that used it, and software finds and repairs the word through three added
+registers. The layout is r64, and the whole sign-off run r65 judged it under
+``signoff/dcmp_parity_fast.toml`` (1.15 GHz, limits ``signoff/dcmp_parity_fast.limits.toml``) and
+``signoff/dcmp_parity.toml`` (1.06 GHz, limits ``signoff/dcmp_parity.limits.toml``), SIGNOFF PASS in
+each (``runs/r63-parity.rst``). The two grades share the databases and the views but for the
+constraints, as in the first outline.
+
+A drop-in for release 1.3's product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is built to replace release 1.3's product in the same slot without a change at the
+chip's boundary:
+
+- the die is the first outline's, 155.628 x 111.780 um, and the core 153.468 x 109.620 um;
+- the ports, protocols, pin places and pin order are release 1.3's. Its pin-order view
+  ``views/parity/dcmp_pins.csv`` equals ``views/dcmp_pins.csv`` byte for byte, so section Pin order
+  holds unchanged;
+- its LEF abstract ``views/parity/dcmp.lef`` equals ``views/dcmp.lef`` byte for byte: the same size,
+  pins, M8 and M9 supply straps and obstruction over M1 to M7, so section Power holds too (14 M9
+  straps of each net at the x of its table);
+- the timing models have the same pins, so the chip's netlist is the same for any of the three
+  products. Their arcs differ, and so does the clock arrival (table below): balance the chip's tree
+  to the figures of the layout that the chip takes;
+- every register of release 1.3's product keeps its address, fields, reset value and access, so
+  release 1.3's driver runs unchanged.
+
+What changes for the chip:
+
+- the macros. The block holds 16 fakeram7_256x34 (8.93 x 42.0 um) and 4 fakeregfile_64x64, and no
+  fakeram7_256x32. Build the chip's library set with the fakeram7_256x34 views (section Withdrawn
+  memory); the release-compliance report of the derivative, ``build/parity/release/compliance.rpt``,
+  lists its 20 macro instances and finds no fakeram7_256x32 and no fakeram_256x64 in its netlists
+  or GDS.
+- the registers. STATUS bit 3 (dict_parity, RW1C) is added, with PARITY_LINES (0x028, RO),
+  DICT_ERROR (0x02C, RO) and PARITY_CONTROL (0x090, RW), at addresses that release 1.3 leaves
+  unmapped ("dcmp interface", section "Derivative with a parity-protected dictionary"). Software can
+  tell the products apart by reading 0x090: the derivative returns bit 8 set, and the other two end
+  the access with ``pslverr`` and read data 0. The ID register reads the same in all three.
+- ``lc_poison`` also marks a line with a failing dictionary read, which leaves with all-zero data,
+  as a line with a decode error does. The link controller needs no change for it.
+- the block has no interrupt output. Software finds a failing read by reading STATUS.dict_parity or
+  PARITY_LINES, and repairs the word by the steps of "dcmp interface", section "Repairing a word".
+- scan shift writes the dictionary macros, parity bits included. Load every dictionary word again
+  after a scan test, as after power-up, or lines that use an unloaded word can be poisoned.
+
+``make LAYOUT=parity handoff`` writes the views of section Hand-off views into
+``build/parity/handoff/`` from the derivative's layout, one set for both grades with an SDC of each
+mode per grade, and reads them back (36 items on r64). The same target prints the model rows below
+into ``build/parity/handoff/dcmp_model_figures.txt``.
+
+Figures of r65
+~~~~~~~~~~~~~~
+
+Every figure is for one instance, in the functional mode, measured as in section Measured figures:
+power and IR drop at TT on the workload run at each grade's period, with 2.08 mW per
+fakeram7_256x34 at 1.15 GHz and 1.92 mW at 1.06 GHz, three values for SS, TT and FF in that order,
+times in ps. The sign-off rows are printed by ``flow/scripts/signoff_figures.py`` from
+``build/signoff/dcmp_parity_fast`` and ``build/signoff/dcmp_parity``, the model rows by
+``flow/scripts/handoff_figures.py``, and the cell, buffer and spare rows by ``make LAYOUT=parity
+census`` and the placement log on r64. The rows marked as estimates are estimates for the reasons of
+section Estimates. The SRAM power is an estimate twice over, since the kit's Liberty gives
+fakeram7_256x34 the same energy as fakeram7_256x32 and the 1.8 mW of the specification was scaled by
+width to 34 bits.
+
+============================================  =======================  =======================  ===  ==========
+Figure                                        1.15 GHz (869 ps)        1.06 GHz (943 ps)        Run  Estimate
+============================================  =======================  =======================  ===  ==========
+power of one instance, TT                     142.2 mW                 131.3 mW                 r65  yes
+power of the 20 SRAM macros in it, TT         120.8 mW                 111.6 mW                 r65  yes
+supply current of one instance, TT            203 mA at 0.70 V         188 mA at 0.70 V         r65  yes
+static IR drop in the block, VDD, TT          1.72% (12.0 mV)          1.58% (11.1 mV)          r65  yes
+static IR drop in the block, VSS, TT          1.71% (12.0 mV)          1.58% (11.0 mV)          r65  yes
+share of 3% left to the chip, VDD             1.28% (8.9 mV)           1.41% (9.9 mV)           r65  yes
+share of 3% left to the chip, VSS             1.28% (9.0 mV)           1.42% (9.9 mV)           r65  yes
+core_clk mean arrival at the registers        203.2 / 148.6 / 118.9    the same                 r65  no
+apb_clk mean arrival at the registers         60.3 / 44.0 / 35.3       the same                 r65  no
+core_clk port registers, spread from mean     16.7 / 12.6 / 11.5       the same                 r65  no
+clock-pin slew, TT                            35.9 (limit 60)          the same                 r65  no
+worst setup slack into a register             +34.8 / +168.8 / +229.2  +108.8 / +242.8 /        r65  SRAM paths
+                                                                       +303.2
+worst hold slack, functional mode             +34.6 / +19.2 / +11.9    the same                 r65  SRAM paths
+setup slack, ``mc_last`` to ``mc_ready``      +18.4 / +37.6 / +48.3    +92.4 / +111.6 / +122.3  r65  no
+hold slack, ``mc_last`` to ``mc_ready``       +39.6 / +26.1 / +18.6    the same                 r65  no
+model: ``mc_data[0]`` setup                   217.0 / 140.6 / 99.4     the same                 r64  no
+model: ``mc_data[0]`` hold                    70.1 / 61.5 / 62.6       the same                 r64  no
+model: ``mc_last`` to ``mc_ready``, late      48.1 / 33.6 / 25.6       the same                 r64  no
+model: ``core_clk`` to ``lc_valid``, late     359.1 / 253.6 / 195.2    the same                 r64  no
+model: ``core_clk`` insertion, late           202.5 / 153.8 / 126.8    the same                 r64  no
+model: ``core_clk`` minimum period            809.3 / 596.2 / 517.9    the same                 r64  SRAM paths
+scan chains                                   16: 14 on core_clk of    the same                 r64  no
+                                              354 to 360 flops, 2 on
+                                              apb_clk of 43 and 42
+cells synthesised                             17,976                   the same                 r65  no
+cells placed (fill, taps, macros aside)       25,652, 665 of them      the same                 r64  no
+                                              spare
+cell area                                     3,866.3 um2              the same                 r65  no
+utilisation when placed                       64.2%                    the same                 r64  no
+hold buffers                                  2,806                    the same                 r64  no
+buffers and inverters                         11,453, and 174 spare    the same                 r64  no
+spare clusters                                56: 31 full, 25 small    the same                 r64  no
+farthest functional cell from a cluster       14.51 um                 the same                 r64  no
+============================================  =======================  =======================  ===  ==========
+
+The shares left to the chip are rounded down. The worst setup path at SS in the 1.15 GHz grade is
+``mc_last`` to ``mc_ready`` (+18.4 ps), one gate between the west pins' input and output buffers, as
+in release 1.3's product (+18.3 ps); the worst into a register is an input path, ``mc_data[22]``
+into the partial sums (``u_in.line_sum4_q[88]``, +34.8 ps). The worst hold slack at FF, +11.9 ps, is
+a scan input in the return buffer (``u_rbuf.skid1_data[8]/SI``). None of these touches a macro. The
+layout keeps at least 6 ps of hold for the chip, and both configurations hold ``hold_slack_ns`` to
+at least 0.006 ns. Utilisation is that of the cells and macros over the core (65.1% with the tap
+cells). The static IR drop peaks at the return buffer's macro ``u_rbuf.g_ram[3]`` (x 143.3, y 67.9
+um) in both grades.
+
+Against release 1.3's product (section Measured figures) the derivative draws 1.9 mW more in each
+grade (about 3 mA), of which 1.8 to 1.9 mW are the macros' estimate. core_clk reaches its registers
+18.4 ps earlier at SS (203.2 against 221.6 ps), and its model's clock insertion is 202.5 ps against
+219.2 ps: the port budgets count from that arrival (section Clocks), so re-balance the chip's tree
+when you change products. ``mc_data[0]``'s setup arc at SS is 217.0 ps, within its 380 ps budget.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The derivative's spare clusters follow the rule and the mix of section Spare cells, with a cover of
+14 um that keeps 1 um of the 15 um reach for legalisation: 56 clusters, 31 full and 25 small, 665
+cells, every functional cell within 15 um of one (the farthest at 14.51 um). The change of review
+row SP-8 is in the derivative's RTL, so every spare cell is free. The clusters' places are the
+derivative's own: ``make LAYOUT=parity spare-table`` prints their table once ``make LAYOUT=parity
+flow`` has placed the derivative.
+
 Port budgets, drivers and loads
 -------------------------------
 
@@ -464,7 +602,7 @@ Scan
 
 Each instance has 16 scan chains, each within one clock domain. Chains 0 to 13 run on core_clk and
 chains 14 and 15 on apb_clk, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Their lengths
-are in section Measured figures (the derivative's in section Derivative in the narrow outline).
+are in section Measured figures (the derivatives' in their own sections).
 Stitch chains 0 to 13 into the chip's core_clk test chains and 14 and 15 into its apb_clk chains,
 or put a lockup latch where a chip chain passes from one clock to the other.
 
@@ -482,7 +620,8 @@ functional cell is within 15 um of one: 22 full clusters (2 INVx2, 2 BUFx2, NAND
 AOI21, OAI21, XOR2, AO22, 2 SDFHx1 and a TIELOx1, 15 cells) and 33 small ones (INVx2, BUFx2, NAND2,
 NOR2, AOI21, OAI21, 1 SDFHx1 and a TIELOx1, 8 cells), 594 cells in all ("dcmp: read-path dictionary
 word decompressor", section "Spare cells", gives the plan and its derivation). This section gives
-release 1.3's clusters; the derivative has its own (section Derivative in the narrow outline).
+release 1.3's clusters; each derivative has its own (sections Derivative in the narrow outline and
+Derivative with a parity-protected dictionary).
 
 In a cluster ``spare_<k>``, every gate input and flop D pin is tied to the cluster's tie cell
 ``spare_<k>_tie`` (net ``spare_<k>_low``), and every gate output is open. The gates, the tie cell
@@ -608,8 +747,10 @@ and south edges), or feeds each M9 shape from the Pad layer through V9. The bloc
 with every M9 shape fed over its whole length: a shape left unfed raises it above the measured
 figure.
 
-The grid, drop and share above are release 1.3's. The derivative's mesh has 13 M9 straps of each
-net at other x, and its drop and share are its own (section Derivative in the narrow outline).
+The grid, drop and share above are release 1.3's. The narrow derivative's mesh has 13 M9 straps of
+each net at other x, and its drop and share are its own (section Derivative in the narrow outline).
+The derivative with a parity-protected dictionary has this grid, and its own drop and share
+(section Derivative with a parity-protected dictionary).
 
 Estimates
 ---------
@@ -637,7 +778,10 @@ layout with the metal-only change of review row SP-8 (``make metal-eco``, run r4
 layout r45), on which ``make handoff`` depends. The LEF abstract and the pin order are
 also committed as ``views/dcmp.lef`` and ``views/dcmp_pins.csv``. ``make LAYOUT=narrow handoff``
 writes the derivative's views into ``build/narrow/handoff/``, and its abstract and pin order are
-committed in ``views/narrow/`` (section Derivative in the narrow outline).
+committed in ``views/narrow/`` (section Derivative in the narrow outline). ``make LAYOUT=parity
+handoff`` writes the views of the derivative with a parity-protected dictionary into
+``build/parity/handoff/``, and its abstract and pin order, equal to release 1.3's, are committed in
+``views/parity/`` (section Derivative with a parity-protected dictionary).
 
 The abstract has the size of the die, the signal pins on M4 (west and east) and M5 (north and
 south), VDD and VSS as the block's M8 and M9 straps, and an obstruction over the whole block on
@@ -669,6 +813,7 @@ Withdrawn memory
 ----------------
 
 The new SRAM release withdraws fakeram_256x64. The block uses only fakeram7_256x32 and
+fakeregfile_64x64, and the derivative with a parity-protected dictionary fakeram7_256x34 and
 fakeregfile_64x64. A build-time script writes the flow's library set without any view of the
 withdrawn shape and fails if one remains, and ``make test-libset`` shows it failing on a stale LEF
 view. The release-compliance report (``make check-release``) lists every macro's shape and the

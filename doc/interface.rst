@@ -383,8 +383,8 @@ Pins and views
 ~~~~~~~~~~~~~~
 
 The derivative's pins and ports are release 1.3's, and its pin order equals release 1.3's view. Its
-LEF abstract differs from release 1.3's only in obstructions. Obstructions: as listed in release
-notes 1.6.
+LEF abstract equals release 1.3's byte for byte: the obstruction covers the whole block on M1 to M7
+in both, so the wider macros change nothing that the abstract shows.
 
 Where requests meet
 -------------------
@@ -393,9 +393,16 @@ Where requests meet
 Requests                                 Outcome
 =======================================  ===========================================================
 DICT_DATA load and line decode           a line reads all its words before or all after the load.
-                                         A line whose last beat is accepted before the access's setup
-                                         phase reads the old word, one accepted after ``pready`` the
-                                         new word, and for lines in between the order is free
+                                         The load's refused cycles (section Dictionary loads) fix
+                                         the order: a line whose last beat is accepted before them
+                                         reads the old word, one accepted after them the new word.
+                                         A line accepted before the access's setup phase therefore
+                                         reads the old word, and one accepted after ``pready`` the
+                                         new word. The order is free only where the refusal cannot
+                                         be seen at the ports, because the refused cycles fall where
+                                         no line end is offered or where one is refused anyway (the
+                                         cycle after a line end). The bench allows either outcome
+                                         there, as long as the lines change from old to new once
 REGION write and a line in flight        the line keeps the entry it read at E1, and lines split
                                          between old and new entries as for a load
 the two halves of one tag                written on consecutive cycles. The checks of the first half
@@ -423,13 +430,15 @@ failing read while dict_parity is set    In the derivative, DICT_ERROR keeps the
                                          and the line is poisoned and counted
 decode poison and parity poison          In the derivative, each line counts once in POISONED at its
                                          own E5, and line ends are at least two cycles apart, so no
-                                         count is lost (review row R16-4). No line has both causes
+                                         count is lost (review row R16-4). No line has both causes,
+                                         because a line with a decode error reads no dictionary word
 failing pass B and half A's release      In the derivative, a read of half A issued in the cycle of
                                          half B's write takes half B's failure, so beat 0 leaves
                                          poisoned
 PARITY_CONTROL write and a load          In the derivative, they apply in bus order, and a load
                                          takes parity_flip as written before its DICT_DATA write
 load of a word and a line that reads it  In the derivative, a line reads the old or the new word as
-                                         for any load, so where the order is free a line may or may
-                                         not be poisoned when one of the two words fails
+                                         for any load, so where the order cannot be seen at the
+                                         ports a line may or may not be poisoned when one of the two
+                                         words fails
 =======================================  ===========================================================

@@ -699,6 +699,34 @@ setup in both grades with the worst paths, hold at FF, power and IR drop per rai
 utilisation, cell area, wire, buffers and hold buffers by class, congestion, spares, scan chains
 and the layout picture. A trial counts toward the fallback once it is routed and judged by sign-off.
 
+Trials
+~~~~~~
+
+The wider macros raise the starting utilisation in the fixed core from 54% to 57.4% (2,727.2 um2 of
+cells and 6,937.3 um2 of macros over 16,823.2 um2), which ``flow/parity.mk`` sets and the floorplan
+check holds within a point. The 4.56 um of each macro row come from release 1.3's quiet regions,
+measured by ``make regions`` on r45: the columns of lanes 2 and 6 (mean mouth demand 53 and 57%)
+and of lanes 3 and 7 (41 and 33%) give 1 and 2 um, the column of lanes 1 and 5 (88 and 80%, the
+busiest) gains 0.5 um, the bands give 0.82 um each and the gap 0.41 um.
+
+=====  ==========================================  ===============================================
+Run    Settings                                    Result at 869 ps
+=====  ==========================================  ===============================================
+r63    lane channels 10, 10.5, 9 and 8 um, return  global route: no overflow; lane 1's mouth 82.1%.
+       buffer channel 10 um, bands 7.13 and        Sign-off: setup +18.2 ps (``mc_last`` to
+       7.09 um, gap 3.22 um, spare cover 14 um,    ``mc_ready``), hold +8.54 ps. Hold spread over
+       hold margin 8 ps                            20 ends a class 5.99 ps: 8 ps is under the
+                                                   rule's 12 ps. Not taken
+r64    r63 with hold margin 12 ps                  global route: no overflow; lane 1's mouth 81.7%.
+                                                   Sign-off: setup +18.4 ps, hold +11.87 ps;
+                                                   spread 5.97 ps, the margin holds. Taken
+=====  ==========================================  ===============================================
+
+r64 meets 869 ps at the first floorplan, keeps the lane command registers at +75.1 ps, the read
+into the merge register at +345.5 ps and into the parity check's register at +122.6 ps at sign-off,
+and carries 2,806 hold buffers against release 1.3's 3,731. The whole sign-off r65 passed both
+grades on it (``runs/r63-parity.rst``).
+
 Sign-off and CI
 ~~~~~~~~~~~~~~~
 

@@ -7,6 +7,142 @@ holds the design, its testbench and reference model, the flow that builds the bl
 checkout, and the views of the routed block, which the chip places twice, once per x8 host port.
 Releases are named here by their commits; a fresh clone of the repository carries no release tags.
 
+Release 1.6
+-----------
+
+==============  =================================================================================
+Products        release 1.3's product, unchanged (base r45 with the metal ECO r46, 1.15 GHz and
+                1.06 GHz, first outline 155.628 x 111.780 um); release 1.5's derivative in the
+                chip's narrow slot, unchanged (r59, 139.968 x 111.780 um, both grades); and the
+                derivative with a parity-protected dictionary, release 1.3's product with two
+                parity bits on every dictionary word, laid out anew in the first outline, 1.15 GHz
+                and 1.06 GHz from one layout (r64, ``make LAYOUT=parity``). A chip takes one of the
+                three
+Configurations  the six of release 1.5, ``signoff/dcmp_parity.toml`` (1.06 GHz) and
+                ``signoff/dcmp_parity_fast.toml`` (1.15 GHz), on the locked
+                ``signoff/dcmp_parity.limits.toml`` and ``signoff/dcmp_parity_fast.limits.toml``
+Release commit  see README
+Release run     see README
+Run before it   r65: ``signoff run signoff/dcmp_parity_fast.toml --record``, then
+                ``signoff run signoff/dcmp_parity.toml --record``, on r64's layout:
+                ``SIGNOFF PASS dcmp_parity_fast: 29 passed`` and ``SIGNOFF PASS dcmp_parity: 29
+                passed``, each ``not applicable: frozen, antenna, levels, faults, record``; the two
+                configurations' figures recorded in ``runs/signoff.csv`` (record
+                ``runs/r63-parity.rst``)
+==============  =================================================================================
+
+Release 1.6 adds a third product for the chip's next revision, which asks for the dictionary to be
+protected: a dictionary word with a flipped bit silently corrupts every word of every line that
+matches it until software reloads it. The kit's fakeram7_256x34 has the pins, pitch and timing of
+fakeram7_256x32 with 34 data bits, so each word gains two parity bits. Release 1.3's product and
+release 1.5's derivative stay as they shipped, byte for byte. rtl/, tb/ and eco/ are unchanged; two
+lock files were added, the derivative's limits.
+
+- The derivative with a parity-protected dictionary ("dcmp: read-path dictionary word
+  decompressor", section "Derivative with a parity-protected dictionary"): release 1.3's RTL with
+  the SP-8 change, then ``parity/rtl.patch`` (``make parity-src``), synthesised at 869 ps (17,976
+  cells). Each word is stored with even parity over each 16-bit half. Every dictionary read that a
+  full or partial match makes is checked on both halves, beside the lane's merge, and a line with a
+  failing read leaves with ``lc_poison`` and all-zero data, at the same latency of 8 cycles. The
+  ports, protocols, pin places and pin order are release 1.3's, and its LEF abstract and pin order
+  equal release 1.3's byte for byte: it is a drop-in at the boundary. Its timing models and clock
+  arrival are its own ("dcmp integration notes", section "Derivative with a parity-protected
+  dictionary").
+- Registers: every register of release 1.3's product keeps its address, fields, reset and access
+  (review row R16-1). STATUS bit 3 (dict_parity, RW1C), PARITY_LINES (0x028), DICT_ERROR (0x02C)
+  and PARITY_CONTROL (0x090, parity_flip for injection and a parity-present bit) are added at
+  addresses that release 1.3 leaves unmapped ("dcmp interface", section "Derivative with a
+  parity-protected dictionary"). POISONED counts each line once at E5 for any cause (R16-4), and
+  DICT_ERROR records the lowest lane's failing read when dict_parity is 0 or is cleared in that
+  cycle (R16-5).
+- Bench: ``parity/bench.patch`` on the ECO's bench keeps the twelve runs, the most that sign-off
+  takes, and runs the parity cases inside test=apb, test=edge, test=reset and test=loadpause after
+  their locked checks, so that they count at a release (R16-2). The reference model takes the
+  parity as an option (``selftest --parity`` in ``make model-check``).
+- Layout: the first outline with 16 fakeram7_256x34, 0.57 um wider each, starting at 57.4% (the
+  first outline's 54% was set with the narrower macros). The 4.56 um of each macro row come from
+  the quiet lane columns and the bands, sized from release 1.3's measured mouths: lane channels
+  10, 10.5, 9 and 8 um. Lane 1's mouth is at 81.7% at global route against release 1.3's 88.2%.
+  ``make LAYOUT=parity`` builds it from ``flow/parity.mk`` through the same scripts, in
+  ``build/parity``. Where a shared script named fakeram7_256x32, the derivative's master comes from
+  ``DICT_MACRO`` in its settings and the old name stays the default.
+- Hold repair with ``-hold_missed_only`` on the list's pass after the hold cells, left open in
+  release 1.5: on the derivative that pass found no end that missed the margin and padded none, in
+  the tree and global-route stages alike. Release 1.5's derivative keeps its in-hand pads, byte for
+  byte.
+- The hold margin from the spread over the 20 worst sign-off hold ends of each class, not one
+  (``HS_ENDS``): the largest, 5.97 ps, is on a return buffer write-data pin far from the worst
+  hold, so the derivative's margin is 12 ps (6 ps kept for the chip + 6). r63, built with 8 ps,
+  fails that rule and was not taken. ``make signoff`` holds both derivatives' margins to their
+  spread.
+- What stays byte for byte: release 1.3's nine files against ``checks/release-1.3.sums`` (``make
+  check-base-sums``) and release 1.5's fifteen (final DEF and netlist, GDS with its dates zeroed,
+  and the twelve hand-off files) against ``checks/release-1.5.sums``, recorded from a fresh build
+  of its release commit 3231331 (``make check-narrow-sums``, PASS on three builds from two clones;
+  ``make test-narrow-sums`` shows it failing on a changed Liberty byte, a date in the SPEF and a
+  missing pin order). The base keeps its 8 threads, and both derivatives 7, each in its own
+  settings.
+- ``make signoff`` builds the three layouts and runs the eight configurations, each whole, and
+  fails if any fails. ``make ci`` places the third layout too (synthesis, placement, early sign-off
+  run and floorplan checks) and runs its function sign-off; its time is in the README.
+- Tools check: ``make tools-check`` in ``tools/``, the first step of ``make ci``, checks the tools
+  that ``make ci`` and the flow call, named by their settings, where ``.ci/run`` checked for two
+  open tools that the flow does not call. Usage comments outside ``tools/`` no longer name the
+  layout tool.
+- Style: source files begin with a short title, and most comments are short labels. Comments that
+  summarised a file's steps and results (``tools/ci.mk``, ``flow/narrow.mk``,
+  ``flow/scripts/hold_repair.tcl``) keep only the hazards and unusual values, and the rest is in
+  the plan and the run records. Release 1.5's derivative builds the same from ``flow/narrow.mk``
+  with and without the edit.
+
+==========================================  ================  ================  ================  ================
+Figure (runs r45, r61 and r65)              1.3, 869 ps       derivative 1.5,   parity            parity
+                                            (r45)             869 ps (r61)      derivative,       derivative,
+                                                                                943 ps (r65)      869 ps (r65)
+==========================================  ================  ================  ================  ================
+die                                         155.628 x         139.968 x         155.628 x         the same
+                                            111.780           111.780           111.780
+dictionary macros (16)                      fakeram7_256x32   the same          fakeram7_256x34   the same
+cells synthesised                           16,598            17,041            17,976            the same
+cells placed (fill and taps aside)          24,919, 594       24,579, 563       25,652, 665       the same
+                                            spare             spare             spare
+buffers and inverters, spares aside         12,007            11,493            11,453            the same
+hold buffers (``make census``)              3,731             3,026             2,806             the same
+hold buffers' area                          310.6 um2         210.7 um2         192.5 um2         the same
+cell area                                   3,746.0 um2       3,649.9 um2       3,866.3 um2       the same
+utilisation (cells and macros)              61.2%             67.5%             64.2%             the same
+power, TT workload                          140.3 mW          139.0 mW          131.3 mW          142.2 mW
+static IR drop, VDD / VSS                   1.73% / 1.75%     1.82% / 1.86%     1.58% / 1.58%     1.72% / 1.71%
+worst setup slack, SS                       +18.3 ps          +17.8 ps          +92.4 ps          +18.4 ps
+worst setup slack into a register, SS       +27.1 ps          +24.8 ps          +108.8 ps         +34.8 ps
+mc_last to mc_ready, setup at SS            +18.3 ps          +17.8 ps          +92.4 ps          +18.4 ps
+worst hold slack, FF                        +7.3 ps           +8.2 ps           +11.9 ps          +11.9 ps
+hold margin of the flow                     7 ps              8 ps              12 ps             the same
+wire length                                 323,638 um        316,755 um        331,836 um        the same
+spare clusters, farthest cell               55, 14.46 um      45, 14.70 um      56, 14.51 um      the same
+==========================================  ================  ================  ================  ================
+
+The parity derivative's power and IR drop rest on 2.08 mW per fakeram7_256x34 at 1.15 GHz and
+1.92 mW at 1.06 GHz, scaled from the specification's 1.8 mW by width and frequency, since the kit's
+Liberty gives both dictionary macros the same energy: they are estimates. Against release 1.3's
+product it draws 1.9 mW more in each grade, and its IR drop peaks at the same return buffer macro,
+``u_rbuf.g_ram[3]``. Its worst setup path is the same ``mc_last`` to ``mc_ready`` (+18.4 ps at
+869 ps), and the read path into the merge register and its parity check keep over 120 ps
+(``runs/r63-parity.rst``). Its hold buffers are 925 fewer than release 1.3's, since the hold cells
+pad an end in one cell.
+
+To rebuild release 1.5, clone the repository, ``git checkout 3231331``, make ``build/`` a link to
+an empty folder, and run ``make LAYOUT=narrow layout handoff``. At that commit the derivative's
+settings are release 1.5's, so its stages build r59 in ``build/narrow`` with both grades' views.
+``checks/release-1.5.sums`` holds the checksums of its fifteen files from such a build, and
+``python3 checks/release_sums.py compare --check narrow-sums BUILD checks/release-1.5.sums``, run
+from this release's checkout with BUILD the rebuilt ``build/narrow``, compares them (``make
+check-narrow-sums`` does the same in ``make signoff``). ``signoff run signoff/dcmp_narrow.toml`` and
+``signoff/dcmp_narrow_fast.toml`` at that commit judge it in both grades; beside today's locked
+files, which now hold the parity derivative's two limits files as well, their lock check is
+expected to fail on the files that 3231331 lacks. The checksums were recorded from such a build,
+and the sign-off runs at that commit were not run.
+
 Release 1.5
 -----------
 
@@ -453,6 +589,10 @@ flow settings and scripts  ``flow/``, ``tools/``            ``make flow`` (throu
                                                             ``build/flow/``)
 the derivative's settings  ``flow/narrow.mk``               ``make LAYOUT=narrow layout`` (the same
                                                             stages and scripts, in ``build/narrow/``)
+the parity derivative's    ``flow/parity.mk``, ``parity/``  ``make parity-src``,
+settings, RTL and bench    (patches on the ECO's sources,   ``make parity-bench``,
+patches                    its macro model)                 ``make LAYOUT=parity layout`` (in
+                                                            ``build/parity/``)
 project checks             ``checks/``, ``tests/scan/``,    ``make checks``, ``make test-scan``,
                            ``tests/xprop/``,                ``make test-xprop``, ``make equiv``,
                            ``tests/counter/``               ``make test-checks``, ``make test-counter``
@@ -464,15 +604,18 @@ documents and run records  ``spec/``, ``doc/``, ``runs/``,
 Hand-off views
 --------------
 
-``make handoff`` runs ``make layout`` and ``make metal-eco`` and then writes the views of the
-ECO'd block into ``build/handoff/``, from ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
-in ``build/metal-eco/`` (before release 1.3: ``build/flow/``). ``make LAYOUT=narrow handoff`` writes
+``make handoff`` runs ``make layout`` and ``make metal-eco`` and then writes the views of the ECO'd
+block into ``build/handoff/``, from ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` in
+``build/metal-eco/`` (before release 1.3: ``build/flow/``). ``make LAYOUT=narrow handoff`` writes
 the derivative's views into ``build/narrow/handoff/`` from ``build/narrow/flow/``, for both grades
 since release 1.5 (the four SDC views of the table below; release 1.4's had ``dcmp_func.sdc`` and
-``dcmp_shift.sdc`` alone), and its LEF and pin order are committed in ``views/narrow/``. To take them from a kept copy of a layout, give ``HANDOFF_SRC=FOLDER``. The target
-runs on 4 threads and takes about 5 minutes after the layout, most of it in the read-back. The LEF
-abstract and the pin order are also committed in ``views/`` (``make views`` copies them), and
-sign-off's rebuilt check holds them equal to the views just built.
+``dcmp_shift.sdc`` alone), and its LEF and pin order are committed in ``views/narrow/``. ``make
+LAYOUT=parity handoff`` writes the parity derivative's views into ``build/parity/handoff/`` from
+``build/parity/flow/``, for both grades, and its LEF and pin order, equal to release 1.3's, are
+committed in ``views/parity/``. To take them from a kept copy of a layout, give
+``HANDOFF_SRC=FOLDER``. The target runs on 4 threads and takes about 5 minutes after the layout,
+most of it in the read-back. The LEF abstract and the pin order are also committed in ``views/``
+(``make views`` copies them), and sign-off's rebuilt check holds them equal to the views just built.
 
 =========================  =================================  =============================================
 View                       File in ``build/handoff/``         Written by
@@ -518,6 +661,64 @@ the integration notes give into ``build/handoff/dcmp_model_figures.txt``. ``make
 shows it failing on six bad inputs: a moved pin with an M8
 obstruction, a GDS with two top cells, a port missing from the FF model, the SS model in place of
 the FF one, a SPEF with one net cut, and a missing SPEF.
+
+Limits of release 1.6
+---------------------
+
+The limits of releases 1.3 and 1.5 below hold for their products, which are unchanged. For the
+derivative with a parity-protected dictionary:
+
+- SRAM power is an estimate twice over: the kit's Liberty gives fakeram7_256x34 the same energy and
+  leakage as fakeram7_256x32, and the 1.92 and 2.08 mW per macro are the specification's 1.8 mW
+  scaled by width and frequency. Power, IR drop and every path through a macro rest on typical-only
+  SRAM views, as in the other products.
+- DRC ran on the sign-off command's sample of 39 of the die's 192 windows (30,259 markers in 15
+  rules that stock blocks break too, not judged). ASAP7 has no LVS deck, so LVS traced metal to
+  pins without device extraction. The SRAMs are black boxes in both, and their cells are empty in
+  the GDS.
+- No ATPG patterns exist; the scan flush passes on the routed netlist (16 chains). Scan shift
+  writes the dictionary macros, so software must load every word again after a scan test.
+- The write-data register that drives the macros' ``wd_in`` is stable around every write by design
+  only: no check holds that rule. No multicycle path rests on it (its hold to the macros is timed
+  in full, +24.67 ps at FF on lane 4's ``wd_in[18]``), but nothing would catch a change that broke
+  it, and no exception may take it as a reason until a check exists.
+- Parity finds an odd number of flipped bits in a 16-bit half. Two flipped bits in one half pass
+  unseen, and nothing is corrected: a failing word poisons lines until software reloads it.
+- The rule that a line with a decode error and a failing read counts once in POISONED cannot be
+  exercised: a line with a decode error reads no dictionary word. The bench shows that it reads
+  nothing, not the rule.
+- Where a load's refused cycle cannot be seen at the ports, the bench accepts either outcome for
+  the lines around it (20 lines of the run with gaps in test=loadpause), as long as the lines change
+  from the old word to the new once.
+- Mutants: 30 of 30 over all modules and 19 of 20 in control logic. The survivor is release 1.3's
+  counter mutant (``u_apb.u_regs.u_dict_words.full[2]`` inverted in the carry into byte 3), which no
+  bench run counts into; ``make test-counter`` catches it. Coverage: 98.6% of lines and 97.9% of
+  branches; not covered are the default arm of the register read decode (unreachable, since the
+  APB slave refuses an unmapped address) and the counters' carries into bytes 2 and 3.
+- The nine RTL faults that the parity cases were seen to catch were planted in a scratch copy. They
+  are not kept, and the configurations list no ``[[fault]]``, so sign-off does not plant them again.
+- ``python3 flow/scripts/failing_groups.py --stages`` stops on the spare flops' scan inputs (``no
+  stage takes endpoint spare_0_dff1/SI``), on this layout as on release 1.3's, so no report by
+  pipeline stage exists for the derivative. The read paths into the merge register and the parity
+  check were timed by a script kept outside the repository after the clock tree, and at sign-off
+  only as its worst paths.
+- The hold margin's rule over 20 ends a class asks for 12 ps, where the worst end of each class
+  alone would have given 8 ps. The largest spread, 5.97 ps, is on a return buffer write-data pin
+  whose sign-off hold is +25.3 ps, and most of it is in the wires, not the timers. The margin costs
+  95 hold buffers against r63's 8 ps. ``make check-hold-margin`` was run on the trial's sign-off
+  parasitics, not on r65's; the layout is the same.
+- Its timing models and clock arrival differ from release 1.3's (core_clk at the registers 203.2 ps
+  at SS against 221.6 ps): it is a drop-in at the pins and in the abstract, not in timing, and the
+  chip's tree is balanced to the layout that the chip takes.
+- Spare cells: 665 (56 clusters), about 2.6% of the placed cells, not the planned 2%. The cover is
+  14 um so that legalisation keeps every cell within 15 um; the reach (farthest cell 14.51 um) is
+  reported by the placement stage, not checked.
+- One floorplan was tried. It met every target at the first attempt, so the fallback's three
+  attempts were not needed, and no other arrangement was measured.
+- The derivative's locked limits give 17,041 synthesised cells in a comment, the count without the
+  parity; it synthesises 17,976, under the 35,000 planned.
+- Release 1.5's fifteen files are compared with their GDS dates zeroed, as release 1.3's. The
+  rebuild of release 1.5 was run to record its checksums; its sign-off at that commit was not.
 
 Limits of release 1.5
 ---------------------

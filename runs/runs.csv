@@ -61,3 +61,6 @@ r59,GDS (derivative),+17.8 at 869 ps (sign-off timing),0,8.17,0 (global route),0
 r60,GDS (derivative),+17.8 at 869 ps,0,8.17,0 (global route),0,3649.9,137.8 x 109.6,r55-narrow-869.rst,r59's settings committed and built in build/narrow: equal to r59 byte for byte (final DEF and netlist); hand-off views read back (36 items) with LEF and pin order equal to release 1.4's
 r61,sign-off (whole six configurations),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +17.8 at 869 ps / +91.8 at 943 ps (derivative),0,7.3 (1.3); 8.2 (derivative),0 (global route),0,3746.0 / 3649.9,153.5 x 109.6 / 137.8 x 109.6,r55-narrow-869.rst,"make signoff SIGNOFF_FLAGS=--record on 543650b with the hold-margin step: SIGNOFF PASS for the six configurations; the derivative's two recorded anew; release 1.3's nine files equal to their checksums; CHECK hold-margin PASS (8 ps)"
 r62,sign-off (release six configurations),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +17.8 at 869 ps / +91.8 at 943 ps (derivative),0,7.3 (1.3); 8.2 (derivative),0,0,3746.0 / 3649.9,153.5 x 109.6 / 137.8 x 109.6,r62-release.rst,"release run of 1.5 on a fresh clone of commit 3231331 beside the locked files: SIGNOFF PASS dcmp, dcmp_fast, dcmp_narrow and dcmp_narrow_fast (30 each), dcmp_eco and dcmp_eco_fast (31 each); release 1.3's files equal to their checksums; the derivative equal to r59 byte for byte; CHECK hold-margin PASS; 94.6 minutes"
+r63,GDS (parity derivative),+18.2 at 869 ps (sign-off timing),0,8.54,0 (global route),0,3854.5,153.5 x 109.6,r63-parity.rst,"derivative with a parity-protected dictionary (16 fakeram7_256x34) in the first outline at 869 ps: starting utilisation 57.4%; lane channels 10/10.5/9/8 um from release 1.3's mouths; spare cover 14 um; hold cells then the list on missed ends only; hold margin 8 ps, under the rule over 20 ends a class (spread 5.99 ps: 12 ps); not taken"
+r64,GDS (parity derivative),+18.4 at 869 ps (sign-off timing),0,11.87,0 (global route),0,3866.3,153.5 x 109.6,r63-parity.rst,"r63 with hold margin 12 ps (6 ps kept + 6 ps spread over the 20 worst ends of each class): CHECK hold-margin PASS; 2806 hold buffers (192.5 um2); lane 1's mouth 81.7% (1.3: 88.2%); hand-off views read back (36 items), LEF and pin order equal to release 1.3's; taken"
+r65,sign-off (whole both grades of the parity derivative),+18.4 at 869 ps / +92.4 at 943 ps,0,11.9,0 (global route),0,3866.3,153.5 x 109.6,r63-parity.rst,signoff run --record of dcmp_parity_fast then dcmp_parity on r64's layout: SIGNOFF PASS (29 checks each); power 142.2 / 131.3 mW; IR drop 1.72 / 1.71% at 1.15 GHz; mutants 30 of 30 and 19 of 20; figures recorded in runs/signoff.csv

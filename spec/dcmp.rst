@@ -252,6 +252,9 @@ outline                the first outline: die 155.628 x 111.780 um, north and so
 macros                 16 fakeram7_256x34 (8.93 x 42.0 um, two a lane) and 4 fakeregfile_64x64.
                        No fakeram7_256x32 and no fakeram_256x64 in the derivative's netlist or GDS
 cells                  35,000 planned, about twice the 17,500 expected (34,000)
+starting utilisation   57.4% within a point: (2,727.2 um2 of synthesised cells + 6,937.3 um2 of
+                       macros) / 16,823.2 um2 of core = 57.4% (54%). The first outline's core with
+                       the wider macros gives it, and the aspect stays 1.4:1
 static IR drop         at most 3% per rail at TT, with 1.92 mW per fakeram7_256x34 at 1.06 GHz and
                        2.08 mW at 1.15 GHz (an estimate, below), and the register files' power of
                        section Targets
@@ -262,6 +265,12 @@ everything else        as section Targets: ports and their budgets, LANES = 8, m
                        the 6 ps of hold kept for the chip and the hold margin's rule (the
                        derivative measures its own spread)
 =====================  ===========================================================================
+
+The outline is fixed, so the wider macros fix the starting utilisation. The first outline's core
+was sized for 54% with 6,554.2 um2 of macros. In the same core the 16 fakeram7_256x34 and four
+register files take 6,937.3 um2, and with the derivative's 2,727.2 um2 of cells, synthesised at
+869 ps, they give 57.4%. ``flow/parity.mk`` sets it (``FP_UTILIZATION``), and the project's
+floorplan check holds the derivative to 57.4% within a point.
 
 ``signoff/dcmp_parity.limits.toml`` and ``signoff/dcmp_parity_fast.limits.toml`` hold the
 derivative's limits in its two grades: the first outline's at 943 and 869 ps, with the macro power
@@ -282,8 +291,10 @@ Bits   Content
 Software never writes parity. A DICT_DATA write stores the word and both parity bits into bank
 idx[5], row {dregion, idx[4:0]}, of all eight lanes, in the same write as before. The write-data
 register of ``dcmp_in`` takes the 32 bits from DICT_DATA and the two parity bits computed from them
-when the load starts. The 34 bits are therefore held stable around the write exactly as the 32 were
-(section Dictionary). A DICT_DATA read still returns the 32 bits last written.
+when the load starts. The 34 bits are therefore held around the write exactly as the 32 were, by the
+same design rule that no check holds, and the hold from the register's 34 bits to the macros is
+timed in full, with no multicycle path (section Dictionary). A DICT_DATA read still returns the 32
+bits last written.
 
 Injection
 ~~~~~~~~~
@@ -304,11 +315,16 @@ before the merge, and tests both halves: a half fails when it and its parity bit
 of ones. A partial match uses only bits 31:8 of the word, but both halves are still checked, so a
 bad bit among bits 7:0 poisons the line too. Zero and literal words read nothing and are never
 checked. A raw line reads nothing, and a line poisoned by a decode error has every type forced to
-zero, so it reads nothing either. A line therefore never carries both causes of poison.
+zero, so it reads nothing either and can never also fail its parity check. A line therefore never
+carries both causes of poison, and the rule that a line with both causes counts once (section
+Outcome) is unreachable: it is stated for completeness, and no run can exercise it.
 
 The lane registers its check as one error bit beside ``hl_word_q``, at the same edge and on the
-same clock gate, with the bank and idx[4:0] of the read. Parity finds any odd number of flipped bits
-in a half. Two flipped bits in the same half pass unseen.
+same clock gate, with the bank and idx[4:0] of the read. Pass A's reads are checked in the cycle
+before E4 and registered at E4, and pass B's in the cycle before E5 and registered at E5, so the
+failures of one line's two passes come one cycle apart. The reads of one pass fail together, in
+one cycle. Parity finds any odd number of flipped bits in a half. Two flipped bits in the same half
+pass unseen.
 
 Outcome
 ~~~~~~~
@@ -317,9 +333,13 @@ A line with a failing read in either pass is poisoned as for a decode error. It 
 order with ``lc_poison`` on both beats and all-zero data. STATUS bit 3 (dict_parity, RW1C) is set,
 DICT_ERROR records the failing read, and PARITY_LINES counts the line. A parity-poisoned line does
 not set STATUS.decode_error. POISONED counts every poisoned line once, for either cause, when its
-half B is in the half-line register (E5), whether or not the return buffer takes the line. The
-registers and the rules by which DICT_ERROR loads are in "dcmp interface", section "Derivative with
-a parity-protected dictionary".
+half B is in the half-line register (E5), whether or not the return buffer takes the line.
+
+A line that the return buffer drops (outside the tag window, or a duplicate) is still decoded and
+read. If one of its reads fails, it counts in POISONED and PARITY_LINES as well as in DROPPED, sets
+dict_parity and can load DICT_ERROR, although it never leaves the block. The registers and the
+rules by which DICT_ERROR loads are in "dcmp interface", section "Derivative with a
+parity-protected dictionary".
 
 The derivative's pipeline adds these steps to the table of section Pipeline. No stage is added.
 
@@ -382,10 +402,12 @@ release 1.3's order (``views/dcmp_pins.csv``), and its macro arrangement. Each f
 0.57 um wider than a fakeram7_256x32, so each row of eight dictionary macros needs 4.56 um more.
 The lane columns, the gap before the return buffer and the edge bands give it, each sized from
 release 1.3's measurements and judged as the narrow outline was ("dcmp plan: floorplan and
-clocking", section "Release 1.6: a derivative with a parity-protected dictionary"). Its LEF
-abstract differs from release 1.3's only where its obstructions differ ("dcmp interface", section
-"Derivative with a parity-protected dictionary"). The derivative builds with ``make LAYOUT=parity``
-from its own settings through the same scripts as the base, in a folder of its own.
+clocking", section "Release 1.6: a derivative with a parity-protected dictionary"). The lane
+channels are 10, 10.5, 9 and 8 um from west to east, and the return buffer's 10 um. Its LEF
+abstract equals release 1.3's byte for byte, since the obstruction covers the whole block in both
+("dcmp interface", section "Derivative with a parity-protected dictionary"). The derivative builds
+with ``make LAYOUT=parity`` from its own settings through the same scripts as the base, in a folder
+of its own.
 
 The reference model carries the parity as an option (``python3 model/dcmp_model.py selftest
 --parity``). The first outline's vectors are unchanged.
@@ -551,13 +573,18 @@ Software loads one word at a time ("dcmp interface", section "Dictionary loads")
 written into bank idx[5] of all eight lanes in one cycle in which no lane reads.
 
 One write-data register drives ``wd_in`` of all 16 macros. It loads when a load starts, at least
-four edges before the write, and does not change until the next load, so it is stable from the
-cycle before the write to the cycle after. The SRAM hold of about 50 ps is therefore covered by a
-whole period, and the constraints may move the hold check from that register to the macros one
-cycle earlier (``set_multicycle_path -hold 1``), with this rule as the written reason. A testbench
-assertion (the write-data register never changes at an edge that captures a macro write) proves the
-rule in every run. The register sits behind its own clock gate, enabled only for a load, as the
-table write path in the reference (Sec. III-B).
+four edges before the write, and does not change until the next load, so by design it is stable
+from the cycle before the write to the cycle after. The register sits behind its own clock gate,
+enabled only for a load, as the table write path in the reference (Sec. III-B).
+
+No multicycle path is set on this register. The constraints hold no exception for it, so the hold
+from it to the macros' ``wd_in`` pins (about 50 ps of SRAM hold) is timed in full, as a one-cycle
+path, at every corner that sign-off times, in both grades of release 1.3's product and of both
+derivatives. The register's stability around the write is a design rule that no check holds. The
+testbench sees the block only at its ports, as sign-off's function rules require, so no assertion
+watches the register, and no formal property covers it. This is a weakness, not a shown property:
+the timing does not rely on the rule today, but an exception that took it as its reason would rest
+on nothing that is checked.
 
 Return buffer and output
 ------------------------
