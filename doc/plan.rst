@@ -743,4 +743,15 @@ whose bench fails does not ship.
 
 CI places the third layout too (synthesis, placement, early sign-off run and floorplan checks) and
 runs the derivative's function sign-off with the lock and design checks, and it aims to stay near
-20 minutes.
+20 minutes. ``make ci`` first checks its tools (``make tools-check``), then runs seven jobs of one
+``make -j``, each logging to ``build/ci-logs/JOB.log`` and printing one line when it ends (with the
+last 40 lines of its log if it failed); after a failure no job starts, those running are waited
+for, and ``make ci`` fails. The three layouts through placement start together (8, 7 and 7
+threads: the stages through placement keep their threads busy only in parts, about 1.5 cores each
+on average), beside the ECO's two benches, whose builds run under nice and take the cores that the
+layouts leave. Once the base and the narrow derivative are placed, the function sign-off (-j 4)
+of ``dcmp`` and ``dcmp_parity`` with the lock and design checks of the other six, the model,
+library-set, contract and checksum checks, and the checks of the placed layouts run side by side.
+On commit dd322dd, with the parity layout waiting for the base, the base, the parity layout and the
+function job made the critical path (1,452 s beside two sign-off runs); with the three layouts
+together, 1,068 s on commit 18b5e54 and 1,097 s on 31ba6f7, each beside the release run.
