@@ -21,8 +21,12 @@ Products        release 1.3's product, unchanged (base r45 with the metal ECO r4
 Configurations  the six of release 1.5, ``signoff/dcmp_parity.toml`` (1.06 GHz) and
                 ``signoff/dcmp_parity_fast.toml`` (1.15 GHz), on the locked
                 ``signoff/dcmp_parity.limits.toml`` and ``signoff/dcmp_parity_fast.limits.toml``
-Release commit  see README
-Release run     see README
+Release commit  cf410a4
+Release run     r66: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of cf410a4 beside the
+                locked files, ``build/`` an empty link: ``SIGNOFF PASS`` for the eight
+                configurations (30 checks each, the ECO's two 31), release 1.3's and release 1.5's
+                files equal to their checksums, both derivatives' hold margins held to their spread
+                (8 and 12 ps), 173.7 minutes (record ``runs/r66-release.rst``)
 Run before it   r65: ``signoff run signoff/dcmp_parity_fast.toml --record``, then
                 ``signoff run signoff/dcmp_parity.toml --record``, on r64's layout:
                 ``SIGNOFF PASS dcmp_parity_fast: 29 passed`` and ``SIGNOFF PASS dcmp_parity: 29
@@ -84,7 +88,8 @@ lock files were added, the derivative's limits.
   settings.
 - ``make signoff`` builds the three layouts and runs the eight configurations, each whole, and
   fails if any fails. ``make ci`` places the third layout too (synthesis, placement, early sign-off
-  run and floorplan checks) and runs its function sign-off; its time is in the README.
+  run and floorplan checks) and runs its function sign-off; 17.8 and 18.3 minutes on clean clones
+  of 18b5e54 and 31ba6f7, beside the release run.
 - Tools check: ``make tools-check`` in ``tools/``, the first step of ``make ci``, checks the tools
   that ``make ci`` and the flow call, named by their settings, where ``.ci/run`` checked for two
   open tools that the flow does not call. Usage comments outside ``tools/`` no longer name the
@@ -705,8 +710,13 @@ derivative with a parity-protected dictionary:
 - The hold margin's rule over 20 ends a class asks for 12 ps, where the worst end of each class
   alone would have given 8 ps. The largest spread, 5.97 ps, is on a return buffer write-data pin
   whose sign-off hold is +25.3 ps, and most of it is in the wires, not the timers. The margin costs
-  95 hold buffers against r63's 8 ps. ``make check-hold-margin`` was run on the trial's sign-off
-  parasitics, not on r65's; the layout is the same.
+  95 hold buffers against r63's 8 ps. ``make check-hold-margin`` passed on the trial's sign-off
+  parasitics and on r65's 1.06 GHz run (the same layout), and the release run repeats it.
+- Release 1.5's derivative keeps its check on one end a class, so that it stays byte for byte. Read
+  over 20 ends a class on the release run's 1.06 GHz parasitics (``make LAYOUT=narrow hold-spread
+  HS_ENDS=20``, by hand), its largest spread is 3.20 ps, on lane 1's bank 1 ``addr_in[4]``, whose
+  sign-off hold is +23.3 ps: the 20-end rule would ask for 10 ps, against its 8 ps. Its worst hold
+  at sign-off, +8.2 ps, keeps the 6 ps goal in both grades.
 - Its timing models and clock arrival differ from release 1.3's (core_clk at the registers 203.2 ps
   at SS against 221.6 ps): it is a drop-in at the pins and in the abstract, not in timing, and the
   chip's tree is balanced to the layout that the chip takes.
