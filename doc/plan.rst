@@ -754,4 +754,5 @@ of ``dcmp`` and ``dcmp_parity`` with the lock and design checks of the other six
 library-set, contract and checksum checks, and the checks of the placed layouts run side by side.
 On commit dd322dd, with the parity layout waiting for the base, the base, the parity layout and the
 function job made the critical path (1,452 s beside two sign-off runs); with the three layouts
-together, 1,068 s on commit 18b5e54 and 1,097 s on 31ba6f7, each beside the release run.
+together, 1,068 s on commit 18b5e54 and 1,097 s on 31ba6f7, each beside the release run, and
+868 s on c8c83d5 with the machine otherwise idle.
