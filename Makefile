@@ -282,7 +282,7 @@ signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench parity-bench
 	$(MAKE) LAYOUT=narrow checks equiv test-xprop
 	$(MAKE) LAYOUT=narrow equiv EQUIV_NETLIST=build/narrow/flow/final.v
 	$(MAKE) LAYOUT=narrow test-scan SCAN_NETLIST=build/narrow/flow/final.v SCAN_REPORT=build/narrow/flow/scan_chains_cts.rpt
-	$(MAKE) LAYOUT=parity checks equiv test-xprop
+	$(MAKE) LAYOUT=parity checks test-checks-parity equiv test-xprop
 	$(MAKE) LAYOUT=parity equiv EQUIV_NETLIST=build/parity/flow/final.v
 	$(MAKE) LAYOUT=parity test-scan SCAN_NETLIST=build/parity/flow/final.v SCAN_REPORT=build/parity/flow/scan_chains_cts.rpt
 	@status=0; \

@@ -143,6 +143,25 @@ test-checks-narrow: place
 	@echo "test-checks: the floorplan check failed on each bad derivative floorplan, for the expected reason"
 endif
 
+# the floorplan check on the parity derivative's placed design, with its settings: lane 0's bank 0 on
+# the master that the derivative replaces (read with the derivative's LEFs and the kit's view of it)
+.PHONY: test-checks-parity
+ifneq ($(OUTLINE),parity)
+test-checks-parity:
+	@$(MAKE) --no-print-directory LAYOUT=parity test-checks-parity
+else
+test-checks-parity: place
+	@mkdir -p $(TEST_DIR)
+	sed -f $(CHECK_CASES)/floorplan_parity_master.sed $(FLOW_DIR)/placed.def > $(TEST_DIR)/floorplan-master.def
+	@mkdir -p $(TEST_DIR)/kit-master
+	{ cat $(KIT_DIR)/lef.list; echo $(KIT)/lef/fakeram7_256x32.lef; } > $(TEST_DIR)/kit-master/lef.list
+	$(call expect_failure,floorplan-master,KIT_DIR=$(TEST_DIR)/kit-master CHECK_DEF=$(TEST_DIR)/floorplan-master.def \
+	    $(CHECK_OPENROAD) checks/floorplan.tcl,\
+	    ^FAIL +macro count +fakeram7_256x34: 15 .target 16.,^FAIL +macro count +fakeram7_256x32: 1 .target 0.,\
+	    ^CHECK floorplan FAIL)
+	@echo "test-checks: the floorplan check failed on the parity derivative's bad floorplan, for the expected reason"
+endif
+
 # hand-off views of a small layout in tests/cases/checks/handoff, read back with its own constraints
 HANDOFF_CASE = $(CHECK_CASES)/handoff
 handoff_test = HANDOFF_DIR=$(TEST_DIR)/$(1)/views HANDOFF_SRC=$(TEST_DIR)/$(1)/layout HANDOFF_CHECK_DIR=$(TEST_DIR)/$(1)/check \

@@ -65,7 +65,7 @@ ci-layout-narrow:
 	$(call ci_job,layout-narrow,$(CI_SUBMAKE) -j 1 LAYOUT=narrow flow early check-floorplan)
 
 ci-layout-parity:
-	$(call ci_job,layout-parity,$(CI_SUBMAKE) -j 1 LAYOUT=parity flow early check-floorplan)
+	$(call ci_job,layout-parity,$(CI_SUBMAKE) -j 1 LAYOUT=parity flow early check-floorplan test-checks-parity)
 
 ci-function:
 	$(call ci_job,function,\
