@@ -707,7 +707,7 @@ cells and 6,937.3 um2 of macros over 16,823.2 um2), which ``flow/parity.mk`` set
 check holds within a point. The 4.56 um of each macro row come from release 1.3's quiet regions,
 measured by ``make regions`` on r45: the columns of lanes 2 and 6 (mean mouth demand 53 and 57%)
 and of lanes 3 and 7 (41 and 33%) give 1 and 2 um, the column of lanes 1 and 5 (88 and 80%, the
-busiest) gains 0.5 um, the bands give 0.82 um each and the gap 0.41 um.
+busiest) gains 0.5 um, the bands give 0.86 and 0.81 um (west, east) and the gap 0.40 um.
 
 =====  ==========================================  ===============================================
 Run    Settings                                    Result at 869 ps

@@ -91,8 +91,8 @@ lock files were added, the derivative's limits.
   run and floorplan checks) and runs its function sign-off; 17.8 and 18.3 minutes on clean clones
   of 18b5e54 and 31ba6f7, beside the release run.
 - Tools check: ``make tools-check`` in ``tools/``, the first step of ``make ci``, checks the tools
-  that ``make ci`` and the flow call, named by their settings, where ``.ci/run`` checked for two
-  open tools that the flow does not call. Usage comments outside ``tools/`` no longer name the
+  that ``make ci`` and the flow call, named by their settings, where ``.ci/run`` checked for yosys,
+  which nothing calls, and not for the four tools that ``make ci`` runs. Usage comments outside ``tools/`` no longer name the
   layout tool.
 - Style: source files begin with a short title, and most comments are short labels. Comments that
   summarised a file's steps and results (``tools/ci.mk``, ``flow/narrow.mk``,
@@ -123,7 +123,7 @@ worst setup slack into a register, SS       +27.1 ps          +24.8 ps          
 mc_last to mc_ready, setup at SS            +18.3 ps          +17.8 ps          +92.4 ps          +18.4 ps
 worst hold slack, FF                        +7.3 ps           +8.2 ps           +11.9 ps          +11.9 ps
 hold margin of the flow                     7 ps              8 ps              12 ps             the same
-wire length                                 323,638 um        316,755 um        331,836 um        the same
+wire length (1.3: the ECO'd layout r46)     323,638 um        316,755 um        331,836 um        the same
 spare clusters, farthest cell               55, 14.46 um      45, 14.70 um      56, 14.51 um      the same
 ==========================================  ================  ================  ================  ================
 
@@ -693,7 +693,8 @@ derivative with a parity-protected dictionary:
   exercised: a line with a decode error reads no dictionary word. The bench shows that it reads
   nothing, not the rule.
 - Where a load's refused cycle cannot be seen at the ports, the bench accepts either outcome for
-  the lines around it (20 lines of the run with gaps in test=loadpause), as long as the lines change
+  the lines around it (20 lines at 869 ps and 17 at 943 ps of the run with gaps in test=loadpause),
+  as long as the lines change
   from the old word to the new once.
 - Mutants: 30 of 30 over all modules and 19 of 20 in control logic. The survivor is release 1.3's
   counter mutant (``u_apb.u_regs.u_dict_words.full[2]`` inverted in the carry into byte 3), which no
@@ -703,15 +704,16 @@ derivative with a parity-protected dictionary:
 - The nine RTL faults that the parity cases were seen to catch were planted in a scratch copy. They
   are not kept, and the configurations list no ``[[fault]]``, so sign-off does not plant them again.
 - ``python3 flow/scripts/failing_groups.py --stages`` stops on the spare flops' scan inputs (``no
-  stage takes endpoint spare_0_dff1/SI``), on this layout as on release 1.3's, so no report by
+  stage takes endpoint spare_0_dff1/SI``) on this layout (not run again on the others), so no report by
   pipeline stage exists for the derivative. The read paths into the merge register and the parity
   check were timed by a script kept outside the repository after the clock tree, and at sign-off
   only as its worst paths.
 - The hold margin's rule over 20 ends a class asks for 12 ps, where the worst end of each class
   alone would have given 8 ps. The largest spread, 5.97 ps, is on a return buffer write-data pin
   whose sign-off hold is +25.3 ps, and most of it is in the wires, not the timers. The margin costs
-  95 hold buffers against r63's 8 ps. ``make check-hold-margin`` passed on the trial's sign-off
-  parasitics and on r65's 1.06 GHz run (the same layout), and the release run repeats it.
+  95 hold buffers against r63's 8 ps. ``make check-hold-margin`` passed on r65's 1.06 GHz run and
+  in the release run; on the trial's parasitics the spread gave the same 6 ps, its verdict line not
+  kept.
 - Release 1.5's derivative keeps its check on one end a class, so that it stays byte for byte. Read
   over 20 ends a class on the release run's 1.06 GHz parasitics (``make LAYOUT=narrow hold-spread
   HS_ENDS=20``, by hand), its largest spread is 3.20 ps, on lane 1's bank 1 ``addr_in[4]``, whose

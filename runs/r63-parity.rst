@@ -45,9 +45,9 @@ east band             7.90      39.1%               28.8%
 ====================  ========  ==================  ==============================
 
 The columns of lanes 2 and 3, the quietest mouths with the emptiest channels, give 1 and 2 um. Lane
-1's column, the busiest mouth, takes 0.5 um, as release 1.4 did. The edge bands give 0.82 um each
-and the gap 0.41 um, with the base's shares of the rest (``FP_WEST_SHARE`` and ``FP_EAST_SHARE``
-0.4). The lane channels become 10, 10.5, 9 and 8 um, the return buffer's channel stays 10 um, and
+1's column, the busiest mouth, takes 0.5 um, as release 1.4 did. The edge bands give 0.86 and
+0.81 um (west, east) and the gap 0.40 um (measured on the floorplans), with the base's shares of the
+rest (``FP_WEST_SHARE`` and ``FP_EAST_SHARE`` 0.4). The lane channels become 10, 10.5, 9 and 8 um, the return buffer's channel stays 10 um, and
 the floorplan of both trials has bands of 7.13 um (west) and 7.09 um (east) and a gap of 3.22 um.
 Pins equal ``views/dcmp_pins.csv``, and the floorplan check passes on the placed design.
 
@@ -91,8 +91,11 @@ r64's sign-off timing at 869 ps (``build/parity/so-t02``), below +20 ps by
       min hold       APB                                    39   12.8  u_apb.u_slave.hold_write/D
       min hold       macro read and merge                    7   13.6  g_lane[7].u_lane.u_bank1.u_ram/addr_in[6]
       min hold       header offsets (prefix sum)             8   13.9  u_hdr.lane_offset_q[56]/D
+      min hold       extractor                               8   15.4  u_extract.command_tag_q[0]/D
+      min hold       header, other                          73   15.4  u_hdr.extract_data_q[190]/D
       min hold       pass-through                           43   15.7  u_pt.g_byte[27].stage1_byte[5]/D
       min hold       input stage                             8   16.8  u_in.fill_low_q[200]/D
+      min output hold mc_last to mc_ready                    1   18.6  mc_ready (from mc_last)
 
 The three watched paths held. The read into the merge register keeps +367.3 ps in the flow after the
 tree (r45 rebuilt: +364.6 ps) and +345.5 ps at sign-off. The read into the parity check's register
@@ -192,9 +195,11 @@ flow part             6 ps                             6 ps
 The largest spread sits on a return buffer write-data pin far above the worst hold. The flow's timer
 on sign-off's wires reads +27.20 ps there on r63 against sign-off's +26.38 ps, so most of the spread
 is in the wires. On the worst end of each class alone the largest spread of r63 is +1.18 ps (scan),
-which would have allowed 8 ps. Over 20 ends a class the rule asks for 6 + 6 = 12 ps:
-``make LAYOUT=parity check-hold-margin HS_SIGNOFF=build/parity/so-t02`` gives ``CHECK hold-margin
-PASS`` on r64 (12 ps = 6 ps kept + 6). Hold does not depend on the period, so the spread was read on
+which would have allowed 8 ps. Over 20 ends a class the rule asks for 6 + 6 = 12 ps: on r64 the
+spread on ``build/parity/so-t02`` gave a flow part of 6 ps, and ``make LAYOUT=parity
+check-hold-margin`` on r65's 1.06 GHz run (``build/signoff/dcmp_parity``, the same layout) gave
+``CHECK hold-margin PASS: HOLD_MARGIN 12 ps = 6 ps kept + 6 ps`` (largest spread 5.97 ps); the
+verdict line of the run on ``so-t02`` was not kept. Hold does not depend on the period, so the spread was read on
 the 869 ps run's parasitics.
 
 Among the 20 worst SRAM-pin ends of r64 is ``u_in.dict_write_data_q[18]`` into lane 4's
@@ -207,7 +212,7 @@ Why r64 is taken
 Both trials meet 869 ps and keep more than the 6 ps of hold. r63 was laid out with 8 ps, which the
 rule over 20 ends a class does not allow. r64, with 12 ps, meets it, reads +11.87 ps of hold at FF
 against +8.54 ps, and keeps setup (+18.4 ps against +18.2 ps) and congestion (lane 1's mouth 81.7%).
-It costs 95 hold buffers and 11.8 um2. One floorplan was tried. Both trials met 869 ps and the 6 ps
+It costs 95 hold buffers (9.3 um2 of hold buffers; 11.8 um2 of cell area in all). One floorplan was tried. Both trials met 869 ps and the 6 ps
 of hold, so the fallback did not arise. r64's flow folder is ``build/parity/flow``, whose final DEF
 and netlist equal ``build/parity/t02/flow`` byte for byte. Its hand-off views (``make LAYOUT=parity
 handoff``) read back 36 items, and its LEF and pin order equal release 1.3's byte for byte.
@@ -286,8 +291,8 @@ into byte 3 of DICT_WORDS, which no bench run counts into (``make test-counter``
 
 What was not run or stays weak:
 
-- ``make check-hold-margin`` was run on the trial's sign-off parasitics (``build/parity/so-t02``),
-  not on r65's; the layout and its parasitics are the same.
+- ``make check-hold-margin`` ran on r65's 1.06 GHz parasitics (PASS, 12 ps = 6 + 6) and in the
+  release run; on the trial's (``build/parity/so-t02``) its verdict line was not kept.
 - ``python3 flow/scripts/failing_groups.py --stages`` stops on the spare flops' scan inputs
   (``no stage takes endpoint spare_0_dff1/SI``), as it must, so the read paths of the trials were
   timed by a script kept outside the repository after the tree, and at sign-off only through the
@@ -296,5 +301,11 @@ What was not run or stays weak:
   that stock blocks break too. LVS traced metal to pins without device extraction. The SRAMs are
   black boxes in both.
 - The nine RTL faults that the bench's parity cases were seen to catch were planted in a scratch
-  copy and are not kept.
+  copy and are not kept; the copy held ten switchable variants, one of them the unmodified RTL (all
+  runs pass on it). The faults and the runs that caught them: no "being cleared" term in the
+  DICT_ERROR load (loadpause); the highest lane recorded (edge); decode poison counted at E1 beside
+  parity at E5 (edge, POISONED one short); partial matches not checked (edge, loadpause); the flip
+  cleared by an APB reset (reset); the unread bank's stale word checked (edge, loadpause); only the
+  low half checked (apb, edge, reset, loadpause); DICT_ERROR not reset by a core reset (reset); pass
+  B's poison not carried to beat 0 (apb, edge, loadpause).
 - Power and IR drop of r63 were not measured.

@@ -91,8 +91,9 @@ and testbench compared; the parity derivative closed at 869 ps in the first outl
 grades from one layout (r64), its twelve bench runs carrying the parity cases (review rows R16-1 to
 R16-5, "Design review"), its second hold pass only on missed ends (none padded, where 1.5's padded
 592), its margin from the 20 worst ends of each class; release 1.3's product and release 1.5's
-derivative unchanged, byte for byte. No locked limit misstates the specification, and no item is
-pending.
+derivative unchanged, byte for byte (GDS with record dates zeroed). No locked limit misstates the
+specification (a comment in the parity limits gives a wrong synthesised count, 17,041 for 17,976),
+and no item is pending.
 
 "dcmp releases", sections "Limits of release 1.6" and those before it, list what is open: SRAM
 figures are estimates on typical-only views; DRC samples windows and ASAP7 has no device-level LVS
@@ -101,6 +102,6 @@ that no check holds (its hold is timed in full); the ECO's added bench run is an
 mutant in the counters survives; the spare cells are over the 2% planned; the worst path of every
 layout is mc_last to mc_ready, through the port buffers that sign-off asks for; the parity
 derivative's margin of 12 ps is set by a 6 ps spread on return-buffer write-data pins that hold
-+26 ps at sign-off; release 1.5's derivative, kept byte for byte, is still held to one end a class
++25.3 ps at sign-off; release 1.5's derivative, kept byte for byte, is still held to one end a class
 (over 20 it would ask for 10 ps against its 8, read by hand on the release run); and GDS files
 equal their checksums only with record dates zeroed.
