@@ -292,12 +292,14 @@ test-failing-groups:
 
 # the two grades' configurations differ only in the period (checks/grades.py), for each pair of
 # configurations: the 1.06 GHz grade's configuration and design file, then the 1.15 GHz grade's; the
-# base layout's pair, the metal-only ECO's and the derivative's (with its own limits files). A pair is
+# base layout's pair, the metal-only ECO's and each derivative's (with its own limits files). A pair is
 # added by one line: GRADE_PAIRS += SLOW.toml,SLOW.json,FAST.toml,FAST.json[,SLOW.limits,FAST.limits]
 GRADE_PAIRS = signoff/dcmp.toml,design.json,signoff/dcmp_fast.toml,design_fast.json
 GRADE_PAIRS += signoff/dcmp_eco.toml,design_eco.json,signoff/dcmp_eco_fast.toml,design_eco_fast.json
 GRADE_PAIRS += signoff/dcmp_narrow.toml,design_eco.json,signoff/dcmp_narrow_fast.toml,design_eco_fast.json,$\
     signoff/dcmp_narrow.limits.toml,signoff/dcmp_narrow_fast.limits.toml
+GRADE_PAIRS += signoff/dcmp_parity.toml,design_parity.json,signoff/dcmp_parity_fast.toml,design_parity_fast.json,$\
+    signoff/dcmp_parity.limits.toml,signoff/dcmp_parity_fast.limits.toml
 GRADES_CHECK = $(CHECK_PYTHON) checks/grades.py $(foreach pair,$(GRADE_PAIRS),--pair $(pair))
 .PHONY: check-grades test-check-grades
 check-grades:
