@@ -266,7 +266,7 @@ PARITY_CONFIG = signoff/$(DESIGN)_parity.toml
 PARITY_FAST_CONFIG = signoff/$(DESIGN)_parity_fast.toml
 PARITY_FAST_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
 ALL_SIGNOFF_CONFIGS = $(SIGNOFF_CONFIGS) $(NARROW_CONFIG) $(NARROW_FAST_CONFIG) $(PARITY_CONFIG) $(PARITY_FAST_CONFIG)
-signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench parity-bench
+signoff: layout metal-eco eco-src eco-synth handoff bench eco-bench parity-bench parity-bench-contract
 	$(MAKE) check-base-sums
 	$(MAKE) LAYOUT=narrow layout handoff
 	$(MAKE) check-narrow-sums

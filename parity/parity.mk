@@ -76,3 +76,18 @@ parity-bench: $(PARITY_BENCH_DIR)/Vdcmp_tb
 	done; \
 	echo "parity-bench: $$((runs - failed)) of $$runs runs passed on the derivative, $$failed failed"; \
 	test $$runs -gt 0 -a $$failed -eq 0
+
+# the input contract check of the derivative's bench must fail, alone, on test=stale (as make
+# bench-contract on the base's bench)
+.PHONY: parity-bench-contract
+parity-bench-contract: $(PARITY_BENCH_DIR)/Vdcmp_tb
+	@$(PARITY_BENCH_DIR)/Vdcmp_tb +test=stale +period_ns=$(BENCH_PERIOD_NS) > $(PARITY_BENCH_DIR)/stale.log 2>&1; \
+	errors=$$(grep -c '^ERROR ' $(PARITY_BENCH_DIR)/stale.log); \
+	if grep -q '^BENCH FAIL' $(PARITY_BENCH_DIR)/stale.log && [ "$$errors" -eq 1 ] \
+	    && grep -q '^ERROR 1 .*contract: mc_valid is high on the third edge of a core reset' $(PARITY_BENCH_DIR)/stale.log; then \
+	    grep '^stale:' $(PARITY_BENCH_DIR)/stale.log; \
+	    echo "parity-bench-contract: pass: the contract check failed on the held beat, and nothing else failed"; \
+	else \
+	    tail -n 20 $(PARITY_BENCH_DIR)/stale.log; \
+	    echo "parity-bench-contract: FAIL: test=stale did not fail on the contract check alone ($$errors errors)"; exit 1; \
+	fi
