@@ -267,7 +267,8 @@ test-signoff-figures:
 
 # the grouping of endpoints (flow/scripts/failing_groups.py): a good table passes with its three
 # groups below 0; an endpoint that no group takes and a row that can't be read each stop it, and stop
-# its grouping by stage (--stages), which also stops on a missing hold table
+# its grouping by stage (--stages), which passes on tables with a spare flop's scan input and stops
+# on a missing hold table and on a stage without endpoints
 GROUPS_CASE = $(CHECK_CASES)/groups
 .PHONY: test-failing-groups
 test-failing-groups:
@@ -277,9 +278,14 @@ test-failing-groups:
 	@grep -q "^failing_groups: 3 endpoint checks below +0.0 ps over 1 tables" $(TEST_DIR)/groups-good.log \
 	    || { cat $(TEST_DIR)/groups-good.log; echo "test-failing-groups: FAIL: the good table did not give 3 checks"; exit 1; }
 	@echo "test-failing-groups: good passed with 3 checks below 0"
+	@python3 flow/scripts/failing_groups.py --stages $(GROUPS_CASE)/stagesgood > $(TEST_DIR)/groups-stagesgood.log 2>&1 \
+	    || { cat $(TEST_DIR)/groups-stagesgood.log; echo "test-failing-groups: FAIL: the good stage tables failed"; exit 1; }
+	@grep -q "^hold spare cells  *+11.9  spare_0_dff1/SI" $(TEST_DIR)/groups-stagesgood.log \
+	    || { cat $(TEST_DIR)/groups-stagesgood.log; echo "test-failing-groups: FAIL: the spare flop's scan input was not in its group"; exit 1; }
+	@echo "test-failing-groups: stages/stagesgood passed with the spare cells' scan input in their group"
 	@for case in stray:"no group takes endpoint u_spare.q_reg/D" unread:"can't read: slack" \
 	    stages/stray:"no stage takes endpoint u_spare.q_reg/D" stages/unread:"can't read: slack" \
-	    stages/good:"good/func/FF/sta.tsv is missing"; do \
+	    stages/good:"good/func/FF/sta.tsv is missing" stages/stagesmissing:"resets               missing"; do \
 	    name=$${case%%:*}; message=$${case#*:}; table=$${name#stages/}; \
 	    if [ "$$name" = "$$table" ]; then flags=""; else flags="--stages"; fi; \
 	    if python3 flow/scripts/failing_groups.py $$flags $(GROUPS_CASE)/$$table > $(TEST_DIR)/groups-$${name/\//-}.log 2>&1; then \
@@ -288,7 +294,7 @@ test-failing-groups:
 	        || { cat $(TEST_DIR)/groups-$${name/\//-}.log; echo "test-failing-groups: FAIL: $$name failed for another reason"; exit 1; }; \
 	    echo "test-failing-groups: $$name failed as expected: $$message"; \
 	done
-	@echo "test-failing-groups: 6 passed, 0 failed"
+	@echo "test-failing-groups: 8 passed, 0 failed"
 
 # the two grades' configurations differ only in the period (checks/grades.py), for each pair of
 # configurations: the 1.06 GHz grade's configuration and design file, then the 1.15 GHz grade's; the

@@ -18,7 +18,8 @@ hold (min) checks; a period's change moves setup alone. Setup rows include the c
 Sorts every endpoint of the functional mode into a pipeline stage of the plan and prints the worst
 setup at SS and the worst hold at FF of each stage, with its path (TIMING_DIR is
 build/signoff/dcmp/timing by default). A stage without a setup endpoint is reported as missing and
-makes it exit 1: it is never reported as met.
+makes it exit 1: it is never reported as met. The spare cells (spare_*, scan inputs of the spare
+flops where a layout stitches them) are a group of their own, which may be empty.
 
 A missing table, a row that can't be read, a table without rows of the checks read, or an endpoint
 that no group or stage takes stops it with an error: an endpoint is never left out.
@@ -66,7 +67,11 @@ STAGES = [
     ("APB", lambda e, s: e.startswith(("u_apb.", "apb_"))),
     ("resets", lambda e, s: e.startswith(("u_sync_", "u_core_rst_hold."))),
     ("scan outputs", lambda e, s: e.startswith("scan_out")),
+    ("spare cells", lambda e, s: e.startswith("spare_")),
 ]
+
+# not a stage of the pipeline: a layout whose spare flops have no timed pin has none
+OPTIONAL_STAGES = {"spare cells"}
 
 
 def fail(text):
@@ -126,6 +131,9 @@ def stages(base):
     print(f"{'stage':<20} {'setup SS':>9}  {'hold FF':>8}  worst setup path (endpoint <- startpoint)")
     missing = 0
     for stage, _ in STAGES:
+        if stage not in setup and stage in OPTIONAL_STAGES:
+            print(f"{stage:<20} none: no endpoint in the setup table")
+            continue
         if stage not in setup:
             print(f"{stage:<20} missing: no endpoint in the setup table")
             missing += 1
