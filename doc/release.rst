@@ -27,6 +27,11 @@ Release run     r66: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone o
                 configurations (30 checks each, the ECO's two 31), release 1.3's and release 1.5's
                 files equal to their checksums, both derivatives' hold margins held to their spread
                 (8 and 12 ps), 173.7 minutes (record ``runs/r66-release.rst``)
+Run again       r67: the same on a fresh clone of the final commit 372299c (records, documents and
+                three check mends after cf410a4, none of them a layout stage's input), on a machine
+                set up anew: ``SIGNOFF PASS`` for the eight configurations, the checksums and hold
+                margins as in r66, the parity derivative's figures equal r65's, 93.7 minutes
+                (record ``runs/r66-release.rst``)
 Run before it   r65: ``signoff run signoff/dcmp_parity_fast.toml --record``, then
                 ``signoff run signoff/dcmp_parity.toml --record``, on r64's layout:
                 ``SIGNOFF PASS dcmp_parity_fast: 29 passed`` and ``SIGNOFF PASS dcmp_parity: 29
@@ -89,7 +94,7 @@ lock files were added, the derivative's limits.
 - ``make signoff`` builds the three layouts and runs the eight configurations, each whole, and
   fails if any fails. ``make ci`` places the third layout too (synthesis, placement, early sign-off
   run and floorplan checks) and runs its function sign-off; 17.8 and 18.3 minutes on clean clones
-  of 18b5e54 and 31ba6f7, beside the release run.
+  of 18b5e54 and 31ba6f7 beside the release run r66, 12.0 minutes on 372299c beside r67.
 - Tools check: ``make tools-check`` in ``tools/``, the first step of ``make ci``, checks the tools
   that ``make ci`` and the flow call, named by their settings, where ``.ci/run`` checked for yosys,
   which nothing calls, and not for the four tools that ``make ci`` runs. Usage comments outside ``tools/`` no longer name the
@@ -703,11 +708,13 @@ derivative with a parity-protected dictionary:
   APB slave refuses an unmapped address) and the counters' carries into bytes 2 and 3.
 - The nine RTL faults that the parity cases were seen to catch were planted in a scratch copy. They
   are not kept, and the configurations list no ``[[fault]]``, so sign-off does not plant them again.
-- ``python3 flow/scripts/failing_groups.py --stages`` stops on the spare flops' scan inputs (``no
-  stage takes endpoint spare_0_dff1/SI``) on this layout (not run again on the others), so no report by
-  pipeline stage exists for the derivative. The read paths into the merge register and the parity
-  check were timed by a script kept outside the repository after the clock tree, and at sign-off
-  only as its worst paths.
+- ``python3 flow/scripts/failing_groups.py --stages`` stopped on the spare flops' scan inputs (``no
+  stage takes endpoint spare_0_dff1/SI``), so the trials have no report by pipeline stage; their
+  read paths into the merge register and the parity check were timed by a script kept outside the
+  repository after the clock tree. From commit 6547f36 the spare flops are a group of their own,
+  and the release run r67 gives the derivative by stage at sign-off: the parity check's register
+  ``hl_error_q`` sets the macro-to-merge stage at +122.6 ps at 869 ps (release 1.3's base, into
+  ``hl_word_q``: +392.1 ps).
 - The hold margin's rule over 20 ends a class asks for 12 ps, where the worst end of each class
   alone would have given 8 ps. The largest spread, 5.97 ps, is on a return buffer write-data pin
   whose sign-off hold is +25.3 ps, and most of it is in the wires, not the timers. The margin costs

@@ -296,7 +296,8 @@ What was not run or stays weak:
 - ``python3 flow/scripts/failing_groups.py --stages`` stops on the spare flops' scan inputs
   (``no stage takes endpoint spare_0_dff1/SI``), as it must, so the read paths of the trials were
   timed by a script kept outside the repository after the tree, and at sign-off only through the
-  worst paths of its groups, not by stage.
+  worst paths of its groups, not by stage. From commit 6547f36 the script puts those ends in a
+  group of their own; the report by stage of the release run r67 is in that run's record.
 - DRC ran on the command's sample of 39 of the die's 192 windows, with 30,259 markers in 15 rules
   that stock blocks break too. LVS traced metal to pins without device extraction. The SRAMs are
   black boxes in both.

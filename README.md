@@ -26,9 +26,10 @@ is sold at 1.15 GHz (core_clk 869 ps) and 1.06 GHz (943 ps) from one layout clos
 The release run r66, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of the release
 commit beside the locked files, gave SIGNOFF PASS for the eight configurations (`dcmp`,
 `dcmp_eco`, `dcmp_narrow`, `dcmp_parity`, each also `_fast`), with both earlier releases' files
-equal to their checksums and both derivatives' hold margins held to their spread, in 173.7 minutes
-(record `runs/r66-release.rst`). "dcmp releases" says what each release holds and how to rebuild
-the last.
+equal to their checksums and both derivatives' hold margins held to their spread, in 173.7 minutes.
+r67 repeated it on a fresh clone of the final commit 372299c, on a machine set up anew: the same
+verdicts and figures, in 93.7 minutes (record `runs/r66-release.rst`). "dcmp releases" says what
+each release holds and how to rebuild the last.
 
 | release 1.3's product (r45, ECO r46) | release 1.5's derivative (r59) | parity derivative (r64) |
 |---|---|---|
@@ -81,12 +82,12 @@ scratch folder if you want the results outside the checkout.
 
 The test command of this repository is `make ci`. Through `.ci/run` with an empty HOME it passed on
 clean clones of 18b5e54 and 31ba6f7 (release 1.6 with CI and document changes) in 17.8 and 18.3
-minutes beside the release run, and of c8c83d5 in 14.5 minutes on an otherwise idle machine; release 1.5's recipe, with two layouts, took
-about 8 minutes.
+minutes beside the release run r66, of c8c83d5 in 14.5 minutes on an otherwise idle machine, and
+of 372299c in 12.0 minutes beside r67; release 1.5's recipe, with two layouts, took about 8 minutes.
 
 ## Closed and open
 
-Closed in release 1.6: the eight configurations with the release bars (r66), the locked limits
+Closed in release 1.6: the eight configurations with the release bars (r66, r67), the locked limits
 and testbench compared; the parity derivative closed at 869 ps in the first outline and sold in both
 grades from one layout (r64), its twelve bench runs carrying the parity cases (review rows R16-1 to
 R16-5, "Design review"), its second hold pass only on missed ends (none padded, where 1.5's padded
