@@ -27,7 +27,7 @@ Release run     r66: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone o
                 configurations (30 checks each, the ECO's two 31), release 1.3's and release 1.5's
                 files equal to their checksums, both derivatives' hold margins held to their spread
                 (8 and 12 ps), 173.7 minutes (record ``runs/r66-release.rst``)
-Run again       r67: the same on a fresh clone of the final commit 372299c (records, documents and
+Run again       r67: the same on a fresh clone of commit 372299c (records, documents and
                 three check mends after cf410a4, none of them a layout stage's input), on a machine
                 set up anew: ``SIGNOFF PASS`` for the eight configurations, the checksums and hold
                 margins as in r66, the parity derivative's figures equal r65's, 93.7 minutes

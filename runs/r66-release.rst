@@ -40,8 +40,8 @@ scaled by width), the SRAMs are black boxes in DRC and LVS, ASAP7 has no device-
 DRC ran on the command's sample of windows, and the ECO's and release 1.5's derivative's added
 bench run (test=apbheld) is not counted at a release.
 
-r67: the release run again on the final commit
-----------------------------------------------
+r67: the release run again, on commit 372299c
+---------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 372299c, beside the locked files
 with ``build/`` an empty link, on a machine set up anew since r66 with the tool versions that the

@@ -27,9 +27,9 @@ The release run r66, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of 
 commit beside the locked files, gave SIGNOFF PASS for the eight configurations (`dcmp`,
 `dcmp_eco`, `dcmp_narrow`, `dcmp_parity`, each also `_fast`), with both earlier releases' files
 equal to their checksums and both derivatives' hold margins held to their spread, in 173.7 minutes.
-r67 repeated it on a fresh clone of the final commit 372299c, on a machine set up anew: the same
-verdicts and figures, in 93.7 minutes (record `runs/r66-release.rst`). "dcmp releases" says what
-each release holds and how to rebuild the last.
+r67 repeated it on a fresh clone of 372299c (the release commit with later records and check
+mends), on a machine set up anew: the same verdicts and figures, in 93.7 minutes (record
+`runs/r66-release.rst`). "dcmp releases" says what each release holds and how to rebuild the last.
 
 | release 1.3's product (r45, ECO r46) | release 1.5's derivative (r59) | parity derivative (r64) |
 |---|---|---|
