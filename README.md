@@ -82,8 +82,8 @@ scratch folder if you want the results outside the checkout.
 
 The test command of this repository is `make ci`. Through `.ci/run` with an empty HOME it passed on
 clean clones of 18b5e54 and 31ba6f7 (release 1.6 with CI and document changes) in 17.8 and 18.3
-minutes beside the release run r66, of c8c83d5 in 14.5 minutes on an otherwise idle machine, and
-of 372299c in 12.0 minutes beside r67; release 1.5's recipe, with two layouts, took about 8 minutes.
+minutes beside the release run r66, of c8c83d5 in 14.5 minutes on an otherwise idle machine, of
+372299c in 12.0 minutes beside r67, and of dadb8f1 in 8.7 minutes on the new machine, idle.
 
 ## Closed and open
 
