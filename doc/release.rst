@@ -717,7 +717,9 @@ derivative with a parity-protected dictionary:
   ``hl_word_q``: +392.1 ps).
 - The hold margin's rule over 20 ends a class asks for 12 ps, where the worst end of each class
   alone would have given 8 ps. The largest spread, 5.97 ps, is on a return buffer write-data pin
-  whose sign-off hold is +25.3 ps, and most of it is in the wires, not the timers. The margin costs
+  whose sign-off hold is +25.3 ps, and 5.14 ps of it is in the wires, not the timers: an HB1xp67
+  beside lane 5's register drives about 50 um to an inverter near the macro, and the flow's
+  extraction reads that net and the next 5 to 9% above sign-off's (read on r67; no change tried). The margin costs
   95 hold buffers against r63's 8 ps. ``make check-hold-margin`` passed on r65's 1.06 GHz run and
   in the release run; on the trial's parasitics the spread gave the same 6 ps, its verdict line not
   kept.

@@ -194,13 +194,28 @@ flow part             6 ps                             6 ps
 
 The largest spread sits on a return buffer write-data pin far above the worst hold. The flow's timer
 on sign-off's wires reads +27.20 ps there on r63 against sign-off's +26.38 ps, so most of the spread
-is in the wires. On the worst end of each class alone the largest spread of r63 is +1.18 ps (scan),
+is in the wires (the cause is below). On the worst end of each class alone the largest spread of r63 is +1.18 ps (scan),
 which would have allowed 8 ps. Over 20 ends a class the rule asks for 6 + 6 = 12 ps: on r64 the
 spread on ``build/parity/so-t02`` gave a flow part of 6 ps, and ``make LAYOUT=parity
 check-hold-margin`` on r65's 1.06 GHz run (``build/signoff/dcmp_parity``, the same layout) gave
 ``CHECK hold-margin PASS: HOLD_MARGIN 12 ps = 6 ps kept + 6 ps`` (largest spread 5.97 ps); the
 verdict line of the run on ``so-t02`` was not kept. Hold does not depend on the period, so the spread was read on
 the 869 ps run's parasitics.
+
+Where the wires differ was read later, on the hold-spread reports of the release run r67 (the same
+layout: its figures equal r65's), path by path in ``build/parity/flow/hold-spread/flow.rpt`` (the
+flow's timer and extraction) and ``wires_func.rpt`` (the flow's timer on sign-off's FF parasitics).
+On ``wdata_in[48]`` of the return buffer's macro 2, the flow reads +31.31 ps and its timer on
+sign-off's wires +26.17 ps: 5.14 ps of the 5.97 ps spread are wires. The path leaves lane 5's
+``hl_word_q[16]`` through an HB1xp67 (``rebuffer3317``) placed beside the register, which drives
+about 50 um (Manhattan distance between the cells) to an INVx2 18 um west of the macro. The flow's
+extraction gives the HB1xp67's net 7.64 fF against sign-off's 7.03 fF and the INVx2's net 11.95 fF
+against 11.42 fF, and with those loads the HB1xp67's delay is 2.47 ps longer and the inverter's
+2.05 ps (the slews into them differ by under 1 ps): 4.52 ps of the 5.14. The capture clock differs by 0.56 ps. The next end,
+``wdata_in[44]`` (+5.24 ps), has the same shape (``rebuffer3316``, an HB1xp67 beside the register,
+and an INVx2 near the macro). The flow over-reads the capacitance of long nets by 5 to 9% here, and
+a weak driver on a long net makes that a few picoseconds of hold; no change to the extraction or
+to where such cells go was tried.
 
 Among the 20 worst SRAM-pin ends of r64 is ``u_in.dict_write_data_q[18]`` into lane 4's
 ``wd_in[18]`` (sign-off +24.67 ps at FF): the write-data register's hold to the macros is timed in
