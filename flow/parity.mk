@@ -29,8 +29,8 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 export HOLD_SECOND_MISSED_ONLY = 1
 
 # hold margin: 6 ps for the chip plus the flow-to-sign-off spread over sign-off's 20 worst hold ends
-# of each class, rounded up (make check-hold-margin); the largest, 5.99 ps, is on the return buffer's
-# write data
+# of each class, rounded up (make check-hold-margin); the largest, 5.99 ps on the first trial and
+# 5.97 ps on the taken layout, is on the return buffer's write data
 export HOLD_MARGIN = 12
 override HS_ENDS = 20
 
@@ -45,7 +45,7 @@ export FP_RBUF_CHANNEL = 10
 
 # spare cover: the ports count as cells (their buffers come after the spares); a cluster takes two
 # rows where its nearest whole row piece is over 2 um away; the cover's radius keeps 1 um of the 15 um
-# reach for the moves of legalisation, which took 21 cells of lane 2's channel to 17.4 um at 15 um
+# reach for the moves of legalisation, which took 23 cells of lane 2's channel to 17.37 um at 15 um
 export SPARE_COVER_PORTS = 1
 export SPARE_SPLIT_AT = 2
 export SPARE_COVER = 14
