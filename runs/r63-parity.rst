@@ -211,10 +211,11 @@ sign-off's wires +26.17 ps: 5.14 ps of the 5.97 ps spread are wires. The path le
 about 50 um (Manhattan distance between the cells) to an INVx2 18 um west of the macro. The flow's
 extraction gives the HB1xp67's net 7.64 fF against sign-off's 7.03 fF and the INVx2's net 11.95 fF
 against 11.42 fF, and with those loads the HB1xp67's delay is 2.47 ps longer and the inverter's
-2.05 ps (the slews into them differ by under 1 ps): 4.52 ps of the 5.14. The capture clock differs by 0.56 ps. The next end,
+2.05 ps (the slew into the HB1xp67 differs by 0.7 ps; the slew into the inverter by 4.3 ps, from
+the HB1xp67's load): 4.52 ps of the 5.14. The capture clock differs by 0.56 ps. The next end,
 ``wdata_in[44]`` (+5.24 ps), has the same shape (``rebuffer3316``, an HB1xp67 beside the register,
-and an INVx2 near the macro). The flow over-reads the capacitance of long nets by 5 to 9% here, and
-a weak driver on a long net makes that a few picoseconds of hold; no change to the extraction or
+and an INVx2 near the macro). The flow's extraction reads these two long nets 5 to 9% above
+sign-off's, and a weak driver on a long net makes that a few picoseconds of hold; no change to the extraction or
 to where such cells go was tried.
 
 Among the 20 worst SRAM-pin ends of r64 is ``u_in.dict_write_data_q[18]`` into lane 4's

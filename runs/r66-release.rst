@@ -63,11 +63,11 @@ ci`` ran through ``.ci/run`` with an empty HOME on a clean clone of 372299c and 
     signoff: parity: CHECK hold-margin PASS: HOLD_MARGIN 12 ps = 6 ps kept + 6 ps, the spread's flow part 6 ps
 
 with ``CHECK base-sums PASS: 9 files of build equal to checks/release-1.3.sums`` and ``CHECK
-narrow-sums PASS: 15 files of build/narrow equal to checks/release-1.5.sums``, lock 3 of 3, rebuilt
-3 of 3 and record 20 of 20 in each configuration. The parity derivative has no checksums; its
-figures equal r65's rows in ``runs/signoff.csv`` to the digits kept there (setup +18.384 and
-+92.384 ps, hold +11.866 ps, 142.19 and 131.288 mW, 17,976 synthesised, 25,652 placed cells,
-331,836 um of wire, cell area 3,866.32 um2).
+narrow-sums PASS: 15 files of build/narrow equal to checks/release-1.5.sums``; in each configuration
+lock and rebuilt passed on their 2 or 3 items and record on 20 of 20. The parity derivative has no
+checksums; its figures equal r65's rows in ``runs/signoff.csv`` to the digits kept there (setup
++18.384 and +92.384 ps, hold +11.866 ps, 142.19 and 131.288 mW, 17,976 synthesised, 331,836 um of
+wire, cell area 3,866.32 um2), and it places 25,652 cells, as r65's record gives.
 
 The parity derivative by pipeline stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
