@@ -17,7 +17,7 @@ MACROS = {DICT_MACRO: 16, "fakeregfile_64x64": 4}
 REPLACED = [] if DICT_MACRO == "fakeram7_256x32" else ["fakeram7_256x32"]
 LATENCY_BOUND = 9
 PASS_THROUGH = 2
-THROUGHPUT_TARGET = 495
+THROUGHPUT_TARGET = 500
 WORKLOAD = "test=workload"
 
 # The inputs are those of the product that ships (make check-release names them): the netlist and GDS

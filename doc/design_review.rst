@@ -30,7 +30,7 @@ those runs.
 ID     Sev.  Failing case; fix                                       Shown by; state
 =====  ====  ======================================================  =========================================
 DR-1   high  two-beat lines back to back ran at 2 lines per 5        closed: test=workload gives 500 lines per
-             cycles; the line leaves the fill buffer at E1           1000 cycles (goal 495); test=raw asserts 500
+             cycles; the line leaves the fill buffer at E1           1000 cycles (goal 500); test=raw asserts 500
 DR-2   high  a code at bit 494 was past the shifters; shifters       closed: test=edge line 0; the model's
              cover 0 to 494, bits above 511 read 0                   enumeration gives 494 as the largest start
 DR-3   high  bank = dregion[2] let region 4 overwrite region 0;      closed: test=reload reads every (dregion,

@@ -72,8 +72,8 @@ output_ns = [0.0, 4.0]
 # Goals on figures that the bench prints (FIGURE NAME N): bench_NAME is the workload run's,
 # bench_max_NAME and bench_min_NAME range over every run. Cycle counts are the 1.06 GHz grade's.
 [[goal]]
-figure = "bench_lines_per_kcycle"       # workload: two-beat lines back to back; 99% of 8/16 lines per cycle
-min = 495
+figure = "bench_lines_per_kcycle"       # workload: two-beat lines back to back; 8/16 lines per cycle
+min = 500
 
 [[goal]]
 figure = "bench_max_latency_cycles"     # each run's worst line: last input beat to first output beat, tag next, no stall

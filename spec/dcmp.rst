@@ -118,7 +118,7 @@ Target                 Value
 =====================  ===========================================================================
 throughput             one line every 2 core cycles (LANES/16 lines a cycle): the workload run
                        (two-beat lines back to back, ``lc_ready`` high, no loads) gives at least
-                       495 lines per 1000 cycles
+                       500 lines per 1000 cycles
 latency                at most 9 core cycles from the edge that accepts a line's last beat to the
                        edge that accepts its first output beat, for every line whose tag is next
                        and that meets no ``lc_ready`` stall, asserted in every bench run

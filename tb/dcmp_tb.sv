@@ -37,7 +37,7 @@ module dcmp_tb;
 
     // limits
     localparam int LATENCY_BOUND   = 9;
-    localparam int THROUGHPUT_GOAL = 495;
+    localparam int THROUGHPUT_GOAL = 500;
     localparam int WINDOW          = 32;
     localparam int APB_TIMEOUT     = 100;
     localparam int APB_MAX_WAITS   = 8;

@@ -52,7 +52,7 @@ repeated all three on the same layouts. Figures that touch the SRAMs rest on typ
 | hold at SS, TT, FF, 8 ps uncertainty | 0 ps; 6 ps kept for the chip (goal) | +7.3 ps (FF) | +8.2 ps | +11.9 ps |
 | hold margin of the layout (`make check-hold-margin`) | 6 ps kept and the flow-to-sign-off spread | 7 ps | 8 ps (spread 1.21 ps, worst end a class) | 12 ps (spread 5.97 ps, 20 worst ends a class) |
 | apb_clk, asynchronous; modes | 10 ns; func and shift | met, crossings bounded | the same | the same |
-| throughput; latency; pass-through | at least 495 lines per 1000 cycles; at most 9 cycles; exactly 2 | 500; 8; 2 | the same | the same |
+| throughput; latency; pass-through | at least 500 lines per 1000 cycles (one line every 2 cycles); at most 9 cycles; exactly 2 | 500; 8; 2 | the same | the same |
 | power, TT workload | (reported) | 140.3 / 129.4 mW | 139.0 / 128.2 mW | 142.2 / 131.3 mW |
 | static IR drop at TT, VDD and VSS | at most 3% per rail | 1.73, 1.75% / 1.60, 1.62% | 1.82, 1.86% / 1.68, 1.72% | 1.72, 1.71% / 1.58, 1.58% |
 | placed cells (`make census`) | 34,000 planned (parity: 35,000) | 24,919 (594 spare), 16,598 synthesised | 24,579 (563 spare), 17,041 | 25,652 (665 spare), 17,976 |
