@@ -559,10 +559,12 @@ Resets
 
 ``core_rst_n`` (west) and ``apb_rst_n`` (east) are active low and asynchronous at the pins. Each pin
 goes only to a two-flop synchroniser in its own clock domain, which it must reach inside the block
-within one functional core period (869 ps or 943 ps by grade), with no hold check. The core reset is then held for 64 more core_clk cycles, and each
-domain takes the other's reset from these flops. Both domains therefore see every reset, and no
-minimum pulse width applies ("dcmp interface", section "Resets"). Both clocks must run during either
-reset. ``mc_ready`` rises at the 68th rising core_clk edge after ``core_rst_n`` rises, or the 69th
+within one functional core period (869 ps or 943 ps by grade), with no hold check. The core reset is
+then held for 64 more core_clk cycles, and each domain takes the other's reset from these flops.
+Both domains therefore see every reset, and no minimum pulse width applies to the block's two
+domains ("dcmp interface", section "Resets"); the read path asks for two core_clk cycles (table
+below). Both clocks must run during either reset. apb_clk may stop between accesses, outside both
+resets. ``mc_ready`` rises at the 68th rising core_clk edge after ``core_rst_n`` rises, or the 69th
 if the synchroniser resolves late.
 
 You can reset either domain alone. The neighbours must then do the following (review rows RV-4 and
@@ -572,12 +574,13 @@ SP-8 in "Design review"):
 Reset                  What the neighbours must do
 =====================  ========================================================================
 ``core_rst_n``, RV-4   The memory controller's read return and the link controller's tag
-                       issuer take the same reset, or one that covers it. While ``core_rst_n``
-                       is low the memory controller drops ``mc_valid`` within two core_clk
-                       edges, discards any partial line and every read still outstanding, and
-                       offers nothing until ``mc_ready`` rises. Its first beat after the reset
-                       is beat 0 of a read issued after it. The link controller restarts its
-                       tags at 0.
+                       issuer take the same reset, or one that covers it. Hold ``core_rst_n``
+                       low for at least two core_clk cycles, so that the block sees every
+                       reset that the read path takes. While ``core_rst_n`` is low the memory
+                       controller drops ``mc_valid`` within two core_clk edges, discards any
+                       partial line and every read still outstanding, and offers nothing until
+                       ``mc_ready`` rises. Its first beat after the reset is beat 0 of a read
+                       issued after it. The link controller restarts its tags at 0.
 ``core_rst_n``, bus    Keep the write-data bus idle from the fall of ``core_rst_n`` until
                        ``mc_ready`` rises. A transfer with either of its two edges in the core
                        reset or its hold leaves with ``pt_out_be`` = 0.

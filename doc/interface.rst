@@ -107,13 +107,14 @@ every output holds its value. The beats of a line, and of the lines after it, ca
 while ``lc_ready`` is high.
 
 Lines leave in tag order. The next tag to leave (``next_tag``) is 0 after a core reset and steps by
-one, modulo 256, with each line that leaves. The link controller issues tags in order and keeps at
-most 32 lines in flight, from the oldest line whose beat 1 it has not yet received to the newest tag
-issued. The block takes a line into its return buffer when (tag - next_tag) mod 256 < 32 and no line
-of the same tag[4:0] is waiting. A line that fails either check is dropped. It is never released, it
-counts in DROPPED, and it sets STATUS.tag_window when outside the window or else
-STATUS.tag_duplicate. The line already waiting is not disturbed. If a tag is never sent, release
-stops at it.
+one, modulo 256, when a line's second half is read from the return buffer into the output register
+and its skid, which hold up to three beats, and the slot is free from the next cycle. The link
+controller issues tags in order and keeps at most 32 lines in flight, from the oldest line whose
+beat 1 it has not yet received to the newest tag issued. The block takes a line into its return
+buffer when (tag - next_tag) mod 256 < 32 and no line of the same tag[4:0] is waiting. A line that
+fails either check is dropped. It is never released, it counts in DROPPED, and it sets
+STATUS.tag_window when outside the window or else STATUS.tag_duplicate. The line already waiting is
+not disturbed. If a tag is never sent, release stops at it.
 
 ``lc_ready`` low stops only the release. Decode and buffer writes go on, and the 32-tag rule keeps a
 slot free for every line in flight.
@@ -124,8 +125,9 @@ Pass-through bus
 The pass-through bus has no handshake. ``pt_out_be`` equals ``pt_in_be`` two edges earlier, and so
 does every byte of ``pt_out_data`` whose enable was 1. A byte whose enable was 0 holds an older,
 undefined value. Both byte-enable stages are reset by the core reset. A transfer is carried only if
-neither of its two edges falls in the core reset as the block sees it, and otherwise it leaves with
-``pt_out_be`` = 0.
+neither of its two edges falls in the core reset as the block sees it, from the fourth rising
+core_clk edge counted from the first that samples ``core_rst_n`` low to the 67th edge after
+``core_rst_n`` rises (section Resets), and otherwise it leaves with ``pt_out_be`` = 0.
 
 APB access
 ----------
@@ -141,8 +143,8 @@ DICT_DATA write, core out of reset                      4 or 5 wait states, ``ps
 any other mapped access, core out of reset              4 wait states, ``pslverr`` = 0
 unmapped or unaligned address                           no wait state, ``pslverr`` = 1, read data 0,
                                                         nothing written
-any access while the APB domain sees the core in reset  no wait state, ``pslverr`` = 1, nothing
-                                                        written
+any access while the APB domain sees the core in reset  no wait state, ``pslverr`` = 1, read data 0,
+                                                        nothing written
 access waiting when the APB domain sees a core reset    ends in the next cycle with ``pslverr`` = 1
 access first seen in its access phase after an APB      no wait state, ``pslverr`` = 1, read data 0,
 reset, its setup phase not seen (section Resets)        nothing written
@@ -150,12 +152,12 @@ write to a read-only register                           completes normally, noth
 ======================================================  ==========================================
 
 The wait states hold at the functional periods (869 ps or 943 ps, and 10 ns): the core side's part
-takes a few core cycles, well inside an apb_clk period. The bench holds every access to at most 8
-wait states in both grades' runs. Their number depends on the phase between the two clocks. A read samples its register in the core domain during the wait states. You
-may start an access in the cycle after the previous one ended. If the setup phase of an access falls
-in an APB reset, the slave takes the access from its access phase once the APB domain has left
-reset, provided that it saw that setup phase; an access that it first sees in its access phase
-without having seen its setup phase is refused (section Resets).
+takes a few core cycles, well inside an apb_clk period. Only a DICT_DATA write's count (4 or 5)
+depends on the phase between the two clocks. A read samples its register in the core domain during
+the wait states. You may start an access in the cycle after the previous one ended. If the setup
+phase of an access falls in an APB reset, the slave takes the access from its access phase once the
+APB domain has left reset, provided that it saw that setup phase; an access that it first sees in
+its access phase without having seen its setup phase is refused (section Resets).
 
 Registers
 ---------
@@ -202,41 +204,47 @@ a line end is refused, and lines never wait inside the block for a load.
 Resets
 ------
 
-``core_rst_n`` and ``apb_rst_n`` are asynchronous at the pins. Each is synchronised by two flops
-in its own clock domain only. The core domain then holds its reset for 64 more core_clk cycles, so
-a core reset that the core has seen lasts at least 65 cycles (61 ns) inside the block, however short
-the pulse on the pin. The other domain takes each reset from these registers, not from the pin: the
-APB domain synchronises the held core reset, and the core domain synchronises the APB domain's
-reset. So a pulse is seen by both domains or by neither, and the two ends of the register crossing
-always reset together. No minimum pulse width applies: a pulse that no edge of its own clock samples
-has no effect, and one that is sampled resets the domain in full. Both clocks must run during
-either reset. After a reset of both domains every register has its reset value.
+``core_rst_n`` and ``apb_rst_n`` are asynchronous at the pins. Each is synchronised by two flops in
+its own clock domain only. The core domain then holds its reset for 64 more core_clk cycles, so a
+core reset that the core has seen lasts at least 65 cycles (56.5 ns at 869 ps, 61.3 ns at 943 ps)
+inside the block, however short the pulse on the pin. The other domain takes each reset from these
+registers, not from the pin: the APB domain synchronises the held core reset, and the core domain
+synchronises the APB domain's reset. So a pulse is seen by both domains or by neither, and the two
+ends of the register crossing always reset together. No minimum pulse width applies to the block's
+two domains: a pulse that no edge of its own clock samples has no effect, and one that is sampled
+resets the domain in full. The read path's neighbours ask for two core_clk cycles (below). Both
+clocks must run during either reset. apb_clk may stop between accesses, outside both resets. After a
+reset of both domains every register has its reset value.
 
 The hold covers the APB domain's worst case: the held core reset reaches the APB end of the
-crossing within four apb_clk edges (40 ns at 10 ns), which is before the core end leaves reset
-(61 ns). It holds for any apb_clk period up to 15 ns.
+crossing within four apb_clk edges (40 ns at the rated 10 ns), before the core end leaves reset
+(56.5 ns at 869 ps, 61.3 ns at 943 ps). Four edges fit in the hold for an apb_clk period up to 14 ns
+in the 1.15 GHz grade and up to 15 ns in the 1.06 GHz grade.
 
 A core reset alone empties the pipeline and the return buffer. Lines in flight are lost without
 being released, a beat 0 held in the fill buffer is lost, and ``next_tag`` returns to 0. CONTROL,
 STATUS, the counters, DICT_ADDR, DICT_DATA and the region table (identity, all enabled) return to
 their reset values. The dictionary macros keep their words, and a load cut by the reset may or may
 not have written its word. ``mc_ready``, ``lc_valid`` and ``pt_out_be`` are low during the reset and
-its hold. ``mc_ready`` is high from the 68th rising core_clk edge after ``core_rst_n`` rises (the
-69th if the synchroniser resolves late), and a beat offered in the cycle after that edge is
-accepted. The APB domain sees the core leave reset two or three apb_clk edges later. An access
-whose setup phase ends at or before that edge ends with ``pslverr``, and later ones complete
-normally. An access that is waiting for the core when the APB domain sees a core reset ends with
-``pslverr``; a write that ends so may or may not have been applied before the reset, and one that
-ends without ``pslverr`` was applied.
+its hold. They fall at the fourth rising core_clk edge counted from the first that samples
+``core_rst_n`` low (the fifth if the synchroniser resolves late). ``mc_ready`` is high from the 68th
+rising core_clk edge after ``core_rst_n`` rises (the 69th if the synchroniser resolves late), and a
+beat offered in the cycle after that edge is accepted. The APB domain sees the core leave reset two
+or three apb_clk edges after the 67th rising core_clk edge, at which the core registers leave reset.
+An access whose setup phase ends at or before that apb_clk edge ends with ``pslverr``, and later
+ones complete normally. An access that is waiting for the core when the APB domain sees a core reset
+ends with ``pslverr``; a write that ends so may or may not have been applied before the reset, and
+one that ends without ``pslverr`` was applied.
 
-The block cannot tell a beat or a read left from before a core reset, so the core reset is the
-reset of the whole read path. The memory controller's read return and the link controller's tag
-issuer take the same reset (or one that covers it): while ``core_rst_n`` is low the memory
-controller drops ``mc_valid`` within two core_clk edges, discards any partial line and every read
-still outstanding, and offers nothing more until ``mc_ready`` rises; the first beat it offers after
-the reset is beat 0 of a read issued after it. The link controller restarts its tags at 0. A beat
-held through the reset breaks this contract: it would be taken as beat 0 of a new line (a beat 1
-with ``mc_last`` high as a one-beat line, its bits 31:0 read as a header), and a stale line could
+The block cannot tell a beat or a read left from before a core reset, so the core reset is the reset
+of the whole read path. The memory controller's read return and the link controller's tag issuer
+take the same reset (or one that covers it). Hold ``core_rst_n`` low for at least two core_clk
+cycles, so that the block sees every reset that the read path takes. While ``core_rst_n`` is low the
+memory controller drops ``mc_valid`` within two core_clk edges, discards any partial line and every
+read still outstanding, and offers nothing more until ``mc_ready`` rises; the first beat it offers
+after the reset is beat 0 of a read issued after it. The link controller restarts its tags at 0. A
+beat held through the reset breaks this contract: it would be taken as beat 0 of a new line (a beat
+1 with ``mc_last`` high as a one-beat line, its bits 31:0 read as a header), and a stale line could
 then be released in place of the reissued one.
 
 An APB reset alone clears the APB side of the register crossing and, through its synchronised copy,
@@ -252,6 +260,10 @@ every apb_clk edge, during an APB reset too:
   idle from the first edge of its reset on): a setup phase seen;
 - it stays set at each edge while ``apb_psel`` stays high and the slave stays idle;
 - it is cleared at an edge with ``apb_psel`` low, or once the slave is busy with an access.
+
+The slave's reset acts from the third apb_clk edge that samples ``apb_rst_n`` low. An access whose
+setup phase it samples before that edge has been taken, and is refused if the master still presents
+it after the reset.
 
 When the slave leaves reset and finds ``apb_psel`` and ``apb_penable`` both high, it is in an
 access's access phase. If ``setup_seen`` is set, the access is served as any other, with its wait

@@ -590,8 +590,9 @@ Return buffer and output
 ------------------------
 
 Four fakeregfile_64x64 side by side form 64 rows of 256 bits. A line's slot is tag[4:0] and its
-rows are {tag[4:0], half}. ``next_tag`` is 0 after a core reset and steps by one, modulo 256, at
-each released line. A half-line is read no earlier than the cycle after its write.
+rows are {tag[4:0], half}. ``next_tag`` is 0 after a core reset and steps by one, modulo 256, when
+a line's second half is read out to the output register and its skid ("dcmp interface", section
+"Link-controller output"). A half-line is read no earlier than the cycle after its write.
 
 A line is written only when its tag lies in the window of 32 tags from ``next_tag`` and its slot
 is free. Both checks are made at half A and apply to half B. The tag contract with the link
