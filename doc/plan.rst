@@ -756,4 +756,5 @@ On commit dd322dd, with the parity layout waiting for the base, the base, the pa
 function job made the critical path (1,452 s beside two sign-off runs); with the three layouts
 together, 1,068 s on commit 18b5e54 and 1,097 s on 31ba6f7, each beside the release run, and
 868 s on c8c83d5 with the machine otherwise idle; 721 s on 372299c beside the release run r67, on
-a machine set up anew, and 519 s on dadb8f1 with that machine otherwise idle.
+a machine set up anew, 519 s on dadb8f1 with that machine otherwise idle, and 452 s on dfda1a3
+beside the run r68.

@@ -29,7 +29,12 @@ commit beside the locked files, gave SIGNOFF PASS for the eight configurations (
 equal to their checksums and both derivatives' hold margins held to their spread, in 173.7 minutes.
 r67 repeated it on a fresh clone of 372299c (the release commit with later records and check
 mends), on a machine set up anew: the same verdicts and figures, in 93.7 minutes (record
-`runs/r66-release.rst`). "dcmp releases" says what each release holds and how to rebuild the last.
+`runs/r66-release.rst`). The locked throughput goal is at least 500 lines per 1000 cycles (it was
+495): r68, the same run on a fresh clone of c98c338, which copies in the locked limits and bench
+that hold it, gave SIGNOFF PASS for the eight configurations with 500 measured in each, both
+earlier releases' files equal to their checksums and every recorded figure unchanged, in 70.9
+minutes (record `runs/r68-throughput-goal.rst`). "dcmp releases" says what each release holds and
+how to rebuild the last.
 
 | release 1.3's product (r45, ECO r46) | release 1.5's derivative (r59) | parity derivative (r64) |
 |---|---|---|
@@ -83,12 +88,13 @@ scratch folder if you want the results outside the checkout.
 The test command of this repository is `make ci`. Through `.ci/run` with an empty HOME it passed on
 clean clones of 18b5e54 and 31ba6f7 (release 1.6 with CI and document changes) in 17.8 and 18.3
 minutes beside the release run r66, of c8c83d5 in 14.5 minutes on an otherwise idle machine, of
-372299c in 12.0 minutes beside r67, and of dadb8f1 in 8.7 minutes on the new machine, idle.
+372299c in 12.0 minutes beside r67, of dadb8f1 in 8.7 minutes on the new machine, idle, and of
+dfda1a3 in 7.5 minutes beside r68.
 
 ## Closed and open
 
-Closed in release 1.6: the eight configurations with the release bars (r66, r67), the locked limits
-and testbench compared; the parity derivative closed at 869 ps in the first outline and sold in both
+Closed in release 1.6: the eight configurations with the release bars (r66, r67), and again under
+the locked throughput goal of 500 (r68), the locked limits and testbench compared; the parity derivative closed at 869 ps in the first outline and sold in both
 grades from one layout (r64), its twelve bench runs carrying the parity cases (review rows R16-1 to
 R16-5, "Design review"), its second hold pass only on missed ends (none padded, where 1.5's padded
 592), its margin from the 20 worst ends of each class; release 1.3's product and release 1.5's
