@@ -32,9 +32,9 @@ Run again       r67: the same on a fresh clone of commit 372299c (records, docum
                 set up anew: ``SIGNOFF PASS`` for the eight configurations, the checksums and hold
                 margins as in r66, the parity derivative's figures equal r65's, 93.7 minutes
                 (record ``runs/r66-release.rst``)
-Goal of 500     r68: the same on a fresh clone of commit c98c338, which copies in the locked
-                limits and bench with the throughput goal at least 500 lines per 1000 cycles
-                (it was 495): ``SIGNOFF PASS`` for the eight configurations, 500 measured in
+Goal of 500     r68: the same on a fresh clone of commit c98c338, which holds the locked limits
+                and bench as they are now (throughput goal at least 500 lines per 1000
+                cycles): ``SIGNOFF PASS`` for the eight configurations, 500 measured in
                 each, the checksums and hold margins as in r66, every figure in
                 ``runs/signoff.csv`` unchanged, 70.9 minutes (record
                 ``runs/r68-throughput-goal.rst``). The products are unchanged

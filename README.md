@@ -29,12 +29,12 @@ commit beside the locked files, gave SIGNOFF PASS for the eight configurations (
 equal to their checksums and both derivatives' hold margins held to their spread, in 173.7 minutes.
 r67 repeated it on a fresh clone of 372299c (the release commit with later records and check
 mends), on a machine set up anew: the same verdicts and figures, in 93.7 minutes (record
-`runs/r66-release.rst`). The locked throughput goal is at least 500 lines per 1000 cycles (it was
-495): r68, the same run on a fresh clone of c98c338, which copies in the locked limits and bench
-that hold it, gave SIGNOFF PASS for the eight configurations with 500 measured in each, both
-earlier releases' files equal to their checksums and every recorded figure unchanged, in 70.9
-minutes (record `runs/r68-throughput-goal.rst`). "dcmp releases" says what each release holds and
-how to rebuild the last.
+`runs/r66-release.rst`). r68, the same run on a fresh clone of c98c338, which holds the locked
+limits and bench as they are now (throughput goal 500), gave SIGNOFF PASS for the eight
+configurations with 500 measured in each, both earlier releases' files equal to their checksums and
+every recorded figure unchanged, in 70.9 minutes (record `runs/r68-throughput-goal.rst`); the
+commits after c98c338 change documents and records only. "dcmp releases" says what each release
+holds and how to rebuild the last.
 
 | release 1.3's product (r45, ECO r46) | release 1.5's derivative (r59) | parity derivative (r64) |
 |---|---|---|
@@ -93,14 +93,14 @@ dfda1a3 in 7.5 minutes beside r68.
 
 ## Closed and open
 
-Closed in release 1.6: the eight configurations with the release bars (r66, r67), and again under
-the locked throughput goal of 500 (r68), the locked limits and testbench compared; the parity derivative closed at 869 ps in the first outline and sold in both
-grades from one layout (r64), its twelve bench runs carrying the parity cases (review rows R16-1 to
-R16-5, "Design review"), its second hold pass only on missed ends (none padded, where 1.5's padded
-592), its margin from the 20 worst ends of each class; release 1.3's product and release 1.5's
-derivative unchanged, byte for byte (GDS with record dates zeroed). No locked limit misstates the
-specification (a comment in the parity limits gives a wrong synthesised count, 17,041 for 17,976),
-and no item is pending.
+Closed in release 1.6: the eight configurations with the release bars (r66, r67; r68 with the locked
+limits and testbench as they are now), the locked limits and testbench compared; the parity
+derivative closed at 869 ps in the first outline and sold in both grades from one layout (r64), its
+twelve bench runs carrying the parity cases (review rows R16-1 to R16-5, "Design review"), its
+second hold pass only on missed ends (none padded, where 1.5's padded 592), its margin from the 20
+worst ends of each class; release 1.3's product and release 1.5's derivative unchanged, byte for
+byte (GDS with record dates zeroed). No locked limit misstates the specification (a comment in the
+parity limits gives a wrong synthesised count, 17,041 for 17,976), and no item is pending.
 
 "dcmp releases", sections "Limits of release 1.6" and those before it, list what is open: SRAM
 figures are estimates on typical-only views; DRC samples windows and ASAP7 has no device-level LVS
