@@ -153,11 +153,13 @@ write to a read-only register                           completes normally, noth
 
 The wait states hold at the functional periods (869 ps or 943 ps, and 10 ns): the core side's part
 takes a few core cycles, well inside an apb_clk period. Only a DICT_DATA write's count (4 or 5)
-depends on the phase between the two clocks. A read samples its register in the core domain during
-the wait states. You may start an access in the cycle after the previous one ended. If the setup
-phase of an access falls in an APB reset, the slave takes the access from its access phase once the
-APB domain has left reset, provided that it saw that setup phase; an access that it first sees in
-its access phase without having seen its setup phase is refused (section Resets).
+depends on the phase between the two clocks. An access that the slave takes from its access phase
+after an APB reset (below) waits, in addition, until the slave leaves reset. A read samples its
+register in the core domain during the wait states. You may start an access in the cycle after the
+previous one ended. If the setup phase of an access falls in an APB reset, the slave takes the
+access from its access phase once the APB domain has left reset, provided that it saw that setup
+phase; an access that it first sees in its access phase without having seen its setup phase is
+refused (section Resets).
 
 Registers
 ---------

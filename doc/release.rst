@@ -681,12 +681,12 @@ the FF one, a SPEF with one net cut, and a missing SPEF.
 Limits of release 1.6
 ---------------------
 
-The limits of releases 1.3 and 1.5 below hold for their products, which are unchanged. For all
-three products, the exact wait states of the APB table in "dcmp interface" (4, and 4 or 5 for a
-DICT_DATA write) follow from the crossing's structure, since the core side answers well within one
-apb_clk period of the request: the bench holds every access to at most 8 wait states and prints no
-count, so no run shows the exact count at every phase. For the derivative with a parity-protected
-dictionary:
+The limits of releases 1.3 and 1.5 below hold for their products, which are unchanged. For all three
+products, the exact wait states of the APB table in "dcmp interface" (4, and 4 or 5 for a DICT_DATA
+write) were counted by a probe of the bench runs at 943 and 869 ps (r69,
+``runs/r69-apb-waits.rst``), not by the bench, which holds each access to at most 8 and is the only
+check in ``make signoff``; the probe covers the phases that those runs reach, on the RTL, not every
+phase. For the derivative with a parity-protected dictionary:
 
 - SRAM power is an estimate twice over: the kit's Liberty gives fakeram7_256x34 the same energy and
   leakage as fakeram7_256x32, and the 1.92 and 2.08 mW per macro are the specification's 1.8 mW

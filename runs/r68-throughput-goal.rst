@@ -8,9 +8,9 @@ limits files and ``tb/dcmp_tb.sv``'s THROUGHPUT_GOAL) and states the target as 5
 documents. No RTL, constraint, flow or layout input changed.
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit c98c338, beside the locked files
-with ``build/`` an empty link, at the layouts' pinned thread counts (base 8, both derivatives 7):
-70.9 minutes (4,254 s), exit 0, while ``make ci`` ran through ``.ci/run`` with an empty HOME on a
-clean clone of dfda1a3 (c98c338 with document changes only) and passed in 452 s::
+with ``build/`` an empty link, with the thread counts that the layouts' settings pin (base 8, both
+derivatives 7): 70.9 minutes (4,254 s), exit 0, while ``make ci`` ran through ``.ci/run`` with an
+empty HOME on a clean clone of dfda1a3 (c98c338 with document changes only) and passed in 452 s::
 
     signoff: dcmp: SIGNOFF PASS dcmp: 30 passed; not applicable: frozen, antenna, levels, faults
     signoff: dcmp_fast: SIGNOFF PASS dcmp_fast: 30 passed; not applicable: frozen, antenna, levels, faults

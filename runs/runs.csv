@@ -67,3 +67,4 @@ r65,sign-off (whole both grades of the parity derivative),+18.4 at 869 ps / +92.
 r66,sign-off (release eight configurations),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +17.8 / +91.8 (derivative 1.5); +18.4 / +92.4 (parity derivative),0,7.3 (1.3); 8.2 (derivative 1.5); 11.9 (parity derivative),0,0,3746.0 / 3649.9 / 3866.3,153.5 x 109.6 / 137.8 x 109.6 / 153.5 x 109.6,r66-release.rst,"release run of 1.6 on a fresh clone of commit cf410a4 beside the locked files: SIGNOFF PASS for the eight configurations (30 each, the ECO's two 31); release 1.3's and release 1.5's files equal to their checksums; both derivatives' hold margins held to their spread; 173.7 minutes"
 r67,sign-off (release eight configurations again),+18.3 at 869 ps / +92.3 at 943 ps (1.3); +17.8 / +91.8 (derivative 1.5); +18.4 / +92.4 (parity derivative),0,7.3 (1.3); 8.2 (derivative 1.5); 11.9 (parity derivative),0,0,3746.0 / 3649.9 / 3866.3,153.5 x 109.6 / 137.8 x 109.6 / 153.5 x 109.6,r66-release.rst,"release run of 1.6 again, on a fresh clone of commit 372299c (the release commit with records, documents and three check mends) on a machine set up anew: SIGNOFF PASS for the eight configurations; release 1.3's and release 1.5's files equal to their checksums; both derivatives' hold margins held to their spread; the parity derivative's figures equal r65's; 93.7 minutes"
 r68,"sign-off (eight configurations, throughput goal 500)",+18.3 at 869 ps / +92.3 at 943 ps (1.3); +17.8 / +91.8 (derivative 1.5); +18.4 / +92.4 (parity derivative),0,7.3 (1.3); 8.2 (derivative 1.5); 11.9 (parity derivative),0,0,3746.0 / 3649.9 / 3866.3,153.5 x 109.6 / 137.8 x 109.6 / 153.5 x 109.6,r68-throughput-goal.rst,"the eight configurations under the locked throughput goal of at least 500 lines per 1000 cycles (was 495), on a fresh clone of commit c98c338 with --release: SIGNOFF PASS for each (30, the ECO's two 31); bench_lines_per_kcycle 500 in each; release 1.3's and release 1.5's files equal to their checksums; both hold margins held to their spread; every figure equal to its row in runs/signoff.csv; 70.9 minutes"
+r69,"probe (APB wait states, bench runs on the RTL)",-,-,-,-,-,-,-,r69-apb-waits.rst,"runs/apb_waits_probe.sh on release 1.3's product and the parity derivative at 943 and 869 ps: every mapped access served with 4 wait states, a DICT_DATA write with 4 or 5, except the access started in the first apb_clk cycle after an APB reset (5 or 6, the slave's reset counted); no verdict"

@@ -105,11 +105,11 @@ parity limits gives a wrong synthesised count, 17,041 for 17,976), and no item i
 "dcmp releases", sections "Limits of release 1.6" and those before it, list what is open: SRAM
 figures are estimates on typical-only views; DRC samples windows and ASAP7 has no device-level LVS
 deck; no ATPG patterns; the write-data register's stability around a macro write is a design rule
-that no check holds (its hold is timed in full); the APB table's exact wait states rest on the
-crossing's structure, since the bench checks at most 8; the ECO's added bench run is an extra bench;
-a mutant in the counters survives; the spare cells are over the 2% planned; the worst path of every
-layout is mc_last to mc_ready, through the port buffers that sign-off asks for; the parity
-derivative's margin of 12 ps is set by a 6 ps spread on return-buffer write-data pins that hold
-+25.3 ps at sign-off; release 1.5's derivative, kept byte for byte, is still held to one end a class
-(over 20 it would ask for 10 ps against its 8, read by hand on the release run); and GDS files equal
-their checksums only with record dates zeroed.
+that no check holds (its hold is timed in full); the APB table's exact wait states were counted by a
+probe of the bench runs (r69), while the bench checks at most 8; the ECO's added bench run is an
+extra bench; a mutant in the counters survives; the spare cells are over the 2% planned; the worst
+path of every layout is mc_last to mc_ready, through the port buffers that sign-off asks for; the
+parity derivative's margin of 12 ps is set by a 6 ps spread on return-buffer write-data pins that
+hold +25.3 ps at sign-off; release 1.5's derivative, kept byte for byte, is still held to one end a
+class (over 20 it would ask for 10 ps against its 8, read by hand on the release run); and GDS files
+equal their checksums only with record dates zeroed.
